@@ -1,0 +1,392 @@
+Interface of mahonia-VCP
+========================
+
+This page gives what can be seen at the pins of ``vcp_chip``: the pins, the
+SPI frames, the register map, the memories as the host sees them, the
+behaviour of a run, and the outcome wherever two requests meet on one address
+or resource. A testbench that drives only the pins can be written from it.
+The coded arithmetic itself is specified in the plan (see *Specification of
+mahonia-VCP*, section *Coded arithmetic*); the parts of it that the host must
+know to prepare memory contents are repeated here in short.
+
+Pins
+----
+
+All signal pads are 3.3 V I/O cells of the kit. Outputs use the 16 mA driver.
+
+============== ====== ======= ===========================================================
+Pin            Dir    Edge    Function
+============== ====== ======= ===========================================================
+clk            in     west    core clock, 134.2 MHz (2^27 Hz)
+rst_n          in     west    reset of every domain, active low
+spi_sck        in     west    SPI clock, up to 20 MHz, idle low
+spi_cs_n       in     west    SPI chip select, active low
+spi_mosi       in     west    SPI data into the chip
+spi_miso       out    west    SPI data out of the chip
+vital_out[7:0] out    north   dynamic vital outputs
+fault_n        out    north   low while a fault is latched
+scan_in[7:0]   in     south   scan chain inputs
+scan_out[7:0]  out    south   scan chain outputs
+scan_en        in     south   scan shift enable, sampled once per test frame
+test_mode      in     south   selects the test clock for every register
+mbist_en       in     south   starts the memory self-test
+mbist_done     out    south   self-test complete; frame phase in test modes
+mbist_fail     out    south   self-test found an error
+tck            in     east    test clock, 100 MHz, used only in test modes
+============== ====== ======= ===========================================================
+
+In functional operation ``test_mode``, ``scan_en`` and ``mbist_en`` are low and
+``tck`` may stop. ``scan_in`` is then ignored and ``scan_out`` carries no
+defined value.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously. It must stay low for at least 60 ns
+while ``clk`` runs (eight periods), and, in the test modes, for at least four
+``tck`` periods as well. While ``rst_n`` is low every ``vital_out`` is low and
+``fault_n`` is low.
+
+The core leaves reset on the second rising ``clk`` edge after ``rst_n`` rises
+(a two-stage synchronizer, see below). Every register then holds its reset
+value, both input banks are empty of meaning, bank 0 is active, the date is 0
+and no fault is latched. After reset ``fault_n`` goes high at the first output
+strobe, and ``vital_out`` stays low until a run has completed with a matching
+signature (see *Health*).
+
+The core's reset is synchronized for assertion as well as release, so it
+asserts on the second rising ``clk`` edge after ``rst_n`` falls. A memory
+write that the host or the lanes had started is therefore either completed or
+never started; no other row is touched. Only the vital output registers and
+``fault_n`` are cleared at once, without waiting for ``clk``.
+
+The SPI frame logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is
+high. A frame is decoded only if ``spi_cs_n`` was high, with ``rst_n`` high,
+for at least 100 ns before it fell. A frame cut by ``rst_n`` is never decoded,
+and no frame is accepted while the core is in reset. Raising ``spi_cs_n``
+early resets the SPI frame logic alone: the frame is dropped and nothing else
+changes.
+
+A reset in the middle of a transfer from the SPI clock into the core drops the
+request. A dropped request has no effect at all.
+
+SPI frames
+----------
+
+SPI mode 0 (clock idle low). Every frame is 88 bits, most significant bit
+first, with ``spi_cs_n`` low throughout.
+
+* The chip samples ``spi_mosi`` on each rising ``spi_sck`` edge. The host
+  presents bit 87 before the first rising edge, and changes ``spi_mosi`` within
+  22 ns after each rising edge, so bit ``87 - n`` is sampled on rising edge
+  ``n + 1``.
+* The chip changes ``spi_miso`` after rising edges only. After rising edge
+  ``n`` (n = 1 to 80) it drives response bit ``80 - n``, valid at least 25 ns
+  before the next rising edge, where the host samples it. The response's most
+  significant bit is thus sampled on rising edge 2. Before edge 1 and after
+  edge 80 ``spi_miso`` is low.
+* ``spi_cs_n`` falls at least 50 ns before the first rising edge, and rises at
+  least 50 ns after the last falling edge. It stays high at least 100 ns
+  between frames.
+
+The frame is decoded on its 88th rising edge. A frame that ends earlier is
+ignored; edges after the 88th are ignored.
+
+=========== ======= ===================================
+Frame bits  Field   Meaning
+=========== ======= ===================================
+87:80       command see the command table
+79:64       address register number or memory address
+63:0        data    write data, else ignored
+=========== ======= ===================================
+
+======= ============ ===============================================================
+Command Name         Action
+======= ============ ===============================================================
+0x00    NOP          none; the frame only reads the response
+0x01    WRITE_REG    writes data[31:0] to register address[7:0]
+0x02    READ_REG     posts a read of register address[7:0]
+0x03    WRITE_MEM    posts a write of data to the memory row at address
+0x04    READ_MEM     posts a read of the memory row at address
+other   (none)       ignored, and REJECTED is set in the response
+======= ============ ===============================================================
+
+Response
+~~~~~~~~
+
+Every frame shifts out the 80-bit response register. The core updates the
+register only while ``spi_cs_n`` is high, so it never changes within a frame.
+
+========= =========== ===============================================================
+Bits      Field       Meaning
+========= =========== ===============================================================
+79        VALID       the last posted read has completed and its data are below
+78        REJECTED    the last memory request or unknown command was rejected
+77        FAULT       a fault is latched
+76        HEALTHY     the vital outputs are allowed to run
+75:72     (zero)
+71:64     ROW         address[7:0] of the last posted read
+63:0      DATA        read data; a register is in bits 31:0 with zeros above
+========= =========== ===============================================================
+
+A read request clears VALID when it is decoded. VALID is set, with the data,
+at the first response update after the read has been carried out, so the host
+polls with NOP frames. A request that is rejected sets REJECTED and leaves
+VALID clear; any accepted memory request or command clears REJECTED. A
+register read completes within 20 ``clk`` cycles of its frame's last edge. A
+memory read waits for the sequencer to be idle (see *Sharing*), at most one
+run.
+
+Registers
+---------
+
+Register writes take effect within 20 ``clk`` cycles of the frame's last
+edge. Unlisted addresses read as zero and ignore writes.
+
+======= ============= ==== ========= =========================================================
+Address Name          Type Reset     Fields
+======= ============= ==== ========= =========================================================
+0x00    ID            RO   see text  31:16 0x5643, 15:8 version 0x01, 7:0 number of lanes
+0x01    CONTROL       RW   0         0 RUN_ENABLE, 11:8 TICK_SEL, 23:16 LAST_STEP
+0x02    STATUS        RO   see text  see below
+0x03    FAULT_CAUSE   RO   0         see below
+0x04    DATE          RW   0         15:0 the date D of the current application cycle
+0x05    COMMIT        WO   --        writing 1 to bit 0 requests a bank swap
+0x06    OUTPUT_ENABLE RW   0         7:0 one enable for each vital output
+0x07    SIGNATURE     RO   0         30:0 the running signature after the last completed run
+0x08    RUN_COUNT     RO   0         15:0 runs completed with a matching signature, wraps
+0x09    FLAG_CLEAR    WO   --        writing 1 to bit 0 clears WRITE_REJECTED
+======= ============= ==== ========= =========================================================
+
+The ID of the three-lane chip reads 0x56430103.
+
+STATUS:
+
+=== ============== =================================================================
+Bit Name           Meaning
+=== ============== =================================================================
+0   FAULT          a fault is latched (``fault_n`` follows at the next output strobe)
+1   HEALTHY        ARMED and not FAULT: the vital outputs run
+2   ARMED          a run has completed with a matching signature since reset
+3   BUSY           a run is in progress
+4   COMMIT_PENDING a bank swap waits for the next run
+5   ACTIVE_BANK    the input bank that runs read
+6   WRITE_REJECTED a write was rejected since the last clear
+7   TEST_ENTRY     a test mode or the self-test was entered since reset
+8   MBIST_DONE     as the pin
+9   MBIST_FAIL     as the pin
+=== ============== =================================================================
+
+FAULT_CAUSE collects every cause that has occurred since reset:
+
+====== ============= ==================================================================
+Bits   Name          Cause
+====== ============= ==================================================================
+0      SIGNATURE     the running signature differed from the reference
+1      MISSED_RUN    a date tick came without a matching run since the one before
+2      TEST_ENTRY    a test mode or the self-test was entered
+6:4    DATE          lane 0 to 2: a stored write date did not match the age
+10:8   HAZARD        lane 0 to 2: a read inside the hazard window
+23:16  FIRST_STEP    the step of the first signature difference
+====== ============= ==================================================================
+
+A DATE write is accepted only while RUN_ENABLE is 0 and no run is in
+progress. Otherwise it is ignored and WRITE_REJECTED is set. A COMMIT while a
+swap is already pending changes nothing.
+
+Memories as the host sees them
+------------------------------
+
+A memory address is 16 bits: bits 15:12 select the memory, bits 11:8 the lane,
+and bits 7:0 the row.
+
+========= ========== ====================== ================================================
+Selector  Memory     Data                   Notes
+========= ========== ====================== ================================================
+0         program    63:0 operation word    one per lane, row = step
+1         variable   63:48 write date,      one per lane; rows 0xE0 to 0xFF are the input
+                     47:0 codeword          window below
+2         reference  31:0, of which 30:0    one for the chip, row = step; lane ignored
+                     is compared
+========= ========== ====================== ================================================
+
+A memory request with a selector above 2, or with a lane at or above the
+number of lanes, is rejected. So is every memory request while ``mbist_en`` is
+high.
+
+Input banks
+~~~~~~~~~~~
+
+Each lane's variable memory holds two banks of 16 input variables in its
+physical rows 0xE0 to 0xEF (bank 0) and 0xF0 to 0xFF (bank 1). The host writes
+an input image to the inactive bank and then writes COMMIT. At the start of
+the next run the banks swap, so a run never sees a half-written image.
+
+============= ============================== ============================================
+Host row      Read                           Write
+============= ============================== ============================================
+0x00 to 0xDF  that row                       that row
+0xE0 to 0xEF  the active bank's row          rejected
+0xF0 to 0xFF  the inactive bank's row        the inactive bank's row; rejected while
+                                             COMMIT_PENDING is set
+============= ============================== ============================================
+
+The program sees rows 0xE0 to 0xEF and 0xF0 to 0xFF both as the active bank.
+From COMMIT until the swap, writes to the input window are rejected, so an
+image written early for the following cycle cannot mix with the committed
+one. The host must wait for COMMIT_PENDING to clear before it writes the next
+image.
+
+Since a run checks the date of every variable it reads, an input image must be
+written with the date of the run that will use it, and read with age 0. An
+image that is not renewed for a run fails that check and latches a fault.
+
+Coded data in short
+-------------------
+
+A codeword is ``A*x + B + D``, 48 bits, with A = 2147483629 (2^31 - 19), x the
+16-bit value, B the variable's static signature and D the date. A variable row
+holds the codeword and, in bits 63:48, the date at which it was written.
+Constants are stored without the date term (``A*x + B``) and read with the
+static age code.
+
+Operation word:
+
+====== ======== ======================================================================
+Bits   Field    Meaning
+====== ======== ======================================================================
+63:62  OPCODE   0 LOAD, 1 ADD, 2 SUB, 3 HOLD
+61:54  SCALE    the constant k, 0 to 255
+53:52  AGE      application cycles since the variable was written (0 to 2); 3: static
+51:44  READ     variable row that is read
+43     WRITE_EN write the lane result back
+42:35  WRITE    variable row that is written
+34:0   CORR     static correction, two's complement, sign-extended to 48 bits
+====== ======== ======================================================================
+
+For each step, with the variable's codeword c and stored date Dw, the lane
+computes, modulo 2^48:
+
+* date correction: ``u = c + g``, where g is the age a if D >= a, a - 65536 if
+  D < a, and D for the static code;
+* ``p = k*u``;
+* LOAD: ``r = p + E - (k-1)*D``; ADD: ``r = acc + p + E - k*D``;
+  SUB: ``r = acc - p + E + k*D``; HOLD: ``r = acc + E``; with E the correction;
+* ``acc = r``, and if WRITE_EN the row WRITE gets r with the date D.
+
+HOLD reads no variable and ignores READ and AGE. Unless the opcode is HOLD or
+the age is static, ``(D - Dw) mod 2^16`` must
+equal the age, or the lane's DATE cause is set. Program rows 0xE0 to 0xFF read
+and write the active bank.
+
+The signature unit forms, for every step i, ``T = (sum of the lanes' r -
+LANES*D) mod 2^50``, ``R = T mod A`` and ``S_i = (S_(i-1) + R) mod A`` with
+``S_(-1) = 0`` at the start of each run. Reference row i must hold ``S_i``.
+
+Runs
+----
+
+A free-running 20-bit divider counts ``clk`` cycles from reset. A date tick
+occurs every ``2^(10 + TICK_SEL)`` cycles (TICK_SEL above 10 counts as 10):
+from 131072 Hz down to 128 Hz. At a tick with RUN_ENABLE set the date D
+increments (modulo 2^16), a pending bank swap takes place, and a run issues
+steps 0 to LAST_STEP, one step a cycle in every lane. With RUN_ENABLE clear
+nothing happens at a tick. The run ends, and BUSY clears, 11 cycles after the
+program read of its last step, once that step has been compared. A run of 256
+steps thus takes 270 cycles from the tick, so every TICK_SEL leaves time
+between runs.
+
+The lanes run in lockstep. Every lane issues an operation on every cycle of a
+run, so each lane issues LAST_STEP + 1 operations in LAST_STEP + 1 cycles.
+
+Timing of a run, in rising ``clk`` edges: if the divider's low bits
+``[9+TICK_SEL:0]`` are all ones before edge n, then step i of the run that
+this tick starts is read from the program memories at edge n + 3 + i.
+
+Hazard window
+~~~~~~~~~~~~~
+
+A step must not read a variable row that one of the five steps before it in
+the same lane writes. Such a read sets the lane's HAZARD cause, and the value
+read is undefined. A read of a row written six or more
+steps earlier returns the new value.
+
+Health and the vital outputs
+----------------------------
+
+The checker compares the running signature with reference row i after every
+step i. The first difference latches the fault. A fault is also latched by a
+DATE or HAZARD cause, by a tick that finds no matching run since the tick
+before (once ARMED), and by entering a test mode or the self-test. Only
+``rst_n`` clears it.
+
+ARMED is set by the first run whose last step matches. HEALTHY is ARMED and
+not FAULT.
+
+The output registers change only on strobe edges: the edges before which the
+divider's bit 0 is 1, every second cycle. At a strobe edge ``vital_out[j]``
+takes ``HEALTHY and OUTPUT_ENABLE[j] and divider bit j+7``, so while enabled
+it is a square wave with a period of ``2^(j+8)`` cycles (524 kHz down to
+4.1 kHz). ``fault_n`` takes the inverse of FAULT at each strobe edge.
+
+From the program read of a step whose signature differs, the outputs stop at
+the 12th or 13th following ``clk`` edge and settle within 12 ns of it, inside
+15 periods.
+
+Sharing
+-------
+
+Wherever two requests meet on one resource:
+
+================================ =====================================================
+Requests                         Outcome
+================================ =====================================================
+host memory access during a run  waits until the run has ended, then is carried out
+tick during a host memory access the run starts once the access is done, at most 3
+                                 cycles later; step timing shifts by as much
+program read (port A) and        cannot meet on one row except inside the hazard
+write-back (port B)              window, which sets HAZARD
+step read inside the hazard      HAZARD set, the value read is undefined
+window
+two host requests                the second frame is decoded after the first request
+                                 is carried out, since a frame lasts 4.4 us and a
+                                 request waits at most 2.1 us
+input write after COMMIT         rejected until the swap
+DATE write with RUN_ENABLE set   rejected
+frame during reset               ignored
+frame during the self-test       register access works; memory requests rejected
+read of a row being written by   not possible: the host reaches memories only between
+the host and a run               runs
+================================ =====================================================
+
+Test modes
+----------
+
+=========== ========= ======= ======== ==============================================
+Mode        test_mode scan_en mbist_en Clocks
+=========== ========= ======= ======== ==============================================
+functional  0         0       0        clk, spi_sck
+self-test   0         0       1        clk
+shift       1         1       0        tck; groups 0 to 3 pulse on successive edges
+capture     1         0       0        tck; all groups pulse on one edge
+=========== ========= ======= ======== ==============================================
+
+Self-test. While ``mbist_en`` is high the memory self-test runs a March C-
+test over every row of all ten memories, through both ports of each two-port
+memory, and then raises ``mbist_done``. ``mbist_fail`` rises at the first
+error and stays high. Both fall when ``mbist_en`` falls. Memory contents are
+lost, and the fault is latched through TEST_ENTRY. The test takes fewer than
+8,000 ``clk`` cycles.
+
+Scan. In the test modes the registers form eight chains in four groups of two
+(chains 2N and 2N+1 in group N), clocked from ``tck``. Each group's clock
+pulses on every fourth ``tck`` rising edge, group N on the edge after group
+N-1, so every group shifts at 25 MHz. ``scan_en`` is sampled once per frame of
+four ``tck`` edges, and a change takes effect at the next frame boundary after
+one frame with no pulses. In capture every group pulses on the same edge once
+a frame. ``scan_in`` and ``scan_out`` are timed at 18 ns against the group
+clock. In the test modes ``mbist_done`` is high in the ``tck`` period that
+ends with group 0's edge, so the tester can find the frame phase. The phase
+counter leaves reset on the second ``tck`` edge after ``rst_n`` rises, in
+every mode. A chain's length and order are given by the scan description
+that the flow writes.

@@ -1,0 +1,332 @@
+Specification of mahonia-VCP
+============================
+
+mahonia-VCP is a coded vital processor for railway interlocking on one IHP
+SG13G2 die. Three lanes run a precompiled program in lockstep, one coded
+operation per lane per core cycle. Every value they handle is a 48-bit
+codeword. Every cycle the lanes' results are summed, reduced modulo a prime A
+and folded into a running signature, and an independent checker compares
+that signature with a stored reference. The first mismatch latches a fault
+that only a reset clears, and the fault stops the dynamic vital outputs.
+
+What the host and the board see is in *Interface of mahonia-VCP*. This page
+is the plan behind it: the arithmetic, the pipeline, the units and their
+connections, clocks, resets and modes, the floorplan and the budgets.
+
+Coded arithmetic
+----------------
+
+A codeword is ``c = A*x + B + D``. The value x has 16 bits, the static
+signature B is chosen by the program compiler, and D is the 16-bit date of
+the application cycle. A is the prime 2^31 - 19 = 2147483629.
+
+Why this A
+~~~~~~~~~~
+
+A bit error e in a codeword goes unseen only if e is a multiple of A. One
+flipped bit gives ``e = ±2^i``, never a multiple of an odd prime. Two flipped
+bits give ``e = ±2^i ± 2^j``, a multiple of A only if ``2^(j-i) ≡ ±1
+(mod A)`` for some ``j - i < 48``. That needs the order of 2 modulo A to be at
+most 96. For 2^31 - 1 the order is 31, which fails. For 2^31 - 19 it is far
+above 96; ``model/check_code.py`` proves both facts and fails on 2^31 - 1.
+
+Because 2^31 ≡ 19 (mod A), a reduction folds the bits above 30 back in with
+a multiply by 19 (a few adders), instead of the bare wrap-around add that
+2^31 - 1 would allow.
+
+Lane operation
+~~~~~~~~~~~~~~
+
+The operation word and the lane's arithmetic are given in the interface
+specification. The correction terms keep one invariant: every lane result,
+and every stored variable, is ``A*z + Bz + D`` with the current date, where
+``Bz`` is known to the compiler.
+
+* Date correction. The operation word gives the variable's age a. The lane
+  adds a, taken from the program, and never ``D - Dw``. A variable that missed
+  its update keeps a wrong date term, and the signature catches it. Across a
+  wrap of the date (D < a) the lane adds ``a - 65536``, since the stored word
+  carries ``D - a + 65536``.
+* Stored-date check. The lane also compares ``(D - Dw) mod 2^16`` with a, and
+  a difference sets the lane's DATE cause. This finds a missed update before
+  the signature does.
+* Scaling by k also scales the date term, so the lane adds a dynamic term
+  computed from k and D (``-(k-1)*D`` for LOAD, ``-k*D`` for ADD, ``+k*D`` for
+  SUB) besides the static correction E from the operation word. The result
+  has exactly one D.
+* E is a 35-bit signed field. The compiler keeps signatures below 2^24, so
+  ``Ba ± k*Bx`` stays below 2^33 in magnitude and E can always bring the
+  result's signature back below 2^24.
+
+Values x must stay in 0 to 65535. A result outside that range wraps modulo
+2^48, which changes its residue by a non-zero multiple of ``2^48 mod A``, so
+the checker sees it.
+
+Signature
+~~~~~~~~~
+
+For step i the lane results ``r_l`` are summed and ``LANES*D`` is removed:
+``T = (Σ r_l - LANES*D) mod 2^50``. Then ``R = T mod A`` and ``S_i = (S_(i-1) +
+R) mod A``, with ``S_(-1) = 0`` at the start of every run. Since
+``r_l ≡ Bz_l + D (mod A)``, ``R`` depends only on the signatures, so the
+references are static and are computed with the program.
+
+The reduction takes two stages. Stage one splits T into ``h*2^31 + l`` and
+forms ``u = l + 19*h``, below 2^32. Stage two splits u the same way into
+``w = l2 + 19*h2``, below ``A + 38``, and subtracts A once if ``w >= A``.
+
+Pipeline and latency
+--------------------
+
+Edges are counted in ``clk`` periods from the edge at which the program SRAM
+takes a step's address. The SRAM clock-to-output time is 5.15 to 5.4 ns at
+the slow corner, so every SRAM output goes straight into a register at the
+macro's pins and every SRAM input comes straight from a register. The one
+exception is bit 4 of the variable store's port A address, which passes one
+multiplexer to select the active input bank.
+
+===== ======================= ==========================================================
+Edge  Unit                    Stage
+===== ======================= ==========================================================
+-2    sequencer               step, issue, last flag and date registered
+-1    lane                    program SRAM input registers loaded from the sequencer
+0     lane                    program SRAM takes the step address
+1     lane                    operation word registered at the SRAM pins
+2     lane                    variable SRAMs take the read address (port A); hazard compare
+3     lane                    variable word registered at the SRAM pins
+4     lane                    date correction ``u = c + g``; stored-date check
+5     lane                    ``k*u`` in carry-save form; ``E`` plus the dynamic date term
+6     lane                    accumulate, select and add corrections: lane result and acc
+7     signature, lane         lane sum with ``LANES*D`` removed; write-back (port B)
+8     signature               first reduction stage
+9     signature, checker      second reduction stage; reference SRAM takes the step
+10    signature, checker      ``S = (S + R) mod A``; reference registered
+11    checker                 compare, fault register set
+12-13 vital_out               output registers stop at the next strobe
+===== ======================= ==========================================================
+
+In the worst strobe phase the pins settle by 13 × 7.45 + 12 = 108.9 ns, inside
+the 15 periods (111.75 ns) allowed. The testbench reports the latency as
+output register edges plus two. The accumulator (edge 6) and the signature
+fold (edge 10) are the only loops.
+
+Write-back uses port B at edge 7 with the current date in the upper word. A
+step issued n cycles after a writing step reads at that step's edge n + 2,
+while the write lands at edge 7. For n of 1 to 4 the read comes first, and for
+n = 5 both meet on the same edge. The lane therefore compares each read row
+with the write rows of the five steps ahead of it in its pipeline and sets
+HAZARD on a match. Port A never reads the row that port B writes in the same
+cycle except inside that window.
+
+Units
+-----
+
+One module per file in rtl/. SRAMs, clock gates, clock multiplexers and
+synchronizers sit behind wrappers.
+
+================== ============================================================================
+Module             Job
+================== ============================================================================
+vcp_chip           65 pads and the core
+vcp_core           units, group clocks and resets
+vcp_spi_slave      SPI shift registers and frame decode, ``spi_sck`` domain
+vcp_host_if        crossing into ``clk``, registers, posted memory requests, response
+vcp_sequencer      date, runs, bank swap, step broadcast, arbitration of host access
+vcp_lane           program SRAM, variable store, coded ALU, hazard and date checks, write-back
+vcp_signature      lane sum, date removal, reduction modulo A, running signature
+vcp_checker        reference SRAM, compare, fault register and causes, health, test-entry flag
+vcp_vital_out      divider, date tick, output strobe, vital outputs and ``fault_n``
+vcp_mbist          March C- controller, broadcast to the collars
+vcp_mbist_collar   per SRAM: BIST port registers and compare, one per SRAM
+vcp_clock_ctrl     group clock roots, stagger phase counter, ``scan_en`` sampler, SPI clock mux
+vcp_reset_sync     reset synchronizers for ``clk`` and ``tck``, test bypass
+vcp_sram_prog      wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist
+vcp_sram_var       wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist
+vcp_sram_ref       wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+vcp_clock_gate     wrapper of sg13g2_slgcp_1
+vcp_clock_mux      wrapper of sg13g2_mux2_2
+vcp_sync           two-stage synchronizer
+================== ============================================================================
+
+Connections between units
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All signals between units are registered at their source unless marked
+*comb*. Widths use ``L = LANES``.
+
+Sequencer to lanes, signature and checker (registered at edge -2 of the step):
+
+============== ===== =====================================================
+Signal         Width Meaning
+============== ===== =====================================================
+seq_issue      1     a step is issued this cycle
+seq_step       8     its row in the program and reference SRAMs
+seq_first      1     it is step 0 of a run
+seq_last       1     it is the run's last step
+seq_date       16    D, changed only at the start of a run
+seq_bank       1     active input bank, changed only at the start of a run
+seq_busy       1     a run is in progress (to the host interface)
+seq_run_start  1     one-cycle pulse with step 0's issue
+============== ===== =====================================================
+
+Lane to signature and checker: ``lane_result`` (48 per lane, the edge 6
+register), ``lane_valid``, ``lane_first`` (from lane 0, with the result),
+``lane_date_fault`` and ``lane_hazard_fault`` (one-cycle pulses, one bit per
+lane).
+
+Signature to checker: ``sig_value`` (31, the edge 10 register),
+``sig_valid``.
+
+Checker outputs: ``fault`` (latched, or test-entry), ``healthy``, ``armed``,
+``fault_cause`` (24), ``run_matched`` (pulse), ``last_signature`` (31),
+``run_count`` (16), ``test_entry``.
+
+Vital outputs: ``tick`` (one-cycle pulse, registered) to the sequencer and
+the checker.
+
+Host access. The host interface raises ``host_request`` with
+``host_target`` (0 program, 1 variable, 2 reference), ``host_lane``,
+``host_row`` (physical), ``host_write`` and ``host_wdata`` (64), held until
+the sequencer answers with the one-cycle ``host_grant``. The sequencer grants
+only while no run is in progress and no tick is waiting, and starts no run
+in the three cycles after a grant. The addressed lane or the checker loads
+its SRAM input registers on the edge after the grant, the SRAM acts on the
+next edge, and the data are registered at the pins on the edge after that.
+``host_rdata`` (64 per lane, 32 from the checker) is valid from the third edge
+after the grant, and the host interface takes it on the fourth.
+
+SPI slave to host interface: ``req_toggle`` (flips once per decoded frame),
+``req_command`` (8), ``req_address`` (16), ``req_data`` (64). The request
+fields change only when a frame is decoded, at least one frame time after the
+toggle, and the host interface reads them after synchronizing the toggle.
+Host interface to SPI slave: ``response`` (80), which changes only while the
+synchronized ``spi_cs_n`` is high; the slave loads it on a frame's first
+rising edge, at least 50 ns after ``spi_cs_n`` fell.
+
+MBIST controller to every collar (registered, fanned out): ``bist_active``,
+``bist_port`` (0 port A, 1 port B), ``bist_write``, ``bist_read``,
+``bist_row`` (8), ``bist_data`` (1, the background bit), and, three cycles
+after the read that they belong to, ``bist_check`` and ``bist_expect``. Each
+collar registers the BIST pins of its SRAM, so the SRAM acts one edge later,
+and compares the data that its unit registered at the SRAM pins, replicating
+``bist_expect`` over the width. Collars return ``bist_fail`` (sticky). A
+collar of a single-port SRAM stays idle while ``bist_port`` is 1.
+
+March C- runs ``⇑(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇓(r0)``, 10 x 256
+operations, once with ``bist_port`` 0 and once with 1, about 5,200 cycles.
+
+Clocks
+------
+
+``clk`` is 2^27 Hz, constrained at 7.45 ns. ``spi_sck`` runs at up to 20 MHz,
+asynchronous to ``clk``. ``tck`` is 100 MHz and used in the test modes only.
+
+Four group clock roots feed all registers: ``clk_g[N] =
+vcp_clock_mux(test_mode, clk, tck_g[N])``. ``tck_g[N]`` is ``tck`` gated by a
+one-hot phase counter, so group N pulses on rising edge N of every four and
+shifts at 25 MHz. The SPI registers take ``spi_sck`` in functional mode and
+group 3's test clock in the test modes, through their own multiplexer.
+
+Group membership is fixed here, by which root each unit takes:
+
+===== =================================================================
+Group Registers
+===== =================================================================
+0     lane 0 with its collars
+1     lane 1 with its collars
+2     lane 2 with its collars
+3     sequencer, signature, checker and its collar, vital outputs,
+      host interface, SPI slave, MBIST controller, reset synchronizers
+===== =================================================================
+
+The largest group must hold at most a quarter of the scan flops, rounded up.
+The scan check counts this on the netlist.
+
+Functional clock gates (``vcp_clock_gate``, test enable on the sampled
+``scan_en``) sit below the group roots, one per register bank that loads
+rarely: each lane's datapath outside runs, the host interface's request and
+data registers, and the collars outside the self-test.
+
+Modes and test logic
+--------------------
+
+============ ========= ======= ======== ====================================
+Mode         test_mode scan_en mbist_en Clocks timed
+============ ========= ======= ======== ====================================
+``func``     0         0       0        ``clk`` 7.45 ns, ``spi_sck`` 50 ns
+``mbist``    0         0       1        ``clk`` 7.45 ns
+``shift``    1         1       0        ``tck`` 10 ns, groups 40 ns, staggered
+``capture``  1         0       0        ``tck`` 10 ns, groups 40 ns, together
+============ ========= ======= ======== ====================================
+
+``scan_en`` is sampled once per four-edge frame on group 3's clock. A change
+takes effect at the next frame boundary, and the phase gates leave one frame
+without pulses after it, so no group shifts once too often or too few times.
+The internal scan enable is forced low while ``test_mode`` is low.
+
+Flops outside the chains: the phase counter, the ``scan_en`` sampler, the
+first stage of every synchronizer, the SPI armed flag and the test-entry
+flag. The test-entry flag is set asynchronously while ``test_mode`` or
+``mbist_en`` is high and cleared only by ``rst_n`` in functional mode. While
+it is set the fault is forced on, so a pass through a test mode can never
+clear a latched fault.
+
+Memories get MEN low in the test modes, in their wrappers.
+
+Resets
+------
+
+=========== ================================= ==================================== ===========
+Reset       Assertion                         Release                              Bypass
+=========== ================================= ==================================== ===========
+core        second ``clk`` edge after fall    second ``clk`` edge after rise       ``rst_n``
+outputs     at once                           second ``clk`` edge after rise       ``rst_n``
+tck         at once                           second ``tck`` edge after rise       none
+SPI frame   at once, also by ``spi_cs_n``     at once                              ``rst_n``
+=========== ================================= ==================================== ===========
+
+The core reset is synchronous in both directions, so every SRAM input
+register, and all logic that feeds one, sees it on the same edge. An
+asynchronous assertion could change an address register and a write enable
+on different sides of one edge and write a wrong row. Registers that drive
+SRAM inputs have no asynchronous reset at all. The vital output registers and
+``fault_n`` use the output reset, which asserts at once, so the outputs stop
+even without a clock.
+
+The SPI frame logic has no synchronizer, because ``spi_sck`` runs only inside
+a frame and would lose the first bits. It is reset while ``rst_n`` is low or
+``spi_cs_n`` is high. The armed flag is cleared by ``rst_n`` and set while
+``spi_cs_n`` is high; a frame that starts unarmed is ignored, so a frame cut
+by ``rst_n`` is never decoded. The decoded request and its toggle are reset by
+``rst_n`` alone, with the request reset to NOP, so a toggle seen by the core
+during reset carries no action. In the test modes ``rst_n`` alone resets the
+SPI registers.
+
+The ``tck`` phase counter is always released through its own synchronizer,
+also in the test modes, so its one-hot state and start edge are defined.
+
+Minimum reset lengths are in the interface specification: 60 ns, eight
+``clk`` periods, covers the two synchronizer stages and the first edge at
+which every register is cleared, with margin. Four ``tck`` periods do the
+same for the phase counter.
+
+Floorplan
+---------
+
+To be derived from the first synthesis; see the flow scripts in flow/.
+
+Budgets
+-------
+
+============== ========================================= ===============================================
+Budget         Figure                                    How it is held
+============== ========================================= ===============================================
+setup          slow corner, 225 ps uncertainty, 5% OCV   placed timing within 5% of the period
+hold           50 ps uncertainty, fast and slow corners  SRAM clocks about 0.8 ns early
+hold buffers   under 8% of cell area                     script on the final netlist
+shift skew     under 0.6 ns within each group            script, one group at a time
+fault latency  15 periods at the pins                    bench figure, by fault injection
+throughput     one operation per lane per cycle          bench figure
+static IR drop 2% at 1.25 times power                    1.6% at 1x in sign-off for func, script for shift
+cells          about 32,000                              counted at first synthesis, LANES set to fit
+============== ========================================= ===============================================

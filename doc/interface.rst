@@ -156,6 +156,7 @@ Address Name          Type Reset     Fields
 0x07    SIGNATURE     RO   0         30:0 the running signature after the last completed run
 0x08    RUN_COUNT     RO   0         15:0 runs completed with a matching signature, wraps
 0x09    FLAG_CLEAR    WO   --        writing 1 to bit 0 clears WRITE_REJECTED
+0x0A    RUN_CYCLES    RO   0         15:0 cycles of the last run, 31:16 steps it issued in each lane
 ======= ============= ==== ========= =========================================================
 
 The ID of the three-lane chip reads 0x56430103.
@@ -298,6 +299,9 @@ between runs.
 
 The lanes run in lockstep. Every lane issues an operation on every cycle of a
 run, so each lane issues LAST_STEP + 1 operations in LAST_STEP + 1 cycles.
+RUN_CYCLES gives both figures for the last completed run: the cycles from
+its first to its last program read, both counted, and the steps issued in
+each lane. Their ratio is the throughput.
 
 Timing of a run, in rising ``clk`` edges: if the divider's low bits
 ``[9+TICK_SEL:0]`` are all ones before edge n, then step i of the run that

@@ -65,5 +65,6 @@ package vcp_pkg;
   localparam logic [7:0] REG_SIGNATURE = 8'h07;
   localparam logic [7:0] REG_RUN_COUNT = 8'h08;
   localparam logic [7:0] REG_FLAG_CLEAR = 8'h09;
+  localparam logic [7:0] REG_RUN_CYCLES = 8'h0A;
 
 endpackage

@@ -1,0 +1,121 @@
+# mahonia-VCP build and checks
+
+TOP := vcp_chip
+BUILD := build/$(TOP)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# design.json holds the source list in dependency order, and the bench
+design_value = $(shell python3 -c 'import json,sys; v=json.load(open("design.json")); [v := v[k] for k in sys.argv[1:]]; print(" ".join(v) if isinstance(v, list) else v)' $(1))
+RTL_FILES := $(call design_value,files)
+BENCH_TOP := $(call design_value,bench top)
+BENCH_FILES := $(call design_value,bench files)
+BENCH_DATA := $(call design_value,bench data)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# layout outputs; the flow include may name others
+PLACED_DEF ?= $(BUILD)/place.def
+PLACED_NETLIST ?= $(BUILD)/place.v
+FINAL_DEF ?= $(BUILD)/final.def
+FINAL_GDS ?= $(BUILD)/$(TOP).gds
+
+.DEFAULT_GOAL := test
+.PHONY: model bench synth eqcheck early early-synth check test ci signoff signoff-ci FORCE
+
+# Rewrites the stamp $@ only when the hash of its inputs changes, so every
+# stage behind it is redone on content and never on dates.
+content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# reference model
+model:
+	@test -n "$(wildcard model/check_*.py)" || { echo "model: no check script in model/"; exit 1; }
+	set -e; for script in $(wildcard model/check_*.py); do python3 $$script; done
+
+# testbench on the RTL, every run of design.json
+BENCH_BUILD := $(BUILD)/bench
+bench: $(BENCH_BUILD)/passed
+
+$(BENCH_BUILD)/inputs: FORCE
+	@$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) design.json)
+
+$(BENCH_BUILD)/passed: $(BENCH_BUILD)/inputs
+	rm -f $@
+	verilator --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj \
+		$(RTL_FILES) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
+	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH_BUILD)/runs
+	set -e; failed=0; count=0; \
+	while read -r plusargs; do \
+		count=$$((count + 1)); \
+		log=$(BENCH_BUILD)/run_$$count.log; \
+		timeout 120 $(BENCH_BUILD)/obj/V$(BENCH_TOP) $$plusargs +period_ns=7.45 > $$log 2>&1 < /dev/null || true; \
+		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "pass  $$plusargs"; \
+		else echo "FAIL  $$plusargs ($$log)"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_BUILD)/runs; \
+	echo "$$((count - failed)) passed, $$failed failed"; \
+	test $$count -gt 0 && test $$failed -eq 0
+	touch $@
+
+# synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.inputs: FORCE
+	@$(call content_stamp,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl)
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call synth_run,$(BUILD),constraints/vcp_func.sdc,$(RTL_FILES)) || { tail -20 $(BUILD)/synth.log; exit 1; }
+	grep "FLOW-040\|PROOF-001" $(BUILD)/synth.log
+
+# equivalence of the placed netlist with the RTL
+eqcheck: $(BUILD)/eqcheck/passed
+
+$(BUILD)/eqcheck.inputs: $(PLACED_NETLIST) FORCE
+	@$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/tools.mk)
+
+$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck.inputs
+	$(call equiv_run,$(BUILD)/eqcheck,$(PLACED_NETLIST))
+	touch $@
+
+# early sign-off of the constraints and taps, on the placed DEF
+early: $(BUILD)/early/passed
+
+$(BUILD)/early.inputs: $(PLACED_DEF) FORCE
+	@$(call content_stamp,$(PLACED_DEF) $(CONSTRAINTS) $(SIGNOFF_CONFIG) signoff/pending design.json)
+
+$(BUILD)/early/passed: $(BUILD)/early.inputs
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
+	touch $@
+
+# the same on the synthesized netlist, before any layout
+early-synth: $(BUILD)/synth.v
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/synth.v --out $(BUILD)/early_synth
+
+# sign-off checks that need only the sources
+CI_CHECKS := lock,design,bench
+signoff-ci: $(BUILD)/signoff_ci/passed
+
+$(BUILD)/signoff_ci.inputs: FORCE
+	@$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) $(SIGNOFF_CONFIG) signoff/*.toml signoff/pending $(wildcard tb/pending) design.json)
+
+$(BUILD)/signoff_ci/passed: $(BUILD)/signoff_ci.inputs
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+	touch $@
+
+# the project's own checks, which the flow include lists
+check: $(CHECK_TARGETS)
+	@test -n "$(CHECK_TARGETS)" || { echo "check: no project check is defined"; exit 1; }
+
+# what CI runs on every landing
+test: signoff-ci synth place eqcheck early floorplan-check
+
+ci: test
+
+# everything outside CI, down to the GDS
+signoff: test check $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+
+FORCE:

@@ -1,0 +1,3 @@
+# Functional mode
+set mbist_enable 0
+source [file join [file dirname [info script]] vcp_functional.sdc]

@@ -1,0 +1,72 @@
+# Clocks and ports of the scan shift and capture modes
+
+# tck
+create_clock -name tck -period 10 [get_ports tck]
+
+# group clocks
+# Each phase gate passes one tck pulse in four. In shift group N takes rising
+# edge N of the frame, in capture every group takes the last one, where group 3
+# shifts.
+foreach group {0 1 2 3} {
+  set first [expr {$scan_shift ? 2 * $group + 1 : 7}]
+  set gate_output [get_pins -hierarchical *u_tck_gate_$group.u_cell/GCLK]
+  create_generated_clock -name tck_g$group -source [get_ports tck] \
+    -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] $gate_output
+}
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# mode pins
+# test_mode is static and high here, so every group root and the SPI registers
+# take their tck group clock.
+set_case_analysis 1 [get_ports test_mode]
+# mbist_en is static and low in the scan modes.
+set_case_analysis 0 [get_ports mbist_en]
+# The scan enable inside the core is the scan_en pin sampled once a frame, so
+# the mode is set on the sampler's output. The pin itself keeps its budget into
+# the sampler.
+set_case_analysis $scan_shift [get_pins -hierarchical *u_clock_ctrl.scan_en_sampled*/Q]
+
+source [file join [file dirname [info script]] vcp_board.sdc]
+
+# scan chains, two per group
+foreach group {0 1 2 3} {
+  set chains [list [expr {2 * $group}] [expr {2 * $group + 1}]]
+  set scan_inputs [get_ports [lmap chain $chains {string cat scan_in\[ $chain \]}]]
+  set scan_outputs [get_ports [lmap chain $chains {string cat scan_out\[ $chain \]}]]
+  set_input_delay -clock tck_g$group -max 18 $scan_inputs
+  set_input_delay -clock tck_g$group -min 0 $scan_inputs
+  set_output_delay -clock tck_g$group -max 18 $scan_outputs
+  set_output_delay -clock tck_g$group -min 0 $scan_outputs
+}
+
+# scan enable
+set_input_delay -clock tck -max 18 [get_ports scan_en]
+set_input_delay -clock tck -min 0 [get_ports scan_en]
+# The sampler and the change detector load only on the tck edge that ends phase
+# 3 of the one-hot phase counter, once a frame, so scan_en has four tck periods.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+# Hold of the four-cycle path above stays on the launch edge.
+set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+# frame marker
+# mbist_done shows phase 0 of the counter, a pulse of one tck period.
+set_output_delay -clock tck -max 18 [get_ports mbist_done]
+set_output_delay -clock tck -min 0 [get_ports mbist_done]
+
+# other ports, on group 3
+# The SPI registers, the vital outputs and the self-test status sit in group 3.
+set group_3_inputs [get_ports {spi_mosi spi_cs_n}]
+set group_3_outputs [get_ports {spi_miso vital_out[*] fault_n mbist_fail}]
+set_input_delay -clock tck_g3 -max 18 $group_3_inputs
+set_input_delay -clock tck_g3 -min 0 $group_3_inputs
+set_output_delay -clock tck_g3 -max 18 $group_3_outputs
+set_output_delay -clock tck_g3 -min 0 $group_3_outputs
+
+# reset
+# In the scan modes rst_n drives the register resets directly. The tester moves
+# it like the other inputs, 18 ns into a 40 ns frame, which leaves 22 ns to the
+# reset pins. No clock launches it, so hold is not checked.
+set_max_delay 22 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,51 @@
+{
+  "top": "vcp_chip",
+  "files": [
+    "rtl/vcp_pkg.sv",
+    "rtl/vcp_sync.sv",
+    "rtl/vcp_clock_gate.sv",
+    "rtl/vcp_clock_mux.sv",
+    "rtl/vcp_sram_prog.sv",
+    "rtl/vcp_sram_var.sv",
+    "rtl/vcp_sram_ref.sv",
+    "rtl/vcp_reset_sync.sv",
+    "rtl/vcp_clock_ctrl.sv",
+    "rtl/vcp_spi_slave.sv",
+    "rtl/vcp_host_if.sv",
+    "rtl/vcp_sequencer.sv",
+    "rtl/vcp_mbist_collar.sv",
+    "rtl/vcp_lane.sv",
+    "rtl/vcp_signature.sv",
+    "rtl/vcp_checker.sv",
+    "rtl/vcp_vital_out.sv",
+    "rtl/vcp_mbist.sv",
+    "rtl/vcp_core.sv",
+    "rtl/vcp_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.45, "target_ns": 7.45},
+    {"port": "spi_sck", "period_ns": 50, "target_ns": 50},
+    {"port": "tck", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "vcp_tb",
+    "files": ["tb/vcp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vcp_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/vcp_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

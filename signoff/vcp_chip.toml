@@ -1,0 +1,98 @@
+include = "signoff/vcp_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vcp_chip/synth.v"
+def = "build/vcp_chip/final.def"
+gds = "build/vcp_chip/vcp_chip.gds"
+
+# pads' timing views, beside the locked corners
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/vcp_func.sdc"]
+[[mode]]
+name = "mbist"
+sdc = ["constraints/vcp_mbist.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/vcp_shift.sdc"]
+[[mode]]
+name = "capture"
+sdc = ["constraints/vcp_capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# crossings between spi_sck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.req_toggle"]
+reason = "the SPI request toggle flips once per decoded frame and enters clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_command*", "u_core.u_spi.req_address*", "u_core.u_spi.req_data*"]
+reason = "the request fields settle a frame before the toggle moves, and the host interface reads them only after the synchronized toggle has changed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+reason = "an outside pin, synchronized into clk to qualify the response"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.response*"]
+reason = "the response changes only while the synchronized spi_cs_n is high, and the SPI slave loads it at least 50 ns after spi_cs_n falls"
+
+# reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously, released through two-stage synchronizers on clk and tck; the SPI frame logic and the output registers clear at once"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in the scan modes the pin bypasses the synchronizers and drives every register reset, held by the tester between frames"
+
+# static mode pins
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "set before a test starts and held for the whole mode; its change sets the test-entry flag asynchronously, which forces the fault"
+
+[[crossing]]
+scheme = "static"
+from = ["mbist_en"]
+reason = "held high for the whole self-test and low otherwise; its rise starts the test and sets the test-entry flag asynchronously"
+
+# tck-domain logic in the scan modes
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_ctrl.*"]
+modes = ["shift", "capture"]
+reason = "the phase counter on tck gates the four group clocks, which are tck's own pulses, and the scan_en sampler on group 3 sets when a frame changes mode"
+
+# scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"

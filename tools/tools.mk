@@ -1,0 +1,53 @@
+# Synthesis, layout, simulation and equivalence tools, and their command lines
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := \
+	$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
+
+# synthesis: $(1) output folder, $(2) SDC, $(3) RTL files
+synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+
+# Equivalence of a netlist with the RTL: $(1) work folder, $(2) netlist.
+# eqcheck refuses links and inputs in its own folder, so it runs in the real
+# path with its inputs one folder below. The scan outputs are taken off both
+# sides and scan_en is held low, so the functional logic alone is compared.
+EQUIV_WALL_S ?= 3000
+define equiv_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+		-o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+	sed -e '/^module $(TOP)/,/);/s/\bscan_out\b *,\?//' \
+		-e 's/^\( *\)output\( *\[7:0\] *\)scan_out *;/\1wire\2scan_out;/' $(2) > $(1)/in/netlist.v
+	printf '%s\n' \
+		"input_paths: [[in/ref.v, in/ref.v.boxes], [in/netlist.v, in/ref.v.boxes]]" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [clk, spi_sck, tck]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"threads: 4" \
+		"budget_wall_s: $(EQUIV_WALL_S)" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml
+endef
+
+comma := ,
+space := $(subst ,, )
+
+.PHONY: tool-versions
+tool-versions:
+	@$(TOOL_VERSIONS)

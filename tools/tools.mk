@@ -20,18 +20,21 @@ synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 # eqcheck refuses links and inputs in its own folder, so it runs in the real
 # path with its inputs one folder below. The scan outputs are taken off both
 # sides and scan_en is held low, so the functional logic alone is compared.
+# Every pad stays in the reference, as the netlist keeps them all.
 EQUIV_WALL_S ?= 3000
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out --all-boxes \
 		-o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
 	sed -e '/^module $(TOP)/,/);/s/\bscan_out\b *,\?//' \
 		-e 's/^\( *\)output\( *\[7:0\] *\)scan_out *;/\1wire\2scan_out;/' $(2) > $(1)/in/netlist.v
 	printf '%s\n' \
-		"input_paths: [[in/ref.v, in/ref.v.boxes], [in/netlist.v, in/ref.v.boxes]]" \
-		"verilog_design1_top: $(TOP)" \
-		"verilog_design2_top: $(TOP)" \
-		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]" \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/netlist.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(TOP)'" \
+		"verilog_design2_top: '$(TOP)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \

@@ -1,0 +1,183 @@
+"""Self-test of the reference model."""
+
+import random
+from pathlib import Path
+
+import pytest
+
+import gen_cases
+import vcp_model as model
+from vcp_model import ADD, AGE_STATIC, CODE_A, HOLD, LOAD, SUB
+
+
+def small_layout():
+    variables = {
+        0x10: model.Variable("constant", 1000, 7, 7, 7),
+        0x11: model.Variable("constant", 2000, 5, 5, 5),
+        0x12: model.Variable("constant", 2500, 60000, 60000, 60000),
+        0x20: model.Variable("state", 3000, 0, 50, 9),
+        0xE0: model.Variable("input", 4000, 0, 10),
+    }
+    return model.LaneLayout(variables, [0xE0], [])
+
+
+def one_lane_case(builder, layout, start_date, runs=1, input_value=3):
+    return model.Case(
+        name="unit", lanes=1, last_step=len(builder.words) - 1, tick_sel=0,
+        start_date=start_date, runs=runs, layouts=[layout],
+        programs=[builder.words + [0] * (model.STEPS - len(builder.words))],
+        lane_signatures=[builder.signatures],
+        input_values=[[[input_value]] for _ in range(runs)], delayed_values=[],
+        reference=model.reference_signatures([builder.signatures]),
+    )
+
+
+# Reduction and signature
+
+def test_reduction_equals_python_modulo():
+    rng = random.Random(1)
+    edges = [0, 1, CODE_A - 1, CODE_A, CODE_A + 37, CODE_A + 38, 2**31 - 1, 2**31, 2**32 - 1,
+             2 * CODE_A, 2**48 - 1, 2**50 - 1, 2**50 - 2**31]
+    for total in edges + [rng.getrandbits(50) for _ in range(20000)]:
+        partial, folded, residue = model.reduce_stages(total)
+        assert partial < 2**32
+        assert folded < CODE_A + 38
+        assert residue == total % CODE_A
+
+
+def test_running_signature_stays_below_a():
+    assert model.fold_signature(CODE_A - 1, CODE_A - 1) == CODE_A - 2
+    assert model.fold_signature(CODE_A - 1, 1) == 0
+
+
+def test_operation_word_round_trip():
+    operation = model.Operation(SUB, 200, 2, 0xF3, True, 0x41, -(2**34))
+    assert model.Operation.unpack(operation.pack()) == operation
+    with pytest.raises(ValueError):
+        model.Operation(LOAD, correction=2**34).pack()
+
+
+# Lane arithmetic
+
+def test_hand_program_values():
+    layout = small_layout()
+    builder = model.ProgramBuilder(layout)
+    builder.emit(LOAD, 0x10, 10, AGE_STATIC, 11)
+    builder.emit(ADD, 0x11, 2, AGE_STATIC, 12)
+    builder.emit(SUB, 0x20, 1, 1, 13)
+    builder.emit(LOAD, 0xE0, 4, 0, 14, write_row=0x20)
+    builder.emit(HOLD, 0x10, 0, AGE_STATIC, 15)
+    case = one_lane_case(builder, layout, start_date=500)
+    result = model.play_case(case)
+    date = 501
+    values = [70, 80, 71, 12, 12]
+    signatures = [11, 12, 13, 3000, 15]
+    for step, record in enumerate(result.records[0].steps):
+        assert record.results[0] == CODE_A * values[step] + signatures[step] + date
+    assert result.fault_cause == 0
+    assert result.expected[0][0][0x20] == model.row_word(date, model.encode(12, 3000, date))
+
+
+def test_every_lane_result_is_a_codeword():
+    rng = random.Random(2)
+    case = model.build_case(rng, "unit", steps=96, runs=3, inputs=6, delayed=2)
+    result = model.play_case(case)
+    assert model.codeword_errors(case, result) == []
+    for record in result.records:
+        assert record.first_mismatch == -1
+        assert [step.signature for step in record.steps] == case.reference[:96]
+    assert result.fault_cause == 0
+
+
+def test_builder_refuses_out_of_range():
+    builder = model.ProgramBuilder(small_layout())
+    with pytest.raises(ValueError):
+        builder.emit(ADD, 0x10, 1, AGE_STATIC, 1)
+    with pytest.raises(ValueError):
+        builder.emit(LOAD, 0x12, 2, AGE_STATIC, 1)
+    builder.emit(LOAD, 0x12, 1, AGE_STATIC, 1)
+    with pytest.raises(ValueError):
+        builder.emit(ADD, 0x12, 1, AGE_STATIC, 1)
+    builder.emit(LOAD, 0xE0, 1, 0, 1)
+    with pytest.raises(ValueError):
+        builder.emit(SUB, 0x11, 1, AGE_STATIC, 1)
+    with pytest.raises(ValueError):
+        builder.emit(LOAD, 0xE0, 10, 0, 1, write_row=0x20)
+    with pytest.raises(ValueError):
+        builder.emit(LOAD, 0xE0, 1, 0, 2**24)
+
+
+# Dates
+
+def test_date_correction_across_wrap():
+    for written in range(65530, 65536):
+        for age in (1, 2):
+            date = (written + age) & model.DATE_MASK
+            codeword = model.encode(77, 555, written)
+            corrected = (codeword + model.date_correction(age, date)) & model.CODE_MASK
+            assert corrected == model.encode(77, 555, date)
+
+
+def test_wrap_case_reads_ages_one_and_two_without_fault():
+    rng = random.Random(3)
+    case = model.build_case(rng, "unit", steps=64, runs=4, inputs=6, delayed=4, start_date=65533)
+    assert [case.run_date(run) for run in range(4)] == [65534, 65535, 0, 1]
+    ages = {model.Operation.unpack(word).age for program in case.programs for word in program[:64]}
+    assert {0, 1, 2, AGE_STATIC} <= ages
+    result = model.play_case(case)
+    assert result.fault_cause == 0
+    assert model.codeword_errors(case, result) == []
+
+
+def skipped_update_case():
+    layout = small_layout()
+    builder = model.ProgramBuilder(layout)
+    builder.emit(LOAD, 0x20, 3, 1, 100)
+    builder.emit(ADD, 0xE0, 1, 0, 200)
+    builder.emit(LOAD, 0x10, 1, AGE_STATIC, 0, write_row=0x20)
+    return one_lane_case(builder, layout, start_date=40, runs=2)
+
+
+def test_skipped_update_is_caught_by_signature():
+    case = skipped_update_case()
+    assert model.play_case(case).fault_cause == 0
+    result = model.play_case(case, skipped_writes={(0, 2)})
+    assert result.records[0].matched
+    assert result.records[1].first_mismatch == 0
+    assert result.records[1].date_faults == 1
+
+
+# Hazard window and banks
+
+@pytest.mark.parametrize("distance", range(1, 8))
+def test_hazard_window(distance):
+    layout = small_layout()
+    builder = model.ProgramBuilder(layout)
+    builder.emit(LOAD, 0x10, 1, AGE_STATIC, 0, write_row=0x20)
+    for _ in range(distance - 1):
+        builder.emit(HOLD, 0x11, 0, AGE_STATIC, 5)
+    builder.emit(LOAD, 0x20, 1, 0, 6)
+    result = model.play_case(one_lane_case(builder, layout, start_date=9))
+    assert bool(result.records[0].hazard_faults) == (distance <= model.HAZARD_WINDOW)
+
+
+def test_input_banks():
+    chip = model.Chip(lanes=1)
+    assert not chip.write_variable(0, 0xE4, 1)
+    assert chip.write_variable(0, 0xF4, 11)
+    chip.commit()
+    assert not chip.write_variable(0, 0xF4, 12)
+    chip.run()
+    assert chip.active_bank == 1
+    assert chip.read_variable(0, 0xE4) == 11
+    assert model.program_row(0xE4, 1) == model.program_row(0xF4, 1) == 0xF4
+    assert chip.write_variable(0, 0xF4, 13)
+    assert chip.lanes[0].store[0xE4] == 13
+
+
+# Committed cases
+
+def test_committed_cases_are_current(tmp_path):
+    committed = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    gen_cases.generate(tmp_path)
+    assert gen_cases.same_tree(tmp_path, committed)

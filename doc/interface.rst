@@ -154,7 +154,7 @@ Address Name          Type Reset     Fields
 0x05    COMMIT        WO   --        writing 1 to bit 0 requests a bank swap
 0x06    OUTPUT_ENABLE RW   0         7:0 one enable for each vital output
 0x07    SIGNATURE     RO   0         30:0 the running signature after the last completed run
-0x08    RUN_COUNT     RO   0         15:0 runs completed with a matching signature, wraps
+0x08    RUN_COUNT     RO   0         15:0 runs whose last step matched its reference, wraps
 0x09    FLAG_CLEAR    WO   --        writing 1 to bit 0 clears WRITE_REJECTED
 0x0A    RUN_CYCLES    RO   0         15:0 cycles of the last run, 31:16 steps it issued in each lane
 ======= ============= ==== ========= =========================================================
@@ -249,7 +249,7 @@ A codeword is ``A*x + B + D``, 48 bits, with A = 2147483629 (2^31 - 19), x the
 16-bit value, B the variable's static signature and D the date. A variable row
 holds the codeword and, in bits 63:48, the date at which it was written.
 Constants are stored without the date term (``A*x + B``) and read with the
-static age code.
+static age code. Their write-date field is not checked and is written as 0.
 
 Operation word:
 
@@ -275,10 +275,11 @@ computes, modulo 2^48:
   SUB: ``r = acc - p + E + k*D``; HOLD: ``r = acc + E``; with E the correction;
 * ``acc = r``, and if WRITE_EN the row WRITE gets r with the date D.
 
-HOLD reads no variable and ignores READ and AGE. Unless the opcode is HOLD or
+HOLD reads no variable and ignores READ and AGE, so it takes part in neither
+the date check nor the hazard check. Unless the opcode is HOLD or
 the age is static, ``(D - Dw) mod 2^16`` must
 equal the age, or the lane's DATE cause is set. Program rows 0xE0 to 0xFF read
-and write the active bank.
+and write the active bank. The hazard check compares physical rows.
 
 The signature unit forms, for every step i, ``T = (sum of the lanes' r -
 LANES*D) mod 2^50``, ``R = T mod A`` and ``S_i = (S_(i-1) + R) mod A`` with
@@ -292,7 +293,8 @@ occurs every ``2^(10 + TICK_SEL)`` cycles (TICK_SEL above 10 counts as 10):
 from 131072 Hz down to 128 Hz. At a tick with RUN_ENABLE set the date D
 increments (modulo 2^16), a pending bank swap takes place, and a run issues
 steps 0 to LAST_STEP, one step a cycle in every lane. With RUN_ENABLE clear
-nothing happens at a tick. The run ends, and BUSY clears, 11 cycles after the
+no run starts at a tick, and once ARMED the checker then latches
+MISSED_RUN (see *Health*). The run ends, and BUSY clears, 11 cycles after the
 program read of its last step, once that step has been compared. A run of 256
 steps thus takes 270 cycles from the tick, so every TICK_SEL leaves time
 between runs.

@@ -58,9 +58,15 @@ and every stored variable, is ``A*z + Bz + D`` with the current date, where
   ``Ba ± k*Bx`` stays below 2^33 in magnitude and E can always bring the
   result's signature back below 2^24.
 
-Values x must stay in 0 to 65535. A result outside that range wraps modulo
-2^48, which changes its residue by a non-zero multiple of ``2^48 mod A``, so
-the checker sees it.
+Values x must stay in 0 to 65535, and the program compiler proves that by
+range analysis before it emits a program. A negative result wraps modulo
+2^48, which changes its residue by ``2^48 mod A``, so the checker sees it. A
+result from 65536 to 131071 still fits in 48 bits with its residue intact,
+so the checker does not see it. The bound is the compiler's job.
+
+The accumulator keeps its value from one run to the next and is 0 after
+reset. A program therefore starts with LOAD. A run that starts with ADD, SUB
+or HOLD carries the previous run's date term and fails its signature.
 
 Signature
 ~~~~~~~~~
@@ -115,7 +121,9 @@ step issued n cycles after a writing step reads at that step's edge n + 2,
 while the write lands at edge 7. For n of 1 to 4 the read comes first, and for
 n = 5 both meet on the same edge. The lane therefore compares each read row
 with the write rows of the five steps ahead of it in its pipeline and sets
-HAZARD on a match. Port A never reads the row that port B writes in the same
+HAZARD on a match. The compare uses physical rows, after the bank mapping, so
+rows 0xE5 and 0xF5 are the same row. A HOLD step reads nothing and is not
+compared. Port A never reads the row that port B writes in the same
 cycle except inside that window.
 
 Units

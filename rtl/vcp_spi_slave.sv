@@ -26,7 +26,6 @@ module vcp_spi_slave
   localparam int PAD_WIDTH = SHIFT_WIDTH - RESPONSE_BITS;
 
   logic                   frame_reset_n;
-  logic                   arm_set;
   logic                   armed;
   logic [COUNT_WIDTH-1:0] bit_count;
   logic [SHIFT_WIDTH-1:0] shift_register;
@@ -40,15 +39,15 @@ module vcp_spi_slave
   assign frame_reset_n = rst_n & (test_mode | ~spi_cs_n);
 
   // armed flag
-  // Set by the level of spi_cs_n rather than its edge, so the first frame after
-  // reset is decoded when CS stayed high through the reset. A frame that began
-  // after rst_n cleared the flag with CS low is dropped. Not scanned.
-  assign arm_set = rst_n & spi_cs_n;
-
-  always_ff @(posedge spi_clk or negedge rst_n or posedge arm_set) begin
+  // Set as spi_cs_n falls with rst_n high, cleared by rst_n. A frame that was
+  // running when rst_n pulsed stays unarmed until CS has been high again, so
+  // its tail is never decoded. For every legal frame this matches a flag set
+  // while CS is high, and it needs no cell with both a set and a clear, which
+  // the library lacks. Not scanned.
+  always_ff @(negedge spi_cs_n or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (arm_set) begin
+    end else begin
       armed <= 1'b1;
     end
   end

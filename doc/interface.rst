@@ -389,10 +389,12 @@ Scan. In the test modes the registers form eight chains in four groups of two
 pulses on every fourth ``tck`` rising edge, group N on the edge after group
 N-1, so every group shifts at 25 MHz. ``scan_en`` is sampled once per frame of
 four ``tck`` edges, and a change takes effect at the next frame boundary after
-one frame with no pulses. In capture every group pulses on the same edge once
-a frame. ``scan_in`` and ``scan_out`` are timed at 18 ns against the group
+one frame with no pulses. In capture every group pulses once a frame, on the
+edge on which group 3 pulses in shift (the frame's last edge). ``scan_in`` and ``scan_out`` are timed at 18 ns against the group
 clock. In the test modes ``mbist_done`` is high in the ``tck`` period that
-ends with group 0's edge, so the tester can find the frame phase. The phase
-counter leaves reset on the second ``tck`` edge after ``rst_n`` rises, in
-every mode. A chain's length and order are given by the scan description
+ends with the frame's first edge (group 0's edge in shift), in shift and
+capture alike, so the tester can find the frame phase. The phase counter
+leaves reset on the second ``tck`` edge after ``rst_n`` rises, in every mode,
+and the third ``tck`` edge after ``rst_n`` rises ends a frame. The frame after
+reset carries no pulses if ``scan_en`` is high. A chain's length and order are given by the scan description
 that the flow writes.

@@ -252,8 +252,10 @@ The scan check counts this on the netlist.
 
 Functional clock gates (``vcp_clock_gate``, test enable on the sampled
 ``scan_en``) sit below the group roots, one per register bank that loads
-rarely: each lane's datapath outside runs, the host interface's request and
-data registers, and the collars outside the self-test.
+rarely: each lane's datapath outside runs, host accesses and the self-test,
+and the host interface's request and data registers. The collars have few
+registers and no gate of their own; the registers at the SRAM pins that they
+compare are in the owning unit, which clocks them during the self-test.
 
 Modes and test logic
 --------------------
@@ -267,7 +269,8 @@ Mode         test_mode scan_en mbist_en Clocks timed
 ``capture``  1         0       0        ``tck`` 10 ns, groups 40 ns, together
 ============ ========= ======= ======== ====================================
 
-``scan_en`` is sampled once per four-edge frame on group 3's clock. A change
+In capture every group pulses on the frame's last edge, the one that group 3
+takes in shift. ``scan_en`` is sampled once per four-edge frame on that edge. A change
 takes effect at the next frame boundary, and the phase gates leave one frame
 without pulses after it, so no group shifts once too often or too few times.
 The internal scan enable is forced low while ``test_mode`` is low.

@@ -1,0 +1,186 @@
+# SRAM placement, halos and blockages
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db [file join $results_dir 2_pads.odb]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc to_dbu {microns} {
+  return [expr {int(round($microns * $::dbu))}]
+}
+
+# Every signal pin of the kit's SRAMs must lie on the bottom edge, since
+# the orientations in the settings assume it.
+proc check_pins_on_bottom {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] != 0} {
+          error "[$master getName] pin [$mterm getName] is not on the bottom edge"
+        }
+      }
+    }
+  }
+}
+
+# Find the SRAMs by master, and tell them apart by instance path
+set program {}
+set var_high {}
+set var_low {}
+set reference {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $sram_masters} {
+    continue
+  }
+  set name [$inst getName]
+  set lane -1
+  regexp {gen_lane\\?\[(\d+)\\?\]} $name -> lane
+  if {[string match $macro_pattern_program $name]} {
+    dict set program $lane $inst
+  } elseif {[string match $macro_pattern_var_high $name]} {
+    dict set var_high $lane $inst
+  } elseif {[string match $macro_pattern_var_low $name]} {
+    dict set var_low $lane $inst
+  } elseif {[string match $macro_pattern_reference $name]} {
+    lappend reference $inst
+  } else {
+    error "SRAM $name has no place in the floorplan"
+  }
+  check_pins_on_bottom $master
+}
+set lanes [dict size $program]
+if {$lanes < 2 || [dict size $var_high] != $lanes || [dict size $var_low] != $lanes || [llength $reference] != 1} {
+  error "expected one program and two variable SRAMs per lane and one reference SRAM"
+}
+puts "found $lanes lanes of SRAMs and the reference SRAM"
+
+proc width_of {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+}
+proc height_of {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
+}
+proc snap_x {x} {
+  return [expr {round($x / $::site_width) * $::site_width}]
+}
+proc snap_y {y} {
+  return [expr {$::core_lly + round(($y - $::core_lly) / $::row_height) * $::row_height}]
+}
+
+# Tier heights and bands
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set column_width [expr {$core_width / $lanes}]
+set program_height [height_of [dict get $program 0]]
+set var_height [height_of [dict get $var_high 0]]
+set tiers_height [expr {$program_height + 2 * $var_height + 3 * $halo_other_edge + 3 * $halo_pin_edge}]
+set band_total [expr {$core_height - $tiers_height}]
+if {$band_total < 150.0} {
+  error "core height $core_height leaves only $band_total um for the logic bands"
+}
+set datapath_band [expr {$band_total * $datapath_band_share}]
+set low_y [snap_y [expr {$core_lly + $halo_other_edge}]]
+set high_y [snap_y [expr {$low_y + $var_height + 2 * $halo_pin_edge + $datapath_band}]]
+set program_y [expr {$core_ury - $halo_other_edge - $program_height}]
+set program_y [expr {$core_lly + floor(($program_y - $core_lly) / $row_height) * $row_height}]
+puts [format "datapath band %.1f um, upper band %.1f um" $datapath_band [expr {$band_total - $datapath_band}]]
+
+# Variable SRAMs centred in their lane's column
+set placements {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set centre [expr {$core_llx + ($lane + 0.5) * $column_width}]
+  set inst [dict get $var_low $lane]
+  lappend placements $inst [snap_x [expr {$centre - [width_of $inst] / 2.0}]] $low_y $macro_orient_var_low
+  set inst [dict get $var_high $lane]
+  lappend placements $inst [snap_x [expr {$centre - [width_of $inst] / 2.0}]] $high_y $macro_orient_var_high
+}
+
+# Program SRAMs along the top. The reference SRAM joins lane 1's, and that
+# pair is centred on the core, so the gaps on either side stay equal.
+set middle_lane [expr {$lanes / 2}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set inst [dict get $program $lane]
+  if {$lane == $middle_lane} {
+    set ref_inst [lindex $reference 0]
+    set pair_width [expr {[width_of $inst] + 2 * $halo_other_edge + [width_of $ref_inst]}]
+    set x [snap_x [expr {$core_llx + ($core_width - $pair_width) / 2.0}]]
+    lappend placements $inst $x $program_y $macro_orient_program
+    set ref_x [snap_x [expr {$x + [width_of $inst] + 2 * $halo_other_edge}]]
+    set ref_y [expr {$program_y + $program_height - [height_of $ref_inst]}]
+    lappend placements $ref_inst $ref_x $ref_y $macro_orient_reference
+  } else {
+    set centre [expr {$core_llx + ($lane + 0.5) * $column_width}]
+    lappend placements $inst [snap_x [expr {$centre - [width_of $inst] / 2.0}]] $program_y $macro_orient_program
+  }
+}
+
+foreach {inst x y orient} $placements {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "%-48s %s at %.2f %.2f" [$inst getName] $orient $x $y]
+}
+
+# No rows under the SRAMs, so no rails run through them
+cut_rows -halo_width_x $halo_other_edge -halo_width_y $halo_other_edge
+
+# Halos as hard blockages: 20 um on the pin edge, 10 um elsewhere
+set halo_boxes {}
+foreach {inst x y orient} $placements {
+  set bottom $halo_other_edge
+  set top $halo_other_edge
+  if {$orient eq "R0"} {
+    set bottom $halo_pin_edge
+  } else {
+    set top $halo_pin_edge
+  }
+  set x1 [expr {max($core_llx, $x - $halo_other_edge)}]
+  set y1 [expr {max($core_lly, $y - $bottom)}]
+  set x2 [expr {min($core_urx, $x + [width_of $inst] + $halo_other_edge)}]
+  set y2 [expr {min($core_ury, $y + [height_of $inst] + $top)}]
+  odb::dbBlockage_create $block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2] $inst
+  lappend halo_boxes [list $x1 $y1 $x2 $y2]
+}
+
+# Soft blockages at both ends of every gap in a tier
+set tiers [list \
+  [list $low_y [expr {$low_y + $var_height}]] \
+  [list $high_y [expr {$high_y + $var_height}]] \
+  [list $program_y [expr {$program_y + $program_height}]]]
+set mouths 0
+foreach tier $tiers {
+  lassign $tier tier_bottom tier_top
+  set row_boxes {}
+  foreach box $halo_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$y1 < $tier_top && $y2 > $tier_bottom} {
+      lappend row_boxes $box
+    }
+  }
+  set row_boxes [lsort -real -index 0 $row_boxes]
+  set gap_y1 [tcl::mathfunc::min {*}[lmap box $row_boxes {lindex $box 1}]]
+  set gap_y2 [tcl::mathfunc::max {*}[lmap box $row_boxes {lindex $box 3}]]
+  set edges [list $core_llx]
+  foreach box $row_boxes {
+    lappend edges [lindex $box 0] [lindex $box 2]
+  }
+  lappend edges $core_urx
+  foreach {left right} $edges {
+    if {$right - $left < 2 * $halo_pin_edge} {
+      continue
+    }
+    foreach {y1 y2} [list $gap_y1 [expr {$gap_y1 + $gap_mouth_depth}] [expr {$gap_y2 - $gap_mouth_depth}] $gap_y2] {
+      set blockage [odb::dbBlockage_create $block [to_dbu $left] [to_dbu $y1] [to_dbu $right] [to_dbu $y2]]
+      $blockage setSoft
+      incr mouths
+    }
+  }
+}
+puts "placed [expr {[llength $placements] / 4}] SRAMs with their halos and $mouths soft blockages"
+
+write_db [file join $results_dir 3_macros.odb]
+write_def [file join $results_dir 3_macros.def]

@@ -1,0 +1,235 @@
+# Layout settings of vcp_chip, by stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Inputs and results
+set results_dir [setting_from_env VCP_RESULTS [file join $repo_dir build vcp_chip]]
+set netlist_file [setting_from_env VCP_NETLIST [file join $results_dir synth.v]]
+set sdc_file [setting_from_env VCP_SDC [file join $repo_dir constraints vcp_func.sdc]]
+set top_module vcp_chip
+
+# Libraries
+set kit_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set tech_lef [file join $kit_dir sg13g2_stdcell lef sg13g2_tech.lef]
+set sram_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set cell_lefs [list \
+  [file join $kit_dir sg13g2_stdcell lef sg13g2_stdcell.lef] \
+  [file join $kit_dir sg13g2_io lef sg13g2_io.lef]]
+set slow_libs [list \
+  [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib] \
+  [file join $kit_dir sg13g2_io lib sg13g2_io_slow_1p08V_3p0V_125C.lib]]
+foreach master $sram_masters {
+  lappend cell_lefs [file join $kit_dir sg13g2_sram lef $master.lef]
+  lappend slow_libs [file join $kit_dir sg13g2_sram lib ${master}_slow_1p08V_125C.lib]
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+#
+# Utilization counts standard cells and SRAMs over the core area, on the
+# synthesized netlist with its flops already swapped to scan flops.
+#
+#   SRAMs: 3 x 784.48 x 118.78 + 6 x 702.83 x 136.97 + 416.64 x 118.78
+#          = 279,542 + 577,600 + 49,489 = 906,630 um2
+#   cells: std_cell_area_um2 below, from the synthesis report plus the
+#          growth of every swapped flop (sg13g2_dfrbpq_1 12.96 x 3.78 to
+#          sg13g2_sdfrbpq_1 16.8 x 3.78, 14.5 um2 each)
+#   core area Ac = (cells + SRAMs) / 0.52
+#
+# Each side of the die holds, from the edge inwards, 70 um for the seal ring
+# and its spacing, the 70 um bond pad, the 180 um pad cell and 30 um for the
+# core supply ring (m = 350 um). With a 3:1 die, W + 2m = 3 (H + 2m), so the
+# core width is W = 3H + 4m and Ac = H (3H + 4m), which gives
+#
+#   H = (sqrt(16 m^2 + 12 Ac) - 4 m) / 6
+#
+# Example with the first estimate of 0.46 mm2 of cells: Ac = 2.63 mm2,
+# H = 732 um, W = 3595 um, die 4295 x 1432 um.
+# ---------------------------------------------------------------------------
+set std_cell_area_um2 460000.0
+set sram_area_um2 906630.0
+set target_utilization 0.52
+set utilization_tolerance 0.04
+set ring_margin_um 350.0
+set die_aspect 3.0
+
+set site_width 0.48
+set row_height 3.78
+set core_area_um2 [expr {($std_cell_area_um2 + $sram_area_um2) / $target_utilization}]
+set core_height_estimate [expr {(sqrt(16.0 * $ring_margin_um ** 2 + 12.0 * $core_area_um2) - 4.0 * $ring_margin_um) / 6.0}]
+
+# The die is rounded up to whole microns for the 1 um pad fillers. The core
+# starts on the first site and row past the margin and ends on the last
+# whole site and row that keeps the margin.
+set die_height [expr {ceil($core_height_estimate + 2.0 * $ring_margin_um)}]
+set die_width [expr {$die_aspect * $die_height}]
+set core_llx [expr {ceil($ring_margin_um / $site_width) * $site_width}]
+set core_lly [expr {ceil($ring_margin_um / $row_height) * $row_height}]
+set core_sites [expr {int(floor(($die_width - $ring_margin_um - $core_llx) / $site_width))}]
+set core_rows [expr {int(floor(($die_height - $ring_margin_um - $core_lly) / $row_height))}]
+set core_urx [expr {$core_llx + $core_sites * $site_width}]
+set core_ury [expr {$core_lly + $core_rows * $row_height}]
+set core_site CoreSite
+
+# Routing tracks: the cells' own grid, not the LEF pitch
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Signal routing layers
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+
+# ---------------------------------------------------------------------------
+# Pad ring
+# ---------------------------------------------------------------------------
+# Pad cells start 140 um inside the die: seal ring zone and bond pad.
+set pad_ring_offset 140.0
+set pad_depth 180.0
+set pad_corner_master sg13g2_Corner
+set pad_filler_masters {
+  sg13g2_Filler10000
+  sg13g2_Filler4000
+  sg13g2_Filler2000
+  sg13g2_Filler1000
+  sg13g2_Filler400
+  sg13g2_Filler200
+}
+
+# North and south run west to east, west and east run south to north.
+# Core supply pairs sit near 1/6, 1/2 and 5/6 of each long edge. The vital
+# outputs gather around the middle, above the output unit, and each scan
+# pair sits below the lane whose group it belongs to.
+set pads_north {
+  u_pad_iovdd_n0 u_pad_iovss_n0 u_pad_vdd_n0 u_pad_vss_n0
+  u_pad_vital_out_0 u_pad_vital_out_1 u_pad_vital_out_2 u_pad_vital_out_3
+  u_pad_iovdd_n1 u_pad_vdd_n1 u_pad_vss_n1 u_pad_iovss_n1
+  u_pad_vital_out_4 u_pad_vital_out_5 u_pad_vital_out_6 u_pad_vital_out_7
+  u_pad_fault_n u_pad_vdd_n2 u_pad_vss_n2 u_pad_iovdd_n2 u_pad_iovss_n2
+}
+set pads_south {
+  u_pad_iovdd_s0 u_pad_iovss_s0 u_pad_vdd_s0 u_pad_vss_s0
+  u_pad_scan_in_0 u_pad_scan_out_0 u_pad_scan_in_1 u_pad_scan_out_1
+  u_pad_scan_en u_pad_test_mode u_pad_iovdd_s1
+  u_pad_scan_in_2 u_pad_scan_out_2 u_pad_scan_in_3 u_pad_scan_out_3
+  u_pad_vdd_s1 u_pad_vss_s1
+  u_pad_scan_in_6 u_pad_scan_out_6 u_pad_scan_in_7 u_pad_scan_out_7
+  u_pad_iovss_s1 u_pad_mbist_en u_pad_mbist_done u_pad_mbist_fail
+  u_pad_scan_in_4 u_pad_scan_out_4 u_pad_scan_in_5 u_pad_scan_out_5
+  u_pad_vdd_s2 u_pad_vss_s2 u_pad_iovdd_s2 u_pad_iovss_s2
+}
+set pads_west {
+  u_pad_spi_miso u_pad_spi_mosi u_pad_iovdd_w0 u_pad_spi_cs_n
+  u_pad_spi_sck u_pad_iovss_w0 u_pad_clk u_pad_rst_n
+}
+set pads_east {
+  u_pad_iovdd_e0 u_pad_tck u_pad_iovss_e0
+}
+
+# ---------------------------------------------------------------------------
+# Macros
+#
+# Three tiers, one column per lane. The kit's SRAMs have every signal pin on
+# the bottom edge in R0, so R0 faces the pins down and MX faces them up.
+#
+#   top:    program SRAMs, R0; the reference SRAM to the right of lane 1's
+#   middle: upper variable SRAMs (u_var_high), R0, centred in the column
+#   bottom: lower variable SRAMs (u_var_low), MX, centred in the column
+#
+# Tier heights 118.78 + 136.97 + 136.97 and halos 10 + 20 + 20 + 10 + 20 + 10
+# take 482.7 um. The rest of the core height is shared between the datapath
+# band (between the variable SRAMs) and the upper band (below the program
+# SRAMs) in the ratio 150 : 120.
+# ---------------------------------------------------------------------------
+set macro_pattern_program {*u_program*}
+set macro_pattern_var_high {*u_var_high*}
+set macro_pattern_var_low {*u_var_low*}
+set macro_pattern_reference {*u_reference*}
+set macro_orient_program R0
+set macro_orient_var_high R0
+set macro_orient_var_low MX
+set macro_orient_reference R0
+set halo_pin_edge 20.0
+set halo_other_edge 10.0
+set datapath_band_share [expr {150.0 / 270.0}]
+
+# Soft blockages reach this far into the bands from each gap between SRAMs
+# of a tier, so vertical routes have a clear mouth.
+set gap_mouth_depth 20.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+#
+# The core ring sits in the 30 um between core and pads: 4 + 7 + 5 + 7 =
+# 23 um, which leaves 7 um to the pad cells. TopMetal2 wires as long as the
+# core need 5 um of spacing.
+# ---------------------------------------------------------------------------
+set ring_layers {TopMetal2 TopMetal1}
+set ring_width 7.0
+set ring_spacing 5.0
+set ring_core_offset 4.0
+set pad_link_width 20.0
+set rail_width 0.44
+
+# Over the standard cells the Metal1 rails join TopMetal1 directly. Metal5
+# straps there would run along the rails and block their via stacks
+# (PDN-0179), and Metal5 is the only signal layer over the SRAMs, so the
+# core grid keeps its Metal5 straps to the SRAMs.
+set strap_topmetal1_width 5.0
+set strap_topmetal1_pitch 120.0
+set strap_topmetal1_offset 30.0
+set strap_topmetal2_width 5.0
+set strap_topmetal2_pitch 90.72
+set strap_topmetal2_offset 30.24
+
+# SRAM grid: Metal5 straps across the Metal4 supply pins, about three per
+# supply pin length, and joined to TopMetal1 above.
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+set sram_strap_offset 4.0
+
+# ---------------------------------------------------------------------------
+# Scan flop swap
+# ---------------------------------------------------------------------------
+set scan_flop_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Flops that stay out of the chains, as glob patterns on instance names
+set scan_exclude_patterns {
+  *u_clock_ctrl*phase*
+  *u_clock_ctrl*scan_en*
+  *first_stage*
+  *u_spi*armed*
+  *u_checker*test_entry*
+}
+
+# SCD and SCE are tied low until the chains are stitched. One tie cell feeds
+# four flops, so it drives eight pins, the kit's fanout limit.
+set scan_tie_master sg13g2_tielo
+set scan_tie_pin L_LO
+set scan_flops_per_tie 4
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+set place_density 0.60
+set place_derate_late 1.05
+set place_derate_early 0.95
+set wire_rc_signal_layer Metal3
+set wire_rc_clock_layer Metal4

@@ -1,5 +1,6 @@
-// Host interface: brings each decoded SPI frame into clk, keeps the host
-// registers, posts memory requests to the sequencer and builds the response.
+// Host interface of the core. It brings each decoded SPI frame into clk, keeps
+// the host registers, posts memory requests to the sequencer and builds the
+// response.
 // A frame is taken when the synchronized request toggle moves and no earlier
 // request is still in progress, and it is decoded in the next cycle. The
 // response follows the status only while the synchronized spi_cs_n is high,

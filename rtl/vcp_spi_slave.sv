@@ -1,10 +1,9 @@
-// SPI slave of the host port.
-// A frame is 88 bits, MSB first, sampled on rising spi_clk. One shift register
-// carries both directions: the response leaves at its top through the MISO
-// register while MOSI bits enter at its bottom, and the 88th edge copies the
-// frame into the request registers and flips req_toggle. The frame logic has
-// no synchronizer, so it is held in reset while rst_n is low or spi_cs_n is
-// high and leaves reset only while SCK is idle.
+// SPI slave of the host port. Frames of 88 bits enter MSB first on rising
+// spi_clk through one shift register, which also carries the response out to
+// the MISO register, and the 88th edge copies the frame into the request
+// registers and flips req_toggle. The frame logic has no synchronizer, so it is
+// held in reset while rst_n is low or spi_cs_n is high and leaves reset only
+// while SCK is idle.
 module vcp_spi_slave
   import vcp_pkg::*;
 (
@@ -42,8 +41,8 @@ module vcp_spi_slave
   // Set as spi_cs_n falls with rst_n high, cleared by rst_n. A frame that was
   // running when rst_n pulsed stays unarmed until CS has been high again, so
   // its tail is never decoded. For every legal frame this matches a flag set
-  // while CS is high, and it needs no cell with both a set and a clear, which
-  // the library lacks. Not scanned.
+  // while CS is high, and it needs no flip-flop with both an asynchronous set
+  // and clear. Not scanned.
   always_ff @(negedge spi_cs_n or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -68,7 +67,7 @@ module vcp_spi_slave
 
   // shared shift register
   // The first edge loads response bits 78:0 above seven zeros and the first
-  // MOSI bit. The zeros reach the top on edges 81 to 87.
+  // MOSI bit. After 87 edges it holds the first 87 bits of the frame.
   always_ff @(posedge spi_clk or negedge frame_reset_n) begin
     if (!frame_reset_n) begin
       shift_register <= '0;

@@ -131,8 +131,11 @@ Bits      Field       Meaning
 
 A read request clears VALID when it is decoded. VALID is set, with the data,
 at the first response update after the read has been carried out, so the host
-polls with NOP frames. A request that is rejected sets REJECTED and leaves
-VALID clear; any accepted memory request or command clears REJECTED. A
+polls with NOP frames. A request that is rejected (a memory request, a DATE write or an unknown
+command) sets REJECTED and clears VALID. Any other accepted command except NOP
+clears REJECTED, and NOP changes no flag. ROW changes only when a read
+completes. Address bits 15:8 of register commands are ignored, and the
+write-only registers read as zero. A
 register read completes within 20 ``clk`` cycles of its frame's last edge. A
 memory read waits for the sequencer to be idle (see *Sharing*), at most one
 run.
@@ -212,7 +215,8 @@ Selector  Memory     Data                   Notes
 ========= ========== ====================== ================================================
 
 A memory request with a selector above 2, or with a lane at or above the
-number of lanes, is rejected. So is every memory request while ``mbist_en`` is
+number of lanes, is rejected, except that the lane field is ignored for the
+reference memory. So is every memory request while ``mbist_en`` is
 high.
 
 Input banks

@@ -306,8 +306,10 @@ even without a clock.
 
 The SPI frame logic has no synchronizer, because ``spi_sck`` runs only inside
 a frame and would lose the first bits. It is reset while ``rst_n`` is low or
-``spi_cs_n`` is high. The armed flag is cleared by ``rst_n`` and set while
-``spi_cs_n`` is high; a frame that starts unarmed is ignored, so a frame cut
+``spi_cs_n`` is high. The armed flag is cleared by ``rst_n`` and set by the
+falling edge of ``spi_cs_n``, which starts every frame. A flop with both an
+asynchronous set and clear would be needed to set it while CS is high, and
+the kit has none that suits. A frame that starts unarmed is ignored, so a frame cut
 by ``rst_n`` is never decoded. The decoded request and its toggle are reset by
 ``rst_n`` alone, with the request reset to NOP, so a toggle seen by the core
 during reset carries no action. In the test modes ``rst_n`` alone resets the

@@ -14,6 +14,7 @@
     "rtl/vcp_host_if.sv",
     "rtl/vcp_sequencer.sv",
     "rtl/vcp_mbist_collar.sv",
+    "rtl/vcp_lane_multiplier.sv",
     "rtl/vcp_lane.sv",
     "rtl/vcp_signature.sv",
     "rtl/vcp_checker.sv",
@@ -24,18 +25,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.45, "target_ns": 7.45},
-    {"port": "spi_sck", "period_ns": 50, "target_ns": 50},
-    {"port": "tck", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 7.45,
+      "target_ns": 7.45
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 50,
+      "target_ns": 50
+    },
+    {
+      "port": "tck",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "vcp_tb",
-    "files": ["tb/vcp_tb.sv"],
+    "files": [
+      "tb/vcp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vcp_model.py",
@@ -45,7 +68,15 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/vcp_func.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/vcp_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -7,6 +7,12 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # spi_sck
 create_clock -name spi_sck -period 50 [get_ports spi_sck]
 
+# spi_cs_n
+# The SPI armed flag is set by the falling edge of spi_cs_n, so the pin is also
+# a clock. A frame cycle takes at least 88 spi_sck periods plus 200 ns around
+# them, which gives the shortest period.
+create_clock -name spi_cs_n -period 4600 [get_ports spi_cs_n]
+
 # tck
 # tck may stop in these modes. It is still declared so that the phase counter
 # and its reset synchronizer stay timed, and no path leads from it to clk or
@@ -52,15 +58,21 @@ set_multicycle_path -hold 1 -to $vital_outputs
 set mbist_outputs [get_ports {mbist_done mbist_fail}]
 set_output_delay -clock clk -max [expr {0.5 * $clk_period}] $mbist_outputs
 set_output_delay -clock clk -min 0 $mbist_outputs
+# The self-test controller sets status_done in its terminal state and
+# status_fail as a sticky flag, so each changes at most once per self-test and
+# then holds until mbist_en falls. The 16 mA pad alone takes about 4.6 ns into
+# 10 pF, so the pins get two periods.
+set_multicycle_path -setup 2 -to $mbist_outputs
+# Hold of the two-cycle path above stays on the launch edge.
+set_multicycle_path -hold 1 -to $mbist_outputs
 
 # scan ports
-# scan_in is unread outside the test modes. It keeps a plain budget against clk
-# so that every input is constrained.
+# The scan ports carry nothing outside the test modes. They keep plain budgets
+# against clk so that every port is constrained.
 set_input_delay -clock clk -max [expr {0.5 * $clk_period}] [get_ports {scan_in[*]}]
 set_input_delay -clock clk -min 0 [get_ports {scan_in[*]}]
-# scan_out carries no defined value outside the test modes, where its own
-# budget against the group clocks applies.
-set_false_path -to [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0 [get_ports {scan_out[*]}]
 
 # reset
 # rst_n is asynchronous to every clock. It reaches the synchronizer chains, the
@@ -78,6 +90,10 @@ set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 # spi_cs_n arrives with the host's 22 ns input delay against spi_sck, so its
 # bound into the clk synchronizer is that delay plus one clk period.
 set_max_delay [expr {22 + $clk_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+# The armed flag rises at least 50 ns before the first spi_sck edge of a frame
+# and is read on the last, so one spi_sck period bounds it.
+set_max_delay 50 -ignore_clock_latency -from [get_clocks spi_cs_n] -to [get_clocks spi_sck]
+set_false_path -hold -from [get_clocks spi_cs_n] -to [get_clocks spi_sck]
 # The response changes only while the synchronized spi_cs_n is high, and the
 # slave loads it at least 50 ns after spi_cs_n falls. One clk period bounds it.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]

@@ -3,6 +3,12 @@
 # tck
 create_clock -name tck -period 10 [get_ports tck]
 
+# spi_cs_n
+# The SPI armed flag is set by the falling edge of spi_cs_n, which the tester
+# holds still in the scan modes. It is declared at the frame period so the flag
+# stays timed.
+create_clock -name spi_cs_n -period 4600 [get_ports spi_cs_n]
+
 # group clocks
 # Each phase gate passes one tck pulse in four. In shift group N takes rising
 # edge N of the frame, in capture every group takes the last one, where group 3
@@ -63,6 +69,12 @@ set_input_delay -clock tck_g3 -max 18 $group_3_inputs
 set_input_delay -clock tck_g3 -min 0 $group_3_inputs
 set_output_delay -clock tck_g3 -max 18 $group_3_outputs
 set_output_delay -clock tck_g3 -min 0 $group_3_outputs
+
+# armed flag
+# The flag moves only when spi_cs_n falls, and the tester holds spi_cs_n in the
+# scan modes. One group period bounds its path into the SPI registers.
+set_max_delay 40 -ignore_clock_latency -from [get_clocks spi_cs_n] -to [get_clocks tck_g3]
+set_false_path -hold -from [get_clocks spi_cs_n] -to [get_clocks tck_g3]
 
 # reset
 # In the scan modes rst_n drives the register resets directly. The tester moves

@@ -31,6 +31,20 @@ sdc = ["constraints/vcp_shift.sdc"]
 name = "capture"
 sdc = ["constraints/vcp_capture.sdc"]
 
+# The scan ports carry nothing outside the test modes, and the limits give them
+# no budget there. Half a clk period keeps them constrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.725]
+output_ns = [0.0, 0.0]
+
+# spi_cs_n clocks the SPI armed flag; its shortest cycle is one frame
+[[timing.clock]]
+name = "spi_cs_n"
+period_ns = 4600.0
+uncertainty_ns = [0.05, 0.225]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]

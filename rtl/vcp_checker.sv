@@ -8,7 +8,11 @@ module vcp_checker #(
   parameter int LANES = 3
 ) (
   input  logic             clk,
+  // The SRAM input registers take the core reset synchronously, the rest
+  // asynchronously.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic             rst_n_pin,
   input  logic             test_mode,
   input  logic             mbist_en,
@@ -26,7 +30,9 @@ module vcp_checker #(
   input  logic [1:0]       host_target,
   input  logic [7:0]       host_row,
   input  logic             host_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]      host_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]      host_rdata,
   input  logic             bist_active,
   input  logic             bist_port,
@@ -252,6 +258,8 @@ module vcp_checker #(
       run_matched <= run_passed;
       if (run_passed) begin
         armed <= 1'b1;
+      end
+      if (run_matched) begin
         run_count <= run_count + 1'b1;
       end
       if (tick) begin

@@ -43,22 +43,22 @@ foreach master $sram_masters {
 #
 #   SRAMs: 3 x 784.48 x 118.78 + 6 x 702.83 x 136.97 + 416.64 x 118.78
 #          = 279,542 + 577,600 + 49,489 = 906,630 um2
-#   cells: std_cell_area_um2 below, from the synthesis report plus the
-#          growth of every swapped flop (sg13g2_dfrbpq_1 12.96 x 3.78 to
-#          sg13g2_sdfrbpq_1 16.8 x 3.78, 14.5 um2 each)
-#   core area Ac = (cells + SRAMs) / 0.52
+#   cells: 430,330 um2, the first synthesis of the full RTL (22,333 cells,
+#          3,845 registers, 367,664 um2 without pads and SRAMs) after the
+#          scan swap (3,833 flops grow by 14.5 um2 each, plus 959 tie cells)
+#   core area Ac = (cells + SRAMs) / 0.52 = 2.571 mm2
 #
 # Each side of the die holds, from the edge inwards, 70 um for the seal ring
 # and its spacing, the 70 um bond pad, the 180 um pad cell and 30 um for the
 # core supply ring (m = 350 um). With a 3:1 die, W + 2m = 3 (H + 2m), so the
 # core width is W = 3H + 4m and Ac = H (3H + 4m), which gives
 #
-#   H = (sqrt(16 m^2 + 12 Ac) - 4 m) / 6
+#   H = (sqrt(16 m^2 + 12 Ac) - 4 m) / 6 = 721.4 um
 #
-# Example with the first estimate of 0.46 mm2 of cells: Ac = 2.63 mm2,
-# H = 732 um, W = 3595 um, die 4295 x 1432 um.
+# The die is then 1422 um high and 4266 um wide, and the core 190 rows
+# (718.2 um) by 7428 sites (3565.4 um), 2.561 mm2 at 52.2%.
 # ---------------------------------------------------------------------------
-set std_cell_area_um2 460000.0
+set std_cell_area_um2 430330.0
 set sram_area_um2 906630.0
 set target_utilization 0.52
 set utilization_tolerance 0.04
@@ -215,6 +215,7 @@ set scan_exclude_patterns {
   *u_clock_ctrl*phase*
   *u_clock_ctrl*scan_en*
   *first_stage*
+  *u_reset_sync*core_first*
   *u_spi*armed*
   *u_checker*test_entry*
 }

@@ -70,7 +70,13 @@ set_dont_touch $kept_cells
 
 read_sdc -read_dir [file dirname $sdc_file] $sdc_file
 
-synthesize -effort medium -stages $out_dir/stages
+# gatesyn applies case analysis at the pin alone and does not carry test_mode
+# through the clock and output multiplexers, so it would time tck paths that
+# the timer cuts in the functional mode. Those are cut here for synthesis only.
+set_false_path -from [get_clocks tck]
+set_false_path -to [get_clocks tck]
+
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 report_results > $out_dir/synth_results.txt

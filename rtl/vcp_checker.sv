@@ -3,7 +3,7 @@
 // its reference row at edge 9 and compare it with the running signature at
 // edge 11, where a difference latches the fault. Lane date and hazard faults,
 // a date tick without a matching run once armed, and the test-entry flag also
-// latch or force the fault. Only the core reset clears it.
+// latch or force the fault. Only a reset clears it.
 module vcp_checker #(
   parameter int LANES = 3
 ) (
@@ -309,23 +309,28 @@ module vcp_checker #(
 
   // test-entry flag
   // Left out of the scan chains, so a pass through a test mode cannot clear
-  // it. It is set asynchronously while test_mode or mbist_en is high. The
-  // clear also needs the rst_n pin low, because the reset synchronizer's
-  // second stage is scanned and can pulse the core reset when test_mode
-  // falls. The core reset follows the pin by two edges and the pin stays low
-  // for at least eight cycles, so the flag is already clear whenever the pin
-  // changes and the asynchronous pin cannot make it metastable.
+  // it. It is held active low because the kit's only flop with an
+  // asynchronous set is a scan flop, and the set then maps to the reset pin
+  // of a plain flop. It is set while test_mode or mbist_en is high. The clear
+  // also needs the rst_n pin low, because the reset synchronizer's second
+  // stage is scanned and can pulse the core reset when test_mode falls. The
+  // core reset follows the pin by two edges and the pin stays low for at
+  // least eight cycles, so the flag is already clear whenever the pin changes
+  // and the asynchronous pin cannot make it metastable.
   logic entry_set;
+  logic test_entry_n;
 
   assign entry_set = test_mode | mbist_en;
 
   always_ff @(posedge clk or posedge entry_set) begin
     if (entry_set) begin
-      test_entry <= 1'b1;
+      test_entry_n <= 1'b0;
     end else if (!rst_n && !rst_n_pin) begin
-      test_entry <= 1'b0;
+      test_entry_n <= 1'b1;
     end
   end
+
+  assign test_entry = ~test_entry_n;
 
   // health
   assign fault = fault_latched | test_entry;

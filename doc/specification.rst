@@ -326,7 +326,45 @@ same for the phase counter.
 Floorplan
 ---------
 
-To be derived from the first synthesis; see the flow scripts in flow/.
+The die is long and narrow, about 3:1, and keeps the previous part's 65-pad
+pinout: vital outputs and ``fault_n`` on the north edge, scan and test pins on
+the south edge, clock, reset and SPI on the west edge and ``tck`` on the east
+edge. The six core VDD/VSS pairs sit on the long edges and are the only core
+supply entry.
+
+Outline. The core is sized so that standard cells and SRAMs fill 52% of it,
+counted on the synthesized netlist after the scan swap. The ten SRAMs take
+906,630 um2, and the first complete synthesis gives 430,330 um2 of cells with
+scan flops and tie cells, so the core needs 2.571 mm2. Each side of the die
+carries 350 um outside the core: 70 um for the seal ring and its spacing, the
+70 um bond pad, the 180 um pad cell and 30 um for the core supply ring. With
+a 3:1 die, ``W = 3H + 4m`` for m = 350 um, so ``H = (sqrt(16m^2 + 12A) -
+4m)/6`` = 721 um for the core area A. The die is rounded to 4266 x 1422 um and
+the core is 190 rows of 7428 sites (3565 x 718 um, 52.2%). The flow computes
+these figures from the cell area, so they move slightly with the RTL until it
+is frozen.
+
+SRAMs. Ten strips of 417 to 785 um do not fit in two rows of a 3.6 mm core,
+so they stand in three tiers, one column per lane:
+
+* top row: the program SRAMs, R0, pins facing down, with the reference SRAM
+  beside lane 1's above the checker (the pair is wider than one lane column,
+  so it is centred on the core and lane 1's program SRAM sits about 200 um off
+  its column centre);
+* middle row: each lane's upper variable SRAM, R0, pins facing down;
+* bottom row: each lane's lower variable SRAM, MX, pins facing up.
+
+Each lane's datapath sits in the band between its two variable SRAMs, whose
+pins face each other. The tiers with their halos take 483 um of the core's
+718 um, which leaves a datapath band of 131 um and an upper band of 105 um for
+the sequencer, signature unit, checker, vital outputs and host interface.
+Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the
+gap mouths. Vertical routes cross a tier only in the gaps between SRAMs.
+
+Power. A core ring on TopMetal1 and TopMetal2 is fed by short links from the
+six long-edge core pad pairs. Metal1 rails join the TopMetal grid, and Metal5
+straps run over the SRAMs, crossing their Metal4 VDD!, VDDARRAY! and VSS!
+pins. Signals use Metal1 to Metal5.
 
 Budgets
 -------

@@ -30,7 +30,8 @@ module vcp_sequencer (
 );
 
   // The last step is compared by the checker 11 cycles after its program
-  // read, which is 13 cycles after the step was issued here.
+  // read, which is 13 cycles after the step was issued here. The count
+  // starts on the edge after that issue, so it runs for 12.
   localparam logic [3:0] DRAIN_CYCLES = 4'd12;
 
   logic       run_request;

@@ -287,21 +287,10 @@ module vcp_lane
   assign row_conflict[4] = variable_write_enable_b && (variable_address_b == variable_address);
   assign read_hazard = variable_read && !is_hold && (row_conflict != '0);
 
-  // Date term of the result, as a factor of D: 1 - k for LOAD, -k for ADD,
-  // k for SUB and 0 for HOLD.
-  logic signed [8:0] date_scale_next;
-
-  always_comb begin
-    unique case (opcode)
-      OPCODE_LOAD: date_scale_next = 9'sd1 - $signed({1'b0, scale});
-      OPCODE_ADD: date_scale_next = -$signed({1'b0, scale});
-      OPCODE_SUB: date_scale_next = $signed({1'b0, scale});
-      default: date_scale_next = '0;
-    endcase
-  end
-
   logic [7:0]        scale_2;
-  logic signed [8:0] date_scale_2;
+  logic [7:0]        date_scale_2;
+  logic              date_negative_2;
+  logic              date_load_2;
   logic              negate_2;
   logic              use_acc_2;
   logic              check_date_2;
@@ -313,6 +302,8 @@ module vcp_lane
     if (!rst_n) begin
       scale_2 <= '0;
       date_scale_2 <= '0;
+      date_negative_2 <= 1'b0;
+      date_load_2 <= 1'b0;
       negate_2 <= 1'b0;
       use_acc_2 <= 1'b0;
       check_date_2 <= 1'b0;
@@ -322,7 +313,9 @@ module vcp_lane
       write_row_2 <= '0;
     end else begin
       scale_2 <= is_hold ? 8'd0 : scale;
-      date_scale_2 <= date_scale_next;
+      date_scale_2 <= is_hold ? 8'd0 : scale;
+      date_negative_2 <= (opcode == OPCODE_LOAD) || (opcode == OPCODE_ADD);
+      date_load_2 <= (opcode == OPCODE_LOAD);
       negate_2 <= (opcode == OPCODE_SUB);
       use_acc_2 <= (opcode != OPCODE_LOAD);
       check_date_2 <= !is_hold && (age != AGE_STATIC);
@@ -428,7 +421,9 @@ module vcp_lane
   // Edge 3: variable word at the SRAM pins
   logic [63:0]       variable_word;
   logic [7:0]        scale_3;
-  logic signed [8:0] date_scale_3;
+  logic [7:0]        date_scale_3;
+  logic              date_negative_3;
+  logic              date_load_3;
   logic              negate_3;
   logic              use_acc_3;
   logic              check_date_3;
@@ -441,6 +436,8 @@ module vcp_lane
       variable_word <= '0;
       scale_3 <= '0;
       date_scale_3 <= '0;
+      date_negative_3 <= 1'b0;
+      date_load_3 <= 1'b0;
       negate_3 <= 1'b0;
       use_acc_3 <= 1'b0;
       check_date_3 <= 1'b0;
@@ -452,6 +449,8 @@ module vcp_lane
       variable_word <= {variable_read_high, variable_read_low};
       scale_3 <= scale_2;
       date_scale_3 <= date_scale_2;
+      date_negative_3 <= date_negative_2;
+      date_load_3 <= date_load_2;
       negate_3 <= negate_2;
       use_acc_3 <= use_acc_2;
       check_date_3 <= check_date_2;
@@ -462,7 +461,7 @@ module vcp_lane
     end
   end
 
-  // Edge 4: date correction, stored-date check, dynamic date term
+  // Edge 4: date correction, stored-date check and k*D
   // Across a wrap of the date (D below the age) the stored word carries
   // D - a + 65536, so the correction is a - 65536: the age in the low 16 bits
   // and ones above.
@@ -486,7 +485,9 @@ module vcp_lane
   assign date_mismatch = valid_3 && check_date_3 && ((date - stored_date) != 16'(age_3));
 
   logic [47:0]        corrected_4;
-  logic signed [25:0] date_term_4;
+  logic [23:0]        date_product_4;
+  logic               date_negative_4;
+  logic               date_load_4;
   logic [7:0]         scale_4;
   logic               negate_4;
   logic               use_acc_4;
@@ -495,7 +496,9 @@ module vcp_lane
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       corrected_4 <= '0;
-      date_term_4 <= '0;
+      date_product_4 <= '0;
+      date_negative_4 <= 1'b0;
+      date_load_4 <= 1'b0;
       scale_4 <= '0;
       negate_4 <= 1'b0;
       use_acc_4 <= 1'b0;
@@ -503,7 +506,9 @@ module vcp_lane
       write_row_4 <= '0;
     end else begin
       corrected_4 <= codeword + date_correction;
-      date_term_4 <= date_scale_3 * $signed({1'b0, date});
+      date_product_4 <= date_scale_3 * date;
+      date_negative_4 <= date_negative_3;
+      date_load_4 <= date_load_3;
       scale_4 <= scale_3;
       negate_4 <= negate_3;
       use_acc_4 <= use_acc_3;
@@ -525,6 +530,14 @@ module vcp_lane
     .product_carry(product_carry)
   );
 
+  // Dynamic date term: D - k*D for LOAD, -k*D for ADD, k*D for SUB and 0 for
+  // HOLD, whose scale was cleared at edge 2.
+  logic [47:0] date_term;
+  logic [47:0] load_date;
+
+  assign date_term = {24'd0, date_product_4} ^ {48{date_negative_4}};
+  assign load_date = date_load_4 ? {32'd0, date} : 48'd0;
+
   logic [47:0] product_sum_5;
   logic [47:0] product_carry_5;
   logic [47:0] correction_5;
@@ -542,7 +555,7 @@ module vcp_lane
     end else begin
       product_sum_5 <= product_sum ^ {48{negate_4}};
       product_carry_5 <= product_carry ^ {48{negate_4}};
-      correction_5 <= 48'($signed(correction_4)) + 48'(date_term_4);
+      correction_5 <= 48'($signed(correction_4)) + date_term + load_date + 48'(date_negative_4);
       negate_5 <= negate_4;
       use_acc_5 <= use_acc_4;
       write_row_5 <= write_row_4;

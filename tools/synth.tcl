@@ -75,6 +75,11 @@ read_sdc -read_dir [file dirname $sdc_file] $sdc_file
 # the timer cuts in the functional mode. Those are cut here for synthesis only.
 set_false_path -from [get_clocks tck]
 set_false_path -to [get_clocks tck]
+# For the same reason the test-mode reset bypass puts rst_n on the synchronous
+# reset of every register within its bound, which relaxed the whole clock. In
+# the functional modes rst_n only reaches the synchronizers and the
+# asynchronous clears, which layout repairs, so its paths are cut here too.
+set_false_path -from [get_ports rst_n]
 
 synthesize -effort high -stages $out_dir/stages
 

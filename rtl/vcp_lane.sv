@@ -288,7 +288,6 @@ module vcp_lane
   assign read_hazard = variable_read && !is_hold && (row_conflict != '0);
 
   logic [7:0]        scale_2;
-  logic [7:0]        date_scale_2;
   logic              date_negative_2;
   logic              date_load_2;
   logic              negate_2;
@@ -301,7 +300,6 @@ module vcp_lane
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_2 <= '0;
-      date_scale_2 <= '0;
       date_negative_2 <= 1'b0;
       date_load_2 <= 1'b0;
       negate_2 <= 1'b0;
@@ -313,7 +311,6 @@ module vcp_lane
       write_row_2 <= '0;
     end else begin
       scale_2 <= is_hold ? 8'd0 : scale;
-      date_scale_2 <= is_hold ? 8'd0 : scale;
       date_negative_2 <= (opcode == OPCODE_LOAD) || (opcode == OPCODE_ADD);
       date_load_2 <= (opcode == OPCODE_LOAD);
       negate_2 <= (opcode == OPCODE_SUB);
@@ -421,7 +418,6 @@ module vcp_lane
   // Edge 3: variable word at the SRAM pins
   logic [63:0]       variable_word;
   logic [7:0]        scale_3;
-  logic [7:0]        date_scale_3;
   logic              date_negative_3;
   logic              date_load_3;
   logic              negate_3;
@@ -435,7 +431,6 @@ module vcp_lane
     if (!rst_n) begin
       variable_word <= '0;
       scale_3 <= '0;
-      date_scale_3 <= '0;
       date_negative_3 <= 1'b0;
       date_load_3 <= 1'b0;
       negate_3 <= 1'b0;
@@ -448,7 +443,6 @@ module vcp_lane
     end else begin
       variable_word <= {variable_read_high, variable_read_low};
       scale_3 <= scale_2;
-      date_scale_3 <= date_scale_2;
       date_negative_3 <= date_negative_2;
       date_load_3 <= date_load_2;
       negate_3 <= negate_2;
@@ -506,7 +500,7 @@ module vcp_lane
       write_row_4 <= '0;
     end else begin
       corrected_4 <= codeword + date_correction;
-      date_product_4 <= date_scale_3 * date;
+      date_product_4 <= scale_3 * date;
       date_negative_4 <= date_negative_3;
       date_load_4 <= date_load_3;
       scale_4 <= scale_3;

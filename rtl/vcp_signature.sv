@@ -17,16 +17,19 @@ module vcp_signature
   output logic                sig_valid
 );
 
-  // Date terms of one step, -LANES*D modulo 2^50
+  // Date terms of one step, -LANES*D
   // D changes only at the start of a run, so the term is registered ahead of
-  // the lane sum and keeps it a plain add of registers.
-  logic [49:0] date_offset;
+  // the lane sum and keeps it a plain add of registers. It is kept just wide
+  // enough for its sign and extended in the sum.
+  localparam int OFFSET_WIDTH = 17 + $clog2(LANES);
+
+  logic [OFFSET_WIDTH-1:0] date_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       date_offset <= '0;
     end else begin
-      date_offset <= 50'd0 - 50'(LANES) * 50'(seq_date);
+      date_offset <= OFFSET_WIDTH'(0) - OFFSET_WIDTH'(LANES) * OFFSET_WIDTH'(seq_date);
     end
   end
 
@@ -34,7 +37,7 @@ module vcp_signature
   logic [49:0] lane_sum;
 
   always_comb begin
-    lane_sum = date_offset;
+    lane_sum = 50'($signed(date_offset));
     for (int lane = 0; lane < LANES; lane++) begin
       lane_sum = lane_sum + 50'(lane_result[48*lane+:48]);
     end

@@ -38,8 +38,8 @@ R10  A 25% rule with three points of slack let one group move 28% of the   S   E
      flops on one edge.                                                        the largest group may hold a quarter of the scan flops, rounded up.
 R11  The ring depth left out the bond pads and seal ring, so the core was  S   About 350 um per side outside the core, recomputed from the first        floorplan check in CI; outline derived in
      1.88 mm2 and utilization 73%.                                             synthesis.                                                               the specification
-R12  SRAM input hold of 0.85 to 1.1 ns at the slow corner against a 0.4 ns S   SRAM clock pins about 0.8 ns early, which also adds 0.8 ns to the read   post-tree timing; hold-buffer area script
-     clock-to-output needed delay cells worth the whole hold-buffer budget.    path.
+R12  SRAM input hold of 0.85 to 1.1 ns at the slow corner against a 0.4 ns S   SRAM clock pins about 0.8 ns early. That gives the read paths 0.8 ns     post-tree timing; hold-buffer area script
+     clock-to-output needed delay cells worth the whole hold-buffer budget.    more and takes it from the paths into the SRAM inputs.
 R13  The middle-row gaps at the core's ends were stated as 300 um.         M   Corrected to about 250 um at the ends and 500 um between SRAMs.          floorplan record
 ==== ===================================================================== === ======================================================================== ===========================================
 

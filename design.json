@@ -49,6 +49,7 @@
   "bench": {
     "top": "vcp_tb",
     "files": [
+      "tb/vcp_output_monitor.sv",
       "tb/vcp_tb.sv"
     ],
     "inc": [],
@@ -57,7 +58,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fault_latency",
+      "+test=reset_single",
+      "+test=reset_transfer",
+      "+test=reset_random",
+      "+test=stale",
+      "+test=review",
+      "+test=wrap",
+      "+test=missed_run",
+      "+test=hazard",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,11 +22,17 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers $ring_layers -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_core_offset -starts_with GROUND
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_metal5_width -pitch $strap_metal5_pitch \
+  -spacing $strap_metal5_spacing -offset 0 -starts_with GROUND -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_topmetal1_width \
   -pitch $strap_topmetal1_pitch -offset $strap_topmetal1_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_topmetal2_width \
   -pitch $strap_topmetal2_pitch -offset $strap_topmetal2_offset -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -fixed_vias $rail_stack_vias \
+  -split_cuts [list Metal2 $rail_stack_step Metal3 $rail_stack_step Metal4 $rail_stack_step] \
+  -ongrid {Metal2 Metal4}
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grid: Metal5 straps across the Metal4 supply pins
@@ -38,15 +44,18 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set core_box [$block getCoreArea]
+
 # Pad links. The kit's supply pads have no pin on their core edge, so
 # -connect_to_pads finds nothing. Each VSS pad gets a TopMetal1 stub down to
 # its innermost bus (2 to 20 um into the pad) and a via onto the VSS ring
 # wire. Each VDD pad gets a TopMetal2 stub from its VDD bus (24 to 38 um in)
 # onto the outer ring wire, which is VDD, so it crosses no other net.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set tech [[ord::get_db] getTech]
 set stub_width [expr {int($pad_link_width * $dbu)}]
+set clearance [expr {int($pad_link_clearance * $dbu)}]
 set ring_via ""
 foreach via [$block getVias] {
   if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
@@ -99,7 +108,6 @@ if {[$north_vdd yMin] < [$north_vss yMin]} {
   error "the VDD ring wire is inside the VSS one"
 }
 
-set core_box [$block getCoreArea]
 set linked 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -139,9 +147,10 @@ foreach inst [$block getInsts] {
 
   # Slide the stub along the pad until it clears the other net's straps
   set centre ""
+  set reach [expr {$stub_width / 2 + $clearance}]
   foreach shift {0 -25 25 -20 20 -15 15 -10 10 -5 5} {
     set trial [expr {([$pad_box xMin] + [$pad_box xMax]) / 2 + int($shift * $dbu)}]
-    if {![overlaps_net $other $layer [expr {$trial - $stub_width / 2}] $y1 [expr {$trial + $stub_width / 2}] $y2]} {
+    if {![overlaps_net $other $layer [expr {$trial - $reach}] $y1 [expr {$trial + $reach}] $y2]} {
       set centre $trial
       break
     }
@@ -159,6 +168,22 @@ foreach inst [$block getInsts] {
       odb::dbSBox_create $swire $ring_via [expr {$centre + $offset * $stub_width / 4}] $via_y STRIPE
     }
   }
+
+  # The part of the stub on the pad's bus is the net's pin, so the grid
+  # is fed from the pads alone.
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+  }
+  set pin [odb::dbBPin_create $bterm]
+  if {$side eq "north"} {
+    odb::dbBox_create $pin [$tech findLayer $layer] $x1 $inner $x2 $y2
+  } else {
+    odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $inner
+  }
+  $pin setPlacementStatus FIRM
   incr linked
 }
 if {$linked != 12} {
@@ -167,7 +192,7 @@ if {$linked != 12} {
 puts "linked $linked core supply pads to the ring"
 
 foreach net {VDD VSS} {
-  check_power_grid -net $net -dont_require_terminals
+  check_power_grid -net $net
 }
 
 write_db [file join $results_dir 4_pdn.odb]

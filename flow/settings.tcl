@@ -181,12 +181,27 @@ set ring_width 7.0
 set ring_spacing 5.0
 set ring_core_offset 4.0
 set pad_link_width 20.0
+# Wide TopMetal2 wires need 5 um beside a long parallel run, so every link
+# keeps that much from the other net's straps on its layer.
+set pad_link_clearance 5.0
 set rail_width 0.44
 
-# Over the standard cells the Metal1 rails join TopMetal1 directly. Metal5
-# straps there would run along the rails and block their via stacks
-# (PDN-0179), and Metal5 is the only signal layer over the SRAMs, so the
-# core grid keeps its Metal5 straps to the SRAMs.
+# Metal5 runs horizontally in this kit, like the Metal1 rails, so a Metal5
+# strap meets a rail only where it lies right over it, and pdngen reports
+# every rail under the straps' span as an unjoined channel (PDN-0179) unless
+# the rails connect to Metal5. Each pair of straps therefore sits on a VSS
+# rail and the VDD rail one row above, every eighth row. A generated via
+# along such an overlap would be a single array as long as the strap, a wall
+# for Metal2 to Metal4, so the rails are joined by stacks of the kit's
+# two-cut vias every 15.36 um instead. Single cuts would break the Metal5
+# rule for wires of 1.4 um and wider and the Metal2 to Metal4 minimum area.
+set strap_metal5_width 1.8
+set strap_metal5_pitch [expr {8 * $row_height}]
+set strap_metal5_spacing [expr {$row_height - $strap_metal5_width}]
+set rail_stack_step 15.36
+set rail_stack_vias {Via1_DC1L Via2_DC1L Via3_DC1L Via4_DC1L}
+
+# TopMetal straps over the whole core
 set strap_topmetal1_width 5.0
 set strap_topmetal1_pitch 120.0
 set strap_topmetal1_offset 30.0

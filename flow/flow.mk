@@ -7,12 +7,14 @@ FLOW_SDC ?= constraints/vcp_func.sdc
 FLOW_NETLIST ?= $(BUILD)/synth.v
 FLOW_SETTINGS := flow/settings.tcl
 FLOW_STAGES := 1_floorplan 2_pads 3_macros 4_pdn 5_scan 6_place
+FLOW_TIMING_MODES ?= func mbist
+PLACE_TIMING := $(foreach mode,$(FLOW_TIMING_MODES),$(BUILD)/reports/6_place_$(mode)_timing.rpt)
 
 PLACED_DEF := $(BUILD)/6_place.def
 PLACED_NETLIST := $(BUILD)/6_place.v
 CHECK_TARGETS += floorplan-check
 
-.PHONY: floorplan pads macros pdn scan place layout-picture floorplan-check
+.PHONY: floorplan pads macros pdn scan place place-timing layout-picture floorplan-check
 
 # Each stage reads the database of the one before, so any stage can be
 # rerun alone: $(1) script, $(2) stage name.
@@ -28,7 +30,7 @@ pads: $(BUILD)/2_pads.odb
 macros: $(BUILD)/3_macros.odb
 pdn: $(BUILD)/4_pdn.odb
 scan: $(BUILD)/5_scan.odb
-place: $(BUILD)/6_place.odb
+place: $(BUILD)/6_place.odb place-timing
 layout-picture: $(BUILD)/layout.png
 
 $(BUILD)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl
@@ -48,7 +50,15 @@ $(BUILD)/5_scan.odb: $(BUILD)/4_pdn.odb $(FLOW_SETTINGS) flow/scan_swap.tcl
 
 $(BUILD)/6_place.odb: $(BUILD)/5_scan.odb $(FLOW_SETTINGS) flow/place.tcl $(wildcard constraints/*.sdc)
 	$(call flow_stage,place,6_place)
-	cat $(BUILD)/reports/6_place_timing.rpt
+
+# Placed timing of each mode, from its own SDC
+place-timing: $(PLACE_TIMING)
+	@head -3 -q $(PLACE_TIMING)
+
+$(BUILD)/reports/6_place_%_timing.rpt: $(BUILD)/6_place.odb constraints/vcp_%.sdc flow/timing.tcl
+	VCP_RESULTS=$(BUILD) VCP_SDC=constraints/vcp_$*.sdc VCP_MODE=$* \
+		$(PNR) -threads $(FLOW_THREADS) -exit flow/timing.tcl > $(BUILD)/logs/6_place_$*_timing.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/6_place_$*_timing.log; exit 1; }
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(BUILD)/6_place.odb
 

@@ -1,4 +1,4 @@
-# Global placement and placed timing
+# Global placement
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db [file join $results_dir 5_scan.odb]
@@ -16,18 +16,6 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_IOPad*}
 
 global_placement -timing_driven -density $place_density
-
-estimate_parasitics -placement
-set report_dir [file join $results_dir reports]
-file mkdir $report_dir
-set report [open [file join $report_dir 6_place_timing.rpt] w]
-puts $report "setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns"
-puts $report "setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
-close $report
-report_worst_slack -max
-report_tns -max
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > [file join $report_dir 6_place_paths.rpt]
-check_setup -verbose > [file join $report_dir 6_place_check_setup.rpt]
 
 write_verilog [file join $results_dir 6_place.v]
 write_db [file join $results_dir 6_place.odb]

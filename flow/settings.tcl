@@ -14,6 +14,7 @@ proc setting_from_env {name default} {
 set results_dir [setting_from_env VCP_RESULTS [file join $repo_dir build vcp_chip]]
 set netlist_file [setting_from_env VCP_NETLIST [file join $results_dir synth.v]]
 set sdc_file [setting_from_env VCP_SDC [file join $repo_dir constraints vcp_func.sdc]]
+set timing_mode [setting_from_env VCP_MODE func]
 set top_module vcp_chip
 
 # Libraries
@@ -249,3 +250,4 @@ set place_derate_late 1.05
 set place_derate_early 0.95
 set wire_rc_signal_layer Metal3
 set wire_rc_clock_layer Metal4
+set timing_path_count 10

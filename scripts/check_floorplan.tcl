@@ -132,6 +132,92 @@ foreach layer [list $signal_layer_min $signal_layer_max] {
   }
 }
 
+# Core grid on Metal5, TopMetal1 and TopMetal2, with Metal5 straps over the
+# standard cells as well as over the SRAMs
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+foreach net {VDD VSS} {
+  set net_object [$block findNet $net]
+  if {$net_object eq "NULL"} {
+    fail "supply net $net is missing"
+    continue
+  }
+  set cell_straps 0
+  set sram_straps 0
+  set top_layers {}
+  foreach swire [$net_object getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {$layer in {TopMetal1 TopMetal2} && $layer ni $top_layers} {
+        lappend top_layers $layer
+      }
+      if {$layer ne "Metal5"} {
+        continue
+      }
+      set over_sram 0
+      foreach box $sram_boxes {
+        if {[$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin] && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+          set over_sram 1
+        }
+      }
+      if {$over_sram} {
+        incr sram_straps
+      } else {
+        incr cell_straps
+      }
+    }
+  }
+  if {$cell_straps == 0} {
+    fail "$net has no Metal5 straps over the standard cells"
+  }
+  if {$sram_straps == 0} {
+    fail "$net has no Metal5 straps over the SRAMs"
+  }
+  foreach layer {TopMetal1 TopMetal2} {
+    if {$layer ni $top_layers} {
+      fail "$net has no straps on $layer"
+    }
+  }
+
+  # The grid is fed only through pins on the long-edge core supply pads
+  set pad_master [expr {$net eq "VDD" ? "sg13g2_IOPadVdd" : "sg13g2_IOPadVss"}]
+  set fed_pads {}
+  set bterm [$block findBTerm $net]
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set on_pad ""
+        foreach name [concat $pads_north $pads_south] {
+          set inst [$block findInst $name]
+          if {$inst eq "NULL" || [[$inst getMaster] getName] ne $pad_master} {
+            continue
+          }
+          set pad_box [$inst getBBox]
+          if {[$box xMin] >= [$pad_box xMin] && [$box xMax] <= [$pad_box xMax] && [$box yMin] >= [$pad_box yMin] && [$box yMax] <= [$pad_box yMax]} {
+            set on_pad $name
+          }
+        }
+        if {$on_pad eq ""} {
+          fail "$net has a pin outside the long-edge $net pads"
+        } elseif {$on_pad ni $fed_pads} {
+          lappend fed_pads $on_pad
+        }
+      }
+    }
+  }
+  if {[llength $fed_pads] != 6} {
+    fail "$net is fed from [llength $fed_pads] pads, the floorplan has 6 on the long edges"
+  }
+  puts "$net: $cell_straps Metal5 straps over cells, $sram_straps over SRAMs, fed from [llength $fed_pads] pads"
+}
+
 # Flops outside the chains are only the excluded ones
 set plain_flops 0
 foreach inst [$block getInsts] {

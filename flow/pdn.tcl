@@ -191,7 +191,44 @@ if {$linked != 12} {
 }
 puts "linked $linked core supply pads to the ring"
 
-foreach net {VDD VSS} {
+# Pad ring supplies: a pin on the bond edge of every IOVDD and IOVSS pad,
+# where the pad's own supply port lies (5 um in from each side, 3 um deep)
+set die_box [$block getDieArea]
+set bond_inset [expr {int(5 * $dbu)}]
+set bond_depth [expr {int(3 * $dbu)}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}} {
+    continue
+  }
+  set net [expr {$master eq "sg13g2_IOPadIOVdd" ? "IOVDD" : "IOVSS"}]
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setSigType [expr {$net eq "IOVDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+  }
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  set edges [list \
+    north [expr {[$die_box yMax] - $y2}] south [expr {$y1 - [$die_box yMin]}] \
+    west [expr {$x1 - [$die_box xMin]}] east [expr {[$die_box xMax] - $x2}]]
+  set edge [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
+  switch $edge {
+    north {set pin_box [list [expr {$x1 + $bond_inset}] [expr {$y2 - $bond_depth}] [expr {$x2 - $bond_inset}] $y2]}
+    south {set pin_box [list [expr {$x1 + $bond_inset}] $y1 [expr {$x2 - $bond_inset}] [expr {$y1 + $bond_depth}]]}
+    west {set pin_box [list $x1 [expr {$y1 + $bond_inset}] [expr {$x1 + $bond_depth}] [expr {$y2 - $bond_inset}]]}
+    east {set pin_box [list [expr {$x2 - $bond_depth}] [expr {$y1 + $bond_inset}] $x2 [expr {$y2 - $bond_inset}]]}
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer TopMetal2] {*}$pin_box
+  $pin setPlacementStatus FIRM
+}
+
+foreach net {VDD VSS IOVDD IOVSS} {
   check_power_grid -net $net
 }
 

@@ -17,6 +17,10 @@ set_dont_use {sg13g2_IOPad*}
 
 global_placement -timing_driven -density $place_density
 
+# Legal sites, so every cell sits on its rails and clear of the SRAMs
+detailed_placement
+check_placement
+
 write_verilog [file join $results_dir 6_place.v]
 write_db [file join $results_dir 6_place.odb]
 write_def [file join $results_dir 6_place.def]

@@ -33,9 +33,19 @@ include tools/tools.mk
 model:
 	@test -n "$(wildcard model/check_*.py)" || { echo "model: no check script in model/"; exit 1; }
 	set -e; for script in $(wildcard model/check_*.py); do python3 $$script; done
+	cd model && python3 -m pytest -q -p no:cacheprovider
 
 # testbench on the RTL, every run of design.json
+# The kit's pad models drive their pad pin as an inout, which Verilator reports
+# as an assignment to an input at the top ports.
 BENCH_BUILD := $(BUILD)/bench
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+	sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_io/verilog/sg13g2_io.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(MACROS),sg13g2_sram/verilog/$(macro).v))
 bench: $(BENCH_BUILD)/passed
 
 $(BENCH_BUILD)/inputs: FORCE
@@ -43,8 +53,10 @@ $(BENCH_BUILD)/inputs: FORCE
 
 $(BENCH_BUILD)/passed: $(BENCH_BUILD)/inputs
 	rm -f $@
-	verilator --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj \
-		$(RTL_FILES) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+		--top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+		> $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
 	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH_BUILD)/runs
 	set -e; failed=0; count=0; \
 	while read -r plusargs; do \

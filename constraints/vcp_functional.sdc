@@ -66,6 +66,11 @@ set_multicycle_path -setup 2 -to $mbist_outputs
 # Hold of the two-cycle path above stays on the launch edge.
 set_multicycle_path -hold 1 -to $mbist_outputs
 
+# The frame marker on tck reaches mbist_done only while test_mode is high.
+# Synthesis merges the test_mode multiplexer into the done flag's logic, which
+# hides that case analysis from the timer, so the path is cut here.
+set_false_path -from [get_clocks tck] -to [get_ports mbist_done]
+
 # scan ports
 # The scan ports carry nothing outside the test modes. They keep plain budgets
 # against clk so that every port is constrained.

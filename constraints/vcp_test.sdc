@@ -57,9 +57,9 @@ set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
 
 # frame marker
-# mbist_done shows phase 0 of the counter, a pulse of one tck period.
-set_output_delay -clock tck -max 18 [get_ports mbist_done]
-set_output_delay -clock tck -min 0 [get_ports mbist_done]
+# mbist_done shows a flag that toggles on every group 0 pulse.
+set_output_delay -clock tck_g0 -max 18 [get_ports mbist_done]
+set_output_delay -clock tck_g0 -min 0 [get_ports mbist_done]
 
 # other ports, on group 3
 # The SPI registers, the vital outputs and the self-test status sit in group 3.

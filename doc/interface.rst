@@ -395,9 +395,9 @@ N-1, so every group shifts at 25 MHz. ``scan_en`` is sampled once per frame of
 four ``tck`` edges, and a change takes effect at the next frame boundary after
 one frame with no pulses. In capture every group pulses once a frame, on the
 edge on which group 3 pulses in shift (the frame's last edge). ``scan_in`` and ``scan_out`` are timed at 18 ns against the group
-clock. In the test modes ``mbist_done`` is high in the ``tck`` period that
-ends with the frame's first edge (group 0's edge in shift), in shift and
-capture alike, so the tester can find the frame phase. The phase counter
+clock. In the test modes ``mbist_done`` toggles on every edge that clocks group 0
+(the frame's first edge in shift, its last in capture), so the tester finds
+the frame phase from its transitions. It starts low after reset. The phase counter
 leaves reset on the second ``tck`` edge after ``rst_n`` rises, in every mode,
 and the third ``tck`` edge after ``rst_n`` rises ends a frame. The frame after
 reset carries no pulses if ``scan_en`` is high. A chain's length and order are given by the scan description

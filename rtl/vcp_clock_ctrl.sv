@@ -31,7 +31,6 @@ module vcp_clock_ctrl (
     end
   end
 
-  assign frame_marker = phase[0];
 
   // scan_en sampler and change detector
   // Both load on the phase 3 edge. An empty frame follows every change, so the
@@ -88,6 +87,22 @@ module vcp_clock_ctrl (
     .test_enable(1'b0),
     .gated_clk(tck_g[3])
   );
+
+  // frame marker
+  // The marker toggles on every group 0 pulse, so it is launched by a group
+  // clock and holds for a whole frame, and the tester finds the frame phase
+  // from its transitions. It stays out of the chains, like the phase counter.
+  logic phase_marker;
+
+  always_ff @(posedge tck_g[0] or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      phase_marker <= 1'b0;
+    end else begin
+      phase_marker <= ~phase_marker;
+    end
+  end
+
+  assign frame_marker = phase_marker;
 
   // group roots
   vcp_clock_mux u_group_mux_0 (

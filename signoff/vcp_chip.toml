@@ -6,6 +6,11 @@ synth = "build/vcp_chip/synth.v"
 def = "build/vcp_chip/final.def"
 gds = "build/vcp_chip/vcp_chip.gds"
 
+# The layout is built on the kit's own technology LEF, whose top vias
+# (viaTop1Array, viaTop2Array) the flow platform's copy lacks.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"]
+
 # pads' timing views, beside the locked corners
 [[corner]]
 name = "slow_1p08V_125C"

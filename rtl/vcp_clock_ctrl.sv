@@ -51,6 +51,13 @@ module vcp_clock_ctrl (
 
   assign scan_enable = test_mode & scan_en_sampled;
 
+  // The scan_en pin is constrained as a four-cycle path into the sampler,
+  // which holds because the sampler loads only on the phase 3 edge.
+  sample_once_per_frame : assert property (
+    @(posedge tck) disable iff (!tck_rst_n)
+    !$past(phase[3]) |-> $stable(scan_en_sampled)
+  );
+
   // phase gates
   // Capture pulses every group on the phase 3 edge. That is the edge on which
   // scan_en is sampled, so capture and shift frames end on the same edge and

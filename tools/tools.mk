@@ -54,3 +54,10 @@ space := $(subst ,, )
 .PHONY: tool-versions
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# CI stops early when a tool is missing, instead of failing in a later stage
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

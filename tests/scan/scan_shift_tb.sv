@@ -1,0 +1,256 @@
+// Scan shift, capture and shift again through all eight chains of the stitched netlist
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = 8;
+  localparam int GROUPS = 4;
+  localparam int CHECKED_BITS = 32;
+  localparam int MAX_BITS = 4096;
+  localparam realtime TCK_HALF = 5ns;
+  localparam realtime SETTLE = 2ns;
+
+  typedef enum int {
+    EMPTY,
+    SHIFT,
+    CAPTURE
+  } frame_mode_t;
+
+  logic       clk;
+  logic       rst_n;
+  logic       spi_sck;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  wire        spi_miso;
+  wire  [7:0] vital_out;
+  wire        fault_n;
+  logic [7:0] scan_in;
+  wire  [7:0] scan_out;
+  logic       scan_en;
+  logic       test_mode;
+  logic       mbist_en;
+  wire        mbist_done;
+  wire        mbist_fail;
+  logic       tck;
+
+  vcp_chip dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .vital_out(vital_out),
+    .fault_n(fault_n),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .mbist_en(mbist_en),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .tck(tck)
+  );
+
+  initial begin
+    tck = 1'b0;
+    forever begin
+      #TCK_HALF;
+      tck = ~tck;
+    end
+  end
+
+  // Chain lengths from the scan description
+  int length [CHAINS];
+  int longest;
+
+  // Tester state
+  // shifts counts the shift pulses each chain has had, captured the count at
+  // its last capture. A bit shifted in as number i leaves scan_out after
+  // shift number i + length, unless a capture came in between.
+  bit          pattern [CHAINS][MAX_BITS];
+  int          shifts [CHAINS];
+  int          captured [CHAINS];
+  int          checked [CHAINS];
+  int          errors;
+  frame_mode_t mode;
+  logic        sampled;
+  logic        marker;
+
+  task automatic drive_scan_in(int chain);
+    scan_in[chain] = pattern[chain][shifts[chain] % MAX_BITS];
+  endtask
+
+  // One tck edge of the current frame; phase 3 ends it
+  task automatic run_edge(int phase);
+    bit group_pulse [GROUPS];
+    bit marker_toggle;
+
+    @(posedge tck);
+    #SETTLE;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_pulse[group] = (mode == SHIFT && group == phase) || (mode == CAPTURE && phase == 3);
+    end
+
+    marker_toggle = mbist_done !== marker;
+    if (marker_toggle !== group_pulse[0]) begin
+      $error("frame marker %s on edge %0d of a %s frame", marker_toggle ? "toggled" : "held", phase, mode.name());
+      errors++;
+    end
+    marker = mbist_done;
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!group_pulse[chain / 2]) begin
+        continue;
+      end
+      if (mode == CAPTURE) begin
+        captured[chain] = shifts[chain];
+        continue;
+      end
+      shifts[chain]++;
+      if (shifts[chain] - length[chain] >= captured[chain]) begin
+        logic expected;
+        expected = pattern[chain][(shifts[chain] - length[chain]) % MAX_BITS];
+        checked[chain]++;
+        if (scan_out[chain] !== expected) begin
+          if (errors < 20) begin
+            $error("chain %0d after shift %0d: scan_out %b, expected %b", chain, shifts[chain], scan_out[chain], expected);
+          end
+          errors++;
+        end
+      end
+      drive_scan_in(chain);
+    end
+
+    // The sampler takes scan_en on the frame's last edge, and a changed value
+    // gives one frame without pulses.
+    if (phase == 3) begin
+      if (scan_en !== sampled) begin
+        mode = EMPTY;
+      end else begin
+        mode = scan_en ? SHIFT : CAPTURE;
+      end
+      sampled = scan_en;
+    end
+  endtask
+
+  task automatic run_frames(int count);
+    repeat (count) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        run_edge(phase);
+      end
+    end
+  endtask
+
+  int before_check [CHAINS];
+
+  task automatic expect_checked(string step, int least);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (checked[chain] - before_check[chain] < least) begin
+        $error("%s: chain %0d checked %0d bits, expected at least %0d", step, chain,
+          checked[chain] - before_check[chain], least);
+        errors++;
+      end
+      before_check[chain] = checked[chain];
+    end
+  endtask
+
+  initial begin
+    int seed;
+
+    clk = 1'b0;
+    rst_n = 1'b0;
+    spi_sck = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    mbist_en = 1'b0;
+    errors = 0;
+
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
+        $fatal(1, "no length for chain %0d", chain);
+      end
+      if (length[chain] > longest) begin
+        longest = length[chain];
+      end
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int bit_index = 0; bit_index < MAX_BITS; bit_index++) begin
+        pattern[chain][bit_index] = 1'($urandom_range(1, 0));
+      end
+      shifts[chain] = 0;
+      captured[chain] = 0;
+      checked[chain] = 0;
+      before_check[chain] = 0;
+      drive_scan_in(chain);
+    end
+
+    // Reset, in capture: group 0 pulses on every frame's last edge
+    repeat (8) @(posedge tck);
+    #SETTLE;
+    rst_n = 1'b1;
+
+    // Frame phase from the marker on mbist_done
+    repeat (4) @(posedge tck);
+    marker = mbist_done;
+    if (marker !== 1'b0 && marker !== 1'b1) begin
+      $fatal(1, "mbist_done is %b after reset", marker);
+    end
+    fork
+      begin
+        @(mbist_done);
+      end
+      begin
+        repeat (12) @(posedge tck);
+        $fatal(1, "mbist_done does not toggle in capture");
+      end
+    join_any
+    disable fork;
+    #SETTLE;
+    marker = mbist_done;
+    sampled = 1'b0;
+    mode = CAPTURE;
+    $display("frame phase found at %0t", $realtime);
+
+    // Every scan_en change below comes just after a frame's last edge. One
+    // more capture frame, an empty frame for the change, then shift.
+    scan_en = 1'b1;
+    run_frames(2 + longest + CHECKED_BITS);
+    expect_checked("first shift", CHECKED_BITS);
+
+    // scan_en low for one frame: two empty frames and no capture, so the
+    // chains must go on where they stopped
+    scan_en = 1'b0;
+    run_frames(1);
+    scan_en = 1'b1;
+    run_frames(2 + CHECKED_BITS);
+    expect_checked("shift across a pause", CHECKED_BITS);
+
+    // A shift frame, an empty frame and one capture frame, then an empty
+    // frame and the response shifted out behind a new pattern
+    scan_en = 1'b0;
+    run_frames(2);
+    scan_en = 1'b1;
+    run_frames(2 + longest + CHECKED_BITS);
+    expect_checked("shift after capture", CHECKED_BITS);
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("chain %0d: length %0d, %0d shifts, %0d bits checked", chain, length[chain], shifts[chain], checked[chain]);
+    end
+    if (errors == 0) begin
+      $display("SCAN PASS");
+    end else begin
+      $error("SCAN FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+# Project checks on the netlist and the layout, beyond the sign-off command
+
+include tools/gate_sim.mk
+
+CHECK_BUILD := build/checks
+CHECK_THREADS := 4
+
+# The latest layout stage that exists, so the checks follow the flow from
+# placement to the final database.
+CHECK_STAGES := final 10_final 9_route 8_cts 7_stitch 6_place
+CHECK_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).v)) $(BUILD)/final.v)
+CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).def)) $(BUILD)/final.def)
+CHECK_SPEF ?=
+
+# Hold repair and the clock tree arrive together in the clock tree stage
+CHECK_TREE_BUILT ?= $(if $(filter %/6_place.def %/7_stitch.def,$(CHECK_DEF)),0,1)
+
+check_run = VCP_RESULTS=$(BUILD) VCP_CHECK_DIR=$(CHECK_BUILD) VCP_CHECK_TREE_BUILT=$(CHECK_TREE_BUILT) \
+	VCP_CHECK_SPEF=$(CHECK_SPEF)
+check_tcl = $(PNR) -threads $(CHECK_THREADS) -exit scripts/$(1).tcl > $(CHECK_BUILD)/$(2).log 2>&1; \
+	status=$$?; grep -h '^check-\|^MISS\|^tck_g' $(CHECK_BUILD)/$(2).log; \
+	grep -q '^check-' $(CHECK_BUILD)/$(2).log || tail -5 $(CHECK_BUILD)/$(2).log; exit $$status
+
+# Simulation inputs: kit models, the netlist and a testbench
+sim_files = printf '%s\n' $(KIT_MODELS) $(1) $(2) > $(3)
+
+CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-shift-ir
+.PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-shift-ir check-bad-inputs
+
+$(CHECK_BUILD):
+	mkdir -p $@
+
+# No control output unknown after the shortest reset, four-state
+check-xprop: | $(CHECK_BUILD)
+	@test -f $(CHECK_NETLIST) || { echo "check-xprop: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
+	@$(call sim_files,$(CHECK_NETLIST),tests/xprop/vcp_xprop_tb.sv,$(CHECK_BUILD)/xprop.f)
+	@$(call gate_sim,$(CHECK_BUILD)/xprop.f,vcp_xprop_tb,$(CHECK_BUILD)/xprop.log); \
+	status=$$?; grep -h 'check-xprop\|reset:' $(CHECK_BUILD)/xprop.log || tail -5 $(CHECK_BUILD)/xprop.log; \
+	echo "check-xprop: netlist $(CHECK_NETLIST)"; exit $$status
+
+# Memory self-test on the netlist, every port of all ten SRAMs
+check-mbist-sim: | $(CHECK_BUILD)
+	@test -f $(CHECK_NETLIST) || { echo "check-mbist-sim: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
+	@$(call sim_files,$(CHECK_NETLIST),tests/mbist/vcp_bist_port_monitor.sv tests/mbist/vcp_mbist_tb.sv,$(CHECK_BUILD)/mbist.f)
+	@$(call gate_sim,$(CHECK_BUILD)/mbist.f,vcp_mbist_tb,$(CHECK_BUILD)/mbist.log,$(MBIST_PLUSARGS)); \
+	status=$$?; grep -h 'check-mbist-sim\|^MISS' $(CHECK_BUILD)/mbist.log || tail -5 $(CHECK_BUILD)/mbist.log; \
+	echo "check-mbist-sim: netlist $(CHECK_NETLIST)"; exit $$status
+
+# No live asynchronous reset on a register that drives an SRAM input
+check-r8: | $(CHECK_BUILD)
+	@$(check_run) VCP_CHECK_NETLIST=$(CHECK_NETLIST) VCP_CHECK_REPORT=$(CHECK_BUILD)/r8_registers.txt \
+		$(call check_tcl,check_sram_input_resets,r8)
+
+check-hold-buffers: | $(CHECK_BUILD)
+	@$(check_run) VCP_CHECK_NETLIST=$(CHECK_NETLIST) $(call check_tcl,check_hold_buffers,hold_buffers)
+
+# Shift skew in each group at the slow and fast corners
+check-skew: | $(CHECK_BUILD)
+	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_CHECK_CORNER=slow $(call check_tcl,check_shift_skew,skew_slow)
+	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_CHECK_CORNER=fast $(call check_tcl,check_shift_skew,skew_fast)
+
+check-utilization: | $(CHECK_BUILD)
+	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) $(call check_tcl,check_utilization,utilization)
+
+# Static IR drop at 1.25 times shift power, fed from the core pads
+IR_SCALE ?= 1.25
+check-shift-ir: | $(CHECK_BUILD)
+	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_IR_SCALE=$(IR_SCALE) $(call check_tcl,check_shift_ir,shift_ir)
+
+# Every check above must fail on its own bad input. Each bad input is made
+# in the build folder from the current netlist or DEF.
+BAD_BUILD := $(CHECK_BUILD)/bad
+expect_fail = if $(MAKE) --no-print-directory $(1); then echo "$(2): passed a bad input"; exit 1; \
+	else echo "$(2): failed on its bad input, as it must"; fi
+
+check-bad-inputs:
+	mkdir -p $(BAD_BUILD)
+	scripts/rewire_reset.sh $(CHECK_NETLIST) 'u_core.u_vital_out.vital_out[0]$$_DFFE_PP0P_' "1'b1" > $(BAD_BUILD)/no_output_reset.v
+	$(call expect_fail,check-xprop CHECK_NETLIST=$(BAD_BUILD)/no_output_reset.v CHECK_BUILD=$(BAD_BUILD),check-xprop)
+	$(call expect_fail,check-mbist-sim MBIST_PLUSARGS=+stuck_bit CHECK_BUILD=$(BAD_BUILD),check-mbist-sim)
+	scripts/rewire_reset.sh $(CHECK_NETLIST) 'u_core.gen_lane[0].u_lane.program_address[7]$$_DFF_P_' \
+		'@u_core.gen_lane[0].u_lane.date[0]$$_DFFE_PP0P_' > $(BAD_BUILD)/sram_register_reset.v
+	$(call expect_fail,check-r8 CHECK_NETLIST=$(BAD_BUILD)/sram_register_reset.v CHECK_BUILD=$(BAD_BUILD),check-r8)
+	sed -E 's/^ sg13g2_buf_[0-9]+ / sg13g2_dlygate4sd3_1 /' $(CHECK_NETLIST) > $(BAD_BUILD)/delay_cells.v
+	$(call expect_fail,check-hold-buffers CHECK_NETLIST=$(BAD_BUILD)/delay_cells.v CHECK_TREE_BUILT=1 CHECK_BUILD=$(BAD_BUILD),check-hold-buffers)
+	$(call expect_fail,check-skew CHECK_DEF=$(PLACED_DEF) CHECK_TREE_BUILT=1 CHECK_BUILD=$(BAD_BUILD),check-skew)
+	awk '!/^ROW /' $(CHECK_DEF) > $(BAD_BUILD)/no_rows.def
+	$(call expect_fail,check-utilization CHECK_DEF=$(BAD_BUILD)/no_rows.def CHECK_BUILD=$(BAD_BUILD),check-utilization)
+	$(call expect_fail,check-shift-ir IR_SCALE=10 CHECK_BUILD=$(BAD_BUILD),check-shift-ir)

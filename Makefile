@@ -29,6 +29,7 @@ content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/scan.mk
+-include scripts/checks.mk
 
 # reference model
 model:

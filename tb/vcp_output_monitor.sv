@@ -72,7 +72,8 @@ module vcp_output_monitor (
 
     if (rst_n && !test_mode && cycles_in_function > 8 && $isunknown(sample)) begin
       violations++;
-      $display("ASSERTION unknown value on vital_out or fault_n at edge %0d: %b", edge_count, sample);
+      if (violations <= 10)
+        $display("ASSERTION unknown value on vital_out or fault_n at edge %0d: %b", edge_count, sample);
     end
 
     if (!rst_n || test_mode || reset_seen || $isunknown(sample)) begin
@@ -84,7 +85,8 @@ module vcp_output_monitor (
       changed = (sample != previous);
       if (changed && previous_changed) begin
         violations++;
-        $display("ASSERTION two-cycle output path broken: vital_out/fault_n changed at edges %0d and %0d (%b -> %b)",
+        if (violations <= 10)
+          $display("ASSERTION two-cycle output path broken: vital_out/fault_n changed at edges %0d and %0d (%b -> %b)",
                  edge_count - 1, edge_count, previous, sample);
       end
       if (previous[8] && !sample[8])

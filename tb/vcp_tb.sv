@@ -4,7 +4,7 @@ module vcp_tb;
 
   // Pins
   logic       clk = 1'b0;
-  logic       rst_n = 1'b1;
+  logic       rst_n = 1'b0;
   logic       spi_sck = 1'b0;
   logic       spi_cs_n = 1'b1;
   logic       spi_mosi = 1'b0;
@@ -162,7 +162,7 @@ module vcp_tb;
     $display("NOTE simulated time %0.3f us", $realtime / 1000.0);
     if (errors == 0) begin
       $display("BENCH PASS");
-      $finish;
+      $finish(0);
     end else begin
       $display("BENCH FAIL");
       $fatal(1, "%0d errors", errors);
@@ -182,11 +182,15 @@ module vcp_tb;
 
   bit reset_pending = 0;
 
+  // The outputs clear at once when rst_n falls. At power-up rst_n is low
+  // from the start, with no edge, so the check waits for a real fall.
   task automatic pulse_reset(input real length_ns);
+    bit falling;
+    falling = rst_n;
     reset_pending = 1;
     rst_n = 1'b0;
     #1.0;
-    if (!test_mode)
+    if (!test_mode && falling)
       check(vital_out === 8'h00 && fault_n === 1'b0, "vital_out or fault_n not low during reset");
     #(length_ns - 1.0);
     rst_n = 1'b1;
@@ -1375,7 +1379,6 @@ module vcp_tb;
       end
     join_none
     $display("NOTE run %s", test_name);
-    #(2.0 * period_ns);
     case (test_name)
       "workload": test_workload();
       "fault_latency": test_fault_latency();

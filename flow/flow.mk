@@ -1,8 +1,9 @@
-# Floorplan, pad ring, power grid, scan swap and global placement of vcp_chip
+# Layout stages of vcp_chip, from the floorplan to the GDS
 
 PNR ?= openroad
 OPENROAD ?= openroad
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 FLOW_SDC ?= constraints/vcp_func.sdc
 FLOW_NETLIST ?= $(BUILD)/synth.v
 FLOW_SETTINGS := flow/settings.tcl
@@ -15,13 +16,14 @@ PLACED_NETLIST := $(BUILD)/6_place.v
 CHECK_TARGETS += floorplan-check
 
 .PHONY: floorplan pads macros pdn scan place place-timing layout-picture floorplan-check
+.PHONY: cts cts-clocks route final gds
 
 # Each stage reads the database of the one before, so any stage can be
 # rerun alone: $(1) script, $(2) stage name.
 define flow_stage
 	mkdir -p $(BUILD)/logs
-	VCP_RESULTS=$(BUILD) VCP_NETLIST=$(FLOW_NETLIST) VCP_SDC=$(FLOW_SDC) \
-		$(PNR) -threads $(FLOW_THREADS) -exit flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 \
+	VCP_RESULTS=$(BUILD) VCP_NETLIST=$(FLOW_NETLIST) VCP_SDC=$(FLOW_SDC) VCP_CTS_INPUT=$(CTS_INPUT) \
+		$(PNR) -threads $(or $(3),$(FLOW_THREADS)) -exit flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
 endef
 
@@ -70,3 +72,40 @@ $(BUILD)/layout.png: $(PLACED_DEF) flow/picture.tcl
 
 floorplan-check: $(PLACED_DEF)
 	VCP_RESULTS=$(BUILD) VCP_DEF=$(PLACED_DEF) $(PNR) -exit scripts/check_floorplan.tcl
+
+# Clock trees, routing and the finished layout. The trees start from the
+# stitched scan chains; CTS_INPUT=$(BUILD)/6_place.odb builds them without.
+CTS_INPUT ?= $(BUILD)/7_stitch.odb
+CTS_CLOCK_REPORTS := $(foreach scene,func_slow func_fast shift_slow shift_fast,$(BUILD)/reports/8_cts_$(scene)_clocks.rpt)
+FINAL_NETLIST := $(BUILD)/final.v
+
+cts: $(BUILD)/8_cts.odb cts-clocks
+cts-clocks: $(CTS_CLOCK_REPORTS)
+	@cat $(BUILD)/reports/8_cts_slack.rpt
+	@for report in $(CTS_CLOCK_REPORTS); do echo "$$report"; cat $$report; done
+route: $(BUILD)/9_route.odb
+	@cat $(BUILD)/reports/9_route_slack.rpt
+final: $(FINAL_DEF) $(FINAL_NETLIST)
+gds: $(FINAL_GDS)
+
+$(BUILD)/8_cts.odb: $(CTS_INPUT) $(FLOW_SETTINGS) flow/cts.tcl $(wildcard constraints/*.sdc)
+	$(call flow_stage,cts,8_cts)
+
+# Group arrivals in one mode at one corner: the stem is MODE_CORNER
+$(BUILD)/reports/8_cts_%_clocks.rpt: $(BUILD)/8_cts.odb flow/clock_report.tcl
+	VCP_RESULTS=$(BUILD) VCP_SDC=constraints/vcp_$(firstword $(subst _, ,$*)).sdc \
+		VCP_MODE=$(firstword $(subst _, ,$*)) VCP_CORNER=$(lastword $(subst _, ,$*)) VCP_STAGE=8_cts \
+		$(PNR) -threads $(FLOW_THREADS) -exit flow/clock_report.tcl > $(BUILD)/logs/8_cts_$*_clocks.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/8_cts_$*_clocks.log; exit 1; }
+
+$(BUILD)/9_route.odb: $(BUILD)/8_cts.odb $(FLOW_SETTINGS) flow/route.tcl
+	$(call flow_stage,route,9_route,$(ROUTE_THREADS))
+
+$(BUILD)/10_final.odb: $(BUILD)/9_route.odb $(FLOW_SETTINGS) flow/finish.tcl
+	$(call flow_stage,finish,10_final)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(BUILD)/10_final.odb
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(BUILD)/logs/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/gds.log; exit 1; }

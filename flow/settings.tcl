@@ -31,10 +31,18 @@ set cell_lefs [list \
 set slow_libs [list \
   [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib] \
   [file join $kit_dir sg13g2_io lib sg13g2_io_slow_1p08V_3p0V_125C.lib]]
+set fast_libs [list \
+  [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
+  [file join $kit_dir sg13g2_io lib sg13g2_io_fast_1p32V_3p6V_m40C.lib]]
 foreach master $sram_masters {
   lappend cell_lefs [file join $kit_dir sg13g2_sram lef $master.lef]
   lappend slow_libs [file join $kit_dir sg13g2_sram lib ${master}_slow_1p08V_125C.lib]
+  # The kit's fast SRAM views are characterized at -55 C
+  lappend fast_libs [file join $kit_dir sg13g2_sram lib ${master}_fast_1p32V_m55C.lib]
 }
+
+# Extraction rules of the flow platform, as sign-off uses
+set extraction_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 IHP_rcx_patterns.rules]
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -251,3 +259,53 @@ set place_derate_early 0.95
 set wire_rc_signal_layer Metal3
 set wire_rc_clock_layer Metal4
 set timing_path_count 10
+
+# ---------------------------------------------------------------------------
+# Clock trees
+#
+# The four group roots and the SPI clock mux get trees. Every group comes
+# from clk in func, so the trees are built together and balanced to one
+# insertion delay. The skew limit covers all four groups, and leaves half
+# of the 0.6 ns shift budget to routing and the fast corner.
+#
+# SRAM inputs need 0.85 to 1.1 ns of hold at the slow corner, more than a
+# flop's clock-to-output, so the SRAM clock pins are built 0.8 ns ahead of
+# the registers around them.
+# ---------------------------------------------------------------------------
+set cts_input [setting_from_env VCP_CTS_INPUT [file join $results_dir 7_stitch.odb]]
+set cts_modes {func shift}
+set cts_max_skew 0.3
+set sram_clock_advance 0.8
+set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set group_root_pattern {u_core.u_clock_ctrl.u_group_mux_%d.u_cell}
+set spi_root u_core.u_clock_ctrl.u_spi_mux.u_cell
+
+# Timing repair after the tree, at the slow and fast corners. The hold
+# margin covers the SRAM input windows, which the kit's fast views place
+# at -55 C, 15 degrees below the cells'.
+set repair_setup_margin 0.0
+set repair_hold_margin 0.1
+set hold_buffer_limit_pct 8.0
+
+# ---------------------------------------------------------------------------
+# Routing
+#
+# The cells' grid (0.48 by 0.42 um) gives the tracks, so the global router
+# needs only a modest reduction of its capacity. Metal2 carries most pin
+# access and is reduced the most. With 0.65, 0.5 and 0.15 a few hundred
+# gcell edges at the SRAM pin rows ended over the reduced capacity, while
+# the die as a whole used 13% of its tracks.
+# ---------------------------------------------------------------------------
+set global_route_adjustments {
+  Metal2 0.45
+  Metal3 0.25
+  Metal4 0.1
+  Metal5 0.05
+}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set route_setup_margin 0.0
+set route_hold_margin 0.1
+
+# Plain fillers only: the kit's decap cells break rule M1.b
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

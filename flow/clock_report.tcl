@@ -1,0 +1,94 @@
+# Clock arrivals by group root, in one mode at one corner
+source [file join [file dirname [info script]] settings.tcl]
+
+set corner [setting_from_env VCP_CORNER slow]
+set stage [setting_from_env VCP_STAGE 8_cts]
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+read_db [file join $results_dir $stage.odb]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+# Estimates from the extraction rules, so that repairs see the routed wires
+set_extraction_rules_file $extraction_rules
+if {[[ord::get_db_block] designIsRouted]} {
+  extract_parasitics -ext_model_file $extraction_rules
+} else {
+  estimate_parasitics -placement
+}
+
+# Clock sinks of each root, followed through the tree's cells and the clock gates
+proc is_clock_sink {master} {
+  return [expr {[$master getType] eq "BLOCK" || [string match {sg13g2_*df*} [$master getName]]
+    || [string match {sg13g2_*dl*q*} [$master getName]]}]
+}
+
+proc clock_sinks {root_inst} {
+  set sinks {}
+  set nets [list [[$root_inst findITerm X] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_clock_sink [$inst getMaster]]} {
+          lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+# Skew and insertion delay of each group, from late arrivals. In shift each
+# group's times count from its own tck edge, 10 ns apart.
+proc report_clock_groups {file_name} {
+  global group_root_pattern spi_root sram_masters
+  set block [ord::get_db_block]
+  set roots {}
+  foreach group {0 1 2 3} {
+    lappend roots group_$group [format $group_root_pattern $group]
+  }
+  lappend roots spi $spi_root
+  set report [open $file_name w]
+  puts $report [format "%-8s %9s %8s %8s %8s %8s %8s" root registers min_ns mean_ns max_ns skew_ns sram_ns]
+  foreach {name root} $roots {
+    set registers {}
+    set srams {}
+    foreach pin [clock_sinks [$block findInst $root]] {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      set master [[[$block findInst [file dirname $pin]] getMaster] getName]
+      if {$master in $sram_masters} {
+        lappend srams $arrival
+      } else {
+        lappend registers $arrival
+      }
+    }
+    set registers [lsort -real $registers]
+    set first [lindex $registers 0]
+    set last [lindex $registers end]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set sram_mean -
+    if {[llength $srams]} {
+      set sram_mean [format %.3f [expr {[tcl::mathop::+ {*}$srams] / [llength $srams]}]]
+    }
+    puts $report [format "%-8s %9d %8.3f %8.3f %8.3f %8.3f %8s" $name [llength $registers] \
+      $first $mean $last [expr {$last - $first}] $sram_mean]
+  }
+  close $report
+}
+
+set report_dir [file join $results_dir reports]
+file mkdir $report_dir
+report_clock_groups [file join $report_dir ${stage}_${timing_mode}_${corner}_clocks.rpt]

@@ -143,35 +143,35 @@ foreach inst $unchained {
 # Shift order
 # Each group is split at its median x into two halves, and the chain whose
 # scan_in pad lies further west takes the western half. Inside a half the
-# chain walks vertical stripes from the pad side outwards, up one stripe and
-# down the next. Once the clock tree is built, the order inside each chain
-# should follow decreasing clock arrival, to ease hold in shift.
-set stripe_width [expr {int(40.0 * $dbu)}]
-
-proc pad_x {name} {
-  set inst [$::block findInst $name]
-  return [lindex [centre $inst] 0]
+# chain starts at the flop nearest its scan_in pad and always goes on to the
+# nearest flop not yet taken. Once the clock tree is built, the order inside
+# each chain should follow decreasing clock arrival, to ease hold in shift.
+proc pad_centre {name} {
+  return [centre [$::block findInst $name]]
 }
 
-proc serpentine {flops pad_x} {
-  set xs {}
+proc nearest_walk {flops start} {
+  set left {}
   foreach inst $flops {
-    lappend xs [lindex [centre $inst] 0]
+    lappend left [concat [centre $inst] [list $inst]]
   }
-  set west [tcl::mathfunc::min {*}$xs]
-  set east [tcl::mathfunc::max {*}$xs]
-  set from_west [expr {abs($pad_x - $west) <= abs($pad_x - $east)}]
-  set keyed {}
-  foreach inst $flops {
-    lassign [centre $inst] x y
-    set offset [expr {$from_west ? $x - $west : $east - $x}]
-    set stripe [expr {$offset / $::stripe_width}]
-    set height [expr {$stripe % 2 == 0 ? $y : -$y}]
-    lappend keyed [list $stripe $height $offset $inst]
-  }
+  lassign $start x y
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lappend ordered [lindex $entry 3]
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y inst
+    lappend ordered $inst
+    set left [lreplace $left $best $best]
   }
   return $ordered
 }
@@ -186,12 +186,14 @@ for {set group 0} {$group < $group_count} {incr group} {
   set eastern [lrange $by_x $half end]
   set first [expr {$chains_per_group * $group}]
   set second [expr {$first + 1}]
-  if {[pad_x u_pad_scan_in_$first] <= [pad_x u_pad_scan_in_$second]} {
-    lappend chains [serpentine $western [pad_x u_pad_scan_in_$first]]
-    lappend chains [serpentine $eastern [pad_x u_pad_scan_in_$second]]
+  set first_pad [pad_centre u_pad_scan_in_$first]
+  set second_pad [pad_centre u_pad_scan_in_$second]
+  if {[lindex $first_pad 0] <= [lindex $second_pad 0]} {
+    lappend chains [nearest_walk $western $first_pad]
+    lappend chains [nearest_walk $eastern $second_pad]
   } else {
-    lappend chains [serpentine $eastern [pad_x u_pad_scan_in_$first]]
-    lappend chains [serpentine $western [pad_x u_pad_scan_in_$second]]
+    lappend chains [nearest_walk $eastern $first_pad]
+    lappend chains [nearest_walk $western $second_pad]
   }
 }
 

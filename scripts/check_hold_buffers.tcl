@@ -8,8 +8,8 @@ set netlist_file [setting_from_env VCP_CHECK_NETLIST [file join $results_dir 6_p
 set tree_built [setting_from_env VCP_CHECK_TREE_BUILT 0]
 set limit_pct 8.0
 
-# Hold repair names its buffers hold*, and only it uses the kit's delay
-# cells, which synthesis may not map to.
+# Hold repair names its cells hold1, hold2 and so on, and only it uses the
+# kit's delay cells, which synthesis may not map to.
 set instance_patterns {hold*}
 set master_patterns {sg13g2_dlygate*}
 

@@ -1,6 +1,6 @@
 # Static IR drop of the core grid in scan shift, fed from the core supply pads alone
 #
-# Bad input: VCP_IR_SCALE=10 makes the same layout miss the 2% limit, and a
+# Bad input: VCP_IR_SCALE=20 makes the same layout miss the 2% limit, and a
 # DEF whose VDD and VSS pins are removed leaves the grid without a source
 # (see scripts/checks.mk).
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]

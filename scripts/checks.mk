@@ -10,7 +10,8 @@ CHECK_THREADS := 4
 CHECK_STAGES := final 10_final 9_route 8_cts 7_stitch 6_place
 CHECK_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).v)) $(BUILD)/final.v)
 CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).def)) $(BUILD)/final.def)
-CHECK_SPEF ?=
+# Routed parasitics where the layout has them, else estimates from placement
+CHECK_SPEF ?= $(if $(filter %/final.def %/10_final.def %/9_route.def,$(CHECK_DEF)),$(wildcard $(BUILD)/9_route.spef))
 
 # Hold repair and the clock tree arrive together in the clock tree stage
 CHECK_TREE_BUILT ?= $(if $(filter %/6_place.def %/7_stitch.def,$(CHECK_DEF)),0,1)
@@ -30,13 +31,16 @@ CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-s
 $(CHECK_BUILD):
 	mkdir -p $@
 
-# No control output unknown after the shortest reset, four-state
+# No control output unknown after the shortest reset, four-state, with tck
+# running and with tck stopped as functional operation allows
 check-xprop: | $(CHECK_BUILD)
 	@test -f $(CHECK_NETLIST) || { echo "check-xprop: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
 	@$(call sim_files,$(CHECK_NETLIST),tests/xprop/vcp_xprop_tb.sv,$(CHECK_BUILD)/xprop.f)
-	@$(call gate_sim,$(CHECK_BUILD)/xprop.f,vcp_xprop_tb,$(CHECK_BUILD)/xprop.log); \
-	status=$$?; grep -h 'check-xprop\|reset:' $(CHECK_BUILD)/xprop.log || tail -5 $(CHECK_BUILD)/xprop.log; \
-	echo "check-xprop: netlist $(CHECK_NETLIST)"; exit $$status
+	@echo "check-xprop: netlist $(CHECK_NETLIST)"
+	@status=0; for run in tck_running tck_stopped; do \
+		$(call gate_sim,$(CHECK_BUILD)/xprop.f,vcp_xprop_tb,$(CHECK_BUILD)/xprop_$$run.log,+$$run) || status=1; \
+		grep -h 'check-xprop\|reset:' $(CHECK_BUILD)/xprop_$$run.log || tail -5 $(CHECK_BUILD)/xprop_$$run.log; \
+	done; exit $$status
 
 # Memory self-test on the netlist, every port of all ten SRAMs
 check-mbist-sim: | $(CHECK_BUILD)
@@ -86,4 +90,4 @@ check-bad-inputs:
 	$(call expect_fail,check-skew CHECK_DEF=$(PLACED_DEF) CHECK_TREE_BUILT=1 CHECK_BUILD=$(BAD_BUILD),check-skew)
 	awk '!/^ROW /' $(CHECK_DEF) > $(BAD_BUILD)/no_rows.def
 	$(call expect_fail,check-utilization CHECK_DEF=$(BAD_BUILD)/no_rows.def CHECK_BUILD=$(BAD_BUILD),check-utilization)
-	$(call expect_fail,check-shift-ir IR_SCALE=10 CHECK_BUILD=$(BAD_BUILD),check-shift-ir)
+	$(call expect_fail,check-shift-ir IR_SCALE=20 CHECK_BUILD=$(BAD_BUILD),check-shift-ir)

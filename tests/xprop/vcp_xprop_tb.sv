@@ -43,8 +43,16 @@ module vcp_xprop_tb;
     .tck(tck)
   );
 
+  // tck may stop in functional operation, so one run holds it low
+  logic tck_running = 1'b1;
+
   always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
-  always #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+
+  always #(TCK_PERIOD_NS / 2.0) begin
+    if (tck_running) begin
+      tck = ~tck;
+    end
+  end
 
   wire [11:0] control_outputs = {vital_out, fault_n, spi_miso, mbist_done, mbist_fail};
 
@@ -64,6 +72,9 @@ module vcp_xprop_tb;
 
   initial begin
     $timeformat(-9, 2, " ns", 12);
+    if ($test$plusargs("tck_stopped")) begin
+      tck_running = 1'b0;
+    end
 
     // The netlist starts from X with clocks running and rst_n high, then
     // gets one reset pulse of the shortest length that the interface allows.
@@ -89,9 +100,11 @@ module vcp_xprop_tb;
     end
 
     if (unknown_samples > 0) begin
-      $error("check-xprop: FAIL %0d of %0d samples had an unknown control output", unknown_samples, samples);
+      $error("check-xprop: FAIL %0d of %0d samples had an unknown control output, tck %s",
+        unknown_samples, samples, tck_running ? "running" : "stopped");
     end else begin
-      $display("check-xprop: PASS no control output unknown in %0d samples from the end of a %0.0f ns reset", samples, RESET_NS);
+      $display("check-xprop: PASS no control output unknown in %0d samples from the end of a %0.0f ns reset, tck %s",
+        samples, RESET_NS, tck_running ? "running" : "stopped");
     end
     $finish;
   end

@@ -1284,8 +1284,6 @@ module vcp_tb;
     logic [31:0] status;
     longint      start_edge;
     longint      done_edge;
-    int          phase_seen [2][4];
-    int          first_high [2];
     reset_chip();
     mbist_en = 1'b1;
     start_edge = edge_count;
@@ -1310,52 +1308,43 @@ module vcp_tb;
     check(mbist_done === 1'b0 && mbist_fail === 1'b0, "mbist_done or mbist_fail high after mbist_en fell");
     expect_stopped("after the self-test");
 
-    // Frame phase in test mode, capture then shift, after a reset of the
-    // tck phase counter released at two different tck phases
+    // Frame marker in test mode. After rst_n the third tck edge ends a
+    // frame, so counting edges from its rise, mbist_done toggles on edges
+    // 3 mod 4 in capture and 0 mod 4 in shift. The reset is released at two
+    // tck phases to show that the phase counter starts the same way.
     for (int trial = 0; trial < 2; trial++) begin
-      int edges_after;
+      logic previous;
+      int   toggles [2];
       test_mode = 1'b1;
       tck_running = 1;
       scan_en = 1'b0;
       @(posedge tck);
       #(3.0 + 4.0 * trial);
       pulse_reset(reset_ns);
-      first_high[trial] = -1;
-      for (int mode = 0; mode < 2; mode++)
-        for (int p = 0; p < 4; p++)
-          phase_seen[mode][p] = 0;
-      edges_after = 0;
+      #1.0;
+      check(mbist_done === 1'b0, "mbist_done not low after reset in test mode");
+      previous = mbist_done;
       for (int mode = 0; mode < 2; mode++) begin
+        toggles[mode] = 0;
         scan_en = mode[0];
-        repeat (12) @(posedge tck);
-        edges_after += 12;
-        repeat (40) begin
+        for (int edge_index = 48 * mode + 1; edge_index <= 48 * mode + 48; edge_index++) begin
           @(posedge tck);
-          edges_after++;
           #1.0;
           check(!$isunknown(mbist_done), "mbist_done unknown in test mode");
-          if (mbist_done === 1'b1) begin
-            phase_seen[mode][edges_after % 4]++;
-            if (first_high[trial] < 0 && mode == 0)
-              first_high[trial] = edges_after % 4;
+          if (mbist_done !== previous) begin
+            toggles[mode]++;
+            // The frame in which scan_en changes still runs in the old mode.
+            check(edge_index % 4 == (mode ? 0 : 3) || (mode == 1 && edge_index <= 52 && edge_index % 4 == 3),
+                  $sformatf("mbist_done toggled on tck edge %0d after reset (scan_en %0d)", edge_index, mode));
           end
+          previous = mbist_done;
         end
       end
-      for (int mode = 0; mode < 2; mode++) begin
-        int total;
-        total = 0;
-        for (int p = 0; p < 4; p++)
-          total += phase_seen[mode][p];
-        check(total == 10, $sformatf("mbist_done high in %0d of 40 tck periods (scan_en %0d)", total, mode));
-        for (int p = 0; p < 4; p++)
-          check(phase_seen[mode][p] == 0 || phase_seen[mode][p] == 10, "mbist_done not one tck period in every four");
-        for (int p = 0; p < 4; p++)
-          check(phase_seen[mode][p] == phase_seen[0][p], "frame phase moved when scan_en changed");
-      end
+      check(toggles[0] >= 11, $sformatf("mbist_done toggled %0d times in 48 tck edges of capture", toggles[0]));
+      check(toggles[1] >= 10, $sformatf("mbist_done toggled %0d times in 48 tck edges of shift", toggles[1]));
       scan_en = 1'b0;
       #40.0;
     end
-    check(first_high[0] == first_high[1], "tck phase counter leaves reset at a different phase");
     test_mode = 1'b0;
     tck_running = 0;
     #100.0;

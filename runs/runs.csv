@@ -2,3 +2,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 synth_first,2026-12-22,d06be34,synthesis,-0.48,,,,,2205176,22290,"estimated WNS at the slow corner; area with pads and SRAMs; LANES 3"
 place_first,2026-12-22,5ce2937,global placement (legal),0.749,0,,,,436053,25329,"func and mbist, slow corner, ideal clocks; cell area without SRAMs"
 scan_first,2026-12-22,d1548e9,scan stitch (legal),0.369,0,-0.713,,,434469,24925,"func, slow corner, ideal clocks; shift hold +0.245; quarter rule missed by 139 flops in group 3; scan shift simulation passed"
+checks_first,2026-12-22,99543ae,final database (project checks),,,,,,487194,29613,"all seven project checks pass; hold cells 3.99%; shift skew 0.143 ns; shift IR 0.24% at 1.25x; area and count of standard cells without fillers"

@@ -6,9 +6,7 @@ STITCHED_NETLIST := $(BUILD)/7_stitch.v
 SCAN_SIM_BUILD := $(BUILD)/scan_sim
 CHECK_TARGETS += scan-check
 
-# Simulator command up to its top module option. Cell models run without
-# their specify blocks.
-SCAN_SIM ?= $(SIM) sim -nospecify --timescale 1ns/1ps --threads 4 --top
+include tools/gate_sim.mk
 
 .PHONY: stitch scan-check scan-sim
 
@@ -26,4 +24,8 @@ scan-check: $(STITCHED_DEF) $(SCAN_CHAINS)
 scan-sim: $(SCAN_SIM_BUILD)/passed
 
 $(SCAN_SIM_BUILD)/passed: $(STITCHED_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv scripts/scan_shift_sim.sh
-	SCAN_SIM="$(SCAN_SIM)" scripts/scan_shift_sim.sh $(STITCHED_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_BUILD) $(KIT_MODELS)
+	scripts/scan_shift_sim.sh prepare $(STITCHED_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_BUILD) $(KIT_MODELS)
+	status=0; \
+	timeout 1200 $(call gate_sim,$(SCAN_SIM_BUILD)/files.f,scan_shift_tb,$(SCAN_SIM_BUILD)/sim.log,$$(cat $(SCAN_SIM_BUILD)/plusargs)) \
+		< /dev/null || status=$$?; \
+	scripts/scan_shift_sim.sh judge $(SCAN_SIM_BUILD) $$status

@@ -1,52 +1,59 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a stitched netlist, with the chain lengths of its scan description
-# usage: scan_shift_sim.sh NETLIST SCAN_CHAINS WORK_DIR MODEL_FILE...
-# The simulator command, up to the top module option, comes from SCAN_SIM.
+# Scan shift simulation of a stitched netlist, in two steps around the simulator run:
+#   scan_shift_sim.sh prepare NETLIST SCAN_CHAINS WORK_DIR MODEL_FILE...
+#   scan_shift_sim.sh judge WORK_DIR SIMULATOR_EXIT_STATUS
 set -euo pipefail
 
-netlist=$1
-description=$2
-work_dir=$3
-shift 3
-repo_dir=$(cd "$(dirname "$0")/.." && pwd)
+step=$1
+shift
 
-if [ -z "${SCAN_SIM:-}" ]; then
-  echo "scan-sim: SCAN_SIM names no simulator"
-  exit 1
-fi
-for file in "$netlist" "$description" "$@"; do
-  if [ ! -s "$file" ]; then
-    echo "scan-sim: missing $file"
+if [ "$step" = prepare ]; then
+  netlist=$1
+  description=$2
+  work_dir=$3
+  shift 3
+  repo_dir=$(cd "$(dirname "$0")/.." && pwd)
+  for file in "$netlist" "$description" "$@"; do
+    if [ ! -s "$file" ]; then
+      echo "scan-sim: missing $file"
+      exit 1
+    fi
+  done
+  mkdir -p "$work_dir"
+  rm -f "$work_dir/passed" "$work_dir/sim.log"
+
+  # one length plusarg per chain of the description
+  awk '$1 == "chain" && $(NF - 1) == "length" { print "+chain_length_" $2 "=" $NF }' "$description" \
+    > "$work_dir/plusargs"
+  count=$(wc -l < "$work_dir/plusargs")
+  if [ "$count" -ne 8 ]; then
+    echo "scan-sim: $description describes $count chains, not 8"
     exit 1
   fi
-done
+  echo "+seed=1" >> "$work_dir/plusargs"
 
-mkdir -p "$work_dir"
-rm -f "$work_dir/passed"
-
-# chain lengths
-plusargs=()
-count=0
-while read -r chain length; do
-  plusargs+=("+chain_length_$chain=$length")
-  count=$((count + 1))
-done < <(awk '$1 == "chain" && $(NF - 1) == "length" { print $2, $NF }' "$description")
-if [ "$count" -ne 8 ]; then
-  echo "scan-sim: $description describes $count chains, not 8"
-  exit 1
+  printf '%s\n' "$@" "$netlist" "$repo_dir/tests/scan/scan_shift_tb.sv" > "$work_dir/files.f"
+  exit 0
 fi
 
-printf '%s\n' "$@" "$netlist" "$repo_dir/tests/scan/scan_shift_tb.sv" > "$work_dir/files.f"
+if [ "$step" = judge ]; then
+  work_dir=$1
+  status=$2
+  log="$work_dir/sim.log"
 
-# A timeout or a crash fails like a mismatch
-status=0
-timeout 1200 $SCAN_SIM scan_shift_tb -f "$work_dir/files.f" "${plusargs[@]}" +seed=1 \
-  > "$work_dir/sim.log" 2>&1 < /dev/null || status=$?
-grep -E "^chain [0-9]|SCAN|Error|error" "$work_dir/sim.log" | head -40
-if [ "$status" -ne 0 ] || ! grep -q "^SCAN PASS" "$work_dir/sim.log"; then
-  echo "scan-sim: failed (exit $status), see $work_dir/sim.log"
-  echo "0 passed, 1 failed"
-  exit 1
+  # A timeout or a crash fails like a mismatch
+  if [ -f "$log" ]; then
+    grep -E "^chain [0-9]|SCAN|Error|ERROR|error" "$log" | head -40 || true
+  fi
+  if [ "$status" -ne 0 ] || [ ! -f "$log" ] || ! grep -q "^SCAN PASS" "$log"; then
+    echo "scan-sim: failed (exit $status), see $log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  echo "1 passed, 0 failed"
+  touch "$work_dir/passed"
+  exit 0
 fi
-echo "1 passed, 0 failed"
-touch "$work_dir/passed"
+
+echo "scan-sim: unknown step $step"
+exit 1

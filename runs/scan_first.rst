@@ -135,7 +135,7 @@ Chain Length Shift pulses Bits checked
 ===== ====== ============ =============
 
 The run passes in about two seconds. It fails, as it must, with chain 3's
-length given as 444 in a copy of the description (145 errors), with one
+length given as 444 in a copy of the description (146 errors), with one
 ``SCD`` of chain 5 tied low in a copy of the netlist, and with the
 ``skip_frame`` flop held so that no empty frame follows a change of
 ``scan_en`` (the marker toggles in frames that should carry no pulse).

@@ -4,6 +4,8 @@ include tools/gate_sim.mk
 
 CHECK_BUILD := build/checks
 CHECK_THREADS := 4
+# A check that hangs, crashes or ends without its result line fails
+CHECK_TIMEOUT_S := 1800
 
 # The latest layout stage that exists, so the checks follow the flow from
 # placement to the final database.
@@ -18,9 +20,9 @@ CHECK_TREE_BUILT ?= $(if $(filter %/6_place.def %/7_stitch.def,$(CHECK_DEF)),0,1
 
 check_run = VCP_RESULTS=$(BUILD) VCP_CHECK_DIR=$(CHECK_BUILD) VCP_CHECK_TREE_BUILT=$(CHECK_TREE_BUILT) \
 	VCP_CHECK_SPEF=$(CHECK_SPEF)
-check_tcl = $(PNR) -threads $(CHECK_THREADS) -exit scripts/$(1).tcl > $(CHECK_BUILD)/$(2).log 2>&1; \
+check_tcl = timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit scripts/$(1).tcl > $(CHECK_BUILD)/$(2).log 2>&1; \
 	status=$$?; grep -h '^check-\|^MISS\|^tck_g' $(CHECK_BUILD)/$(2).log; \
-	grep -q '^check-' $(CHECK_BUILD)/$(2).log || tail -5 $(CHECK_BUILD)/$(2).log; exit $$status
+	grep -q '^check-[a-z0-9-]*: \(PASS\|N/A\)' $(CHECK_BUILD)/$(2).log || { tail -5 $(CHECK_BUILD)/$(2).log; status=1; }; exit $$status
 
 # Simulation inputs: kit models, the netlist and a testbench
 sim_files = printf '%s\n' $(KIT_MODELS) $(1) $(2) > $(3)
@@ -38,7 +40,8 @@ check-xprop: | $(CHECK_BUILD)
 	@$(call sim_files,$(CHECK_NETLIST),tests/xprop/vcp_xprop_tb.sv,$(CHECK_BUILD)/xprop.f)
 	@echo "check-xprop: netlist $(CHECK_NETLIST)"
 	@status=0; for run in tck_running tck_stopped; do \
-		$(call gate_sim,$(CHECK_BUILD)/xprop.f,vcp_xprop_tb,$(CHECK_BUILD)/xprop_$$run.log,+$$run) || status=1; \
+		timeout $(CHECK_TIMEOUT_S) $(call gate_sim,$(CHECK_BUILD)/xprop.f,vcp_xprop_tb,$(CHECK_BUILD)/xprop_$$run.log,+$$run) || status=1; \
+		grep -q 'check-xprop: PASS' $(CHECK_BUILD)/xprop_$$run.log || status=1; \
 		grep -h 'check-xprop\|reset:' $(CHECK_BUILD)/xprop_$$run.log || tail -5 $(CHECK_BUILD)/xprop_$$run.log; \
 	done; exit $$status
 
@@ -46,8 +49,8 @@ check-xprop: | $(CHECK_BUILD)
 check-mbist-sim: | $(CHECK_BUILD)
 	@test -f $(CHECK_NETLIST) || { echo "check-mbist-sim: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
 	@$(call sim_files,$(CHECK_NETLIST),tests/mbist/vcp_bist_port_monitor.sv tests/mbist/vcp_mbist_tb.sv,$(CHECK_BUILD)/mbist.f)
-	@$(call gate_sim,$(CHECK_BUILD)/mbist.f,vcp_mbist_tb,$(CHECK_BUILD)/mbist.log,$(MBIST_PLUSARGS)); \
-	status=$$?; grep -h 'check-mbist-sim\|^MISS' $(CHECK_BUILD)/mbist.log || tail -5 $(CHECK_BUILD)/mbist.log; \
+	@timeout $(CHECK_TIMEOUT_S) $(call gate_sim,$(CHECK_BUILD)/mbist.f,vcp_mbist_tb,$(CHECK_BUILD)/mbist.log,$(MBIST_PLUSARGS)); \
+	status=$$?; grep -q 'check-mbist-sim: PASS' $(CHECK_BUILD)/mbist.log || status=1; grep -h 'check-mbist-sim\|^MISS' $(CHECK_BUILD)/mbist.log || tail -5 $(CHECK_BUILD)/mbist.log; \
 	echo "check-mbist-sim: netlist $(CHECK_NETLIST)"; exit $$status
 
 # No live asynchronous reset on a register that drives an SRAM input

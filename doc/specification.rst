@@ -235,20 +235,28 @@ one-hot phase counter, so group N pulses on rising edge N of every four and
 shifts at 25 MHz. The SPI registers take ``spi_sck`` in functional mode and
 group 3's test clock in the test modes, through their own multiplexer.
 
-Group membership is fixed here, by which root each unit takes:
+Group membership is fixed here, by which root each unit or register bank
+takes:
 
 ===== =================================================================
 Group Registers
 ===== =================================================================
-0     lane 0 with its collars
-1     lane 1 with its collars
-2     lane 2 with its collars
-3     sequencer, signature, checker and its collar, vital outputs,
-      host interface, SPI slave, MBIST controller, reset synchronizers
+0     lane 0 with its collars, the MBIST controller
+1     lane 1 with its collars, the vital outputs, 20 bits of the host
+      response register
+2     lane 2 with its collars, 49 bits of the host response register
+3     sequencer, signature, checker and its collar, the rest of the host
+      interface, SPI slave, reset synchronizers
 ===== =================================================================
 
-The largest group must hold at most a quarter of the scan flops, rounded up.
-The scan check counts this on the netlist.
+The largest group may hold at most a quarter of the scan flops, rounded up,
+so the four groups must match to within three flops. The lanes fill groups 0
+to 2 nearly to that mark, so whole small units and slices of the host
+response register top them up. The response register loads only between
+frames and is clock gated, so its slices can take any root. The slice widths
+are parameters of ``vcp_core`` and are set from the scan check's counts on
+the stitched netlist (940, 940, 939 and 939 of 3,758 flops at present). Any
+RTL change that adds or removes flops needs them set again.
 
 Functional clock gates (``vcp_clock_gate``, test enable on the sampled
 ``scan_en``) sit below the group roots, one per register bank that loads
@@ -275,9 +283,11 @@ takes effect at the next frame boundary, and the phase gates leave one frame
 without pulses after it, so no group shifts once too often or too few times.
 The internal scan enable is forced low while ``test_mode`` is low.
 
-Flops outside the chains: the phase counter, the ``scan_en`` sampler, the
-first stage of every synchronizer, the SPI armed flag and the test-entry
-flag. The test-entry flag is set asynchronously while ``test_mode`` or
+Flops outside the chains: the phase counter, the ``scan_en`` sampler and its
+change detector, the frame marker, the first stage of every synchronizer and
+both stages of the ``tck`` reset synchronizer, the SPI armed flag and the
+test-entry flag. All of them either clock on raw ``tck`` or set up the test
+clocking, so shifting them would upset it. The test-entry flag is set asynchronously while ``test_mode`` or
 ``mbist_en`` is high and cleared only by ``rst_n`` in functional mode. While
 it is set the fault is forced on, so a pass through a test mode can never
 clear a latched fault.

@@ -129,10 +129,23 @@ module vcp_core #(
   logic        mbist_status_done;
   logic        mbist_status_fail;
 
+  // Scan groups must each hold a quarter of the scan flops, rounded up. The
+  // lanes fill groups 0 to 2 nearly to that mark, so the self-test controller
+  // takes group 0, the vital outputs group 1, and slices of the host
+  // response register top up groups 1 and 2. The widths come from the scan
+  // check's counts on the stitched netlist.
+  localparam int RESPONSE_SLICE_0 = 0;
+  localparam int RESPONSE_SLICE_1 = 20;
+  localparam int RESPONSE_SLICE_2 = 49;
+
   vcp_host_if #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .SLICE_WIDTH_0(RESPONSE_SLICE_0),
+    .SLICE_WIDTH_1(RESPONSE_SLICE_1),
+    .SLICE_WIDTH_2(RESPONSE_SLICE_2)
   ) u_host (
     .clk(clk_g[3]),
+    .slice_clk(clk_g[2:0]),
     .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .spi_cs_n(spi_cs_n),
@@ -310,7 +323,7 @@ module vcp_core #(
 
   // vital outputs
   vcp_vital_out u_vital_out (
-    .clk(clk_g[3]),
+    .clk(clk_g[1]),
     .rst_n(core_rst_n),
     .out_rst_n(out_rst_n),
     .tick_sel(tick_sel),
@@ -326,7 +339,7 @@ module vcp_core #(
   vcp_mbist #(
     .LANES(LANES)
   ) u_mbist (
-    .clk(clk_g[3]),
+    .clk(clk_g[0]),
     .rst_n(core_rst_n),
     .mbist_en(mbist_en),
     .test_mode(test_mode),

@@ -8,9 +8,13 @@
 module vcp_host_if
   import vcp_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  parameter int SLICE_WIDTH_0 = 0,
+  parameter int SLICE_WIDTH_1 = 0,
+  parameter int SLICE_WIDTH_2 = 0
 ) (
   input  logic                clk,
+  input  logic [2:0]          slice_clk,
   input  logic                rst_n,
   input  logic                scan_enable,
   input  logic                spi_cs_n,
@@ -372,6 +376,18 @@ module vcp_host_if
 
   assign response_load = (response_stale & select_synced_n) | ~rst_n;
 
+  // The low bits of the wide part are split into slices on the roots of
+  // groups 0 to 2, the rest stays on this unit's root. The slice widths are
+  // set in the core so that every scan group holds a quarter of the flops.
+  localparam int SLICE_END_0 = SLICE_WIDTH_0;
+  localparam int SLICE_END_1 = SLICE_END_0 + SLICE_WIDTH_1;
+  localparam int SLICE_END_2 = SLICE_END_1 + SLICE_WIDTH_2;
+
+  logic [71:0] response_next;
+  logic [71:SLICE_END_2] response_top;
+
+  assign response_next = {read_row, read_data};
+
   vcp_clock_gate u_response_gate (
     .clk(clk),
     .enable(response_load),
@@ -381,9 +397,38 @@ module vcp_host_if
 
   always_ff @(posedge response_clk) begin
     if (!rst_n) begin
-      response_data <= '0;
+      response_top <= '0;
     end else begin
-      response_data <= {read_row, read_data};
+      response_top <= response_next[71:SLICE_END_2];
+    end
+  end
+
+  assign response_data[71:SLICE_END_2] = response_top;
+
+  for (genvar slice = 0; slice < 3; slice++) begin : gen_slice
+    localparam int SLICE_LOW = (slice == 0) ? 0 : ((slice == 1) ? SLICE_END_0 : SLICE_END_1);
+    localparam int SLICE_HIGH = (slice == 0) ? SLICE_END_0 : ((slice == 1) ? SLICE_END_1 : SLICE_END_2);
+
+    if (SLICE_HIGH > SLICE_LOW) begin : gen_bits
+      logic slice_gated_clk;
+      logic [SLICE_HIGH-1:SLICE_LOW] slice_data;
+
+      vcp_clock_gate u_gate (
+        .clk(slice_clk[slice]),
+        .enable(response_load),
+        .test_enable(scan_enable),
+        .gated_clk(slice_gated_clk)
+      );
+
+      always_ff @(posedge slice_gated_clk) begin
+        if (!rst_n) begin
+          slice_data <= '0;
+        end else begin
+          slice_data <= response_next[SLICE_HIGH-1:SLICE_LOW];
+        end
+      end
+
+      assign response_data[SLICE_HIGH-1:SLICE_LOW] = slice_data;
     end
   end
 

@@ -234,10 +234,20 @@ proc net_root {net} {
       return $net
     }
     set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    # Placement repair also buffers with inverter pairs.
+    if {![string match sg13g2_inv_* $master]} {
       return $net
     }
-    set net [[$inst findITerm A] getNet]
+    set inner [driver_of [[$inst findITerm A] getNet]]
+    if {$inner eq "NULL" || ![string match sg13g2_inv_* [[[$inner getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$inner getInst] findITerm A] getNet]
   }
 }
 

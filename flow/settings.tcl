@@ -238,6 +238,8 @@ set scan_flop_map {
 set scan_exclude_patterns {
   *u_clock_ctrl*phase*
   *u_clock_ctrl*scan_en*
+  *u_clock_ctrl*skip_frame*
+  *u_reset_sync*u_tck_sync*
   *first_stage*
   *u_reset_sync*core_first*
   *u_spi*armed*

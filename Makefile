@@ -65,7 +65,7 @@ $(BENCH_BUILD)/passed: $(BENCH_BUILD)/inputs
 		count=$$((count + 1)); \
 		log=$(BENCH_BUILD)/run_$$count.log; \
 		timeout 120 $(BENCH_BUILD)/obj/V$(BENCH_TOP) $$plusargs +period_ns=7.45 > $$log 2>&1 < /dev/null || true; \
-		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "pass  $$plusargs"; \
+		if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "pass  $$plusargs"; \
 		else echo "FAIL  $$plusargs ($$log)"; failed=$$((failed + 1)); fi; \
 	done < $(BENCH_BUILD)/runs; \
 	echo "$$((count - failed)) passed, $$failed failed"; \

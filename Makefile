@@ -124,7 +124,7 @@ check: $(CHECK_TARGETS)
 	@test -n "$(CHECK_TARGETS)" || { echo "check: no project check is defined"; exit 1; }
 
 # what CI runs on every landing
-test: signoff-ci synth place eqcheck early floorplan-check
+test: model signoff-ci synth place eqcheck early floorplan-check scan-check
 
 ci: test
 

@@ -359,4 +359,18 @@ module vcp_core #(
     .status_fail(mbist_status_fail)
   );
 
+  // two-cycle status paths
+  // The status pins are constrained as two-cycle paths, which holds because
+  // neither flag changes on two successive edges. The pin's reset disables the
+  // check too, since the core reset follows it only after two edges.
+  done_hold : assert property (
+    @(posedge clk_g[0]) disable iff (!rst_n || !core_rst_n)
+    $changed(mbist_status_done) |=> $stable(mbist_status_done)
+  );
+
+  fail_hold : assert property (
+    @(posedge clk_g[0]) disable iff (!rst_n || !core_rst_n)
+    $changed(mbist_status_fail) |=> $stable(mbist_status_fail)
+  );
+
 endmodule

@@ -200,19 +200,6 @@ module vcp_mbist #(
     end
   end
 
-  // two-cycle status paths
-  // The status pins are constrained as two-cycle paths, which holds because
-  // neither flag changes on two successive edges.
-  done_hold : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    $changed(status_done) |=> $stable(status_done)
-  );
-
-  fail_hold : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    $changed(status_fail) |=> $stable(status_fail)
-  );
-
   // pads
   // In the test modes mbist_done shows the scan frame phase to the tester.
   assign mbist_done = test_mode ? frame_marker : status_done;

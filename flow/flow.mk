@@ -65,8 +65,8 @@ $(BUILD)/reports/6_place_%_timing.rpt: $(BUILD)/6_place.odb constraints/vcp_%.sd
 $(PLACED_DEF) $(PLACED_NETLIST): $(BUILD)/6_place.odb
 
 # The place-and-route tool draws no picture, so OpenROAD reads the DEF
-$(BUILD)/layout.png: $(PLACED_DEF) flow/picture.tcl
-	VCP_RESULTS=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+$(BUILD)/layout.png: $(FINAL_DEF) flow/picture.tcl
+	VCP_RESULTS=$(BUILD) VCP_DEF=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 	test -s $@
 
@@ -106,6 +106,26 @@ $(BUILD)/10_final.odb: $(BUILD)/9_route.odb $(FLOW_SETTINGS) flow/finish.tcl
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(BUILD)/10_final.odb
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(BUILD)/logs/gds.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+# GDS: the cells', pads' and SRAMs' layouts, bond pads and Activ and GatPoly
+# fill, then the kit's seal ring and its metal fill. The kit's seal ring cell
+# takes the die's height as its width.
+KIT_KLAYOUT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 -zz
+die_size_um = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$$(1) / unit; exit}' $(FINAL_DEF))
+
+$(BUILD)/merged.gds: $(FINAL_DEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(BUILD)/logs/gds_merge.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/gds_merge.log; exit 1; }
+
+$(BUILD)/sealed.gds: $(BUILD)/merged.gds
+	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_DIR)/tech/scripts/sealring.py \
+		-rd width=$(call die_size_um,8) -rd height=$(call die_size_um,7) -rd input=$< -rd output=$@ \
+		> $(BUILD)/logs/gds_seal.log 2>&1 || { tail -20 $(BUILD)/logs/gds_seal.log; exit 1; }
+	test -s $@
+
+# Metal fill only: the kit's Activ and GatPoly step takes far too long on
+# this die, and gds.py lays that fill.
+$(FINAL_GDS): $(BUILD)/sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_DIR)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
+		> $(BUILD)/logs/gds_fill.log 2>&1 || { tail -20 $(BUILD)/logs/gds_fill.log; exit 1; }
+	test -s $@

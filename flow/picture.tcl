@@ -1,16 +1,11 @@
-# Layout picture of the placed design
+# Layout picture of the routed chip
 source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-read_def [file join $results_dir 6_place.def]
+read_def [setting_from_env VCP_DEF [file join $results_dir final.def]]
 
-# Rails and rail stacks on Metal1 to Metal4 would hide the cells, so the
-# picture shows the cells under the Metal5 and TopMetal grid.
-set hidden {}
-foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4} {
-  lappend hidden -display_option [list Layers/$layer false]
-}
-save_image -resolution 2.0 {*}$hidden [file join $results_dir layout.png]
+save_image -resolution 2.0 [file join $results_dir layout.png]
+save_image -width 1000 [file join $results_dir layout_1000.png]

@@ -108,7 +108,7 @@ early-synth: $(BUILD)/synth.v
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/synth.v --out $(BUILD)/early_synth
 
 # sign-off checks that need only the sources
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 signoff-ci: $(BUILD)/signoff_ci/passed
 
 $(BUILD)/signoff_ci.inputs: FORCE

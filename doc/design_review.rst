@@ -22,7 +22,7 @@ First review
      - The date correction was taken from the stored write date. An update missed at D = 8 leaves Dw = 7, and at D = 9 the lane added D - Dw = 2, which made the stale word a valid current codeword.
      - S
      - The correction is the age from the operation word. The stored date is only compared with the age, and a difference sets DATE.
-     - bench run ``review``: an input image that is never renewed latches a fault (case ``stale``)
+     - bench run ``stale``: an input image that is not renewed latches a fault
    * - R2
      - A reset synchronizer on ``spi_sck`` lost the first bits of the first frame after reset, since SCK runs only inside frames.
      - S

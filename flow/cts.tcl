@@ -48,7 +48,6 @@ set_clock_latency [expr {-$sram_clock_advance}] $sram_pins
 puts "[llength $sram_pins] SRAM clock pins set $sram_clock_advance ns ahead"
 
 clock_tree_synthesis -max_skew $cts_max_skew -latency_as_skew
-set_clock_latency 0 $sram_pins
 
 # Constraints again, now that the clocks are propagated
 set ::clock_tree_built 1
@@ -57,6 +56,8 @@ foreach mode $cts_modes {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set sram_pin [lindex $sram_pins 0]
+puts "SRAM clock arrival [get_full_name $sram_pin]: [get_property $sram_pin arrival_max_rise] ns"
 
 proc cell_area {insts} {
   set area 0.0

@@ -42,10 +42,11 @@ global_route -congestion_report_file ${stage_prefix}_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack ${stage_prefix}_slack.rpt "global route"
 
+# Repairs on the global routes, rerouting only the nets that they touch
+global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack ${stage_prefix}_slack.rpt "repaired"

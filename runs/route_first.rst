@@ -15,16 +15,22 @@ that as skew and then removes the latency, so they are timed as propagated.
 Arrivals at the slow corner in func (``8_cts_func_slow_clocks.rpt``)::
 
     root     registers   min_ns  mean_ns   max_ns  skew_ns  sram_ns
-    group_0        899    2.947    2.971    2.996    0.049    2.114
-    group_1        890    2.958    2.975    2.994    0.036    2.111
-    group_2        890    2.958    2.987    3.017    0.059    2.167
-    group_3        901    2.966    2.986    3.017    0.051    2.171
-    spi            184    2.002    2.005    2.010    0.009        -
+    group_0        899    2.770    2.792    2.814    0.044    1.965
+    group_1        890    2.759    2.781    2.834    0.075    1.968
+    group_2        890    2.770    2.794    2.847    0.077    2.001
+    group_3        901    2.756    2.782    2.826    0.070    1.963
+    spi            184    2.206    2.210    2.216    0.010        -
 
-The SRAM pins arrive 0.82 to 0.86 ns before the registers of their group at
-the slow corner, and 0.37 ns before them at the fast corner. The project's
-shift skew check on the final layout reads 0.08 to 0.13 ns at the slow corner
-and 0.04 to 0.14 ns at the fast one, against 0.6 ns.
+The SRAM pins arrive 0.79 to 0.83 ns before the registers of their group at
+the slow corner, and 0.34 to 0.36 ns before them at the fast corner, since
+the whole tree is faster there. The project's shift skew check on the final
+layout reads 0.08 to 0.12 ns at the slow corner and 0.07 to 0.11 ns at the
+fast one, against 0.6 ns.
+
+A first version of the stage set the SRAM pins' latency back to zero after
+the tree. A pin with a latency is timed as ideal, so hold repair saw the SRAM
+clocks 2.8 ns early. With the pins left propagated the stage adds 1,019 hold
+cells instead of 611.
 
 Estimates first came from a Metal3 wire value, and detailed routing then lost
 1.6 ns on the host read multiplexer (``u_host.read_data``), whose long wires
@@ -47,7 +53,7 @@ iterations did not move them, so it is a matter of placement::
     [INFO GRT-9011] Tightest area (3009.6, 820.8) (3038.4, 849.6) um: 112% of what detailed
                     routing can fill; 0.3% of the die is above 100%.
 
-Antenna repair on the global routes added 116 jumpers and 5 diodes. Detailed
+Antenna repair on the global routes added 119 jumpers and 2 diodes. Detailed
 routing ended with no violations and no antenna faults, and the plain fill
 cells went in after the last timing repair.
 
@@ -57,25 +63,25 @@ Results
 ============================== ============== ============== ==============
 Figure                         tree           global route   routed
 ============================== ============== ============== ==============
-func setup WNS, slow           -1.176 ns      -1.223 ns      -1.182 ns
-func setup WNS, registers      n/a            n/a            +1.362 ns
-func hold WNS, fast            +0.100 ns      +0.006 ns      +0.123 ns
-func hold WNS, slow            +0.325 ns      -0.007 ns      +0.233 ns
-shift hold WNS, fast           +0.100 ns      +0.099 ns      +0.115 ns
+func setup WNS, slow           -0.943 ns      -0.991 ns      -0.922 ns
+func setup WNS, registers      n/a            n/a            +2.094 ns
+func setup WNS, SRAM inputs    n/a            n/a            +1.900 ns
+func hold WNS, fast            +0.100 ns      +0.004 ns      +0.121 ns
+func hold WNS, slow            +0.193 ns      +0.136 ns      +0.270 ns
+shift hold WNS, fast           +0.100 ns      +0.101 ns      +0.114 ns
 gcell edges over capacity      n/a            4              n/a
 router violations              n/a            n/a            0
 ============================== ============== ============== ==============
 
-The hold cells of the tree stage take 5,456 um2, 1.15% of the cell area, and
-the project's hold buffer check reads 3.99% on the final netlist. The final
-design has 29,999 cells without fill and 487,190 um2 of cell area.
+The hold cells of the tree stage take 9,665 um2, 2.0% of the cell area, and
+the project's hold buffer check reads 4.06% on the final netlist. The final
+design has 29,906 cells without fill and 488,240 um2 of cell area.
 
 The worst func paths all end at ``scan_out``, which is constrained at 0 ns
 against ``clk`` in func. The last flop of each chain drives the 16 mA pad into
 10 pF, which alone takes about 4.5 ns after a clock latency of 3 ns::
 
-    scan_out[4] (output)                    7.22    8.41   -1.18 (VIOLATED)
-    scan_out[3] (output)                    7.22    8.27   -1.04 (VIOLATED)
+    scan_out[4] (output)                    7.22    8.15   -0.92 (VIOLATED)
 
 No layout change can close this. The constraints need a budget for these
 ports in func that allows for the pad. In shift, ``mbist_done`` misses its
@@ -96,8 +102,8 @@ the seal ring, the gaps between bond pads, the core ring and the SRAM halos).
 ========== =============== =============== =========
 Layer      metal fill only with own fill   limit
 ========== =============== =============== =========
-Activ      31.67%          35.70%          35 to 55%
-GatPoly    9.99%           15.44%          15%
+Activ      31.67%          35.63%          35 to 55%
+GatPoly    9.99%           15.35%          15%
 Metal1     42.79%          42.79%          35 to 60%
 Metal2     39.70%          39.70%          35 to 60%
 Metal5     49.56%          49.56%          35 to 60%

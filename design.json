@@ -62,13 +62,14 @@
       "+test=fault_latency",
       "+test=reset_single",
       "+test=reset_transfer",
-      "+test=reset_random",
+      "+test=reset_random +verilator+rand+reset+2",
       "+test=stale",
       "+test=review",
       "+test=wrap",
       "+test=missed_run",
       "+test=hazard",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=sharing"
     ]
   },
   "spec": "doc/specification.rst",

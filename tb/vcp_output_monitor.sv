@@ -9,6 +9,7 @@ module vcp_output_monitor (
   input  logic        fault_n,
   input  longint      edge_count,
   input  logic        period_check,
+  input  logic        count_check,
   output int          violations,
   output longint      phase_edge [8],
   output logic [7:0]  phase_value,
@@ -26,6 +27,8 @@ module vcp_output_monitor (
   int         cycles_in_function;
   longint     change_edge [8];
   logic [7:0] change_in_window;
+  logic       count_started;
+  longint     count_edge;
 
   initial begin
     violations = 0;
@@ -37,6 +40,8 @@ module vcp_output_monitor (
     phase_value = '0;
     phase_valid = '0;
     change_in_window = '0;
+    count_started = 0;
+    count_edge = 0;
     fault_fall_edge = 0;
     first_vital_high = 0;
     for (int j = 0; j < 8; j++) begin
@@ -79,6 +84,7 @@ module vcp_output_monitor (
     if (!rst_n || test_mode || reset_seen || $isunknown(sample)) begin
       previous_changed = 0;
       previous = sample;
+      count_started = 0;
       if (rst_n)
         reset_seen = 0;
     end else begin
@@ -91,6 +97,21 @@ module vcp_output_monitor (
       end
       if (previous[8] && !sample[8])
         fault_fall_edge = edge_count;
+      // With every output enabled and healthy the pins show divider bits 14:7
+      // at strobe edges, so each change must count up by one, 128 cycles
+      // after the one before. A fault stops them, and fault_n shows it.
+      if (window && count_check && sample[8] && sample[7:0] != previous[7:0]) begin
+        if (count_started && (sample[7:0] != previous[7:0] + 8'd1 || edge_count - count_edge != 128)) begin
+          violations++;
+          if (violations <= 10)
+            $display("ASSERTION vital_out counted from %02h to %02h in %0d cycles at edge %0d",
+                     previous[7:0], sample[7:0], edge_count - count_edge, edge_count);
+        end
+        count_started = 1;
+        count_edge = edge_count;
+      end
+      if (!(window && count_check))
+        count_started = 0;
       if (sample[7:0] != 8'h00 && first_vital_high == 0)
         first_vital_high = $realtime;
       for (int j = 0; j < 8; j++) begin

@@ -4,7 +4,7 @@ module vcp_tb;
 
   // Pins
   logic       clk = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic       spi_sck = 1'b0;
   logic       spi_cs_n = 1'b1;
   logic       spi_mosi = 1'b0;
@@ -113,6 +113,7 @@ module vcp_tb;
 
   // Pin monitor
   logic    period_check = 1'b0;
+  logic    count_check = 1'b0;
   int      monitor_violations;
   longint  phase_edge [8];
   logic [7:0] phase_value;
@@ -131,6 +132,7 @@ module vcp_tb;
     .fault_n(fault_n),
     .edge_count(edge_count),
     .period_check(period_check),
+    .count_check(count_check),
     .violations(monitor_violations),
     .phase_edge(phase_edge),
     .phase_value(phase_value),
@@ -182,8 +184,8 @@ module vcp_tb;
 
   bit reset_pending = 0;
 
-  // The outputs clear at once when rst_n falls. At power-up rst_n is low
-  // from the start, with no edge, so the check waits for a real fall.
+  // The outputs clear at once when rst_n falls. The power-up fall is made
+  // and checked by the dispatcher, so a reset that starts low is not checked.
   task automatic pulse_reset(input real length_ns);
     bit falling;
     falling = rst_n;
@@ -768,6 +770,7 @@ module vcp_tb;
     check(!faulted, "fault in run 0");
     check_run(0);
     period_check = 1;
+    count_check = 1;
     wait_cycles(2);
     for (int j = 0; j < 8; j++) begin
       window_good[j] = period_good[j];
@@ -783,6 +786,7 @@ module vcp_tb;
             $sformatf("vital_out[%0d] toggled %0d times off its %0d-cycle period", j, period_bad[j] - window_bad[j], 1 << (j + 8)));
     end
     period_check = 0;
+    count_check = 0;
     $display("FIGURE issue_permille %0d", permille_least);
 
     // Variables after the last run
@@ -1097,6 +1101,8 @@ module vcp_tb;
     logic [63:0] word;
     longint      next_tick;
     int          row;
+    logic [63:0] kept_variable [3];
+    logic [63:0] kept_input [3];
     load_case("short");
     reset_chip();
     load_memories(0);
@@ -1168,24 +1174,54 @@ module vcp_tb;
     check_run(3);
     period_check = 0;
 
-    // R6: a fault, then test mode with zeros shifted in, then the self-test
+    // R6: a fault, then a pass through test mode, then the self-test
     reg_write(REG_CONTROL, control_word(0));
     wait_fault(3 * tick_period());
     wait_fault_pin(100);
     expect_stopped("R6 missed run");
+    for (int l = 0; l < lanes; l++) begin
+      mem_read(MEM_VARIABLE, l, row, kept_variable[l]);
+      mem_read(MEM_VARIABLE, l, 8'hF0, kept_input[l]);
+    end
+
+    // The memories are disabled in the test modes, so scan data and a
+    // self-test request made there must leave every row as it was.
     tck_running = 1;
     test_mode = 1'b1;
+    fork
+      while (test_mode) begin
+        #40.0;
+        scan_in = 8'($urandom);
+      end
+    join_none
     #100.0;
     scan_en = 1'b1;
-    #(5000 * 40.0);
+    #(1000 * 40.0);
+    mbist_en = 1'b1;
+    #(1500 * 40.0);
+    scan_en = 1'b0;
+    #(1500 * 40.0);
+    mbist_en = 1'b0;
+    #(1000 * 40.0);
+    scan_en = 1'b1;
+    #(1000 * 40.0);
     scan_en = 1'b0;
     #200.0;
     test_mode = 1'b0;
     tck_running = 0;
+    scan_in = 8'h00;
     repeat (3) begin
       wait_cycles(2000);
       expect_stopped("R6: after a pass through test mode");
     end
+    for (int l = 0; l < lanes; l++) begin
+      expect_row(MEM_PROGRAM, l, 0, program_words[l * 256], "program row 0 after test mode");
+      expect_row(MEM_PROGRAM, l, last_step, program_words[l * 256 + last_step], "last program row after test mode");
+      expect_row(MEM_VARIABLE, l, row, kept_variable[l], "variable row after test mode");
+      expect_row(MEM_VARIABLE, l, 8'hF0, kept_input[l], "input row after test mode");
+    end
+    expect_row(MEM_REFERENCE, 0, 0, {32'h0, reference_words[0]}, "reference row 0 after test mode");
+    expect_row(MEM_REFERENCE, 0, last_step, {32'h0, reference_words[last_step]}, "last reference row after test mode");
     read_status(status);
     check(status[ST_FAULT] && status[ST_TEST_ENTRY] && !status[ST_HEALTHY], $sformatf("R6: STATUS after test mode 0x%08h", status));
     mbist_en = 1'b1;
@@ -1279,6 +1315,96 @@ module vcp_tb;
     check(cause == 32'(fault_run) || cause == 32'(fault_run + 1), $sformatf("RUN_COUNT in the hazard case reads %0d", cause));
   endtask
 
+  // A program that needs no inputs. Every step loads a constant A*x with
+  // the static age, k = 1 and no correction, so each lane result is A*x + D
+  // and every reference row is 0. The same word with a correction of 1 gives
+  // a signature of 1, so a run that reads it fails.
+  localparam logic [47:0] CODE_A = 48'd2147483629;
+  localparam int QUIET_LAST = 3;
+  localparam int QUIET_ROW = 8'h10;
+  localparam int ODD_ROW = 8'h80;
+
+  function automatic logic [63:0] quiet_word(input logic [34:0] correction);
+    return {2'd0, 8'd1, 2'd3, 8'(QUIET_ROW), 1'b0, 8'd0, correction};
+  endfunction
+
+  task automatic load_quiet_program();
+    for (int l = 0; l < lanes; l++) begin
+      for (int s = 0; s <= QUIET_LAST; s++)
+        mem_write(MEM_PROGRAM, l, s, quiet_word(35'd0));
+      mem_write(MEM_PROGRAM, l, ODD_ROW, quiet_word(35'd1));
+      mem_write(MEM_VARIABLE, l, QUIET_ROW, {16'h0, CODE_A * 48'(l + 1)});
+    end
+    for (int s = 0; s <= QUIET_LAST; s++)
+      mem_write(MEM_REFERENCE, 0, s, 64'h0);
+    last_step = QUIET_LAST;
+  endtask
+
+  // sharing: host memory requests that reach the sequencer around a tick.
+  // Each one is either carried out before the run, which then starts late,
+  // or waits for the run's end. Either way the access must act on its own
+  // row and the run must still match.
+  task automatic test_sharing();
+    logic [63:0] odd_word [3];
+    logic [31:0] status;
+    longint      next_tick;
+    longint      target;
+    bit          faulted;
+    int          lane;
+    int          offset;
+    reset_chip();
+    load_quiet_program();
+    for (int l = 0; l < lanes; l++)
+      odd_word[l] = quiet_word(35'd1);
+    tick_sel = 0;
+    reg_write(REG_OUTPUT_ENABLE, 32'hFF);
+    reg_write(REG_CONTROL, control_word(1));
+    wait_runs(1, faulted);
+    check(!faulted, "fault in the first run of the quiet program");
+    period_check = 1;
+    count_check = 1;
+    wait_cycles(1200);
+    if (!phase_known()) begin
+      fail("divider phase unknown, no request placed at a tick");
+      finish_run();
+    end
+
+    // The frame's last SCK edge lands from 2 cycles after the tick edge to
+    // 29 cycles before it, which covers the crossing into clk. Each offset
+    // takes a read and a write, and the lanes take turns.
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      offset = 2 - attempt / 2;
+      lane = attempt % lanes;
+      next_tick = tick_edge_before(edge_count) + tick_period();
+      target = next_tick + offset;
+      while (edge_at(target) - 4500.0 < $realtime + 100.0 || edge_at(target) - 4500.0 < cs_rise_time + 100.0)
+        target += tick_period();
+      if (attempt % 2 == 0) begin
+        frame_at_edge(target, READ_MEM, mem_address(MEM_PROGRAM, lane, ODD_ROW), 64'h0);
+        wait_cycles(400);
+        spi_frame(NOP, 16'h0, 64'h0);
+        check(reply_valid() && reply[71:64] == 8'(ODD_ROW) && reply[63:0] == odd_word[lane],
+              $sformatf("read of lane %0d program row 0x%02h from a frame ending %0d cycles from a tick: %s 0x%016h",
+                        lane, ODD_ROW, offset, reply_valid() ? "data" : "no data", reply[63:0]));
+      end else begin
+        odd_word[lane] = quiet_word(35'(attempt + 1));
+        frame_at_edge(target, WRITE_MEM, mem_address(MEM_PROGRAM, lane, ODD_ROW), odd_word[lane]);
+        wait_cycles(400);
+      end
+    end
+    period_check = 0;
+    count_check = 0;
+
+    read_status(status);
+    check(!status[ST_FAULT] && status[ST_HEALTHY], $sformatf("STATUS after requests at ticks 0x%08h", status));
+    expect_fault_cause(32'h0, 32'hFFFF_FFFF, "requests at ticks");
+    for (int l = 0; l < lanes; l++) begin
+      expect_row(MEM_PROGRAM, l, ODD_ROW, odd_word[l], "program row written at a tick");
+      for (int s = 0; s <= QUIET_LAST; s++)
+        expect_row(MEM_PROGRAM, l, s, quiet_word(35'd0), "program row next to one written at a tick");
+    end
+  endtask
+
   // mbist: the self-test, then the frame phase on mbist_done in test mode
   task automatic test_mbist();
     logic [31:0] status;
@@ -1294,6 +1420,10 @@ module vcp_tb;
     done_edge = edge_count;
     check(mbist_done === 1'b1, "mbist_done not high within 9000 cycles");
     check(done_edge - start_edge < 8000, $sformatf("self-test took %0d cycles", done_edge - start_edge));
+    // March C- has 10 operations a row, 256 rows and two port passes, one
+    // operation a cycle, and the last read is compared 3 cycles after it.
+    check(done_edge - start_edge >= 2 * 10 * 256 + 3,
+          $sformatf("mbist_done after %0d cycles, too early for the whole March C- on both ports", done_edge - start_edge));
     $display("FIGURE mbist_cycles %0d", done_edge - start_edge);
     reg_read(REG_STATUS, status);
     check(status[ST_MBIST_DONE] && !status[ST_MBIST_FAIL] && status[ST_TEST_ENTRY] && status[ST_FAULT],
@@ -1303,6 +1433,7 @@ module vcp_tb;
     spi_frame(NOP, 16'h0, 64'h0);
     check(reply_rejected() && !reply_valid(), "memory read during the self-test not rejected");
     check(mbist_fail === 1'b0, "mbist_fail high after the self-test");
+    check(mbist_done === 1'b1, "mbist_done fell while mbist_en was high");
     mbist_en = 1'b0;
     wait_cycles(4);
     check(mbist_done === 1'b0 && mbist_fail === 1'b0, "mbist_done or mbist_fail high after mbist_en fell");
@@ -1368,6 +1499,24 @@ module vcp_tb;
       end
     join_none
     $display("NOTE run %s", test_name);
+
+    // Power-up reset. An asynchronous reset acts only on an edge, so rst_n
+    // starts high and falls before the first clk edge. The SPI frame logic is
+    // also held in reset by spi_cs_n high, and spi_sck does not run, so
+    // spi_cs_n is taken low for a moment first to give that reset an edge too.
+    #0.5;
+    spi_cs_n = 1'b0;
+    #0.5;
+    rst_n = 1'b0;
+    #0.5;
+    spi_cs_n = 1'b1;
+    cs_rise_time = $realtime;
+
+    // From a random start the output reset may already be low, and then it
+    // has no edge of its own, so the outputs are checked after the first clk
+    // edge in reset instead of at once.
+    @(negedge clk);
+    check(vital_out === 8'h00 && fault_n === 1'b0, "vital_out or fault_n not low at the first clk edge of the power-up reset");
     case (test_name)
       "workload": test_workload();
       "fault_latency": test_fault_latency();
@@ -1380,6 +1529,7 @@ module vcp_tb;
       "missed_run": test_missed_run();
       "hazard": test_hazard();
       "mbist": test_mbist();
+      "sharing": test_sharing();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

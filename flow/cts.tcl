@@ -50,11 +50,13 @@ puts "[llength $sram_pins] SRAM clock pins set $sram_clock_advance ns ahead"
 clock_tree_synthesis -max_skew $cts_max_skew -latency_as_skew
 
 # Constraints again, now that the clocks are propagated
+# Each mode keeps its own clocks, so each is propagated in its own mode.
 set ::clock_tree_built 1
 foreach mode $cts_modes {
   read_sdc -mode $mode [file join $repo_dir constraints vcp_$mode.sdc]
+  set_mode $mode
+  set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_pin [lindex $sram_pins 0]
 puts "SRAM clock arrival [get_full_name $sram_pin]: [get_property $sram_pin arrival_max_rise] ns"

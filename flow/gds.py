@@ -107,6 +107,7 @@ if len(layout.top_cells()) != 1:
 # tile holds an Activ square of 3.4 x 4.2 um and a GatPoly square of
 # 4.6 x 4.2 um, 1.1 um apart, which gives 28% and 38% of the tiled area.
 seal_ring_band = 38400
+seal_corner = 80000
 cell_clearance = 1200
 bondpad_clearance = 3000
 tile = db.Box(0, 0, 10200, 5000)
@@ -116,6 +117,9 @@ activ_fill = layout.layer(1, 22)
 gatpoly_fill = layout.layer(5, 22)
 
 free = db.Region(die.enlarged(-seal_ring_band, -seal_ring_band))
+# The seal ring's chamfered corners reach further in
+for x, y in ((die.left, die.bottom), (die.right, die.bottom), (die.left, die.top), (die.right, die.top)):
+    free -= db.Region(db.Box(db.Point(x, y), db.Point(x, y)).enlarged(seal_corner, seal_corner))
 keepout = db.Region()
 for instance in top.each_inst():
     clearance = bondpad_clearance if instance.cell.name == "bondpad_70x70" else cell_clearance

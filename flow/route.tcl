@@ -13,7 +13,13 @@ foreach mode $cts_modes {
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
-set_propagated_clock [all_clocks]
+
+# Each mode keeps its own clocks, so each is propagated in its own mode.
+foreach mode $cts_modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
 # Estimates from the extraction rules, so that repairs see the routed wires
 set_extraction_rules_file $extraction_rules
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max

@@ -3,6 +3,6 @@ synth_first,2026-12-22,d06be34,synthesis,-0.48,,,,,2205176,22290,"estimated WNS 
 place_first,2026-12-22,5ce2937,global placement (legal),0.749,0,,,,436053,25329,"func and mbist, slow corner, ideal clocks; cell area without SRAMs"
 scan_first,2026-12-22,d1548e9,scan stitch (legal),0.369,0,-0.713,,,434469,24925,"func, slow corner, ideal clocks; shift hold +0.245; quarter rule missed by 139 flops in group 3; scan shift simulation passed"
 checks_first,2026-12-22,99543ae,final database (project checks),,,,,,487194,29613,"all seven project checks pass; hold cells 3.99%; shift skew 0.143 ns; shift IR 0.24% at 1.25x; area and count of standard cells without fillers"
-route_first,2026-12-22,c7bc267,clock tree,-0.943,-6.084,0.100,,,477833,,"func, slow setup and fast hold, estimates from extraction rules; misses are scan_out port paths; group skew under 0.08 ns, SRAM clocks 0.79 to 0.83 ns early; hold cells 2.0%"
-route_first,2026-12-22,c7bc267,global route,-0.991,-10.278,0.004,4,,,,"4 Metal2 gcell edges over the reduced capacity at lane 2's upper band, all with free tracks"
-route_first,2026-12-22,c7bc267,detailed route,-0.922,-6.109,0.121,,0,488240,29906,"extracted, after routed repair; registers +2.094 ns, misses are scan_out port paths; no antenna faults; GDS density met"
+route_first,2026-12-22,e730af7,clock tree,-0.886,-6.011,0.100,,,475690,,"func, slow setup and fast hold, estimates from extraction rules; misses are scan_out port paths; group skew under 0.08 ns, SRAM clocks 0.79 to 0.83 ns early; hold cells 1.35%"
+route_first,2026-12-22,e730af7,global route,,,,5,,,,"5 Metal2 gcell edges over the reduced capacity at lane 2's upper band, all with free tracks"
+route_first,2026-12-22,e730af7,detailed route,-0.906,-6.195,0.115,,0,488700,29804,"extracted, after routed repair; registers +2.164 ns, misses are scan_out port paths; sign-off hold +0.114 ns in all modes; no antenna faults; GDS density met"

@@ -120,10 +120,16 @@ TopMetal2  44.52%          44.52%          25 to 70%
 ========== =============== =============== =========
 
 The margins on Activ and GatPoly are small, so a larger core would need a
-denser tile. The kit's DRC deck without its extra rules found 930 Pad.fR
-markers, where the bond pads meet their pads, which sign-off notes and does
-not count, and eight fill markers (AFil.c, AFil.c1, GFil.d) at the seal
-ring's chamfered corners, which the fill now keeps clear of.
+denser tile. The kit's DRC deck without its extra rules (23 minutes on four
+processes) found three kinds of marker:
+
+* 930 Pad.fR markers where the bond pads meet their pads, which sign-off
+  notes and does not count;
+* 1,536 ``metal1_pin_Offgrid`` markers inside the kit's own single-port SRAM
+  layouts (``RM_IHPSG13_1P_256x64`` and ``_256x32``);
+* eight fill markers (AFil.c, AFil.c1, GFil.d) at the seal ring's chamfered
+  corners. The fill now keeps 80 um clear of each corner, and the deck's fill
+  tables then pass.
 
 Not checked
 -----------

@@ -98,7 +98,7 @@ $(BUILD)/reports/8_cts_%_clocks.rpt: $(BUILD)/8_cts.odb flow/clock_report.tcl
 		$(PNR) -threads $(FLOW_THREADS) -exit flow/clock_report.tcl > $(BUILD)/logs/8_cts_$*_clocks.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/8_cts_$*_clocks.log; exit 1; }
 
-$(BUILD)/9_route.odb: $(BUILD)/8_cts.odb $(FLOW_SETTINGS) flow/route.tcl
+$(BUILD)/9_route.odb: $(BUILD)/8_cts.odb $(FLOW_SETTINGS) flow/route.tcl $(wildcard constraints/*.sdc)
 	$(call flow_stage,route,9_route,$(ROUTE_THREADS))
 
 $(BUILD)/10_final.odb: $(BUILD)/9_route.odb $(FLOW_SETTINGS) flow/finish.tcl

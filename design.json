@@ -5,6 +5,7 @@
     "rtl/vcp_sync.sv",
     "rtl/vcp_clock_gate.sv",
     "rtl/vcp_clock_mux.sv",
+    "rtl/vcp_test_mux.sv",
     "rtl/vcp_sram_prog.sv",
     "rtl/vcp_sram_var.sv",
     "rtl/vcp_sram_ref.sv",

@@ -66,11 +66,6 @@ set_multicycle_path -setup 2 -to $mbist_outputs
 # Hold of the two-cycle path above stays on the launch edge.
 set_multicycle_path -hold 1 -to $mbist_outputs
 
-# The frame marker on tck reaches mbist_done only while test_mode is high.
-# Synthesis merges the test_mode multiplexer into the done flag's logic, which
-# hides that case analysis from the timer, so the path is cut here.
-set_false_path -from [get_clocks tck] -to [get_ports mbist_done]
-
 # scan ports
 # The scan ports carry nothing outside the test modes. They keep plain budgets
 # against clk so that every port is constrained.
@@ -78,6 +73,9 @@ set_input_delay -clock clk -max [expr {0.5 * $clk_period}] [get_ports {scan_in[*
 set_input_delay -clock clk -min 0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk -max 0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0 [get_ports {scan_out[*]}]
+# In these modes scan_out only repeats the last flop of each chain, which no
+# board logic reads, so its setup is not checked. Its hold stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # reset
 # rst_n is asynchronous to every clock. It reaches the synchronizer chains, the

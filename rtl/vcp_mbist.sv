@@ -202,7 +202,20 @@ module vcp_mbist #(
 
   // pads
   // In the test modes mbist_done shows the scan frame phase to the tester.
-  assign mbist_done = test_mode ? frame_marker : status_done;
-  assign mbist_fail = status_fail & ~test_mode;
+  // The multiplexers are kept as cells, so case analysis on test_mode cuts the
+  // unused input in every mode.
+  vcp_test_mux u_done_mux (
+    .data_0(status_done),
+    .data_1(frame_marker),
+    .select(test_mode),
+    .data_out(mbist_done)
+  );
+
+  vcp_test_mux u_fail_mux (
+    .data_0(status_fail),
+    .data_1(1'b0),
+    .select(test_mode),
+    .data_out(mbist_fail)
+  );
 
 endmodule

@@ -50,6 +50,12 @@ name = "spi_cs_n"
 period_ns = 4600.0
 uncertainty_ns = [0.05, 0.225]
 
+# The board's 10 pF load on every output lies beyond the output pads' own
+# slew and capacitance limits; their tables still cover it.
+[[timing.macro_pin]]
+name = ["u_pad_vital_out_*/pad", "u_pad_fault_n/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad", "u_pad_mbist_done/pad", "u_pad_mbist_fail/pad"]
+reason = "10 pF board load on a 16 mA output pad, beyond its Liberty limits but inside its delay tables"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]

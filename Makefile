@@ -20,7 +20,7 @@ FINAL_DEF ?= $(BUILD)/final.def
 FINAL_GDS ?= $(BUILD)/$(TOP).gds
 
 .DEFAULT_GOAL := test
-.PHONY: model bench synth eqcheck early early-synth check test ci signoff signoff-ci FORCE
+.PHONY: model bench synth equivalence early early-synth check test ci signoff signoff-ci FORCE
 
 # Rewrites the stamp $@ only when the hash of its inputs changes, so every
 # stage behind it is redone on content and never on dates.
@@ -83,13 +83,13 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	grep "FLOW-040\|PROOF-001" $(BUILD)/synth.log
 
 # equivalence of the placed netlist with the RTL
-eqcheck: $(BUILD)/eqcheck/passed
+equivalence: $(BUILD)/equivalence/passed
 
-$(BUILD)/eqcheck.inputs: $(PLACED_NETLIST) FORCE
+$(BUILD)/equivalence.inputs: $(PLACED_NETLIST) FORCE
 	@$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/tools.mk)
 
-$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck.inputs
-	$(call equiv_run,$(BUILD)/eqcheck,$(PLACED_NETLIST))
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence.inputs
+	$(call equiv_run,$(BUILD)/equivalence,$(PLACED_NETLIST))
 	touch $@
 
 # early sign-off of the constraints and taps, on the placed DEF
@@ -124,7 +124,7 @@ check: $(CHECK_TARGETS)
 	@test -n "$(CHECK_TARGETS)" || { echo "check: no project check is defined"; exit 1; }
 
 # what CI runs on every landing
-test: model signoff-ci synth place eqcheck early floorplan-check scan-check
+test: model signoff-ci synth place equivalence early floorplan-check scan-check
 
 ci: test
 

@@ -3,7 +3,7 @@ First placed design
 
 The first run of the layout stages on the full netlist, from the floorplan to
 legal placement, at commit 5ce2937 of the RTL and flow (``make synth place
-eqcheck early floorplan-check``, 57 s on four threads).
+equivalence early floorplan-check``, 57 s on four threads).
 
 Result
 ------

@@ -5,7 +5,7 @@ The first synthesis of the whole chip ran once every unit of the RTL was in,
 at ``LANES`` = 3, against the functional-mode constraints at the slow corner::
 
     make synth
-    # gatesyn tools/synth.tcl build/vcp_chip constraints/vcp_func.sdc <design.json files>
+    # the synthesis tool runs tools/synth.tcl on build/vcp_chip, constraints/vcp_func.sdc and the RTL
 
 It took 19 s on four threads and gave 22,290 cells, 3,773 of them registers,
 with 65 pads and 10 SRAM macros. The self-check proved every step. The

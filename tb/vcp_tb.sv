@@ -870,6 +870,44 @@ module vcp_tb;
     $display("FIGURE fault_latency_cycles %0d", latency_worst);
   endtask
 
+  // Lanes whose program reads an input row with a checked age, which must
+  // all set DATE when the image is stale, and lanes with a read inside the
+  // hazard window. Rows 0xE0 to 0xFF are one bank to the program.
+  function automatic int physical_row(input int row);
+    return (row >= 8'hE0) ? (8'hE0 | (row & 8'h0F)) : row;
+  endfunction
+
+  function automatic logic [2:0] input_reading_lanes();
+    logic [63:0] word;
+    logic [2:0]  lanes_found;
+    lanes_found = '0;
+    for (int l = 0; l < lanes; l++)
+      for (int s = 0; s <= last_step; s++) begin
+        word = program_words[l * 256 + s];
+        if (word[63:62] != 2'd3 && word[53:52] != 2'd3 && word[51:44] >= 8'hE0)
+          lanes_found[l] = 1'b1;
+      end
+    return lanes_found;
+  endfunction
+
+  function automatic logic [2:0] hazard_lanes();
+    logic [63:0] word;
+    logic [63:0] earlier;
+    logic [2:0]  lanes_found;
+    lanes_found = '0;
+    for (int l = 0; l < lanes; l++)
+      for (int s = 0; s <= last_step; s++) begin
+        word = program_words[l * 256 + s];
+        if (word[63:62] != 2'd3)
+          for (int back = 1; back <= 5 && back <= s; back++) begin
+            earlier = program_words[l * 256 + s - back];
+            if (earlier[43] && physical_row(earlier[42:35]) == physical_row(word[51:44]))
+              lanes_found[l] = 1'b1;
+          end
+      end
+    return lanes_found;
+  endfunction
+
   // Variable rows that the protocol tests use outside any program
   function automatic int spare_row(input int index);
     return 8'hC0 + 7 * index;
@@ -1086,8 +1124,9 @@ module vcp_tb;
       begin
         logic [31:0] cause;
         reg_read(REG_FAULT_CAUSE, cause);
-        check(cause[6:4] != 3'b000, $sformatf("R1 stale image (%s): no DATE cause, FAULT_CAUSE 0x%08h",
-                                              variant ? "not committed" : "not written", cause));
+        check(cause[6:4] == input_reading_lanes() && cause[10:8] == 3'b000,
+              $sformatf("R1 stale image (%s): FAULT_CAUSE 0x%08h, expected DATE in lanes %03b and no HAZARD",
+                        variant ? "not committed" : "not written", cause, input_reading_lanes()));
       end
       expect_register(REG_RUN_COUNT, 32'(fault_run), "R1: RUN_COUNT up to the stale run");
     end
@@ -1103,6 +1142,8 @@ module vcp_tb;
     int          row;
     logic [63:0] kept_variable [3];
     logic [63:0] kept_input [3];
+    logic [31:0] date_before;
+    logic [31:0] date_after;
     load_case("short");
     reset_chip();
     load_memories(0);
@@ -1169,6 +1210,19 @@ module vcp_tb;
     reg_write(REG_FLAG_CLEAR, 32'h1);
     read_status(status);
     check(!status[ST_WRITE_REJECTED], "FLAG_CLEAR did not clear WRITE_REJECTED");
+
+    // A DATE write while RUN_ENABLE is set. A tick may come between the
+    // reads, so the date may also have moved on by one.
+    reg_read(REG_DATE, date_before);
+    reg_write(REG_DATE, 32'(date_before[15:0] ^ 16'h5A5A));
+    spi_frame(NOP, 16'h0, 64'h0);
+    check(reply_rejected(), "DATE write with RUN_ENABLE set not rejected");
+    read_status(status);
+    check(status[ST_WRITE_REJECTED], "WRITE_REJECTED not set by a DATE write with RUN_ENABLE set");
+    reg_read(REG_DATE, date_after);
+    check(date_after == date_before || date_after == date_before + 32'd1,
+          $sformatf("DATE reads 0x%04h after a rejected write, 0x%04h before it", date_after, date_before));
+    reg_write(REG_FLAG_CLEAR, 32'h1);
     wait_runs(4, faulted);
     check(!faulted, "run 3 faulted after a rejected input write");
     check_run(3);
@@ -1307,8 +1361,8 @@ module vcp_tb;
     wait_fault_pin(100);
     expect_stopped("hazard");
     reg_read(REG_FAULT_CAUSE, cause);
-    check(cause[10:8] != 3'b000, $sformatf("no HAZARD cause, FAULT_CAUSE 0x%08h", cause));
-    check(cause[2:1] == 2'b00, $sformatf("hazard case: unexpected cause, FAULT_CAUSE 0x%08h", cause));
+    check(cause[10:8] == hazard_lanes(), $sformatf("FAULT_CAUSE 0x%08h, expected HAZARD in lanes %03b", cause, hazard_lanes()));
+    check(cause[2:1] == 2'b00 && cause[6:4] == 3'b000, $sformatf("hazard case: unexpected cause, FAULT_CAUSE 0x%08h", cause));
     // The value read inside the window is undefined, so the hazard run
     // itself may still match.
     reg_read(REG_RUN_COUNT, cause);
@@ -1411,6 +1465,14 @@ module vcp_tb;
     longint      start_edge;
     longint      done_edge;
     reset_chip();
+    for (int l = 0; l < lanes; l++) begin
+      mem_write(MEM_PROGRAM, l, 8'h00, pattern(500 + l));
+      mem_write(MEM_PROGRAM, l, 8'hA5, pattern(510 + l));
+      mem_write(MEM_VARIABLE, l, 8'h00, pattern(520 + l));
+      mem_write(MEM_VARIABLE, l, 8'hA5, pattern(530 + l));
+    end
+    mem_write(MEM_REFERENCE, 0, 8'h00, {32'h0, pattern(540)});
+    mem_write(MEM_REFERENCE, 0, 8'hA5, {32'h0, pattern(541)});
     mbist_en = 1'b1;
     start_edge = edge_count;
     while (mbist_done !== 1'b1 && edge_count < start_edge + 9000) begin
@@ -1438,6 +1500,16 @@ module vcp_tb;
     wait_cycles(4);
     check(mbist_done === 1'b0 && mbist_fail === 1'b0, "mbist_done or mbist_fail high after mbist_en fell");
     expect_stopped("after the self-test");
+
+    // The last two March C- elements write 0 to every row and read it back,
+    // so a complete self-test leaves every word 0.
+    for (int l = 0; l < lanes; l++)
+      for (int row = 0; row < 256; row += 8'hA5) begin
+        expect_row(MEM_PROGRAM, l, row, 64'h0, "program row after the self-test");
+        expect_row(MEM_VARIABLE, l, row, 64'h0, "variable row after the self-test");
+      end
+    for (int row = 0; row < 256; row += 8'hA5)
+      expect_row(MEM_REFERENCE, 0, row, 64'h0, "reference row after the self-test");
 
     // Frame marker in test mode. After rst_n the third tck edge ends a
     // frame, so counting edges from its rise, mbist_done toggles on edges

@@ -92,15 +92,17 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence.inputs
 	$(call equiv_run,$(BUILD)/equivalence,$(PLACED_NETLIST))
 	touch $@
 
-# early sign-off of the constraints and taps, on the placed DEF
+# early sign-off of the constraints and taps, on the placed DEF with its
+# chains stitched, so that the scan ports have their paths
+EARLY_DEF := $(BUILD)/7_stitch.def
 early: $(BUILD)/early/passed
 
-$(BUILD)/early.inputs: $(PLACED_DEF) FORCE
-	@$(call content_stamp,$(PLACED_DEF) $(CONSTRAINTS) $(SIGNOFF_CONFIG) signoff/pending design.json)
+$(BUILD)/early.inputs: $(EARLY_DEF) FORCE
+	@$(call content_stamp,$(EARLY_DEF) $(CONSTRAINTS) $(SIGNOFF_CONFIG) signoff/pending design.json)
 
 $(BUILD)/early/passed: $(BUILD)/early.inputs
 	rm -f $@
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/early
 	touch $@
 
 # the same on the synthesized netlist, before any layout

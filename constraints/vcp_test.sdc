@@ -61,14 +61,19 @@ set_multicycle_path -hold 3 -from [get_ports scan_en]
 set_output_delay -clock tck_g0 -max 18 [get_ports mbist_done]
 set_output_delay -clock tck_g0 -min 0 [get_ports mbist_done]
 
-# other ports, on group 3
-# The SPI registers, the vital outputs and the self-test status sit in group 3.
+# other ports, on the group of their registers
+# The self-test status sits in group 0, the vital outputs in group 1 and the
+# SPI registers in group 3.
+set_output_delay -clock tck_g0 -max 18 [get_ports mbist_fail]
+set_output_delay -clock tck_g0 -min 0 [get_ports mbist_fail]
+set group_1_outputs [get_ports {vital_out[*] fault_n}]
+set_output_delay -clock tck_g1 -max 18 $group_1_outputs
+set_output_delay -clock tck_g1 -min 0 $group_1_outputs
 set group_3_inputs [get_ports {spi_mosi spi_cs_n}]
-set group_3_outputs [get_ports {spi_miso vital_out[*] fault_n mbist_fail}]
 set_input_delay -clock tck_g3 -max 18 $group_3_inputs
 set_input_delay -clock tck_g3 -min 0 $group_3_inputs
-set_output_delay -clock tck_g3 -max 18 $group_3_outputs
-set_output_delay -clock tck_g3 -min 0 $group_3_outputs
+set_output_delay -clock tck_g3 -max 18 [get_ports spi_miso]
+set_output_delay -clock tck_g3 -min 0 [get_ports spi_miso]
 
 # armed flag
 # The flag moves only when spi_cs_n falls, and the tester holds spi_cs_n in the

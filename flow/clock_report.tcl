@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 # Estimates from the extraction rules, so that repairs see the routed wires
-set_extraction_rules_file $extraction_rules
+use_extraction_rules $extraction_rules
 if {[[ord::get_db_block] designIsRouted]} {
   extract_parasitics -ext_model_file $extraction_rules
 } else {

@@ -17,7 +17,7 @@ foreach mode $cts_modes {
 }
 
 # Estimates from the extraction rules, so that repairs see the routed wires
-set_extraction_rules_file $extraction_rules
+use_extraction_rules $extraction_rules
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_IOPad*}
 estimate_parasitics -placement
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 set_clock_latency [expr {-$sram_clock_advance}] $sram_pins
 puts "[llength $sram_pins] SRAM clock pins set $sram_clock_advance ns ahead"
 
-clock_tree_synthesis -max_skew $cts_max_skew -latency_as_skew
+build_clock_tree $cts_max_skew
 
 # Constraints again, now that the clocks are propagated
 # Each mode keeps its own clocks, so each is propagated in its own mode.

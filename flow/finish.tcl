@@ -35,7 +35,7 @@ foreach bterm [$block getBTerms] {
 }
 
 check_placement
-detailed_route -check_only -output_drc [file join $results_dir reports 10_final_drc.rpt]
+check_routes [file join $results_dir reports 10_final_drc.rpt]
 check_antennas -report_file [file join $results_dir reports 10_final_antennas.rpt]
 
 write_db [file join $results_dir 10_final.odb]

@@ -21,7 +21,7 @@ foreach mode $cts_modes {
 }
 
 # Estimates from the extraction rules, so that repairs see the routed wires
-set_extraction_rules_file $extraction_rules
+use_extraction_rules $extraction_rules
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_IOPad*}
 
@@ -72,26 +72,29 @@ detailed_route \
 # Extracted timing, repaired where the routed wires differ from the estimate.
 # The chip ports sit on their pads' bond pins and carry no wire of their own,
 # which the extractor counts as opens on the 37 signal pad nets.
-set extract_args [list -ext_model_file $extraction_rules -allow_connection_faults]
-extract_parasitics {*}$extract_args
+extract_routed $extraction_rules
 write_spef [file join $results_dir 9_route.spef]
 read_spef [file join $results_dir 9_route.spef]
 report_slack ${stage_prefix}_slack.rpt "detailed route"
 
-repair_routed_timing \
-  -setup_margin $route_setup_margin \
-  -hold_margin $route_hold_margin \
-  -extract_args $extract_args
-extract_parasitics {*}$extract_args
-write_spef [file join $results_dir 9_route.spef]
-read_spef [file join $results_dir 9_route.spef]
-report_slack ${stage_prefix}_slack.rpt "routed repair"
+# Routed repair only where the routed wires leave a miss. It is skipped on a
+# clean design, where it has nothing to mend and the repair's buffer search
+# was seen to stop on an internal error.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  repair_routed $route_setup_margin $route_hold_margin $extraction_rules
+  extract_routed $extraction_rules
+  write_spef [file join $results_dir 9_route.spef]
+  read_spef [file join $results_dir 9_route.spef]
+  report_slack ${stage_prefix}_slack.rpt "routed repair"
+} else {
+  puts "routed repair skipped: no setup or hold miss after detailed routing"
+}
 
 # Plain fillers after the last repair; they touch only the rails
 filler_placement $filler_masters
 global_connect
 check_placement
-detailed_route -check_only -output_drc ${stage_prefix}_drc.rpt
+check_routes ${stage_prefix}_drc.rpt
 check_antennas -report_file ${stage_prefix}_antennas.rpt
 
 write_db [file join $results_dir 9_route.odb]

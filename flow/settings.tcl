@@ -3,6 +3,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set repo_dir [file dirname $flow_dir]
 
+# procedures for the tool's own commands
+source [file join $repo_dir tools pnr_hooks.tcl]
+
 proc setting_from_env {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)

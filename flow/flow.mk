@@ -113,7 +113,7 @@ KIT_KLAYOUT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 -zz
 die_size_um = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$$(1) / unit; exit}' $(FINAL_DEF))
 
-$(BUILD)/merged.gds: $(FINAL_DEF) flow/gds.py
+$(BUILD)/merged.gds: $(FINAL_DEF) $(BUILD)/10_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(BUILD)/logs/gds_merge.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/gds_merge.log; exit 1; }
 

@@ -27,7 +27,7 @@ First review
      - A reset synchronizer on ``spi_sck`` lost the first bits of the first frame after reset, since SCK runs only inside frames.
      - S
      - The SPI frame logic is reset asynchronously by ``rst_n`` low or ``spi_cs_n`` high, with no SCK synchronizer. The least time from reset to a frame is in the interface specification (100 ns).
-     - bench: a frame at the least time after reset reads back right
+     - bench run ``reset_single``: a frame at the least time after reset reads back right
    * - R3
      - Fault latency was counted to the output register: edge 14 plus 12 ns settles at 116.3 ns, over the 111.75 ns allowed.
      - S
@@ -37,27 +37,27 @@ First review
      - An SPI read issued during a run waited up to 2.15 us while the host shifted out stale bits.
      - S
      - Posted reads: a request frame, then later frames return the word with VALID and its write date.
-     - bench: a memory read requested during a run
+     - bench run ``review``: a memory read requested during a run
    * - R5
      - Input words landed in different runs, so a run could use a half- updated image that is correctly coded.
      - S
      - Double-banked inputs with COMMIT, which swaps the banks at the next run start.
-     - bench: two inputs written across a run boundary are seen as one image
+     - bench run ``review``: two inputs written across a run boundary are seen as one image
    * - R6
      - Entering a test mode cleared a latched fault without a reset, since scan could load 0 into the fault register.
      - S
      - A non-scan test-entry flag, set while ``test_mode`` or ``mbist_en`` is high and cleared only by ``rst_n`` in functional mode, forces the fault.
-     - bench: fault, then ``test_mode`` and ``mbist_en`` pulses, outputs stay stopped
+     - bench run ``review``: fault, then ``test_mode`` and ``mbist_en`` pulses, outputs stay stopped
    * - R7
      - A ``rst_n`` pulse in mid-frame with CS low let the frame logic leave reset with SCK running and decode the frame's tail as a command.
      - S
      - An armed flag, cleared by ``rst_n`` and set only by the falling edge of CS that starts a frame. A frame cut by ``rst_n`` stays unarmed and is ignored.
-     - bench: a ``rst_n`` pulse in mid-frame writes nothing
+     - bench run ``reset_single``: a ``rst_n`` pulse in mid-frame writes nothing
    * - R8
      - An asynchronous reset within about 1.5 ns of a write edge changed SRAM inputs inside the macro's window and corrupted a stored word.
      - S
      - Registers that drive SRAM inputs have no asynchronous reset. The core reset is synchronous in assertion as well (see C5).
-     - structure check on the netlist; bench: a reset during writes leaves other rows intact
+     - structure check ``check-r8`` on the netlist; bench runs ``reset_single`` and ``reset_transfer``: a reset during writes leaves other rows intact
    * - R9
      - With groups pulsing at 0, 10, 20 and 30 ns and ``scan_en`` given 18 ns, some groups shifted once too often or too few times.
      - S
@@ -110,7 +110,7 @@ Second review
      - Host writes made after a COMMIT, before the swap, went into the bank about to become active and mixed two images.
      - S
      - From COMMIT until the swap, writes to the input window are rejected and WRITE_REJECTED is set. COMMIT_PENDING can be read.
-     - bench: a write after COMMIT is rejected and COMMIT_PENDING reads 1
+     - bench run ``review``: a write after COMMIT is rejected and COMMIT_PENDING reads 1
    * - C4
      - The tester could not know the phase of the divided scan clocks, and a release of ``rst_n`` near a ``tck`` edge could start the phase counter on either edge or leave it with no bit set.
      - S
@@ -120,4 +120,4 @@ Second review
      - A reset asserted asynchronously reached the address registers and the write enable on different sides of one clock edge, and a write went to row 0.
      - S
      - The core reset is synchronized in assertion and release, so every SRAM input register and all logic feeding one sees it on the same edge. Only the vital output registers are cleared at once.
-     - bench: reset during writes; structure check of the SRAM-driving registers
+     - bench runs ``reset_single`` and ``reset_transfer``: reset during writes; structure check ``check-r8`` of the SRAM-driving registers

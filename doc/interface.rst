@@ -381,12 +381,17 @@ shift       1         1       0        tck; groups 0 to 3 pulse on successive ed
 capture     1         0       0        tck; all groups pulse on one edge
 =========== ========= ======= ======== ==============================================
 
+``test_mode`` and ``mbist_en`` must not be high together; the memories are
+then disabled and the self-test's result is undefined.
+
 Self-test. While ``mbist_en`` is high the memory self-test runs a March C-
 test over every row of all ten memories, through both ports of each two-port
 memory, and then raises ``mbist_done``. ``mbist_fail`` rises at the first
-error and stays high. Both fall when ``mbist_en`` falls. Memory contents are
-lost, and the fault is latched through TEST_ENTRY. The test takes fewer than
-8,000 ``clk`` cycles.
+error and stays high. Both fall when ``mbist_en`` falls. The earlier memory
+contents are lost: after a passing test every word reads 0. The fault is
+latched through TEST_ENTRY. The test takes 5,142 ``clk`` cycles from the edge
+that first samples ``mbist_en`` high to ``mbist_done``, at least the 5,120
+operations of March C- through both ports, and always fewer than 8,000.
 
 Scan. In the test modes the registers form eight chains in four groups of two
 (chains 2N and 2N+1 in group N), clocked from ``tck``. Each group's clock

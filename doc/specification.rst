@@ -372,9 +372,19 @@ Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the
 gap mouths. Vertical routes cross a tier only in the gaps between SRAMs.
 
 Power. A core ring on TopMetal1 and TopMetal2 is fed by short links from the
-six long-edge core pad pairs. Metal1 rails join the TopMetal grid, and Metal5
-straps run over the SRAMs, crossing their Metal4 VDD!, VDDARRAY! and VSS!
-pins. Signals use Metal1 to Metal5.
+six long-edge core pad pairs, the only core supply entry. Pairs of Metal5
+straps run over the standard cells every eighth row pair, joined to the
+Metal1 rails by two-cut via stacks, and under TopMetal1 and TopMetal2 straps.
+Metal5 straps also run over the SRAMs, crossing their Metal4 VDD!, VDDARRAY!
+and VSS! pins. Signals use Metal1 to Metal5, and the chip's ports are taken on
+Metal5 at their pads.
+
+Clock trees. The four group roots are built as one tree from ``clk``, so the
+groups share one insertion delay in ``func``, and each group stays within
+0.6 ns of skew in ``shift``. The SRAM clock pins are built about 0.8 ns ahead
+of the registers around them at the slow corner. The advance scales with the
+tree's delay, to about 0.35 ns at the fast corner, where the SRAMs' hold need
+is smaller too.
 
 Budgets
 -------

@@ -381,6 +381,15 @@ shift       1         1       0        tck; groups 0 to 3 pulse on successive ed
 capture     1         0       0        tck; all groups pulse on one edge
 =========== ========= ======= ======== ==============================================
 
+Leaving a test mode. Scan leaves every chained register with whatever the
+chains shifted in, so the chip must be reset on the way out: ``rst_n`` goes
+low before ``test_mode`` falls and rises only after it has fallen. The
+memories are disabled throughout the test modes, so a row written before a
+test-mode pass reads back unchanged after that reset. Without the reset the
+registers may start runs and host requests from the scanned state, and the
+memory contents are undefined. The fault stays latched through TEST_ENTRY
+either way, until a reset in functional mode.
+
 ``test_mode`` and ``mbist_en`` must not be high together; the memories are
 then disabled and the self-test's result is undefined.
 

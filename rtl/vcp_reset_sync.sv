@@ -25,7 +25,14 @@ module vcp_reset_sync (
     core_second <= core_first;
   end
 
-  assign core_rst_n = test_mode ? rst_n : core_second;
+  // The bypass multiplexers are kept as cells, so case analysis on test_mode
+  // cuts the raw pin from the core in the functional modes.
+  vcp_test_mux u_core_bypass (
+    .data_0(core_second),
+    .data_1(rst_n),
+    .select(test_mode),
+    .data_out(core_rst_n)
+  );
 
   // output reset
   logic out_sync_n;
@@ -39,7 +46,12 @@ module vcp_reset_sync (
     .data_out(out_sync_n)
   );
 
-  assign out_rst_n = test_mode ? rst_n : out_sync_n;
+  vcp_test_mux u_out_bypass (
+    .data_0(out_sync_n),
+    .data_1(rst_n),
+    .select(test_mode),
+    .data_out(out_rst_n)
+  );
 
   // tck reset
   // Never bypassed, so the phase counter always starts on a known edge.

@@ -67,6 +67,8 @@ set kept_cells [concat \
   [get_cells -hierarchical *u_tck_gate_*.u_cell] \
   [get_cells -hierarchical *u_done_mux.u_cell] \
   [get_cells -hierarchical *u_fail_mux.u_cell] \
+  [get_cells -hierarchical *u_core_bypass.u_cell] \
+  [get_cells -hierarchical *u_out_bypass.u_cell] \
   [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
 set_dont_touch $kept_cells
 

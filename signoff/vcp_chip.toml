@@ -80,11 +80,31 @@ from = ["spi_cs_n"]
 reason = "an outside pin, synchronized into clk to qualify the response"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_core.u_host.response*"]
-reason = "the response changes only while the synchronized spi_cs_n is high, and the SPI slave loads it at least 50 ns after spi_cs_n falls"
+scheme = "other"
+from = ["u_core.u_host.response*", "u_core.u_host.gen_slice*"]
+to = ["u_core.u_spi.shift_register*"]
+reason = "the response changes only while the synchronized spi_cs_n is high, and the SPI slave loads it on a frame's first spi_sck edge, at least 50 ns after spi_cs_n falls; the bench's reset_transfer and sharing runs read it in every phase"
+
+# chip select in the SPI domain
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.bit_count*", "u_core.u_spi.shift_register*", "u_core.u_spi.spi_miso*"]
+reason = "spi_cs_n high holds the frame logic in reset; it is released at least 50 ns before the first spi_sck edge, while spi_sck is idle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.armed"]
+reason = "the armed flag is set by the falling spi_cs_n at least 50 ns before the first spi_sck edge and read on the 88th edge, so it is still for the whole frame"
 
 # reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*", "u_core.u_checker.test_entry*"]
+modes = ["func", "mbist"]
+reason = "the SPI frame logic and the armed flag are cleared by rst_n directly, because spi_sck runs only inside frames and a synchronizer would lose the first bits; the test-entry flag is cleared only while the pin and the core reset are both low"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -107,13 +127,6 @@ reason = "set before a test starts and held for the whole mode; its change sets 
 scheme = "static"
 from = ["mbist_en"]
 reason = "held high for the whole self-test and low otherwise; its rise starts the test and sets the test-entry flag asynchronously"
-
-# tck-domain logic in the scan modes
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_clock_ctrl.*"]
-modes = ["shift", "capture"]
-reason = "the phase counter on tck gates the four group clocks, which are tck's own pulses, and the scan_en sampler on group 3 sets when a frame changes mode"
 
 # scan is stitched in layout
 [[inserted]]

@@ -386,9 +386,13 @@ foreach chain $chains {
     lappend loads [list [$flop findITerm SCE] $x $y]
   }
 }
+# The enable is a constant in every timed mode, so later repair leaves its
+# nets alone. The upper levels span the die and take strong buffers here, to
+# hold the slew limit on their long wires.
 set loads [buffer_level $loads sg13g2_buf_2]
+set loads [buffer_level $loads sg13g2_buf_4]
 while {[llength $loads] > 1} {
-  set loads [buffer_level $loads sg13g2_buf_4]
+  set loads [buffer_level $loads sg13g2_buf_16]
 }
 [lindex $loads 0 0] connect $enable_net
 puts "scan enable tree: $buffer_count buffers over [llength $loads] root"

@@ -1,10 +1,14 @@
 include = "signoff/vcp_chip.limits.toml"
 design = "design.json"
 
+# the build folder; -D results=... points a run at another build of the flow
+[vars]
+results = "build/vcp_chip"
+
 [files]
-synth = "build/vcp_chip/synth.v"
-def = "build/vcp_chip/final.def"
-gds = "build/vcp_chip/vcp_chip.gds"
+synth = "$results/synth.v"
+def = "$results/final.def"
+gds = "$results/vcp_chip.gds"
 
 # The layout is built on the kit's own technology LEF, whose top vias
 # (viaTop1Array, viaTop2Array) the flow platform's copy lacks.

@@ -683,6 +683,23 @@ module vcp_tb;
     frame_jitter = 1;
   endtask
 
+  // Leaving a test mode: rst_n falls while test_mode is still high and rises
+  // only after it has fallen, with the least reset length on each side.
+  task automatic leave_test_mode();
+    reset_pending = 1;
+    rst_n = 1'b0;
+    #1.0;
+    check(vital_out === 8'h00 && fault_n === 1'b0, "vital_out or fault_n not low during the reset that leaves test mode");
+    #(reset_ns - 1.0);
+    test_mode = 1'b0;
+    #(reset_ns);
+    check(vital_out === 8'h00 && fault_n === 1'b0, "vital_out or fault_n not low after test_mode fell in reset");
+    tck_running = 0;
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+    reset_pending = 0;
+  endtask
+
   task automatic reset_chip();
     spi_cs_n = 1'b1;
     pulse_reset(reset_ns);
@@ -1141,7 +1158,9 @@ module vcp_tb;
     longint      next_tick;
     int          row;
     logic [63:0] kept_variable [3];
-    logic [63:0] kept_input [3];
+    logic [63:0] kept_active [3];
+    logic [63:0] kept_inactive [3];
+    logic        bank_before;
     logic [31:0] date_before;
     logic [31:0] date_after;
     load_case("short");
@@ -1233,9 +1252,12 @@ module vcp_tb;
     wait_fault(3 * tick_period());
     wait_fault_pin(100);
     expect_stopped("R6 missed run");
+    read_status(status);
+    bank_before = status[ST_ACTIVE_BANK];
     for (int l = 0; l < lanes; l++) begin
       mem_read(MEM_VARIABLE, l, row, kept_variable[l]);
-      mem_read(MEM_VARIABLE, l, 8'hF0, kept_input[l]);
+      mem_read(MEM_VARIABLE, l, 8'hE0, kept_active[l]);
+      mem_read(MEM_VARIABLE, l, 8'hF0, kept_inactive[l]);
     end
 
     // The memories are disabled in the test modes, so scan data and a
@@ -1261,28 +1283,57 @@ module vcp_tb;
     #(1000 * 40.0);
     scan_en = 1'b0;
     #200.0;
-    test_mode = 1'b0;
-    tck_running = 0;
+    leave_test_mode();
     scan_in = 8'h00;
+
+    // The reset on the way out ends in functional mode, so it may clear
+    // TEST_ENTRY as well. Either way nothing of the scanned state may show:
+    // no output runs, and every register holds its reset value with at most
+    // the test-entry fault latched.
     repeat (3) begin
       wait_cycles(2000);
-      expect_stopped("R6: after a pass through test mode");
+      check(vital_out === 8'h00, "R6: vital_out not low after leaving test mode");
     end
+    check(first_vital_high == 0, "R6: vital_out ran after leaving test mode");
+    read_status(status);
+    check(status[9:0] == 10'h000 || status[9:0] == 10'h081,
+          $sformatf("R6: STATUS after leaving test mode 0x%08h", status));
+    check(fault_n === !status[ST_FAULT], "R6: fault_n does not follow FAULT after leaving test mode");
+    $display("NOTE fault %s by the reset that left test mode", status[ST_FAULT] ? "kept" : "cleared");
+    expect_fault_cause(status[ST_FAULT] ? 32'h0000_0004 : 32'h0, 32'hFFFF_FFFF, "R6: after leaving test mode");
+    expect_register(REG_CONTROL, 32'h0, "R6: CONTROL after leaving test mode");
+    expect_register(REG_DATE, 32'h0, "R6: DATE after leaving test mode");
+    expect_register(REG_OUTPUT_ENABLE, 32'h0, "R6: OUTPUT_ENABLE after leaving test mode");
+    expect_register(REG_SIGNATURE, 32'h0, "R6: SIGNATURE after leaving test mode");
+    expect_register(REG_RUN_COUNT, 32'h0, "R6: RUN_COUNT after leaving test mode");
+    expect_register(REG_RUN_CYCLES, 32'h0, "R6: RUN_CYCLES after leaving test mode");
+
+    // The reset leaves bank 0 active, so the host's input rows now show
+    // the physical banks in reset order.
     for (int l = 0; l < lanes; l++) begin
       expect_row(MEM_PROGRAM, l, 0, program_words[l * 256], "program row 0 after test mode");
       expect_row(MEM_PROGRAM, l, last_step, program_words[l * 256 + last_step], "last program row after test mode");
       expect_row(MEM_VARIABLE, l, row, kept_variable[l], "variable row after test mode");
-      expect_row(MEM_VARIABLE, l, 8'hF0, kept_input[l], "input row after test mode");
+      expect_row(MEM_VARIABLE, l, 8'hE0, bank_before ? kept_inactive[l] : kept_active[l], "input row 0xE0 after test mode");
+      expect_row(MEM_VARIABLE, l, 8'hF0, bank_before ? kept_active[l] : kept_inactive[l], "input row 0xF0 after test mode");
     end
     expect_row(MEM_REFERENCE, 0, 0, {32'h0, reference_words[0]}, "reference row 0 after test mode");
     expect_row(MEM_REFERENCE, 0, last_step, {32'h0, reference_words[last_step]}, "last reference row after test mode");
-    read_status(status);
-    check(status[ST_FAULT] && status[ST_TEST_ENTRY] && !status[ST_HEALTHY], $sformatf("R6: STATUS after test mode 0x%08h", status));
+
+    // The self-test needs no reset on the way out, so its fault must hold
+    // until rst_n in functional mode.
     mbist_en = 1'b1;
     wait_cycles(500);
     mbist_en = 1'b0;
-    wait_cycles(2000);
-    expect_stopped("R6: after a self-test pulse");
+    repeat (3) begin
+      wait_cycles(2000);
+      expect_stopped("R6: after a self-test pulse");
+    end
+    read_status(status);
+    check(status[ST_FAULT] && status[ST_TEST_ENTRY] && !status[ST_HEALTHY],
+          $sformatf("R6: STATUS after a self-test pulse 0x%08h", status));
+    expect_fault_cause(32'h0000_0004, 32'h0000_0004, "R6: after a self-test pulse");
+    expect_stopped("R6: after a self-test pulse and the register reads");
     pulse_reset(reset_ns);
     wait_cycles(6);
     check(fault_n === 1'b1, "R6: fault_n not high after rst_n");
@@ -1548,9 +1599,7 @@ module vcp_tb;
       scan_en = 1'b0;
       #40.0;
     end
-    test_mode = 1'b0;
-    tck_running = 0;
-    #100.0;
+    leave_test_mode();
     reset_chip();
   endtask
 

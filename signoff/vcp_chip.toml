@@ -86,7 +86,7 @@ reason = "an outside pin, synchronized into clk to qualify the response"
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_host.response*", "u_core.u_host.gen_slice*"]
-to = ["u_core.u_spi.shift_register*"]
+to = ["u_core.u_spi.shift_register*", "u_core.u_spi.spi_miso*"]
 reason = "the response changes only while the synchronized spi_cs_n is high, and the SPI slave loads it on a frame's first spi_sck edge, at least 50 ns after spi_cs_n falls; the bench's reset_transfer and sharing runs read it in every phase"
 
 # chip select in the SPI domain

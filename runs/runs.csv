@@ -6,3 +6,4 @@ checks_first,2026-12-22,99543ae,final database (project checks),,,,,,487194,2961
 route_first,2026-12-22,e730af7,clock tree,-0.886,-6.011,0.100,,,475690,,"func, slow setup and fast hold, estimates from extraction rules; misses are scan_out port paths; group skew under 0.08 ns, SRAM clocks 0.79 to 0.83 ns early; hold cells 1.35%"
 route_first,2026-12-22,e730af7,global route,,,,5,,,,"5 Metal2 gcell edges over the reduced capacity at lane 2's upper band, all with free tracks"
 route_first,2026-12-22,e730af7,detailed route,-0.906,-6.195,0.115,,0,488700,29804,"extracted, after routed repair; registers +2.164 ns, misses are scan_out port paths; sign-off hold +0.114 ns in all modes; no antenna faults; GDS density met"
+signoff_first,2026-12-23,8f6d2cb,full sign-off,0.173,0,0.058,5,10290,479196,28608,"SIGNOFF FAIL: gatesim 1 run, crossings, electrical 23 pins, drc at bond pads, record"

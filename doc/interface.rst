@@ -383,12 +383,15 @@ capture     1         0       0        tck; all groups pulse on one edge
 
 Leaving a test mode. Scan leaves every chained register with whatever the
 chains shifted in, so the chip must be reset on the way out: ``rst_n`` goes
-low before ``test_mode`` falls and rises only after it has fallen. The
-memories are disabled throughout the test modes, so a row written before a
-test-mode pass reads back unchanged after that reset. Without the reset the
-registers may start runs and host requests from the scanned state, and the
-memory contents are undefined. The fault stays latched through TEST_ENTRY
-either way, until a reset in functional mode.
+low at least 60 ns before ``test_mode`` falls and stays low at least 60 ns
+(eight ``clk`` periods, with ``clk`` running) after it has fallen. The
+memories are disabled throughout the test modes, so every physical row
+written before a test-mode pass holds its word after that reset. The reset
+makes bank 0 active, so the host's view of the input window follows bank 0.
+Without the reset the registers may start runs and host requests from the
+scanned state, and the memory contents are undefined. The fault stays
+latched through TEST_ENTRY until a reset whose end lies in functional mode,
+which the exit reset is, so that reset clears it like any other.
 
 ``test_mode`` and ``mbist_en`` must not be high together; the memories are
 then disabled and the self-test's result is undefined.

@@ -110,7 +110,7 @@ early-synth: $(BUILD)/synth.v
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/synth.v --out $(BUILD)/early_synth
 
 # sign-off checks that need only the sources
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 signoff-ci: $(BUILD)/signoff_ci/passed
 
 $(BUILD)/signoff_ci.inputs: FORCE

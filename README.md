@@ -7,37 +7,66 @@ codewords `A*x + B + D` with A = 2^31 - 19. A signature unit reduces every
 step's lane results modulo A into a running signature, an independent checker
 compares it with a stored reference, and the first mismatch latches a fault
 that stops the dynamic vital outputs until reset. Ten SRAMs hold the programs,
-variables and references; a host loads them over SPI.
+variables and references, and a host loads them over SPI.
 
-![Placed design](doc/layout.png)
+![Routed design](doc/layout.png)
 
-The picture shows the placed design: the pad ring, the three SRAM tiers (one
-column per lane), the TopMetal grid and the standard cells in the bands
+The picture shows the routed die: the pad ring with its bond pads, the three
+SRAM tiers (one column per lane), the power grid and the cells in the bands
 between the tiers.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-layout flow through global placement are in; clock trees, routing, GDS and
-the full sign-off run are open.
+The design is **not signed off**. It has been taken to a routed, filled GDS
+with seal ring, and the whole sign-off command has run on it in all four
+modes at the three corners. Timing, LVS, equivalence, power, IR drop,
+gate-level simulation, coverage and mutants pass. The open items are the DRC
+markers at the bond pads and the record of figures, listed in
+`signoff/pending`.
 
-| Target | Specification | Measured | Run, commit |
+**RTL freeze.** The RTL is frozen at commit b47694a, with the outline that 52%
+starting utilization gives (derived in *Specification of mahonia-VCP*,
+Floorplan): die 4266 x 1422 um, core 3565.44 x 718.2 um. Later RTL changes
+need a reason from a report, a review or a failing test.
+
+Figures below come from the run `signoff_second` (`runs/signoff_second.rst`)
+on the layout built at commit 28fb5e7, unless another run is named.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 7.45 ns at slow, 1.08 V, 125 C | placed WNS +0.749 ns in func and mbist, ideal clocks | `place_first`, 5ce2937 |
-| cells | about 32,000 (ceiling 64,000) | 22,290 synthesized, 25,329 placed with scan and ties, `LANES` = 3 | `synth_first` d06be34, `place_first` 5ce2937 |
-| utilization | 52% at the start | 52.4% | `place_first`, 5ce2937 |
-| die | 3:1, pads on the plan's edges | 4266 x 1422 um, core 3565 x 718 um | `place_first`, 5ce2937 |
-| throughput | one operation per lane per cycle | see the bench's `issue_permille` | bench, open |
-| fault latency | at most 15 cycles to the pins | see the bench's `fault_latency_cycles` | bench, open |
-| equivalence | placed netlist equal to the RTL | proved | `place_first`, 5ce2937 |
-| hold | 50 ps, slow and fast | not run (no clock tree yet) | open |
-| shift skew | under 0.6 ns per group | not run | open |
-| hold buffers | under 8% of cell area | not run | open |
-| static IR drop | 2% at 1.25x power, func and shift | not run | open |
-| DRC, LVS | clean | not run | open |
+| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +0.312 ns, worst mode and corner | `signoff_second` |
+| hold | 50 ps, slow and fast | +0.082 ns, worst mode and corner | `signoff_second` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold | `signoff_second` |
+| cells | about 32,000, at most 64,000 | 22,062 synthesized, 28,174 placed with scan, tree and repair; `LANES` = 3 | `signoff_second`, `synth_first` |
+| utilization | 52% at the start | 52.4% placed, 53.9% routed | `place_first`, `signoff_second` |
+| throughput | one operation per lane per cycle | 1000 per mille | bench `workload` |
+| fault latency | at most 15 cycles to the pins | 14 | bench `fault_latency` |
+| shift skew | under 0.6 ns per group | 0.143 ns worst group, fast corner | `checks_first` |
+| hold buffers | under 8% of cell area | 3.99% | `checks_first` |
+| static IR drop, func | 2% at 1.25x power (1.6% at 1x) | 0.109% at 7.75 mW | `signoff_second` |
+| static IR drop, shift | 2% at 1.25x shift power | 0.24% (VDD), 0.20% (VSS) | `checks_first` |
+| scan groups | at most a quarter of the scan flops each | 940, 940, 939, 939 of 3,758 | `scan_first`, CI |
+| DRC | clean | 10,290 markers at the bond pads (open) | `signoff_second` |
+| LVS | clean | pass | `signoff_second` |
+| equivalence | final netlist equal to the RTL | pass | `signoff_second` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | `signoff_second` |
+| mutants | 26 of 30, 14 of 20 in control | 96.7%, 90% in control | `signoff_second` |
 
-Open items with their figures stand in `signoff/pending` and `tb/pending`.
-Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
+The functional IR figure rests on sign-off's power window, which averages the
+bench's power workload over runs and the gaps between them (runs take about a
+quarter of the time at the fastest tick). A window inside one run, the peak
+that the specification names, has not been measured yet. Four times the
+whole measured power would give about 0.44%, still under the 1.6% limit.
+
+## Open items
+
+- DRC: 9,360 Pad.kR markers (TopVia2 under the bond pads' openings) and 930
+  Pad.fR exit-length markers, all at the bond pads of the GDS flow.
+- The figures record (`runs/signoff.csv`) is written by the next whole run
+  with `--record`.
+- Five Metal2 gcell edges of global routing stay over the reduced capacity
+  at lane 2's upper band, all with free tracks; detailed routing ends clean.
+- Three mutants survive that no pin-level test can catch (see `tb/README.rst`).
 
 ## Building and testing
 
@@ -45,19 +74,24 @@ The test command is:
 
     make test
 
-It runs what CI runs: `signoff run signoff/vcp_chip.toml --only
-lock,design,bench`, synthesis, the layout stages through global placement, the
-equivalence check of the placed netlist with the RTL, `signoff run --early` on
-the placed DEF, and the floorplan check. `make signoff` runs everything outside
-CI. Results go to `build/`.
+It runs what CI runs: the reference model's self-test, `signoff run
+signoff/vcp_chip.toml --only lock,design,bench,mutants,coverage`, synthesis,
+the layout stages through global placement, the equivalence check of the
+placed netlist with the RTL, scan stitching with the scan target check,
+`signoff run --early` on the stitched DEF, and the floorplan check. `make
+signoff` runs everything outside CI down to the GDS and the whole sign-off
+command; `make check` runs the project's own scripts (four-state reset, MBIST
+and scan shift simulations on the netlist, the structure check of the SRAM
+input registers, hold buffers, shift skew, utilization and shift IR drop).
+Results go to `build/`.
 
 Required tools, installed with the build machine:
 
 - `signoff`, the project's sign-off command
 - the synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, which also says which tool runs each step
-- Verilator, OpenROAD (for pictures), Python 3 with pytest, and the IHP
-  SG13G2 PDK in `$PDK_ROOT`
+- Verilator, OpenROAD (pictures), KLayout with its Python module (GDS), Python
+  3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`
 
 ## Contents
 
@@ -67,10 +101,10 @@ Required tools, installed with the build machine:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | chip-level testbench and its run table |
 | `model/` | reference model, test case generator, code constant check |
-| `tests/cases/` | generated test cases |
+| `tests/` | generated test cases, and the testbenches of the project's own checks |
 | `constraints/` | SDC for the modes func, mbist, shift and capture |
-| `flow/` | floorplan, pad ring, power grid, scan swap and placement scripts |
+| `flow/` | floorplan, pad ring, power grid, scan, clock tree, routing and GDS scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `tools/` | everything specific to the team's tools |
-| `runs/` | run table and run records |
+| `runs/` | run table (`runs.csv`) and run records |

@@ -350,9 +350,10 @@ carries 350 um outside the core: 70 um for the seal ring and its spacing, the
 70 um bond pad, the 180 um pad cell and 30 um for the core supply ring. With
 a 3:1 die, ``W = 3H + 4m`` for m = 350 um, so ``H = (sqrt(16m^2 + 12A) -
 4m)/6`` = 721 um for the core area A. The die is rounded to 4266 x 1422 um and
-the core is 190 rows of 7428 sites (3565 x 718 um, 52.2%). The flow computes
-these figures from the cell area, so they move slightly with the RTL until it
-is frozen.
+the core is 190 rows of 7428 sites (3565 x 718 um, 52.2%). The outline is
+frozen with the RTL: the flow keeps the first synthesis's cell area as a
+constant, so later netlists no longer move it. The routed design fills 53.9%
+of the core, with the clock trees, scan buffers and timing repair.
 
 SRAMs. Ten strips of 417 to 785 um do not fit in two rows of a 3.6 mm core,
 so they stand in three tiers, one column per lane:

@@ -63,11 +63,18 @@ if empty:
     sys.exit(f"cells without a layout: {', '.join(sorted(empty)[:20])}")
 
 # Bond pads
+# The platform's 70 um pad carries a TopVia2 array under its passivation
+# opening, which rule Pad.kR forbids, so those vias are dropped.
+topvia2 = layout.layer(133, 0)
+bondpad = layout.cell("bondpad_70x70")
+bondpad.flatten(-1, True)
+bondpad.name = "vcp_bondpad"
+bondpad.shapes(topvia2).clear()
+bondpad_box = bondpad.bbox()
+
 # Each pad cell's bond edge faces the die edge. The 70 um bond pad is placed
 # against that edge, centred on the pad, in the band that the pad ring offset
 # leaves for it.
-bondpad = layout.cell("bondpad_70x70")
-bondpad_box = bondpad.bbox()
 pad_count = 0
 die = top.bbox()
 for instance in top.each_inst():
@@ -122,7 +129,7 @@ for x, y in ((die.left, die.bottom), (die.right, die.bottom), (die.left, die.top
     free -= db.Region(db.Box(db.Point(x, y), db.Point(x, y)).enlarged(seal_corner, seal_corner))
 keepout = db.Region()
 for instance in top.each_inst():
-    clearance = bondpad_clearance if instance.cell.name == "bondpad_70x70" else cell_clearance
+    clearance = bondpad_clearance if instance.cell.name == "vcp_bondpad" else cell_clearance
     keepout.insert(instance.bbox().enlarged(clearance, clearance))
 free -= keepout.merged()
 

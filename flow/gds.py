@@ -64,17 +64,42 @@ if empty:
 
 # Bond pads
 # The platform's 70 um pad carries a TopVia2 array under its passivation
-# opening, which rule Pad.kR forbids, so those vias are dropped.
+# opening, which rule Pad.kR forbids, so those vias are dropped. Rule Pad.fR
+# wants 7 um of metal beyond the dfpad edge on every layer that leaves the pad,
+# and the pad cell's bond strip is only 3 um deep before its own ring buses.
+# The pad therefore gets a 7 um strip on Metal2 to TopMetal2 on its pad cell
+# side, sits 7 um further out, and joins TopMetal1 to TopMetal2 with TopVia2
+# in that strip, clear of the opening.
+exit_length = 7000
+pad_metals = [(10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0)]
 topvia2 = layout.layer(133, 0)
+topvia2_size = 900
+topvia2_pitch = 2000
+topvia2_rows = (1500, 3500, 5500)
+
 bondpad = layout.cell("bondpad_70x70")
 bondpad.flatten(-1, True)
 bondpad.name = "vcp_bondpad"
+dfpad_box = bondpad.bbox()
 bondpad.shapes(topvia2).clear()
-bondpad_box = bondpad.bbox()
+pad_with_exit = db.Box(dfpad_box.left, dfpad_box.bottom, dfpad_box.right, dfpad_box.top + exit_length)
+for metal in pad_metals:
+    layer = layout.layer(*metal)
+    bondpad.shapes(layer).clear()
+    bondpad.shapes(layer).insert(pad_with_exit)
 
-# Each pad cell's bond edge faces the die edge. The 70 um bond pad is placed
-# against that edge, centred on the pad, in the band that the pad ring offset
-# leaves for it.
+columns = (dfpad_box.width() - topvia2_size) // topvia2_pitch + 1
+first = dfpad_box.left + (dfpad_box.width() - (columns - 1) * topvia2_pitch - topvia2_size) // 2
+for row in topvia2_rows:
+    for column in range(columns):
+        left = first + column * topvia2_pitch
+        bottom = dfpad_box.top + row
+        bondpad.shapes(topvia2).insert(db.Box(left, bottom, left + topvia2_size, bottom + topvia2_size))
+
+# Each pad cell's bond edge faces the die edge. The bond pad is turned so
+# that its exit strip faces the pad cell, abuts that edge and is centred on
+# the pad.
+rotation = {"south": db.Trans.R0, "north": db.Trans.R180, "west": db.Trans.R270, "east": db.Trans.R90}
 pad_count = 0
 die = top.bbox()
 for instance in top.each_inst():
@@ -83,7 +108,6 @@ for instance in top.each_inst():
         continue
     box = instance.bbox()
     centre = box.center()
-    half = bondpad_box.width() // 2
     distances = {
         "south": box.bottom - die.bottom,
         "north": die.top - box.top,
@@ -91,16 +115,17 @@ for instance in top.each_inst():
         "east": die.right - box.right,
     }
     side = min(distances, key=distances.get)
+    turned = db.Trans(rotation[side], 0, 0)
+    outline = bondpad.bbox().transformed(turned)
     if side == "south":
-        corner = db.Vector(centre.x - half, box.bottom - bondpad_box.height())
+        offset = db.Vector(centre.x - outline.center().x, box.bottom - outline.top)
     elif side == "north":
-        corner = db.Vector(centre.x - half, box.top)
+        offset = db.Vector(centre.x - outline.center().x, box.top - outline.bottom)
     elif side == "west":
-        corner = db.Vector(box.left - bondpad_box.width(), centre.y - half)
+        offset = db.Vector(box.left - outline.right, centre.y - outline.center().y)
     else:
-        corner = db.Vector(box.right, centre.y - half)
-    offset = corner - db.Vector(bondpad_box.left, bondpad_box.bottom)
-    top.insert(db.CellInstArray(bondpad.cell_index(), db.Trans(offset)))
+        offset = db.Vector(box.right - outline.left, centre.y - outline.center().y)
+    top.insert(db.CellInstArray(bondpad.cell_index(), db.Trans(rotation[side], offset)))
     pad_count += 1
 print(f"placed {pad_count} bond pads")
 if len(layout.top_cells()) != 1:

@@ -96,6 +96,9 @@ for row in topvia2_rows:
         bottom = dfpad_box.top + row
         bondpad.shapes(topvia2).insert(db.Box(left, bottom, left + topvia2_size, bottom + topvia2_size))
 
+# The kit's metal fill would put Metal1 under the opening
+bondpad.shapes(layout.layer(8, 23)).insert(pad_with_exit)
+
 # Each pad cell's bond edge faces the die edge. The bond pad is turned so
 # that its exit strip faces the pad cell, abuts that edge and is centred on
 # the pad.

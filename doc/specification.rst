@@ -346,8 +346,8 @@ Outline. The core is sized so that standard cells and SRAMs fill 52% of it,
 counted on the synthesized netlist after the scan swap. The ten SRAMs take
 906,630 um2, and the first complete synthesis gives 430,330 um2 of cells with
 scan flops and tie cells, so the core needs 2.571 mm2. Each side of the die
-carries 350 um outside the core: 70 um for the seal ring and its spacing, the
-70 um bond pad, the 180 um pad cell and 30 um for the core supply ring. With
+carries 350 um outside the core: 63 um for the seal ring and its spacing, the
+70 um bond pad with its 7 um exit strip, the 180 um pad cell and 30 um for the core supply ring. With
 a 3:1 die, ``W = 3H + 4m`` for m = 350 um, so ``H = (sqrt(16m^2 + 12A) -
 4m)/6`` = 721 um for the core area A. The die is rounded to 4266 x 1422 um and
 the core is 190 rows of 7428 sites (3565 x 718 um, 52.2%). The outline is

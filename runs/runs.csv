@@ -9,3 +9,4 @@ route_first,2026-12-22,e730af7,detailed route,-0.906,-6.195,0.115,,0,488700,2980
 signoff_first,2026-12-23,8f6d2cb,full sign-off,0.173,0,0.058,5,10290,479196,28608,"SIGNOFF FAIL: gatesim 1 run, crossings, electrical 23 pins, drc at bond pads, record"
 signoff_second,2026-12-23,28fb5e7,full sign-off,0.312,0,0.082,5,10290,473094,28174,"SIGNOFF FAIL: crossings 1 bit, drc at bond pads, record"
 drc_bondpad,2026-12-23,1ac468e,drc of the GDS,,,,,0,,,"kit deck: 10,290 bond-pad markers before, 0 after"
+checks_final,2026-12-23,1ac468e,project checks,,,,,,473094,28174,"all pass: hold cells 1.72%, shift skew 0.168 ns, shift IR 0.21%"

@@ -17,40 +17,39 @@ between the tiers.
 
 ## Status
 
-The design is **not signed off**. It has been taken to a routed, filled GDS
-with seal ring, and the whole sign-off command has run on it in all four
-modes at the three corners. Timing, LVS, equivalence, power, IR drop,
-gate-level simulation, coverage and mutants pass. The open items are the DRC
-markers at the bond pads and the record of figures, listed in
-`signoff/pending`.
+The design is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
+(30 checks) on the routed, filled GDS with seal ring, in all four modes at
+the three corners, in the run `signoff_final` on the layout built at commit
+1ac468e, and every project check passes on that layout (`checks_final`).
+`signoff/pending` is empty.
 
 **RTL freeze.** The RTL is frozen at commit b47694a, with the outline that 52%
 starting utilization gives (derived in *Specification of mahonia-VCP*,
 Floorplan): die 4266 x 1422 um, core 3565.44 x 718.2 um. Later RTL changes
 need a reason from a report, a review or a failing test.
 
-Figures below come from the run `signoff_second` (`runs/signoff_second.rst`)
-on the layout built at commit 28fb5e7, unless another run is named.
+Figures below come from the run `signoff_final` (`runs/signoff_final.rst`)
+on the layout built at commit 1ac468e, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +0.312 ns, worst mode and corner | `signoff_second` |
-| hold | 50 ps, slow and fast | +0.082 ns, worst mode and corner | `signoff_second` |
-| modes | func, mbist, shift, capture closed | all four pass setup and hold | `signoff_second` |
-| cells | about 32,000, at most 64,000 | 22,062 synthesized, 28,174 placed with scan, tree and repair; `LANES` = 3 | `signoff_second`, `synth_first` |
-| utilization | 52% at the start | 52.4% placed, 53.9% routed | `place_first`, `signoff_second` |
+| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +0.312 ns, worst mode and corner | `signoff_final` |
+| hold | 50 ps, slow and fast | +0.082 ns, worst mode and corner | `signoff_final` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold | `signoff_final` |
+| cells | about 32,000, at most 64,000 | 22,062 synthesized, 28,174 placed with scan, tree and repair; `LANES` = 3 | `signoff_final`, `synth_first` |
+| utilization | 52% at the start | 52.4% placed, 53.9% routed | `place_first`, `signoff_final` |
 | throughput | one operation per lane per cycle | 1000 per mille | bench `workload` |
 | fault latency | at most 15 cycles to the pins | 14 | bench `fault_latency` |
-| shift skew | under 0.6 ns per group | 0.143 ns worst group, fast corner | `checks_first` |
-| hold buffers | under 8% of cell area | 3.99% | `checks_first` |
-| static IR drop, func | 2% at 1.25x power (1.6% at 1x) | 0.109% at 7.75 mW | `signoff_second` |
-| static IR drop, shift | 2% at 1.25x shift power | 0.24% (VDD), 0.20% (VSS) | `checks_first` |
+| shift skew | under 0.6 ns per group | 0.168 ns worst group, slow corner | `checks_final` |
+| hold buffers | under 8% of cell area | 1.72% | `checks_final` |
+| static IR drop, func | 2% at 1.25x power (1.6% at 1x) | 0.109% at 7.75 mW | `signoff_final` |
+| static IR drop, shift | 2% at 1.25x shift power | 0.20% (VDD), 0.21% (VSS) | `checks_final` |
 | scan groups | at most a quarter of the scan flops each | 940, 940, 939, 939 of 3,758 | `scan_first`, CI |
-| DRC | clean | 10,290 markers at the bond pads (open) | `signoff_second` |
-| LVS | clean | pass | `signoff_second` |
-| equivalence | final netlist equal to the RTL | pass | `signoff_second` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | `signoff_second` |
-| mutants | 26 of 30, 14 of 20 in control | 96.7%, 90% in control | `signoff_second` |
+| DRC | clean | 0 markers on the kit's deck | `signoff_final` |
+| LVS | clean | pass | `signoff_final` |
+| equivalence | final netlist equal to the RTL | pass | `signoff_final` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | `signoff_final` |
+| mutants | 26 of 30, 14 of 20 in control | 96.7%, 90% in control | `signoff_final` |
 
 The functional IR figure rests on sign-off's power window, which averages the
 bench's power workload over runs and the gaps between them (runs take about a
@@ -60,12 +59,13 @@ whole measured power would give about 0.44%, still under the 1.6% limit.
 
 ## Open items
 
-- DRC: 9,360 Pad.kR markers (TopVia2 under the bond pads' openings) and 930
-  Pad.fR exit-length markers, all at the bond pads of the GDS flow.
-- The figures record (`runs/signoff.csv`) is written by the next whole run
-  with `--record`.
+- The functional IR drop is judged at the bench workload's average power; a
+  window inside one run, the peak that the specification names, is not yet
+  measured (see above).
 - Five Metal2 gcell edges of global routing stay over the reduced capacity
   at lane 2's upper band, all with free tracks; detailed routing ends clean.
+- Activ and GatPoly density keep less than half a point of margin
+  (`runs/drc_bondpad.rst`).
 - Three mutants survive that no pin-level test can catch (see `tb/README.rst`).
 
 ## Building and testing

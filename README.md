@@ -44,7 +44,7 @@ on the layout built at commit 1ac468e, unless another run is named.
 | hold buffers | under 8% of cell area | 1.72% | `checks_final` |
 | static IR drop, func | 2% at 1.25x power (1.6% at 1x) | 0.109% at 7.75 mW | `signoff_final` |
 | static IR drop, shift | 2% at 1.25x shift power | 0.20% (VDD), 0.21% (VSS) | `checks_final` |
-| scan groups | at most a quarter of the scan flops each | 940, 940, 939, 939 of 3,758 | `scan_first`, CI |
+| scan groups | at most a quarter of the scan flops each | 940, 940, 939, 939 of 3,758 | `checks_final`, CI |
 | DRC | clean | 0 markers on the kit's deck | `signoff_final` |
 | LVS | clean | pass | `signoff_final` |
 | equivalence | final netlist equal to the RTL | pass | `signoff_final` |

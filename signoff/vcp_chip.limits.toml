@@ -2,8 +2,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 32,000 cells; twice that as the ceiling
-cells = 64000
+# planned size about 22,000 cells: the first synthesis at LANES = 3, the
+# largest lane count, gave 22,290 against the first estimate of 32,000.
+# Twice that as the ceiling.
+cells = 44000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -105,3 +107,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_fault_latency_cycles"
 max = 15
+
+# Outline, fixed at RTL freeze: 4266 x 1422 um, from 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 6066252

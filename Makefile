@@ -30,6 +30,8 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/scan.mk
 -include scripts/checks.mk
+-include scripts/reports.mk
+-include flow/views.mk
 
 # reference model
 model:

@@ -133,7 +133,13 @@ test: model signoff-ci synth place equivalence early floorplan-check scan-check
 ci: test
 
 # everything outside CI, down to the GDS
-signoff: test check $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+# The project checks run in a second make once the final database exists,
+# because each check picks its netlist and DEF when make reads the rules. A
+# failed check still lets the sign-off run go ahead, and fails the target.
+signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+	status=0; \
+	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	exit $$status
 
 FORCE:

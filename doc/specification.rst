@@ -372,6 +372,15 @@ the sequencer, signature unit, checker, vital outputs and host interface.
 Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the
 gap mouths. Vertical routes cross a tier only in the gaps between SRAMs.
 
+.. figure:: floorplan.png
+   :width: 100%
+   :alt: Routed die with the three SRAM tiers, the cell bands and the pad cells
+
+   The routed layout of the run ``signoff_final`` (commit 1ac468e), drawn by
+   ``make layout-picture`` without wiring, shows the SRAMs in blue under their
+   instance paths, the standard cells as grey outlines and the pad cells in
+   orange.
+
 Power. A core ring on TopMetal1 and TopMetal2 is fed by short links from the
 six long-edge core pad pairs, the only core supply entry. Pairs of Metal5
 straps run over the standard cells every eighth row pair, joined to the

@@ -33,7 +33,7 @@ macros: $(BUILD)/3_macros.odb
 pdn: $(BUILD)/4_pdn.odb
 scan: $(BUILD)/5_scan.odb
 place: $(BUILD)/6_place.odb place-timing
-layout-picture: $(BUILD)/layout.png
+layout-picture: $(BUILD)/layout.png $(BUILD)/floorplan.png
 
 $(BUILD)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl
 	$(call flow_stage,floorplan,1_floorplan)
@@ -64,11 +64,17 @@ $(BUILD)/reports/6_place_%_timing.rpt: $(BUILD)/6_place.odb constraints/vcp_%.sd
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(BUILD)/6_place.odb
 
-# The place-and-route tool draws no picture, so OpenROAD reads the DEF
-$(BUILD)/layout.png: $(FINAL_DEF) flow/picture.tcl
-	VCP_RESULTS=$(BUILD) VCP_DEF=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+# The place-and-route tool draws no picture, so OpenROAD reads the DEF.
+# Both pictures come from one run: layout.png for the README and
+# floorplan.png for the specification.
+$(BUILD)/layout.png $(BUILD)/floorplan.png &: $(FINAL_DEF) flow/picture.tcl
+	mkdir -p $(BUILD)/logs
+	rm -f $(BUILD)/layout.png $(BUILD)/floorplan.png
+	VCP_RESULTS=$(BUILD) VCP_DEF=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_init -threads 2 -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/picture.log; exit 1; }
-	test -s $@
+	test -s $(BUILD)/layout.png
+	test -s $(BUILD)/floorplan.png
 
 floorplan-check: $(PLACED_DEF)
 	VCP_RESULTS=$(BUILD) VCP_DEF=$(PLACED_DEF) $(PNR) -exit scripts/check_floorplan.tcl

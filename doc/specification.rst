@@ -409,5 +409,5 @@ shift skew     under 0.6 ns within each group            script, one group at a 
 fault latency  15 periods at the pins                    bench figure, by fault injection
 throughput     one operation per lane per cycle          bench figure
 static IR drop 2% at 1.25 times power                    1.6% at 1x in sign-off for func, script for shift
-cells          about 32,000                              counted at first synthesis, LANES set to fit
+cells          about 22,000 (first estimate 32,000)      first synthesis at LANES = 3 gave 22,290
 ============== ========================================= ===============================================

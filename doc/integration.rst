@@ -1,0 +1,591 @@
+Integration notes for mahonia-VCP
+=================================
+
+mahonia-VCP is one IHP SG13G2 die of 4266 x 1422 um with a ring of 65 pads.
+It drops into the previous part's ceramic package and keeps that part's
+pinout. The core runs from 1.2 V and the pad ring from 3.3 V. A host loads and
+reads the chip over SPI, and a tester reaches it through eight scan chains and
+a memory self-test. What the pins do in operation, the SPI frames and the
+registers are specified in *Interface of mahonia-VCP*, and the design behind
+them in *Specification of mahonia-VCP*. These notes add what the board,
+package and test engineers need around that.
+
+Everything below belongs to the signed-off layout, built at commit 1ac468e
+with the RTL frozen at b47694a. Each measured figure names the run that made
+it. Runs are named as in the run table, and every run has its record in
+``runs/``.
+
+Pads
+----
+
+The pad cells are 80 um wide and 180 um deep and stand 140 um inside the die
+edge. In front of each pad cell sits a 70 x 70 um bond pad, centred on the
+cell, which reaches from 63 to 133 um in from the die edge (centre 98 um in).
+A 7 um exit strip joins it to its pad cell. The seal ring lies outside the
+bond pads, with its inner edge 36.4 um from the die edge.
+
+The tables give every edge's pads in placement order, north and south from
+west to east, west and east from south to north. *Centre* is the pad's centre
+along its edge in um from the die's lower left corner (x on the north and
+south edges, y on the west and east edges), taken from the final DEF.
+*Timed with* is the board that the constraints assume in every mode. Each
+output drives 10 pF, and each input is driven by a model of the kit's
+``sg13g2_buf_4`` cell. Signal pads are the kit's 3.3 V input cell and its 16 mA
+output cell.
+
+North edge (top), 21 pads at a pitch of 168 um:
+
+=== ====== ============ =================== ====== ===== ==========
+No. Centre Pin          Pad cell            Dir    Drive Timed with
+=== ====== ============ =================== ====== ===== ==========
+1   448    IOVDD        sg13g2_IOPadIOVdd   power
+2   616    IOVSS        sg13g2_IOPadIOVss   ground
+3   784    VDD          sg13g2_IOPadVdd     power
+4   952    VSS          sg13g2_IOPadVss     ground
+5   1120   vital_out[0] sg13g2_IOPadOut16mA out    16 mA 10 pF
+6   1288   vital_out[1] sg13g2_IOPadOut16mA out    16 mA 10 pF
+7   1456   vital_out[2] sg13g2_IOPadOut16mA out    16 mA 10 pF
+8   1624   vital_out[3] sg13g2_IOPadOut16mA out    16 mA 10 pF
+9   1792   IOVDD        sg13g2_IOPadIOVdd   power
+10  1960   VDD          sg13g2_IOPadVdd     power
+11  2128   VSS          sg13g2_IOPadVss     ground
+12  2296   IOVSS        sg13g2_IOPadIOVss   ground
+13  2464   vital_out[4] sg13g2_IOPadOut16mA out    16 mA 10 pF
+14  2632   vital_out[5] sg13g2_IOPadOut16mA out    16 mA 10 pF
+15  2800   vital_out[6] sg13g2_IOPadOut16mA out    16 mA 10 pF
+16  2968   vital_out[7] sg13g2_IOPadOut16mA out    16 mA 10 pF
+17  3136   fault_n      sg13g2_IOPadOut16mA out    16 mA 10 pF
+18  3304   VDD          sg13g2_IOPadVdd     power
+19  3472   VSS          sg13g2_IOPadVss     ground
+20  3640   IOVDD        sg13g2_IOPadIOVdd   power
+21  3808   IOVSS        sg13g2_IOPadIOVss   ground
+=== ====== ============ =================== ====== ===== ==========
+
+South edge (bottom), 33 pads at a pitch of 109 um:
+
+=== ====== =========== =================== ====== ===== ============
+No. Centre Pin         Pad cell            Dir    Drive Timed with
+=== ====== =========== =================== ====== ===== ============
+1   389    IOVDD       sg13g2_IOPadIOVdd   power
+2   498    IOVSS       sg13g2_IOPadIOVss   ground
+3   607    VDD         sg13g2_IOPadVdd     power
+4   716    VSS         sg13g2_IOPadVss     ground
+5   825    scan_in[0]  sg13g2_IOPadIn      in           sg13g2_buf_4
+6   934    scan_out[0] sg13g2_IOPadOut16mA out    16 mA 10 pF
+7   1043   scan_in[1]  sg13g2_IOPadIn      in           sg13g2_buf_4
+8   1152   scan_out[1] sg13g2_IOPadOut16mA out    16 mA 10 pF
+9   1261   scan_en     sg13g2_IOPadIn      in           sg13g2_buf_4
+10  1370   test_mode   sg13g2_IOPadIn      in           sg13g2_buf_4
+11  1479   IOVDD       sg13g2_IOPadIOVdd   power
+12  1588   scan_in[2]  sg13g2_IOPadIn      in           sg13g2_buf_4
+13  1697   scan_out[2] sg13g2_IOPadOut16mA out    16 mA 10 pF
+14  1806   scan_in[3]  sg13g2_IOPadIn      in           sg13g2_buf_4
+15  1915   scan_out[3] sg13g2_IOPadOut16mA out    16 mA 10 pF
+16  2024   VDD         sg13g2_IOPadVdd     power
+17  2133   VSS         sg13g2_IOPadVss     ground
+18  2242   scan_in[6]  sg13g2_IOPadIn      in           sg13g2_buf_4
+19  2351   scan_out[6] sg13g2_IOPadOut16mA out    16 mA 10 pF
+20  2460   scan_in[7]  sg13g2_IOPadIn      in           sg13g2_buf_4
+21  2569   scan_out[7] sg13g2_IOPadOut16mA out    16 mA 10 pF
+22  2678   IOVSS       sg13g2_IOPadIOVss   ground
+23  2787   mbist_en    sg13g2_IOPadIn      in           sg13g2_buf_4
+24  2896   mbist_done  sg13g2_IOPadOut16mA out    16 mA 10 pF
+25  3005   mbist_fail  sg13g2_IOPadOut16mA out    16 mA 10 pF
+26  3114   scan_in[4]  sg13g2_IOPadIn      in           sg13g2_buf_4
+27  3223   scan_out[4] sg13g2_IOPadOut16mA out    16 mA 10 pF
+28  3332   scan_in[5]  sg13g2_IOPadIn      in           sg13g2_buf_4
+29  3441   scan_out[5] sg13g2_IOPadOut16mA out    16 mA 10 pF
+30  3550   VDD         sg13g2_IOPadVdd     power
+31  3659   VSS         sg13g2_IOPadVss     ground
+32  3768   IOVDD       sg13g2_IOPadIOVdd   power
+33  3877   IOVSS       sg13g2_IOPadIOVss   ground
+=== ====== =========== =================== ====== ===== ============
+
+Note that the scan pins do not follow chain order along the south edge, since
+chains 6 and 7 lie between chains 3 and 4.
+
+West edge (left), 8 pads at a pitch of 95 um:
+
+=== ====== ======== =================== ====== ===== ============
+No. Centre Pin      Pad cell            Dir    Drive Timed with
+=== ====== ======== =================== ====== ===== ============
+1   375    spi_miso sg13g2_IOPadOut16mA out    16 mA 10 pF
+2   470    spi_mosi sg13g2_IOPadIn      in           sg13g2_buf_4
+3   565    IOVDD    sg13g2_IOPadIOVdd   power
+4   660    spi_cs_n sg13g2_IOPadIn      in           sg13g2_buf_4
+5   755    spi_sck  sg13g2_IOPadIn      in           sg13g2_buf_4
+6   850    IOVSS    sg13g2_IOPadIOVss   ground
+7   945    clk      sg13g2_IOPadIn      in           sg13g2_buf_4
+8   1040   rst_n    sg13g2_IOPadIn      in           sg13g2_buf_4
+=== ====== ======== =================== ====== ===== ============
+
+East edge (right), 3 pads at a pitch of 215 um:
+
+=== ====== ===== ================= ====== ===== ============
+No. Centre Pin   Pad cell          Dir    Drive Timed with
+=== ====== ===== ================= ====== ===== ============
+1   495    IOVDD sg13g2_IOPadIOVdd power
+2   710    tck   sg13g2_IOPadIn    in           sg13g2_buf_4
+3   925    IOVSS sg13g2_IOPadIOVss ground
+=== ====== ===== ================= ====== ===== ============
+
+On an application board ``test_mode``, ``scan_en`` and ``mbist_en`` must be held
+low, and ``tck`` and ``scan_in`` tied to a fixed level. In the test modes the
+vital output registers are scanned like any other (they belong to group 1), so
+``vital_out`` and ``fault_n`` then carry shift data. A board that drives
+safety loads must therefore never let a test mode be entered.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is timed at its pin, with 5% on-chip variation, 225 ps of setup and
+50 ps of hold uncertainty. The functional and self-test modes time ``clk`` at
+7.45 ns and ``spi_sck`` at 50 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Ports
+     - Reference
+     - Budget
+   * - ``spi_mosi``, ``spi_cs_n``
+     - rising ``spi_sck``
+     - change 0 to 22 ns after the edge
+   * - ``spi_miso``
+     - rising ``spi_sck``
+     - valid 25 ns before the next rising edge
+   * - ``vital_out``, ``fault_n``
+     - ``clk``, two cycles
+     - 2.9 ns output delay over 14.9 ns, which leaves the 12 ns clock-to-out
+   * - ``mbist_done``, ``mbist_fail``
+     - ``clk``, two cycles
+     - 3.725 ns output delay over 14.9 ns
+   * - ``rst_n``
+     - none (asynchronous)
+     - reaches every synchronizer within 7.45 ns
+   * - ``test_mode``, ``scan_en``, ``mbist_en``
+     - none
+     - static and low, except ``mbist_en`` high through the self-test
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - unused, kept constrained with half a period
+
+The scan modes time ``tck`` at 10 ns and each group clock at 40 ns. Chains 2N
+and 2N+1 belong to group N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Ports
+     - Reference
+     - Budget
+   * - ``scan_in[2N]``, ``scan_in[2N+1]``
+     - edge that clocks group N
+     - change 0 to 18 ns after the edge
+   * - ``scan_out[2N]``, ``scan_out[2N+1]``
+     - edge that clocks group N
+     - valid 18 ns before the group's next edge
+   * - ``scan_en``
+     - ``tck``, four cycles
+     - change 0 to 18 ns after the last edge of a frame
+   * - ``mbist_done``, ``mbist_fail``
+     - group 0
+     - valid 18 ns before the group's next edge
+   * - ``vital_out``, ``fault_n``
+     - group 1
+     - valid 18 ns before the group's next edge
+   * - ``spi_mosi``, ``spi_cs_n``
+     - group 3
+     - change 0 to 18 ns after the edge
+   * - ``spi_miso``
+     - group 3
+     - valid 18 ns before the group's next edge
+   * - ``rst_n``
+     - none
+     - moved up to 18 ns into a frame, with 22 ns left to every register reset
+   * - ``test_mode``, ``mbist_en``
+     - none
+     - static, ``test_mode`` high and ``mbist_en`` low
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 8 25 52
+
+   * - Net
+     - Pads
+     - Edges
+     - Feeds
+   * - VDD (1.2 V)
+     - 6
+     - north 3, south 3
+     - core ring and grid, and the pad ring's core-voltage bus
+   * - VSS
+     - 6
+     - north 3, south 3
+     - core ring and grid, and the pad ring's core-voltage ground
+   * - IOVDD (3.3 V)
+     - 8
+     - north 3, south 3, west 1, east 1
+     - the pad ring's 3.3 V bus
+   * - IOVSS
+     - 8
+     - north 3, south 3, west 1, east 1
+     - the pad ring's 3.3 V ground
+
+The core is fed from the long edges only. Each VDD pad has a 20 um link on
+TopMetal2 onto the outer wire of the core ring. Each VSS pad has a link on
+TopMetal1 that passes under the outer wire and steps up onto the inner one. The ring, on
+TopMetal1 and TopMetal2, feeds straps on Metal5, TopMetal1 and TopMetal2 over
+the whole core and the Metal1 rails along the rows. The pad ring's buses run
+around the whole die through the fillers and corners. Every IR figure assumes
+that all six pads of each core net are bonded and held at the supply, so the
+package must bond every supply pad.
+
+The specification's limit is a static drop of 2% per rail at 1.25 times the
+power of each workload, fed from the long-edge pads alone. Sign-off measures
+at the workload's own power, where the same limit is 1.6%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 14 14 14
+
+   * - Workload
+     - Power
+     - Analysis
+     - VDD drop
+     - VSS drop
+     - Run
+   * - peak functional (all lanes issuing, random operands)
+     - pending, see ``runs/ir_func_peak.rst``
+     - pending, see ``runs/ir_func_peak.rst``
+     - pending, see ``runs/ir_func_peak.rst``
+     - pending, see ``runs/ir_func_peak.rst``
+     - ``ir_func_peak``
+   * - shift
+     - pending, see ``runs/ir_shift.rst``
+     - pending, see ``runs/ir_shift.rst``
+     - pending, see ``runs/ir_shift.rst``
+     - pending, see ``runs/ir_shift.rst``
+     - ``ir_shift``
+
+Two earlier analyses stand until those runs are recorded. Neither measures
+the workload that the specification names, for the reasons in the first
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 14 14 14
+
+   * - Workload
+     - Power
+     - Analysis
+     - VDD drop
+     - VSS drop
+     - Run
+   * - functional, average over the testbench's power window, which holds runs and the gaps between them
+     - 7.75 mW, typical corner
+     - at its own power, 1.2 V, limit 1.6%
+     - 0.106% (1.27 mV)
+     - 0.109% (1.31 mV)
+     - ``signoff_final``
+   * - shift, at a stated activity of 0.5 per group pulse instead of a simulation
+     - 23.95 mW in the core
+     - at 1.25 times its power, slow corner, 1.08 V, limit 2%
+     - 0.20% (2.2 mV)
+     - 0.21% (2.3 mV)
+     - ``checks_final``
+
+No analysis includes the pads' own current, and the 3.3 V buses are not
+analysed at all. In the shift analysis the pads drew 12.73 mW beside the
+core's 23.95 mW.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 20 24 18 20
+
+   * - Clock
+     - Pin
+     - Source
+     - Frequency
+     - Timed at
+     - Used in
+   * - ``clk``
+     - west
+     - oscillator on the board
+     - 134.2 MHz (2^27 Hz, 134.217728 MHz)
+     - 7.45 ns
+     - functional, self-test
+   * - ``spi_sck``
+     - west
+     - the host's SPI master
+     - up to 20 MHz, only inside frames, idle low
+     - 50 ns
+     - functional, self-test
+   * - ``tck``
+     - east
+     - the tester
+     - 100 MHz
+     - 10 ns, groups at 40 ns (25 MHz)
+     - shift, capture
+
+There is no PLL. ``clk`` must be exactly 2^27 Hz for the date tick and the
+vital outputs to run at the frequencies that *Interface of mahonia-VCP*,
+section *Health and the vital outputs*, gives. Every clock is timed with
+225 ps of setup uncertainty, which has to cover the jitter of the board's
+clocks. ``spi_sck`` is asynchronous to ``clk``, and ``tck`` may stop outside
+the test modes.
+
+Reset
+-----
+
+``rst_n`` is the only reset pin and resets every clock domain. ``spi_cs_n``
+high also resets the SPI frame logic alone. What each reset clears is in
+*Interface of mahonia-VCP*, section *Reset*, and how each is built in
+*Specification of mahonia-VCP*, section *Resets*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 32 26
+
+   * - Reset
+     - Asserted
+     - Least length
+     - Released
+   * - core (``clk``)
+     - second ``clk`` edge after ``rst_n`` falls
+     - 60 ns and eight ``clk`` periods, with ``clk`` running
+     - second ``clk`` edge after ``rst_n`` rises
+   * - vital outputs and ``fault_n``
+     - at once, without a clock
+     - as the core
+     - second ``clk`` edge after ``rst_n`` rises
+   * - ``tck`` phase counter
+     - at once
+     - four ``tck`` periods, in the test modes
+     - second ``tck`` edge after ``rst_n`` rises
+   * - SPI frame
+     - at once, by ``rst_n`` low or ``spi_cs_n`` high
+     - ``spi_cs_n`` high for 100 ns, with ``rst_n`` high, before a frame
+     - at once
+
+At power-up the board holds ``rst_n`` low, with ``spi_cs_n`` high and the three
+mode pins low, until both supplies are up and ``clk`` has run for at least
+eight periods. ``vital_out`` and ``fault_n`` are low while ``rst_n`` is low.
+The host may start the first SPI frame 100 ns after ``rst_n`` rises.
+``fault_n`` goes high at the first output strobe, and ``vital_out`` stays low
+until a run has completed with a matching signature.
+
+Test modes
+----------
+
+============ ========= ======= ======== ===========================
+Mode         test_mode scan_en mbist_en Clock
+============ ========= ======= ======== ===========================
+functional   0         0       0        ``clk``
+self-test    0         0       1        ``clk``
+shift        1         1       0        ``tck``, groups staggered
+capture      1         0       0        ``tck``, groups together
+============ ========= ======= ======== ===========================
+
+``test_mode`` and ``mbist_en`` must never be high together. Entering either
+sets the test-entry flag, which forces the fault until a reset that ends in
+functional mode. The memories are disabled in the scan modes and keep their
+contents.
+
+Leaving a scan mode needs a reset around the fall of ``test_mode``. ``rst_n``
+goes low at least 60 ns before ``test_mode`` falls and stays low for at least
+60 ns, and eight ``clk`` periods with ``clk`` running, after it has fallen.
+Without that reset the registers start from whatever the chains held.
+
+Scan
+~~~~
+
+We number the rising ``tck`` edges of a frame 0 to 3, so a frame takes 40 ns.
+In shift, group N pulses on edge N, so each group shifts at 25 MHz and no two
+groups pulse on the same edge. In capture every group pulses on edge 3.
+
+The tester enters scan with ``test_mode`` high and ``tck`` running, and holds
+``rst_n`` low for at least four ``tck`` periods. In these modes ``rst_n``
+drives the register resets directly. The phase counter leaves reset on the
+second ``tck`` edge after ``rst_n`` rises, and the third edge is edge 3 of a
+frame. From then on ``mbist_done`` serves as the frame marker. It starts low
+and toggles on every edge that clocks group 0, which is edge 0 of a shift
+frame and edge 3 of a capture frame, and it holds through a frame without
+pulses. The scan shift simulation finds the frame phase this way.
+
+``scan_en`` is sampled on edge 3 of every frame, and the tester changes it up
+to 18 ns after an edge 3. The value sampled at the end of one frame decides
+the next frame. If it equals the value sampled a frame earlier, the next frame
+shifts (1) or captures (0). If it differs, the next frame carries no pulses,
+and so does the frame after a reset if ``scan_en`` is high. One capture
+between loads, with the longest chain of 470 flops, goes as follows:
+
+==================== ======================= ===========
+Frame                scan_en at its edge 3   Pulses
+==================== ======================= ===========
+shift 1 to 469       1                       shift
+shift 470            0                       shift
+empty                0                       none
+capture              1                       capture
+empty                1                       none
+next shift 1         1                       shift
+==================== ======================= ===========
+
+A pattern thus takes 473 frames (18.92 us), and the response of one pattern is
+shifted out while the next is shifted in.
+
+The chains of the signed-off layout (scan check in run ``checks_final``,
+groups of 940, 940, 939 and 939 of 3,758 flops):
+
+===== ===== =========== ============ ====== ===========
+Chain Group scan_in     scan_out     Flops  Shift edge
+===== ===== =========== ============ ====== ===========
+0     0     scan_in[0]  scan_out[0]  470    0
+1     0     scan_in[1]  scan_out[1]  470    0
+2     1     scan_in[2]  scan_out[2]  470    1
+3     1     scan_in[3]  scan_out[3]  470    1
+4     2     scan_in[4]  scan_out[4]  470    2
+5     2     scan_in[5]  scan_out[5]  469    2
+6     3     scan_in[6]  scan_out[6]  470    3
+7     3     scan_in[7]  scan_out[7]  469    3
+===== ===== =========== ============ ====== ===========
+
+The stitch stage writes the scan description to ``scan_chains.txt`` in the
+build folder (``build/vcp_chip/scan_chains.txt`` after ``make stitch``). It
+lists each chain in shift order, with the flop that takes ``scan_in`` first
+and the flop that drives ``scan_out`` last. The first bit out after a capture
+is therefore the last flop's, and it is on ``scan_out`` before the group's
+first shift edge. Every shift edge then brings out the flop listed before it,
+and a bit taken from ``scan_in`` reaches ``scan_out`` after as many shift edges
+as the chain has flops. For example, the last flop of chain 0 in the signed-off
+layout is ``u_core.gen_lane[0].u_lane.correction_2[0]$_DFF_PN0_``, so its
+captured value is the first bit out of ``scan_out[0]``, and the bit taken on
+the first of 470 shift edges appears after the 470th. Flop names follow the
+netlist, so the description must come from the same build as the netlist and
+the GDS.
+
+Self-test
+~~~~~~~~~
+
+The self-test runs March C- over all ten memories, through both ports of each
+two-port memory, at the core clock.
+
+1. Reset the chip in functional mode, with ``clk`` running.
+2. Raise ``mbist_en`` and hold it. Register access over SPI still works, and
+   memory requests are rejected.
+3. Wait for ``mbist_done``. It rises 5,142 ``clk`` cycles (38.3 us) after the
+   edge that first samples ``mbist_en`` high (testbench figure
+   ``mbist_cycles``, run ``signoff_final``), and always within 8,000 cycles,
+   so a tester can simply wait that long. ``mbist_fail`` rises at the first
+   error and stays high.
+4. Read ``mbist_done`` and ``mbist_fail`` at the pins, or as MBIST_DONE and
+   MBIST_FAIL in the STATUS register.
+5. Lower ``mbist_en``, and both pins fall.
+6. Reset the chip to clear the fault, and load the memories again. After a
+   passing test every word reads 0.
+
+On the final netlist the self-test simulation saw ``mbist_done`` after 5,143
+cycles counted from its own start, with each of the 16 memory ports writing
+and reading all 256 rows five times (run ``checks_final``).
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views into ``build/views/``, from the final
+database, netlist and GDS of the build folder, which are what sign-off judges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``vcp_chip.gds`` and its SHA-256 sum
+     - the sign-off GDS, copied unchanged, with bond pads, seal ring and fill
+   * - netlist
+     - ``vcp_chip.v``
+     - the final netlist, with pads and SRAMs as instances
+   * - netlist with supply pins
+     - ``vcp_chip.pg.v``
+     - the same with the supply pins of every cell connected, for LVS with the package
+   * - abstract
+     - ``vcp_chip.lef``
+     - outline, obstructions and a TopMetal2 pin on every bond pad
+   * - timing model
+     - ``vcp_chip_<corner>.lib``
+     - Liberty model of the chip under the functional constraints, one per corner
+   * - parasitics
+     - ``vcp_chip_<corner>.spef``
+     - extracted routing, one per corner
+   * - constraints
+     - ``vcp_chip_<mode>.sdc``
+     - one per mode (func, mbist, shift, capture), with propagated clocks and without the board driver
+
+The corners are those of sign-off:
+
+==================== ========== ======== ===========
+Corner               Core       Pad ring Temperature
+==================== ========== ======== ===========
+slow_1p08V_125C      1.08 V     3.0 V    125 C
+typ_1p20V_25C        1.20 V     3.3 V    25 C
+fast_1p32V_m40C      1.32 V     3.6 V    -40 C
+==================== ========== ======== ===========
+
+The kit characterizes the SRAMs' fast view at -55 C, so the fast corner pairs
+that view with the cells at -40 C. The flow's extraction rules hold one RC
+model, so the three SPEF files carry the same extraction.
+
+Open and unmeasured
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Reason
+   * - peak functional IR drop
+     - Sign-off's power window averages runs and the gaps between them. The
+       peak is pending, see ``runs/ir_func_peak.rst``.
+   * - shift IR drop on a simulated workload
+     - The checked figure rests on a stated activity. Pending, see
+       ``runs/ir_shift.rst``.
+   * - pad current and the 3.3 V buses
+     - No IR analysis includes them, because sign-off analyses only nets that
+       feed logic cells or macros.
+   * - output slew into 10 pF
+     - The board load lies beyond the 16 mA pad's Liberty limits but inside its
+       delay tables. Sign-off times the pads there and does not judge their
+       slew.
+   * - Activ and GatPoly density
+     - 35.46% and 15.21% against minimums of 35% and 15%, less than half a
+       point of margin (run ``drc_bondpad``).
+   * - global routing
+     - Five Metal2 gcell edges at lane 2's upper band stay over the reduced
+       capacity, all with free tracks. Detailed routing ends clean (run
+       ``signoff_final``).
+   * - equivalence
+     - The netlist is proved equal to the RTL with ``scan_en`` low and without
+       ``scan_out``, and 51 of 14,187 compare points rest on 20,000 random
+       cycles instead of a proof. The scan shift simulation covers the chains.
+   * - SRAMs and pad cells in DRC and LVS
+     - They are the kit's cells and are checked at their edges only.
+   * - power
+     - The activity comes from a simulation without cell delays, so glitch
+       power is left out, and only the typical corner is measured.
+   * - surviving mutants
+     - Three mutants survive in run ``signoff_final``. They touch the
+       reset branch of the self-test's fail flag, bit 14 of the output
+       divider and a constant in the self-test's wait count.
+   * - silicon
+     - Nothing here has been measured on silicon.

@@ -28,3 +28,8 @@ proc repair_routed {setup_margin hold_margin rules} {
 proc check_routes {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# switching activity of a simulation dump that holds nets, not cell pins
+proc read_net_activity {dump scope} {
+  read_vcd -scope $scope -nets $dump
+}

@@ -3,8 +3,12 @@
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 STITCHED_DEF := $(BUILD)/7_stitch.def
 STITCHED_NETLIST := $(BUILD)/7_stitch.v
-SCAN_SIM_BUILD := $(BUILD)/scan_sim
 CHECK_TARGETS += scan-check
+
+# The shift simulation runs on the check netlist, the latest stage that
+# exists, and leaves the shift power dump for the IR check.
+SCAN_SIM_BUILD ?= $(CHECK_BUILD)/scan_sim
+SHIFT_VCD ?= $(SCAN_SIM_BUILD)/shift.vcd
 
 include tools/gate_sim.mk
 
@@ -21,10 +25,9 @@ scan-check: $(STITCHED_DEF) $(SCAN_CHAINS)
 	VCP_RESULTS=$(BUILD) VCP_DEF=$(STITCHED_DEF) VCP_SCAN_CHAINS=$(SCAN_CHAINS) \
 		$(PNR) -exit scripts/check_scan.tcl
 
-scan-sim: $(SCAN_SIM_BUILD)/passed
-
-$(SCAN_SIM_BUILD)/passed: $(STITCHED_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv scripts/scan_shift_sim.sh
-	scripts/scan_shift_sim.sh prepare $(STITCHED_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_BUILD) $(KIT_MODELS)
+scan-sim:
+	scripts/scan_shift_sim.sh prepare $(CHECK_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_BUILD) $(KIT_MODELS)
+	@echo "scan-sim: netlist $(CHECK_NETLIST)"
 	status=0; \
 	timeout 1200 $(call gate_sim,$(SCAN_SIM_BUILD)/files.f,scan_shift_tb,$(SCAN_SIM_BUILD)/sim.log,$$(cat $(SCAN_SIM_BUILD)/plusargs)) \
 		< /dev/null || status=$$?; \

@@ -1,8 +1,8 @@
 # Static IR drop of the core grid in scan shift, fed from the core supply pads alone
 #
-# Bad input: VCP_IR_SCALE=20 makes the same layout miss the 2% limit, and a
-# DEF whose VDD and VSS pins are removed leaves the grid without a source
-# (see scripts/checks.mk).
+# Bad inputs: VCP_IR_SCALE=20 makes the same layout miss the 2% limit, and a
+# shift dump without value changes leaves the chain flops still (see
+# scripts/checks.mk).
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
 set def_file [setting_from_env VCP_CHECK_DEF [file join $results_dir 6_place.def]]
@@ -10,6 +10,16 @@ set spef_file [setting_from_env VCP_CHECK_SPEF ""]
 set work_dir [setting_from_env VCP_CHECK_DIR [file join $repo_dir build checks]]
 set power_scale [setting_from_env VCP_IR_SCALE 1.25]
 set limit_pct 2.0
+set vcd_file [setting_from_env VCP_SHIFT_VCD ""]
+set vcd_scope [setting_from_env VCP_SHIFT_VCD_SCOPE scan_shift_tb/dut]
+set chains_file [setting_from_env VCP_SCAN_CHAINS [file join $results_dir scan_chains.txt]]
+
+foreach {what file} [list "shift dump" $vcd_file "chain description" $chains_file] {
+  if {$file eq "" || ![file isfile $file] || [file size $file] == 0} {
+    puts "check-shift-ir: FAIL no $what ($file)"
+    exit 1
+  }
+}
 
 # Slow corner, 1.08 V: the hot corner's leakage makes it the worst for
 # shift, where the SRAMs are idle.
@@ -36,12 +46,86 @@ if {$spef_file ne ""} {
 }
 
 # Shift workload
-# Every net toggles on half of its group's pulses, which is what a random
-# chain pattern gives each flop. The four group clocks share one 40 ns period,
-# and the clocks themselves toggle at their own rates.
-set_power_activity -global -activity 0.5 -clock tck_g0
+# The activities come from the scan shift simulation of the same netlist, a
+# window of pure shifting with random bits in all eight chains. Only the
+# clock roots keep the rates of their constraints.
+read_net_activity $vcd_file $vcd_scope
 file mkdir $work_dir
+report_activity_annotation > [file join $work_dir shift_annotation.rpt]
 report_power > [file join $work_dir shift_power.rpt]
+
+# Share of pins with activity from the dump
+# A dump whose names miss the netlist leaves its pins with propagated
+# estimates, which have nothing to do with the shift.
+set min_annotated_pct 95.0
+set pin_count 0
+set dump_pins 0
+foreach pin [get_pins -hierarchical *] {
+  incr pin_count
+  if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+    incr dump_pins
+  }
+}
+set annotated_pct [expr {$pin_count == 0 ? 0.0 : 100.0 * $dump_pins / $pin_count}]
+
+# Chain flops by group
+set flop_group [dict create]
+set channel [open $chains_file]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^chain \d+ group (\d) } $line -> group]} {
+    continue
+  }
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  if {![info exists group]} {
+    close $channel
+    puts "check-shift-ir: FAIL flop before the first chain in $chains_file: $line"
+    exit 1
+  }
+  dict set flop_group $line $group
+}
+close $channel
+
+# Every chain flop must toggle in the dump, or the window is not a shift of
+# random bits through all chains.
+foreach group {0 1 2 3} {
+  set group_flops($group) 0
+  set group_toggled($group) 0
+  set group_power($group) 0.0
+}
+set scene [sta::cmd_scene]
+set flops_found 0
+foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*"] {
+  set name [get_full_name $cell]
+  if {![dict exists $flop_group $name]} {
+    continue
+  }
+  set group [dict get $flop_group $name]
+  incr flops_found
+  incr group_flops($group)
+  set group_power($group) [expr {$group_power($group) + [lindex [sta::instance_power $cell $scene] 3]}]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    lassign [get_property $pin activity] density duty origin
+    if {$origin eq "vcd" && $density > 0.0} {
+      incr group_toggled($group)
+      break
+    }
+  }
+}
+set flops_described [dict size $flop_group]
+set flops_toggled [expr {$group_toggled(0) + $group_toggled(1) + $group_toggled(2) + $group_toggled(3)}]
+puts [format "check-shift-ir: %d of %d pins (%.2f%%) have activity from %s, %d of %d chain flops toggle" \
+  $dump_pins $pin_count $annotated_pct $vcd_file $flops_toggled $flops_described]
+if {$annotated_pct < $min_annotated_pct} {
+  puts [format "check-shift-ir: FAIL only %.2f%% of pins have activity from the dump, at least %.0f%% needed" \
+    $annotated_pct $min_annotated_pct]
+  exit 1
+}
+if {$flops_found != $flops_described || $flops_toggled != $flops_described} {
+  puts "check-shift-ir: FAIL $flops_found of $flops_described chain flops found in the netlist, $flops_toggled toggle in the dump"
+  exit 1
+}
 
 # Instance powers scaled for the analysis
 # The pads draw their own current from their pins, not from the core grid,
@@ -66,8 +150,22 @@ if {$instance_count == 0} {
   puts "check-shift-ir: FAIL no instance power was reported"
   exit 1
 }
-puts [format "shift power %.2f mW in the core (%d instances), %.2f mW in the pads left out, scaled by %.2f" \
+puts [format "check-shift-ir: shift power %.2f mW in the core (%d instances), %.2f mW in the pads left out, scaled by %.2f" \
   [expr {$core_power * 1e3}] $instance_count [expr {$pad_power * 1e3}] $power_scale]
+
+# Energy per group edge
+# One group pulses on every tck edge, so the core draws its energy per tck
+# period (10 ns) on average. A group's chain flops draw theirs once a frame
+# (40 ns), on their own edge.
+set tck_period_ns 10.0
+set flop_power 0.0
+foreach group {0 1 2 3} {
+  set flop_power [expr {$flop_power + $group_power($group)}]
+  puts [format "tck_g%d: %d chain flops, %.2f mW, %.1f pJ on each of its edges" $group $group_flops($group) \
+    [expr {$group_power($group) * 1e3}] [expr {$group_power($group) * 4.0 * $tck_period_ns * 1e3}]]
+}
+puts [format "check-shift-ir: %.1f pJ per group edge in the core, %.1f pJ of it outside the chain flops" \
+  [expr {$core_power * $tck_period_ns * 1e3}] [expr {($core_power - $flop_power) * $tck_period_ns * 1e3}]]
 
 # Sources on the pad links
 # The power grid stage gives each core supply pad's link a pin of its net,

@@ -27,7 +27,7 @@ check_tcl = timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit sc
 # Simulation inputs: kit models, the netlist and a testbench
 sim_files = printf '%s\n' $(KIT_MODELS) $(1) $(2) > $(3)
 
-CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-shift-ir
+CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization scan-sim check-shift-ir
 .PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-shift-ir check-bad-inputs
 
 $(CHECK_BUILD):
@@ -69,10 +69,12 @@ check-skew: | $(CHECK_BUILD)
 check-utilization: | $(CHECK_BUILD)
 	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) $(call check_tcl,check_utilization,utilization)
 
-# Static IR drop at 1.25 times shift power, fed from the core pads
+# Static IR drop at 1.25 times shift power, fed from the core pads, with the
+# activity of the scan shift simulation on the same netlist
 IR_SCALE ?= 1.25
-check-shift-ir: | $(CHECK_BUILD)
-	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_IR_SCALE=$(IR_SCALE) $(call check_tcl,check_shift_ir,shift_ir)
+check-shift-ir: scan-sim | $(CHECK_BUILD)
+	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_IR_SCALE=$(IR_SCALE) VCP_SHIFT_VCD=$(SHIFT_VCD) \
+		VCP_SCAN_CHAINS=$(SCAN_CHAINS) $(call check_tcl,check_shift_ir,shift_ir)
 
 # Every check above must fail on its own bad input. Each bad input is made
 # in the build folder from the current netlist or DEF.
@@ -93,4 +95,8 @@ check-bad-inputs:
 	$(call expect_fail,check-skew CHECK_DEF=$(PLACED_DEF) CHECK_TREE_BUILT=1 CHECK_BUILD=$(BAD_BUILD),check-skew)
 	awk '!/^ROW /' $(CHECK_DEF) > $(BAD_BUILD)/no_rows.def
 	$(call expect_fail,check-utilization CHECK_DEF=$(BAD_BUILD)/no_rows.def CHECK_BUILD=$(BAD_BUILD),check-utilization)
-	$(call expect_fail,check-shift-ir IR_SCALE=20 CHECK_BUILD=$(BAD_BUILD),check-shift-ir)
+	scripts/scan_shift_sim.sh break $(CHECK_NETLIST) $(SCAN_CHAINS) > $(BAD_BUILD)/broken_chain.v
+	$(call expect_fail,scan-sim CHECK_NETLIST=$(BAD_BUILD)/broken_chain.v CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim,scan-sim)
+	$(call expect_fail,check-shift-ir IR_SCALE=20 CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim SHIFT_VCD=$(BAD_BUILD)/scan_sim/shift.vcd,check-shift-ir)
+	awk '/^#/ { stamps++; last = $$0 } stamps < 2 { print } END { print last }' $(BAD_BUILD)/scan_sim/shift.vcd > $(BAD_BUILD)/no_activity.vcd
+	$(call expect_fail,check-shift-ir SHIFT_VCD=$(BAD_BUILD)/no_activity.vcd CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim,check-shift-ir)

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a stitched netlist, in two steps around the simulator run:
+# Scan shift simulation of a netlist, in two steps around the simulator run:
 #   scan_shift_sim.sh prepare NETLIST SCAN_CHAINS WORK_DIR MODEL_FILE...
 #   scan_shift_sim.sh judge WORK_DIR SIMULATOR_EXIT_STATUS
+# and the bad input of the check, a copy with one chain hop cut:
+#   scan_shift_sim.sh break NETLIST SCAN_CHAINS > COPY
 set -euo pipefail
 
 step=$1
@@ -20,7 +22,7 @@ if [ "$step" = prepare ]; then
     fi
   done
   mkdir -p "$work_dir"
-  rm -f "$work_dir/passed" "$work_dir/sim.log"
+  rm -f "$work_dir/passed" "$work_dir/sim.log" "$work_dir/shift.vcd"
 
   # one length plusarg per chain of the description
   awk '$1 == "chain" && $(NF - 1) == "length" { print "+chain_length_" $2 "=" $NF }' "$description" \
@@ -31,6 +33,7 @@ if [ "$step" = prepare ]; then
     exit 1
   fi
   echo "+seed=1" >> "$work_dir/plusargs"
+  echo "+shift_vcd=$work_dir/shift.vcd" >> "$work_dir/plusargs"
 
   printf '%s\n' "$@" "$netlist" "$repo_dir/tests/scan/scan_shift_tb.sv" > "$work_dir/files.f"
   exit 0
@@ -50,8 +53,28 @@ if [ "$step" = judge ]; then
     echo "0 passed, 1 failed"
     exit 1
   fi
+  if [ ! -s "$work_dir/shift.vcd" ] || ! grep -q "^shift power window" "$log"; then
+    echo "scan-sim: no shift power window dumped, see $log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
   echo "1 passed, 0 failed"
   touch "$work_dir/passed"
+  exit 0
+fi
+
+# The hundredth flop of chain 3 takes a constant on its scan input, so
+# chain 3 loses every bit that passes it.
+if [ "$step" = break ]; then
+  netlist=$1
+  description=$2
+  flop=$(awk '$1 == "chain" { chain = $2; position = 0; next } chain == 3 && ++position == 100 { print; exit }' "$description")
+  if [ -z "$flop" ]; then
+    echo "scan-sim: chain 3 of $description is too short to cut" >&2
+    exit 1
+  fi
+  FLOP=$flop perl -0pe 's/(\\\Q$ENV{FLOP}\E\s+\([^;]*?\.SCD\()[^)]*\)/${1}1\x27b0)/ or die "no SCD pin on $ENV{FLOP}\n"' "$netlist"
+  echo "scan-sim: scan input of $flop tied low" >&2
   exit 0
 fi
 

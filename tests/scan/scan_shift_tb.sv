@@ -1,4 +1,4 @@
-// Scan shift, capture and shift again through all eight chains of the stitched netlist
+// Scan shift, capture and shift again through all eight chains of the netlist
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -6,6 +6,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int GROUPS = 4;
   localparam int CHECKED_BITS = 32;
+  localparam int POWER_FRAMES = 128;
   localparam int MAX_BITS = 4096;
   localparam realtime TCK_HALF = 5ns;
   localparam realtime SETTLE = 2ns;
@@ -157,6 +158,7 @@ module scan_shift_tb;
 
   initial begin
     int seed;
+    string vcd_file;
 
     clk = 1'b0;
     rst_n = 1'b0;
@@ -241,6 +243,19 @@ module scan_shift_tb;
     scan_en = 1'b1;
     run_frames(2 + longest + CHECKED_BITS);
     expect_checked("shift after capture", CHECKED_BITS);
+
+    // Shift power window
+    // The chains hold random bits by now, so this stretch is pure shifting.
+    // Only the netlist's own nets are dumped, from the window's start, and the
+    // shift IR check takes its activity from them.
+    if ($value$plusargs("shift_vcd=%s", vcd_file)) begin
+      $dumpfile(vcd_file);
+      $dumpvars(1, dut);
+      run_frames(POWER_FRAMES);
+      $dumpflush;
+      expect_checked("shift power window", POWER_FRAMES);
+      $display("shift power window: %0d frames dumped to %s", POWER_FRAMES, vcd_file);
+    end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: length %0d, %0d shifts, %0d bits checked", chain, length[chain], shifts[chain], checked[chain]);

@@ -22,3 +22,11 @@ routed repair now runs only where routing leaves a miss. Each check was seen
 to fail on its bad input in ``checks_first`` and ``scan_first``. The shift
 IR figure rests on a stated activity of 0.5 per group pulse, not on a
 simulation of the shift workload.
+
+Correction. The scan shift line above is wrong about its netlist: that run's
+``scan-sim`` rule simulated the stitched netlist (``7_stitch.v``), as its
+``files.f`` shows, not ``final.v``. The rule now runs on the final netlist and
+is part of ``make check`` (``runs/ir_shift.rst``). The bad-input lines of
+``make check-bad-inputs`` for the four-state and structure checks also named
+registers by a synthesis suffix that the current netlists no longer carry, so
+they stopped before reaching their check; they were mended in the same round.

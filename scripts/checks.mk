@@ -84,11 +84,11 @@ expect_fail = if $(MAKE) --no-print-directory $(1); then echo "$(2): passed a ba
 
 check-bad-inputs:
 	mkdir -p $(BAD_BUILD)
-	scripts/rewire_reset.sh $(CHECK_NETLIST) 'u_core.u_vital_out.vital_out[0]$$_DFFE_PP0P_' "1'b1" > $(BAD_BUILD)/no_output_reset.v
+	scripts/rewire_reset.sh $(CHECK_NETLIST) 'u_core.u_vital_out.vital_out[0]$$_DFFE_PN0P_' "1'b1" > $(BAD_BUILD)/no_output_reset.v
 	$(call expect_fail,check-xprop CHECK_NETLIST=$(BAD_BUILD)/no_output_reset.v CHECK_BUILD=$(BAD_BUILD),check-xprop)
 	$(call expect_fail,check-mbist-sim MBIST_PLUSARGS=+stuck_bit CHECK_BUILD=$(BAD_BUILD),check-mbist-sim)
 	scripts/rewire_reset.sh $(CHECK_NETLIST) 'u_core.gen_lane[0].u_lane.program_address[7]$$_DFF_P_' \
-		'@u_core.gen_lane[0].u_lane.date[0]$$_DFFE_PP0P_' > $(BAD_BUILD)/sram_register_reset.v
+		'@u_core.gen_lane[0].u_lane.date[0]$$_DFFE_PN0P_' > $(BAD_BUILD)/sram_register_reset.v
 	$(call expect_fail,check-r8 CHECK_NETLIST=$(BAD_BUILD)/sram_register_reset.v CHECK_BUILD=$(BAD_BUILD),check-r8)
 	sed -E 's/^ sg13g2_buf_[0-9]+ / sg13g2_dlygate4sd3_1 /' $(CHECK_NETLIST) > $(BAD_BUILD)/delay_cells.v
 	$(call expect_fail,check-hold-buffers CHECK_NETLIST=$(BAD_BUILD)/delay_cells.v CHECK_TREE_BUILT=1 CHECK_BUILD=$(BAD_BUILD),check-hold-buffers)

@@ -239,9 +239,9 @@ Supplies
 
 The core is fed from the long edges only. Each VDD pad has a 20 um link on
 TopMetal2 onto the outer wire of the core ring. Each VSS pad has a link on
-TopMetal1 that passes under the outer wire and steps up onto the inner one. The ring, on
-TopMetal1 and TopMetal2, feeds straps on Metal5, TopMetal1 and TopMetal2 over
-the whole core and the Metal1 rails along the rows. The pad ring's buses run
+TopMetal1 that passes under the outer wire and steps up onto the inner one.
+The ring, on TopMetal1 and TopMetal2, feeds straps on Metal5, TopMetal1 and
+TopMetal2 over the whole core and the Metal1 rails along the rows. The pad ring's buses run
 around the whole die through the fillers and corners. Every IR figure assumes
 that all six pads of each core net are bonded and held at the supply, so the
 package must bond every supply pad.
@@ -266,16 +266,16 @@ at the workload's own power, where the same limit is 1.6%.
      - pending, see ``runs/ir_func_peak.rst``
      - pending, see ``runs/ir_func_peak.rst``
      - ``ir_func_peak``
-   * - shift
-     - pending, see ``runs/ir_shift.rst``
-     - pending, see ``runs/ir_shift.rst``
-     - pending, see ``runs/ir_shift.rst``
-     - pending, see ``runs/ir_shift.rst``
+   * - shift, from 128 frames of simulated shift on the final netlist
+     - 11.57 mW in the core
+     - at 1.25 times its power, slow corner, 1.08 V, limit 2%
+     - 0.14% (1.5 mV)
+     - 0.16% (1.7 mV)
      - ``ir_shift``
 
-Two earlier analyses stand until those runs are recorded. Neither measures
-the workload that the specification names, for the reasons in the first
-column.
+The functional figure below stands until the peak is recorded. It does not
+measure the workload that the specification names, because sign-off's power
+window averages the bench's runs and the gaps between them.
 
 .. list-table::
    :header-rows: 1
@@ -287,22 +287,18 @@ column.
      - VDD drop
      - VSS drop
      - Run
-   * - functional, average over the testbench's power window, which holds runs and the gaps between them
+   * - functional, average over the testbench's power window
      - 7.75 mW, typical corner
      - at its own power, 1.2 V, limit 1.6%
      - 0.106% (1.27 mV)
      - 0.109% (1.31 mV)
      - ``signoff_final``
-   * - shift, at a stated activity of 0.5 per group pulse instead of a simulation
-     - 23.95 mW in the core
-     - at 1.25 times its power, slow corner, 1.08 V, limit 2%
-     - 0.20% (2.2 mV)
-     - 0.21% (2.3 mV)
-     - ``checks_final``
 
 No analysis includes the pads' own current, and the 3.3 V buses are not
-analysed at all. In the shift analysis the pads drew 12.73 mW beside the
-core's 23.95 mW.
+analysed at all. In the shift window the pads drew 12.6 mW beside the core's
+11.57 mW. For the tester's supply, the core draws 115.7 pJ per ``tck`` edge on
+average in shift, of which each group's chain flops take 50 to 55 pJ on their
+own edge (run ``ir_shift``).
 
 Clocks
 ------
@@ -442,8 +438,10 @@ next shift 1         1                       shift
 A pattern thus takes 473 frames (18.92 us), and the response of one pattern is
 shifted out while the next is shifted in.
 
-The chains of the signed-off layout (scan check in run ``checks_final``,
-groups of 940, 940, 939 and 939 of 3,758 flops):
+The chains of the signed-off layout hold groups of 940, 940, 939 and 939 of
+the 3,758 scan flops (scan check in run ``checks_final``). The scan shift
+simulation in run ``ir_shift`` shifted, captured and checked every chain of
+the final netlist with these lengths.
 
 ===== ===== =========== ============ ====== ===========
 Chain Group scan_in     scan_out     Flops  Shift edge
@@ -501,6 +499,8 @@ Hand-off views
 
 ``make views`` builds the hand-off views into ``build/views/``, from the final
 database, netlist and GDS of the build folder, which are what sign-off judges.
+The run ``handoff`` wrote every view of the signed-off layout and read each one
+back.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +520,9 @@ database, netlist and GDS of the build folder, which are what sign-off judges.
      - the same with the supply pins of every cell connected, for LVS with the package
    * - abstract
      - ``vcp_chip.lef``
-     - outline, obstructions and a TopMetal2 pin on every bond pad
+     - outline, obstructions on Metal1 to TopMetal2 inside the pad cells'
+       outer edge, and a TopMetal2 pin on every bond pad (37 signal pins, and
+       VDD, VSS, IOVDD and IOVSS on 6, 6, 8 and 8 pads)
    * - timing model
      - ``vcp_chip_<corner>.lib``
      - Liberty model of the chip under the functional constraints, one per corner
@@ -542,8 +544,7 @@ fast_1p32V_m40C      1.32 V     3.6 V    -40 C
 ==================== ========== ======== ===========
 
 The kit characterizes the SRAMs' fast view at -55 C, so the fast corner pairs
-that view with the cells at -40 C. The flow's extraction rules hold one RC
-model, so the three SPEF files carry the same extraction.
+that view with the cells at -40 C.
 
 Open and unmeasured
 -------------------
@@ -557,9 +558,10 @@ Open and unmeasured
    * - peak functional IR drop
      - Sign-off's power window averages runs and the gaps between them. The
        peak is pending, see ``runs/ir_func_peak.rst``.
-   * - shift IR drop on a simulated workload
-     - The checked figure rests on a stated activity. Pending, see
-       ``runs/ir_shift.rst``.
+   * - shift IR drop
+     - The window is one seed of pure shift without capture frames, simulated
+       without cell delays, and only its static drop at the slow corner was
+       analysed (run ``ir_shift``).
    * - pad current and the 3.3 V buses
      - No IR analysis includes them, because sign-off analyses only nets that
        feed logic cells or macros.
@@ -578,6 +580,15 @@ Open and unmeasured
      - The netlist is proved equal to the RTL with ``scan_en`` low and without
        ``scan_out``, and 51 of 14,187 compare points rest on 20,000 random
        cycles instead of a proof. The scan shift simulation covers the chains.
+   * - hand-off views
+     - The flow's extraction rules hold one RC model, so the three SPEF files
+       carry the same extraction. The timing models leave out the exceptions
+       given with ``-through`` or ``-to`` (the two-cycle outputs, the reset and
+       crossing bounds), so they can be tighter than the chip, while the SDC
+       views carry them. The models give IOVDD the core voltage of the corner.
+       The LEF obstructions leave out the seal ring and the fill. The
+       supply-pin netlist has not been through LVS with the package (run
+       ``handoff``).
    * - SRAMs and pad cells in DRC and LVS
      - They are the kit's cells and are checked at their edges only.
    * - power

@@ -40,6 +40,12 @@ sdc = ["constraints/vcp_shift.sdc"]
 name = "capture"
 sdc = ["constraints/vcp_capture.sdc"]
 
+# Power over the steps of one workload run in which every stage from issue to
+# compare is busy in every lane, the peak that the IR-drop limit names
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 # The scan ports carry nothing outside the test modes, and the limits give them
 # no budget there. Half a clk period keeps them constrained.
 [[timing.port]]

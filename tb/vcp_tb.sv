@@ -769,13 +769,47 @@ module vcp_tb;
     wait_cycles(4);
   endtask
 
+  // Peak power window. After the tick edge n, the sequencer issues step i at
+  // edge n + 1 + i, the lanes read it at n + 3 + i and the checker compares it
+  // at n + 14 + i. From edge n + 15 to the last issue every stage between
+  // them holds a step in every lane.
+  function automatic longint peak_first_edge(input longint tick_edge);
+    return tick_edge + 15;
+  endfunction
+
+  function automatic longint peak_last_edge(input longint tick_edge);
+    return tick_edge + 1 + last_step;
+  endfunction
+
+  // A STATUS read whose frame ends at or after the first edge of a window
+  // and is answered within 20 cycles, so that its sample lies inside the
+  // window, must find BUSY set.
+  task automatic expect_busy_in(input longint target_edge, input longint first_edge, input longint last_edge,
+                                input string what);
+    int polls;
+    frame_at_edge(target_edge, READ_REG, {8'h00, REG_STATUS}, 64'h0);
+    check(last_edge_time >= edge_at(first_edge - 1) && last_edge_time + 20.0 * period_ns <= edge_at(last_edge),
+          $sformatf("%s: STATUS frame ends at %0.1f ns, not sampled between edges %0d and %0d", what,
+                    last_edge_time, first_edge, last_edge));
+    polls = 0;
+    do begin
+      spi_frame(NOP, 16'h0, 64'h0);
+      polls++;
+    end while (!(reply_valid() && reply[71:64] == REG_STATUS) && polls < 4);
+    check(reply_valid() && reply[71:64] == REG_STATUS && reply[ST_BUSY] && !reply[ST_FAULT],
+          $sformatf("%s: STATUS reads 0x%08h (valid %0d), no run in progress", what, reply[31:0], reply_valid()));
+  endtask
+
   // workload: every lane issuing random operations for all the runs
   task automatic test_workload();
     logic [63:0] value;
     bit          faulted;
     int          window_good [8];
     int          window_bad [8];
-    realtime     power_from;
+    longint      tick_edge;
+    longint      peak_first;
+    longint      peak_last;
+    logic [31:0] cycles;
     load_case("workload");
     reset_chip();
     load_memories(1);
@@ -793,8 +827,42 @@ module vcp_tb;
       window_good[j] = period_good[j];
       window_bad[j] = period_bad[j];
     end
-    do_runs(1, run_total, -1, -1, faulted);
-    check(!faulted, "fault during the workload");
+    do_runs(1, 2, -1, -1, faulted);
+    check(!faulted, "fault in run 1");
+    check(run_total >= 4 && last_step >= 63, "workload case too short for the peak window");
+    if (!phase_known()) begin
+      fail("divider phase unknown, peak window not placed");
+      finish_run();
+    end
+    tick_edge = tick_edge_before(swap_before_edge);
+    write_image(2, 0, input_rows);
+    commit_image();
+
+    // Runs 2 and 3 each take one STATUS read inside the peak window, at its
+    // start and at its end, and run 3 gives the window.
+    for (int r = 2; r < run_total; r++) begin
+      tick_edge += tick_period();
+      peak_first = peak_first_edge(tick_edge);
+      peak_last = peak_last_edge(tick_edge);
+      if (r == run_total - 2)
+        expect_busy_in(peak_first + 4, peak_first, peak_last, $sformatf("start of the peak window in run %0d", r));
+      else if (r == run_total - 1)
+        expect_busy_in(peak_last - 17, peak_first, peak_last, $sformatf("end of the peak window in run %0d", r));
+      wait_swap(faulted);
+      if (r + 1 < run_total) begin
+        write_image(r + 1, 0, input_rows);
+        commit_image();
+      end
+      wait_runs(r + 1, faulted);
+      check(!faulted, $sformatf("fault in run %0d", r));
+      if (faulted)
+        break;
+      check_run(r);
+    end
+    reg_read(REG_RUN_CYCLES, cycles);
+    check(peak_first >= tick_edge + 3 && peak_last <= tick_edge + 2 + longint'(cycles[15:0]),
+          $sformatf("peak window, edges %0d to %0d, lies outside the program reads from edge %0d for %0d cycles",
+                    peak_first, peak_last, tick_edge + 3, cycles[15:0]));
     reg_write(REG_CONTROL, control_word(0));
     for (int j = 0; j < 8; j++) begin
       check(period_good[j] > window_good[j],
@@ -805,6 +873,10 @@ module vcp_tb;
     period_check = 0;
     count_check = 0;
     $display("FIGURE issue_permille %0d", permille_least);
+    $display("NOTE peak window: edges %0d to %0d after the tick edge %0d of run %0d", peak_first, peak_last,
+             tick_edge, run_total - 1);
+    $display("FIGURE peak_from_ns %0d", longint'($floor(edge_at(peak_first - 1))) + 1);
+    $display("FIGURE peak_to_ns %0d", longint'($floor(edge_at(peak_last))) + 1);
 
     // Variables after the last run
     for (int l = 0; l < lanes; l++) begin
@@ -826,16 +898,6 @@ module vcp_tb;
                         l, row, value, expected_row(l, run_total - 1, row)));
       end
     end
-
-    // Lanes kept busy for the power figure; the inputs are stale by now, so
-    // the DATE cause is expected here and is not checked.
-    tick_sel = 0;
-    reg_write(REG_CONTROL, control_word(1));
-    wait_cycles(1100);
-    power_from = $realtime;
-    wait_cycles(8 * 1024);
-    $display("FIGURE power_from_ns %0d", longint'(power_from));
-    $display("FIGURE power_to_ns %0d", longint'($realtime));
   endtask
 
   // fault_latency: a reference row corrupted between runs, then the

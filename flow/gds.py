@@ -1,4 +1,4 @@
-"""Stream the final DEF to GDS with the kit's cell, pad and SRAM layouts, bond pads and Activ and GatPoly fill."""
+"""Stream the final DEF to GDS with the kit's cell, pad and SRAM layouts, bond pads, and Activ, GatPoly, Metal1 and Metal2 fill."""
 
 import os
 import sys
@@ -134,57 +134,109 @@ print(f"placed {pad_count} bond pads")
 if len(layout.top_cells()) != 1:
     sys.exit(f"the layout has {len(layout.top_cells())} top cells")
 
-# Activ and GatPoly fill
-# Cells leave too little Activ and GatPoly for the global density rules
-# (35% and 15%), and no fill may lie over a cell. The free area is the band
-# inside the seal ring (whose inner edge is 36.4 um from the die edge), the
-# gaps between bond pads, the core ring and the SRAM halos. Each 10.2 x 5 um
-# tile holds an Activ square of 3.4 x 4.2 um and a GatPoly square of
-# 4.6 x 4.2 um, 1.1 um apart, which gives 28% and 38% of the tiled area.
+# Fill area
+# No fill may lie over a cell. The free area is the band inside the seal
+# ring (whose inner edge is 36.4 um from the die edge), the gaps between bond
+# pads, the core ring and the SRAM halos.
 seal_ring_band = 38400
 seal_corner = 80000
 cell_clearance = 1200
 bondpad_clearance = 3000
-tile = db.Box(0, 0, 10200, 5000)
-activ_box = db.Box(0, 0, 3400, 4200)
-gatpoly_box = db.Box(4500, 0, 9100, 4200)
+
+inside_seal = db.Region(die.enlarged(-seal_ring_band, -seal_ring_band))
+# The seal ring's chamfered corners reach further in
+for x, y in ((die.left, die.bottom), (die.right, die.bottom), (die.left, die.top), (die.right, die.top)):
+    inside_seal -= db.Region(db.Box(db.Point(x, y), db.Point(x, y)).enlarged(seal_corner, seal_corner))
+cell_keepout = db.Region()
+macro_keepout = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_"):
+        continue
+    clearance = bondpad_clearance if name == "vcp_bondpad" else cell_clearance
+    keepout = instance.bbox().enlarged(clearance, clearance)
+    cell_keepout.insert(keepout)
+    if name == "vcp_bondpad" or name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "RM_IHPSG13")):
+        macro_keepout.insert(keepout)
+cell_keepout.merge()
+macro_keepout.merge()
+free = inside_seal - cell_keepout
+
+
+def lay_tiles(region, tiles):
+    """Fill the region with each tile in turn, the later tiles taking what the
+    earlier ones left. The shapes go into the top cell as plain shapes, so the
+    fill adds no cell of its own. Returns the filled shapes by layer."""
+    scratch = layout.create_cell("vcp_fill_scratch")
+    for size, shapes in tiles:
+        tile_cell = layout.create_cell("vcp_fill_tile")
+        for layer, box in shapes:
+            tile_cell.shapes(layer).insert(box)
+        remaining = db.Region()
+        scratch.fill_region(region, tile_cell.cell_index(), db.Box(0, 0, *size), None, remaining, db.Vector(0, 0), None)
+        region = remaining
+    # Flattening also removes the tile cells, which nothing else uses
+    scratch.flatten(-1, True)
+    filled = {}
+    for layer in {layer for _, shapes in tiles for layer, _ in shapes}:
+        filled[layer] = db.Region(scratch.shapes(layer))
+        top.shapes(layer).insert(filled[layer])
+    layout.delete_cell(scratch.cell_index())
+    return filled
+
+
+die_area = die.area()
+
+# Activ and GatPoly fill
+# Cells leave too little Activ and GatPoly for the global density rules
+# (35% and 15%). Each tile holds one Activ and one GatPoly rectangle, with
+# half the filler spacing (0.42 and 0.8 um) left on every side, so tiles of
+# any size may abut. The widths share the tile between the two layers so
+# that both end about as far above their minimum, since the free area cannot
+# bring Activ to the middle of its window (35 to 55%) while GatPoly keeps its
+# 15%. Smaller tiles follow in what the large ones leave.
 activ_fill = layout.layer(1, 22)
 gatpoly_fill = layout.layer(5, 22)
 
-free = db.Region(die.enlarged(-seal_ring_band, -seal_ring_band))
-# The seal ring's chamfered corners reach further in
-for x, y in ((die.left, die.bottom), (die.right, die.bottom), (die.left, die.top), (die.right, die.top)):
-    free -= db.Region(db.Box(db.Point(x, y), db.Point(x, y)).enlarged(seal_corner, seal_corner))
-keepout = db.Region()
-for instance in top.each_inst():
-    clearance = bondpad_clearance if instance.cell.name == "vcp_bondpad" else cell_clearance
-    keepout.insert(instance.bbox().enlarged(clearance, clearance))
-free -= keepout.merged()
 
-# The tiles are laid into a scratch cell and copied into the top cell as
-# plain shapes, so the fill adds no cell of its own.
-fill_cell = layout.create_cell("vcp_fill_tile")
-fill_cell.shapes(activ_fill).insert(activ_box)
-fill_cell.shapes(gatpoly_fill).insert(gatpoly_box)
-scratch = layout.create_cell("vcp_fill_scratch")
-scratch.fill_region(free, fill_cell.cell_index(), tile, None, None, db.Vector(0, 0), None)
+def activ_gatpoly_tile(activ_width, gatpoly_width, height):
+    activ = db.Box(210, 210, 210 + activ_width, height - 210)
+    gatpoly_left = activ.right + 610
+    gatpoly = db.Box(gatpoly_left, 400, gatpoly_left + gatpoly_width, height - 400)
+    return (gatpoly.right + 400, height), [(activ_fill, activ), (gatpoly_fill, gatpoly)]
 
-activ_shapes = db.Region()
-gatpoly_shapes = db.Region()
-tiles = 0
-for instance in scratch.each_inst():
-    for transform in instance.cell_inst.each_cplx_trans():
-        activ_shapes.insert(activ_box.transformed(transform))
-        gatpoly_shapes.insert(gatpoly_box.transformed(transform))
-        tiles += 1
-top.shapes(activ_fill).insert(activ_shapes)
-top.shapes(gatpoly_fill).insert(gatpoly_shapes)
-layout.delete_cell(scratch.cell_index())
-layout.delete_cell(fill_cell.cell_index())
 
-die_area = die.area()
-print(f"fill: {tiles} tiles in {free.area() / 1e6:.0f} um2 of free area, Activ +{100 * activ_shapes.area() / die_area:.2f}%,"
-      f" GatPoly +{100 * gatpoly_shapes.area() / die_area:.2f}% of the die")
+front_end = lay_tiles(free, [
+    activ_gatpoly_tile(3800, 5000, 10420),
+    activ_gatpoly_tile(3800, 5000, 5420),
+    activ_gatpoly_tile(1600, 2000, 2420),
+])
+print(f"Activ fill +{100 * front_end[activ_fill].area() / die_area:.2f}%, GatPoly fill"
+      f" +{100 * front_end[gatpoly_fill].area() / die_area:.2f}% of the die, in {free.area() / 1e6:.0f} um2 of free area")
+
+# Metal1 and Metal2 fill
+# The kit's metal fill keeps 1.5 um between its squares, which leaves the
+# core's 800 um windows of Metal2 only just above the 25% minimum. Our own
+# squares go first, at the rules' 0.42 um spacing to wires and to each
+# other, in the core and the free area but not over the pads or SRAMs. The
+# free area keeps half that spacing from the wires and each square the other
+# half. The kit's fill then takes what is left and fills the pads, SRAMs and
+# the other metals as before. Metal3 to Metal5 already sit near the middle
+# of their window with the kit's fill alone.
+metal_free = inside_seal - macro_keepout
+for drawn, pin in (((8, 0), (8, 2)), ((10, 0), (10, 2))):
+    wires = db.Region()
+    for layer_datatype in (drawn, pin):
+        index = layout.find_layer(*layer_datatype)
+        if index is not None:
+            wires += db.Region(top.begin_shapes_rec(index))
+    region = metal_free - wires.sized(210)
+    filler = layout.layer(drawn[0], 22)
+    metal = lay_tiles(region, [
+        ((3420, 3420), [(filler, db.Box(210, 210, 3210, 3210))]),
+        ((1420, 1420), [(filler, db.Box(210, 210, 1210, 1210))]),
+    ])
+    print(f"Metal fill on {drawn[0]}/22: +{100 * metal[filler].area() / die_area:.2f}% of the die")
 
 save = db.SaveLayoutOptions()
 save.write_context_info = False

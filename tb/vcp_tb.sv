@@ -75,6 +75,7 @@ module vcp_tb;
   localparam int MEM_REFERENCE = 2;
 
   localparam real FRAME_NS = 4700.0;
+  localparam int  MBIST_CYCLES = 5142;
   localparam int MAX_RUNS = 16;
 
   // Clocks
@@ -1586,20 +1587,22 @@ module vcp_tb;
     end
     mem_write(MEM_REFERENCE, 0, 8'h00, {32'h0, pattern(540)});
     mem_write(MEM_REFERENCE, 0, 8'hA5, {32'h0, pattern(541)});
+    // mbist_en rises between edges and the pins are sampled at falling
+    // edges, so the count does not depend on the order of events at an edge.
+    // It counts the edges from the one that first samples mbist_en high to
+    // the one that raises mbist_done, both included.
+    @(negedge clk);
     mbist_en = 1'b1;
-    start_edge = edge_count;
+    start_edge = edge_count + 1;
     while (mbist_done !== 1'b1 && edge_count < start_edge + 9000) begin
-      @(posedge clk);
+      @(negedge clk);
       check(mbist_fail !== 1'b1, "mbist_fail rose");
     end
     done_edge = edge_count;
     check(mbist_done === 1'b1, "mbist_done not high within 9000 cycles");
-    check(done_edge - start_edge < 8000, $sformatf("self-test took %0d cycles", done_edge - start_edge));
-    // March C- has 10 operations a row, 256 rows and two port passes, one
-    // operation a cycle, and the last read is compared 3 cycles after it.
-    check(done_edge - start_edge >= 2 * 10 * 256 + 3,
-          $sformatf("mbist_done after %0d cycles, too early for the whole March C- on both ports", done_edge - start_edge));
-    $display("FIGURE mbist_cycles %0d", done_edge - start_edge);
+    check(done_edge - start_edge + 1 == MBIST_CYCLES,
+          $sformatf("self-test took %0d cycles, not %0d", done_edge - start_edge + 1, MBIST_CYCLES));
+    $display("FIGURE mbist_cycles %0d", done_edge - start_edge + 1);
     reg_read(REG_STATUS, status);
     check(status[ST_MBIST_DONE] && !status[ST_MBIST_FAIL] && status[ST_TEST_ENTRY] && status[ST_FAULT],
           $sformatf("STATUS during the self-test 0x%08h", status));

@@ -13,3 +13,4 @@ checks_final,2026-12-23,1ac468e,project checks,,,,,,473094,28174,"all pass: hold
 signoff_final,2026-12-23,1ac468e,full sign-off,0.312,0,0.082,5,0,473094,28174,"SIGNOFF PASS, 30 checks"
 signoff_record,2026-12-23,28fb5e7,full sign-off with --record,0.312,0,0.082,5,10290,473094,28174,"SIGNOFF FAIL on record only (pending row left in), drc open at the bond pads; wrote runs/signoff.csv"
 ir_shift,2026-12-23,1ac468e,shift IR (project check),,,,,,,,"scripts at a102de0; activity from 128 frames of simulated shift on final.v, 99.86% of pins; core 11.57 mW; VDD 0.14%, VSS 0.16% at 1.25x (0.20%, 0.21% at the stated activity)"
+signoff_clean_first,2026-12-23,7144726,make signoff (clean checkout),0.312,0,0.082,5,0,473094,28174,"SIGNOFF PASS, 30 checks, layout equal to 1ac468e; project checks ran on the stitched netlist (make rule fixed in 898681d)"

@@ -265,6 +265,17 @@ set wire_rc_signal_layer Metal3
 set wire_rc_clock_layer Metal4
 set timing_path_count 10
 
+# Partial blockages at each halo corner of the upper variable SRAMs, where
+# every net between a lane's upper band and its datapath band turns round
+# the SRAM. With cells at the usual density there, a few Metal2 gcell edges
+# ended global routing over the reduced capacity. Each blockage reaches
+# along the band both ways from the corner, into the band, and down the
+# side of the tier, and caps the cell density in it.
+set corner_keepout_density 0.3
+set corner_keepout_reach 80.0
+set corner_keepout_depth 40.0
+set corner_keepout_side 60.0
+
 # ---------------------------------------------------------------------------
 # Clock trees
 #

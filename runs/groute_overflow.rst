@@ -1,0 +1,164 @@
+Global-route overflow at the upper variable SRAMs
+==================================================
+
+The signed-off layout (build at commit 1ac468e) ended global routing with
+four Metal2 gcell edges over the reduced capacity. Detailed routing was clean,
+but the flow's rule is that no edge stays over before detailed routing. This
+record finds the cause and gives the fix of commit c4ce8b9, built from the
+same synthesized netlist in ``build/gr/vcp_chip`` with ``make route
+FLOW_THREADS=4 ROUTE_THREADS=4``. Before the change we rebuilt the signed-off
+scripts in that folder, and the clock tree stage wrote a DEF equal to the
+signed-off one, with the same global-route figures.
+
+Before
+------
+
+The route log and congestion report of the signed-off layout::
+
+    [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (2937.6, 820.8) (2966.4, 849.6) um: 111% of what detailed
+                    routing can fill; 0.1% of the die is above 100%.
+
+    bbox = (1771.2000, 662.4000) - (1778.4000, 669.6000)   capacity:21 usage:22
+    bbox = (1296.0000, 799.2000) - (1303.2000, 806.4000)   capacity:19 usage:20
+    bbox = (2966.4000, 799.2000) - (2973.6000, 806.4000)   capacity:11 usage:12
+    bbox = (1756.8000, 806.4000) - (1764.0000, 813.6000)   capacity:3 usage:4
+
+Every one of these gcells lies at a halo corner of an upper variable SRAM
+(``u_var_high``): the top right corner of lane 0's, the top and bottom left
+corners of lane 1's and the top left corner of lane 2's. Their nets are lane
+signals such as ``host_read_data``, ``variable_word``, ``correction_4`` and
+``scale_3``, and buffered control nets.
+
+Cause
+-----
+
+The upper variable SRAM blocks Metal1 to Metal4, and Metal5 runs
+horizontally, so no vertical wire crosses it. Every net between a lane's upper
+band (program SRAM read data, the host read multiplexer, the pipeline
+registers that sit there) and its datapath band must therefore pass the SRAM
+on one side. In the signed-off placement about 117, 201 and 113 nets of
+lanes 0, 1 and 2 do so, among them 38 to 41 bits of ``host_read_data`` in each lane,
+which are registered in the datapath band and read in the upper band. The
+router takes the shortest way round, so these wires run along the SRAM's
+sides and turn at its corners.
+
+We read the router's gcell grid (capacity and use of every gcell and layer)
+after global routing. Along each inner side of the upper variable SRAMs a
+strip of 35 to 70 um is nearly full on Metal2 and Metal4 over the whole tier
+height, while the middle of each channel keeps 12 to 13 free tracks a gcell.
+At the corners the turning wires meet cells placed at 55 to 90% density in the
+channel and the upper band, whose own wires take the rest. Free tracks a gcell
+on Metal2 and Metal4 together, at the rows of the corners (799 to 828 um):
+
+=========================== ======== =========
+Strip beside the SRAM       before   after
+=========================== ======== =========
+lane 0, right side          3.3      10.1
+lane 1, left side           2.8      6.5
+lane 1, right side          5.1      4.0
+lane 2, left side           2.8      5.5
+middle of channel 0/1       14.3     13.8
+=========================== ======== =========
+
+Two local losses decide which corner tips over. Lane 2's SRAM starts 3.84 um
+into a gcell, so the corner gcell keeps only half its tracks (capacity 11
+above). The TopMetal1 straps are joined to every Metal1 rail by a via stack
+5 um wide, which leaves three vertical tracks in its gcell (capacity 3 above,
+under the strap at 1758 um). The corner where the overflow appears also moves
+with the placement. With five placement seeds the signed-off scripts ended
+with 4, 4, 4, 7 and 4 edges.
+
+Fix
+---
+
+Global placement now gets a partial blockage at each of the twelve halo
+corners of the upper variable SRAMs, with a density cap of 30%. Each reaches
+80 um along the band both ways from the corner, 40 um into the band and 60 um
+down the side of the tier, and the settings hold these figures in the global
+placement section. The placer leaves the blockages nearly empty: after the clock
+tree stage, cells cover 2.3% of their area outside the halos, against 31%
+before. The corner gcells
+gain free tracks (table above), and the cells move to the channel middles and
+the rest of the bands. Lane 1's right corner is the exception, and the one
+edge left sits there, beside the TopMetal1 strap at 2478 um::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (1857.6, 835.2) (1886.4, 864.0) um: 110% of what detailed
+                    routing can fill; 0.3% of the die is above 100%.
+
+    bbox = (2476.8000, 856.8000) - (2484.0000, 864.0000)   capacity:3 usage:4
+
+Other changes to placement were tried on one to three of the seeds and
+dropped. A
+30 um side halo gave 40 edges in lane 2's upper band. Sparse strips along the
+whole sides, a density cap over the whole channel, deeper gap mouths and a
+placement density of 0.5 left 1 to 7 edges and cost up to 11% of wirelength.
+Routability-driven placement changed nothing, and moving the SRAM columns so
+that no TopMetal1 strap runs beside their sides left 2 to 5.
+
+Results
+-------
+
+The flow's own placement, before (signed-off layout) and after (commit
+c4ce8b9). Slacks are worst negative slacks of the route stage at the slow
+(setup) and fast (hold) corners with estimates from the extraction rules. The
+mbist figures were read in a second session on the same repaired global
+routes, with the mbist constraints added, because the route stage times func
+and shift only.
+
+========================================= ================ ================
+Figure                                    before           after
+========================================= ================ ================
+edges over capacity, first global route   4 (4 tracks)     1 (1 track)
+edges over capacity, after route repair   4                1
+tightest area                             111%             110%
+die above 100%                            0.1%             0.3%
+global-route wirelength                   2,999,347 um     3,179,505 um
+Metal2 use                                9.53%            10.09%
+func setup, global route                  +0.311 ns        +0.319 ns
+func hold, global route                   +0.038 ns        +0.041 ns
+func setup, after route repair            +0.311 ns        +0.640 ns
+func hold, after route repair             +0.100 ns        +0.100 ns
+mbist setup, after route repair           +0.311 ns        +0.640 ns
+mbist hold, after route repair            +0.100 ns        +0.100 ns
+func setup, detailed route, extracted     +0.269 ns        +0.615 ns
+func hold, detailed route, extracted      +0.076 ns        +0.060 ns
+standard cells after route repair         28,173           27,904
+cell area after route repair              473,088 um2      471,764 um2
+utilization, placed (floorplan check)     52.3%            52.3%
+utilization after route repair            54.6%            54.6%
+detailed-route violations                 0                0
+========================================= ================ ================
+
+Setup and hold move with the placement by more than the fix does. Over five
+placement seeds (``global_placement -random_seed``, in a test copy of the
+scripts, seed 1 being the flow's), before and after:
+
+====== ============= ============= ================ ================ ============ ============
+seed   edges before  edges after   wire before (um) wire after (um)  setup before setup after
+====== ============= ============= ================ ================ ============ ============
+1      4             1             2,999,347        3,179,505        +0.311       +0.640
+2      4             1             3,022,588        3,198,945        +0.690       +0.541
+3      4             3             2,989,922        3,170,556        +0.472       +0.331
+4      7             0             2,990,340        3,145,140        +0.280       +0.120
+5      4             0             3,023,330        3,150,410        +0.238       +0.661
+====== ============= ============= ================ ================ ============ ============
+
+Edges are counted after route repair, setup is func at the slow corner after
+route repair. The edges fall from 4.6 to 1.0 on average, for 5.6% more
+wirelength. Setup stays between +0.12 and +0.69 ns before and after.
+
+Open and not checked
+--------------------
+
+* One Metal2 edge stays over the reduced capacity on the flow's placement, at
+  lane 1's upper right corner beside a TopMetal1 strap. The strap stacks,
+  5 um wide at every rail, take most of a gcell column of Metal2 and Metal4
+  every 60 um. Joining TopMetal1 to the rails through Metal5 alone, or
+  narrower stacks, would free those tracks. That is a change to the power
+  grid and its IR drop, which this run did not make.
+* The tightest-area figure did not improve (106 to 117% over the seeds).
+* Detailed routing ran once, on the flow's placement, and ended with no
+  violations and no antenna faults. The finishing stage, the GDS, the
+  project checks and sign-off were not run on this layout.

@@ -260,12 +260,12 @@ at the workload's own power, where the same limit is 1.6%.
      - VDD drop
      - VSS drop
      - Run
-   * - peak functional (all lanes issuing, random operands)
-     - pending, see ``runs/ir_func_peak.rst``
-     - pending, see ``runs/ir_func_peak.rst``
-     - pending, see ``runs/ir_func_peak.rst``
-     - pending, see ``runs/ir_func_peak.rst``
-     - ``ir_func_peak``
+   * - peak functional, a window of about 242 cycles inside a bench run with every lane issuing and random operands
+     - 101.5 mW, of which 93.5 mW in the core, typical corner
+     - at 1.25 times its power, 1.2 V, limit 2%
+     - 0.488% (4.69 mV at 1x)
+     - 0.760% (7.30 mV at 1x)
+     - ``power_peak`` (record ``ir_func_peak``)
    * - shift, from 128 frames of simulated shift on the final netlist
      - 11.57 mW in the core
      - at 1.25 times its power, slow corner, 1.08 V, limit 2%
@@ -273,32 +273,16 @@ at the workload's own power, where the same limit is 1.6%.
      - 0.16% (1.7 mV)
      - ``ir_shift``
 
-The functional figure below stands until the peak is recorded. It does not
-measure the workload that the specification names, because sign-off's power
-window averages the bench's runs and the gaps between them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 18 14 14 14
-
-   * - Workload
-     - Power
-     - Analysis
-     - VDD drop
-     - VSS drop
-     - Run
-   * - functional, average over the testbench's power window
-     - 7.75 mW, typical corner
-     - at its own power, 1.2 V, limit 1.6%
-     - 0.106% (1.27 mV)
-     - 0.109% (1.31 mV)
-     - ``signoff_final``
+The peak run replaces the functional figure of ``signoff_final`` (7.75 mW and
+0.109%), whose power window lay mostly in the idle gaps between runs. At the
+peak the worst points of both rails lie in the gap between the upper variable
+SRAMs of lanes 0 and 1, 540 to 630 um from the nearest pad feeds.
 
 No analysis includes the pads' own current, and the 3.3 V buses are not
-analysed at all. In the shift window the pads drew 12.6 mW beside the core's
-11.57 mW. For the tester's supply, the core draws 115.7 pJ per ``tck`` edge on
-average in shift, of which each group's chain flops take 50 to 55 pJ on their
-own edge (run ``ir_shift``).
+analysed at all. The pads drew 7.97 mW in the functional peak and 12.6 mW in
+the shift window. For the tester's supply, the core draws 115.7 pJ per
+``tck`` edge on average in shift, of which each group's chain flops take 50 to
+55 pJ on their own edge (run ``ir_shift``).
 
 Clocks
 ------
@@ -556,8 +540,11 @@ Open and unmeasured
    * - Item
      - Reason
    * - peak functional IR drop
-     - Sign-off's power window averages runs and the gaps between them. The
-       peak is pending, see ``runs/ir_func_peak.rst``.
+     - The SRAM power is an estimate from the kit's typical Liberty, and
+       sign-off counts the write-back low, so its SRAM power is 4.4 mW under
+       the Liberty access energy. No run was made with that power corrected.
+       The window covers one run with the bench's operands, and a program
+       with more write-back draws more (run ``power_peak``).
    * - shift IR drop
      - The window is one seed of pure shift without capture frames, simulated
        without cell delays, and only its static drop at the slow corner was

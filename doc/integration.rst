@@ -12,8 +12,7 @@ package and test engineers need around that.
 
 Everything below belongs to the signed-off layout, built at commit 1ac468e
 with the RTL frozen at b47694a. Each measured figure names the run that made
-it. Runs are named as in the run table, and every run has its record in
-``runs/``.
+it, and every run has its record in ``runs/``.
 
 Pads
 ----

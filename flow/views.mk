@@ -7,7 +7,7 @@ VIEW_MODES := func mbist shift capture
 VIEW_FILES := \
 	$(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds.sha256 \
 	$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v \
-	$(VIEWS_DIR)/$(TOP).lef \
+	$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/scan_chains.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 
@@ -44,6 +44,11 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pg.v &: $(BUILD)/10_final.odb $(FINAL_DEF) $(FLOW_SETTINGS) flow/views_layout.tcl
 	$(call views_session,views_layout,layout,,$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pg.v)
+
+# Chain order for the tester, as stitched
+$(VIEWS_DIR)/scan_chains.txt: $(SCAN_CHAINS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # Extraction and timing model, one session a corner so that no corner's
 # delays leak into another's model

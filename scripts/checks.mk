@@ -27,8 +27,8 @@ check_tcl = timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit sc
 # Simulation inputs: kit models, the netlist and a testbench
 sim_files = printf '%s\n' $(KIT_MODELS) $(1) $(2) > $(3)
 
-CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization scan-sim check-shift-ir
-.PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-shift-ir check-bad-inputs
+CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization scan-sim check-shift-ir check-groute
+.PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-shift-ir check-groute check-bad-inputs
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -69,6 +69,17 @@ check-skew: | $(CHECK_BUILD)
 check-utilization: | $(CHECK_BUILD)
 	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) $(call check_tcl,check_utilization,utilization)
 
+# No gcell over the reduced capacity on the global routes that detailed
+# routing starts from, as the route stage counts them
+ROUTE_OVERFLOW_REPORT ?= $(BUILD)/reports/9_route_overflow.rpt
+check-groute:
+	@report=$(ROUTE_OVERFLOW_REPORT); \
+	total=$$(awk '$$1 == "total" {print $$2}' $$report 2>/dev/null); \
+	if [ -z "$$total" ]; then echo "check-groute: FAIL no total in $$report"; exit 1; fi; \
+	layers=$$(awk '$$1 != "total" {printf "%s %s, ", $$1, $$2}' $$report); \
+	if [ "$$total" -eq 0 ]; then echo "check-groute: PASS no gcell over the reduced capacity ($$layers$$report)"; \
+	else echo "check-groute: FAIL $$total gcells over the reduced capacity ($$layers$$report)"; exit 1; fi
+
 # Static IR drop at 1.25 times shift power, fed from the core pads, with the
 # activity of the scan shift simulation on the same netlist
 IR_SCALE ?= 1.25
@@ -100,3 +111,5 @@ check-bad-inputs:
 	$(call expect_fail,check-shift-ir IR_SCALE=20 CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim SHIFT_VCD=$(BAD_BUILD)/scan_sim/shift.vcd,check-shift-ir)
 	awk '/^#/ { stamps++; last = $$0 } stamps < 2 { print } END { print last }' $(BAD_BUILD)/scan_sim/shift.vcd > $(BAD_BUILD)/no_activity.vcd
 	$(call expect_fail,check-shift-ir SHIFT_VCD=$(BAD_BUILD)/no_activity.vcd CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim,check-shift-ir)
+	printf 'Metal2 1\ntotal 1\n' > $(BAD_BUILD)/overflow.rpt
+	$(call expect_fail,check-groute ROUTE_OVERFLOW_REPORT=$(BAD_BUILD)/overflow.rpt,check-groute)

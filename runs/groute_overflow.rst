@@ -149,15 +149,59 @@ Edges are counted after route repair, setup is func at the slow corner after
 route repair. The edges fall from 4.6 to 1.0 on average, for 5.6% more
 wirelength. Setup stays between +0.12 and +0.69 ns before and after.
 
+Two more attempts
+-----------------
+
+Both were built from the same synthesized netlist with the corner blockages
+in place, and judged at global route on the flow's placement.
+
+Narrower rail stacks. The stacks from TopMetal1 to the Metal1 rails were cut
+to four cuts a layer (``add_pdn_connect -max_columns 4``), about 1.8 um wide
+instead of 5 um. Joining TopMetal1 through Metal5 alone is not possible here,
+because Metal5 runs horizontally and reaches only every eighth rail. The
+vertical edge under the strap went away, but a Metal3 (horizontal) gcell at
+(2476.8, 842.4) um ended two tracks over, so the count rose to 2.
+
+Half the Metal5 straps. The core's Metal5 straps take about seven of the 17
+horizontal tracks in every fourth gcell row, so a pitch of 16 rows instead of
+8 returns about 4% of the horizontal capacity. Alone it ended with 5 edges;
+with the narrower stacks, with 1.
+
+The gcell map explains why none of these holds. Along lane 1's upper band,
+from x = 1750 to 2500 um, Metal3 carries 15 to 17 of its 17 tracks in every
+gcell and Metal5 13 to 15, so the band runs at about 95% of its horizontal
+capacity over its whole length. Of the nets that cross x = 2100 to 2300 um
+with a pin in that band, 227 in all, most are the host interface's buffered
+read multiplexer and write data to the SRAMs, which fan out from the host
+logic near the checker to every lane. Whichever gcell tips over first moves
+with the placement, and each change above moves the placement more than it
+moves the capacity. A lasting fix needs less horizontal traffic in that band
+(the host logic placed between lanes 0 and 1, or its buses spread over the
+datapath band) or a taller band, and the outline is frozen.
+
+======================================== ====== ===============
+Attempt                                  edges  worst layer
+======================================== ====== ===============
+signed-off scripts                       4      Metal2
+corner blockages (c4ce8b9)               1      Metal2
+corner blockages, narrower rail stacks   2      Metal3
+corner blockages, Metal5 pitch 16 rows   5      Metal2, Metal3
+both of the above                        1      Metal3
+======================================== ====== ===============
+
+The corner blockages stay, since they lowered the count on every seed. The
+other two changes were not kept. The route stage now writes the count of
+gcells over the reduced capacity on the repaired global routes
+(``reports/9_route_overflow.rpt``), and the project check ``check-groute``
+fails on any, so the miss stands in ``signoff/pending`` with its figure.
+
 Open and not checked
 --------------------
 
 * One Metal2 edge stays over the reduced capacity on the flow's placement, at
   lane 1's upper right corner beside a TopMetal1 strap. The strap stacks,
   5 um wide at every rail, take most of a gcell column of Metal2 and Metal4
-  every 60 um. Joining TopMetal1 to the rails through Metal5 alone, or
-  narrower stacks, would free those tracks. That is a change to the power
-  grid and its IR drop, which this run did not make.
+  every 60 um. Narrower stacks were tried afterwards (above).
 * The tightest-area figure did not improve (106 to 117% over the seeds).
 * Detailed routing ran once, on the flow's placement, and ended with no
   violations and no antenna faults. The finishing stage, the GDS, the

@@ -14,3 +14,7 @@ signoff_final,2026-12-23,1ac468e,full sign-off,0.312,0,0.082,5,0,473094,28174,"S
 signoff_record,2026-12-23,28fb5e7,full sign-off with --record,0.312,0,0.082,5,10290,473094,28174,"SIGNOFF FAIL on record only (pending row left in), drc open at the bond pads; wrote runs/signoff.csv"
 ir_shift,2026-12-23,1ac468e,shift IR (project check),,,,,,,,"scripts at a102de0; activity from 128 frames of simulated shift on final.v, 99.86% of pins; core 11.57 mW; VDD 0.14%, VSS 0.16% at 1.25x (0.20%, 0.21% at the stated activity)"
 signoff_clean_first,2026-12-23,7144726,make signoff (clean checkout),0.312,0,0.082,5,0,473094,28174,"SIGNOFF PASS, 30 checks, layout equal to 1ac468e; project checks ran on the stitched netlist (make rule fixed in 898681d)"
+groute_overflow,2026-12-23,c4ce8b9,global route,0.319,0,0.041,1,0,471764,27904,"1 Metal2 gcell edge over the reduced capacity (4 before), beside a TopMetal1 strap at lane 1's upper band; detailed route 0 violations; setup +0.640 after route repair"
+groute_stacks,2026-12-23,c4ce8b9,global route,-0.963,0,0.052,2,,476919,28131,"corner blockages and four-cut rail stacks: 2 edges, one Metal3 at lane 1's upper band; not kept"
+groute_metal5,2026-12-23,c4ce8b9,global route,,,,5,,470485,28049,"corner blockages and Metal5 strap pitch of 16 rows: 5 edges; with four-cut stacks as well, 1; not kept"
+power_peak,2026-12-23,69cc8a2,power and IR (sign-off checks),,,,,,,,"layout of 1ac468e; peak window 1,803 ns inside a run; 101.46 mW, 100% of pins annotated; IR VDD 0.390%, VSS 0.608% at 1x"

@@ -109,6 +109,11 @@ foreach inst [core_cells] {
 }
 report_slack ${stage_prefix}_slack.rpt "after hold repair"
 
+# Setup repair sizes down and removes buffers off the critical paths, which
+# once left a chain of small inverters on a scan enable branch at 4.5 ns of
+# slew, so the limits are repaired once more.
+repair_design
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

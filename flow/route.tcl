@@ -52,6 +52,7 @@ report_slack ${stage_prefix}_slack.rpt "global route"
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+repair_design
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -112,9 +112,9 @@ $(BUILD)/10_final.odb: $(BUILD)/9_route.odb $(FLOW_SETTINGS) flow/finish.tcl
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(BUILD)/10_final.odb
 
-# GDS: the cells', pads' and SRAMs' layouts, bond pads and Activ and GatPoly
-# fill, then the kit's seal ring and its metal fill. The kit's seal ring cell
-# takes the die's height as its width.
+# GDS: the cells', pads' and SRAMs' layouts, bond pads, Activ and GatPoly
+# fill and a dense Metal1 and Metal2 fill, then the kit's seal ring and its
+# metal fill. The kit's seal ring cell takes the die's height as its width.
 KIT_KLAYOUT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 -zz
 die_size_um = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$$(1) / unit; exit}' $(FINAL_DEF))

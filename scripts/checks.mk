@@ -27,8 +27,8 @@ check_tcl = timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit sc
 # Simulation inputs: kit models, the netlist and a testbench
 sim_files = printf '%s\n' $(KIT_MODELS) $(1) $(2) > $(3)
 
-CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization scan-sim check-shift-ir check-groute
-.PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-shift-ir check-groute check-bad-inputs
+CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization scan-sim check-shift-ir check-groute check-fill-density
+.PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-shift-ir check-groute check-fill-density check-bad-inputs
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -80,6 +80,13 @@ check-groute:
 	if [ "$$total" -eq 0 ]; then echo "check-groute: PASS no gcell over the reduced capacity ($$layers$$report)"; \
 	else echo "check-groute: FAIL $$total gcells over the reduced capacity ($$layers$$report)"; exit 1; fi
 
+# Density of every filled layer at least two points inside the deck's bounds
+check-fill-density: | $(CHECK_BUILD)
+	@test -s $(FINAL_GDS) || { echo "check-fill-density: FAIL no GDS $(FINAL_GDS)"; exit 1; }
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/fill_density.py $(FINAL_GDS) --report $(CHECK_BUILD)/fill_density.txt \
+		> $(CHECK_BUILD)/fill_density.log 2>&1; status=$$?; cat $(CHECK_BUILD)/fill_density.log; \
+	if [ $$status -eq 0 ]; then echo "check-fill-density: PASS $(FINAL_GDS)"; else echo "check-fill-density: FAIL $(FINAL_GDS)"; fi; exit $$status
+
 # Static IR drop at 1.25 times shift power, fed from the core pads, with the
 # activity of the scan shift simulation on the same netlist
 IR_SCALE ?= 1.25
@@ -113,3 +120,6 @@ check-bad-inputs:
 	$(call expect_fail,check-shift-ir SHIFT_VCD=$(BAD_BUILD)/no_activity.vcd CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim,check-shift-ir)
 	printf 'Metal2 1\ntotal 1\n' > $(BAD_BUILD)/overflow.rpt
 	$(call expect_fail,check-groute ROUTE_OVERFLOW_REPORT=$(BAD_BUILD)/overflow.rpt,check-groute)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("$(TOP)"); \
+		[top.shapes(layout.layer(number, 22)).clear() for number in (1, 5)]; layout.write(sys.argv[2])' $(FINAL_GDS) $(BAD_BUILD)/no_fill.gds
+	$(call expect_fail,check-fill-density FINAL_GDS=$(BAD_BUILD)/no_fill.gds CHECK_BUILD=$(BAD_BUILD),check-fill-density)

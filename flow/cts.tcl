@@ -109,10 +109,12 @@ foreach inst [core_cells] {
 }
 report_slack ${stage_prefix}_slack.rpt "after hold repair"
 
-# Setup repair sizes down and removes buffers off the critical paths, which
-# once left a chain of small inverters on a scan enable branch at 4.5 ns of
-# slew, so the limits are repaired once more.
-repair_design
+# Limits once more after timing repair, with a wire length limit. Nets behind
+# the static mode pins carry no slew in the timer, since case analysis holds
+# them in every mode, so only their length gets them buffered. One such net
+# from mbist_en, an inverter of the smallest size with 1.5 mm of estimated
+# wire, was routed 3.3 mm long and reached 4.5 ns of slew at sign-off.
+repair_design -slew_margin $repair_slew_margin -max_wire_length $repair_max_wire_length
 
 detailed_placement
 check_placement

@@ -302,6 +302,8 @@ set spi_root u_core.u_clock_ctrl.u_spi_mux.u_cell
 set repair_setup_margin 0.0
 set repair_hold_margin 0.1
 set hold_buffer_limit_pct 8.0
+set repair_slew_margin 30
+set repair_max_wire_length 1000
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -18,3 +18,4 @@ groute_overflow,2026-12-23,c4ce8b9,global route,0.319,0,0.041,1,0,471764,27904,"
 groute_stacks,2026-12-23,c4ce8b9,global route,-0.963,0,0.052,2,,476919,28131,"corner blockages and four-cut rail stacks: 2 edges, one Metal3 at lane 1's upper band; not kept"
 groute_metal5,2026-12-23,c4ce8b9,global route,,,,5,,470485,28049,"corner blockages and Metal5 strap pitch of 16 rows: 5 edges; with four-cut stacks as well, 1; not kept"
 power_peak,2026-12-23,69cc8a2,power and IR (sign-off checks),,,,,,,,"layout of 1ac468e; peak window 1,803 ns inside a run; 101.46 mW, 100% of pins annotated; IR VDD 0.390%, VSS 0.608% at 1x"
+fill_density,2026-12-23,cdcf70a,GDS fill and DRC (layout of 1ac468e),,,,,0,,,"Activ 37.85% (35-55), GatPoly 17.79% (min 15), Metal2 windows 37.6-56.6% (25-75); every margin at least 2.8 points; DRC and LVS pass"

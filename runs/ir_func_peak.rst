@@ -143,6 +143,48 @@ limit. If the lane logic grows, the gap between the middle-row SRAMs is the
 place to watch first, and a TopMetal1 strap between x 1700 and 1820 um, or a
 Metal5 pitch of four rows there, would be the first remedy.
 
+Release layout
+--------------
+
+The released layout (commit f35d942, the same as e1bca28's build, run
+``release_1_0``) moved its cells with the corner blockages and the limit
+repair, so the figures were taken again with ``make power-breakdown`` on its
+sign-off run, over the same peak window (9,765,047 to 9,766,850 ns):
+
+============ ==================== ==================
+Group        ``power_peak`` mW    release mW
+============ ==================== ==================
+SRAMs        47.58                47.63
+clock tree   10.05                10.26
+registers    26.95                27.19
+logic        8.91                 9.01
+pads         7.97                 11.19
+total        101.46               105.28
+============ ==================== ==================
+
+The ten SRAMs expect 52.03 mW from the Liberty energies at the window's
+access rates, against 47.63 mW in sign-off, the same write-back gap as above.
+The pads' share rose because the output pads see their 10 pF board loads
+toggle at the window's rates in both runs, but the release window holds more
+of the SPI reply frame.
+
+========= ============================== ============================== =========
+Rail      drop at 1x, release             at 1.25x                       limit
+========= ============================== ============================== =========
+VDD       5.81 mV, 0.484%                0.606%                         2%
+VSS       6.70 mV, 0.558%                0.698%                         2%
+========= ============================== ============================== =========
+
+Both worst points now lie in the gap between lane 0's and lane 1's upper
+variable SRAMs, on Metal1:
+
+* VDD at (1308.5, 756.0) um, 7.6 um from the Metal5 strap at y 748.44, 28 um
+  from the TopMetal1 strap at x 1280.4, fed from the north VDD pad links at
+  x 784 and 1960 um (639 and 747 um away).
+* VSS at (1391.1, 752.1) um, 7.4 um from the Metal5 and TopMetal2 straps at
+  y 744.66, 51 um from the TopMetal1 strap at x 1340.4, fed from the VSS pad
+  stubs at x 952 um (north, 568 um away) and 716 um (south, 807 um away).
+
 What was not checked
 --------------------
 

@@ -164,9 +164,9 @@ total        101.46               105.28
 
 The ten SRAMs expect 52.03 mW from the Liberty energies at the window's
 access rates, against 47.63 mW in sign-off, the same write-back gap as above.
-The pads' share rose because the output pads see their 10 pF board loads
-toggle at the window's rates in both runs, but the release window holds more
-of the SPI reply frame.
+The pads drew 3.2 mW more over the same window, with the same bench and RTL
+behind them. That change was not traced further, and the pads draw their
+current from the pad ring's supplies, not from the core grid.
 
 ========= ============================== ============================== =========
 Rail      drop at 1x, release             at 1.25x                       limit

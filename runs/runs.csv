@@ -19,3 +19,7 @@ groute_stacks,2026-12-23,c4ce8b9,global route,-0.963,0,0.052,2,,476919,28131,"co
 groute_metal5,2026-12-23,c4ce8b9,global route,,,,5,,470485,28049,"corner blockages and Metal5 strap pitch of 16 rows: 5 edges; with four-cut stacks as well, 1; not kept"
 power_peak,2026-12-23,69cc8a2,power and IR (sign-off checks),,,,,,,,"layout of 1ac468e; peak window 1,803 ns inside a run; 101.46 mW, 100% of pins annotated; IR VDD 0.390%, VSS 0.608% at 1x"
 fill_density,2026-12-23,cdcf70a,GDS fill and DRC (layout of 1ac468e),,,,,0,,,"Activ 37.85% (35-55), GatPoly 17.79% (min 15), Metal2 windows 37.6-56.6% (25-75); every margin at least 2.8 points; DRC and LVS pass"
+signoff_candidate_1,2026-12-23,5651574,make signoff (clean checkout),0.665,0,0.067,1,0,471780,27907,"SIGNOFF FAIL: crossings (SPI flop ends chain 7 at scan_out), electrical (4.5 ns slew on a net behind mbist_en), record; check-groute 1"
+signoff_candidate_2,2026-12-23,ce7f0ba,make signoff (clean checkout),,,,4,,473283,28032,"stopped after electrical failed again (4.7 ns on the same net); crossing listed; check-groute 4"
+signoff_candidate_3,2026-12-23,e1bca28,make signoff (clean checkout),0.714,0,0.032,7,0,477443,28526,"SIGNOFF FAIL on record only; a partial run with --record wrote runs/signoff.csv; check-groute 7"
+release_1_0,2026-12-23,f35d942,make signoff and signoff --release (clean checkout),0.714,0,0.032,7,0,477443,28526,"SIGNOFF PASS in both runs, 30 checks; all project checks pass but check-groute (7 gcells); views written"

@@ -10,9 +10,12 @@ registers are specified in *Interface of mahonia-VCP*, and the design behind
 them in *Specification of mahonia-VCP*. These notes add what the board,
 package and test engineers need around that.
 
-Everything below belongs to the signed-off layout, built at commit 1ac468e
-with the RTL frozen at b47694a. Each measured figure names the run that made
-it, and every run has its record in ``runs/``.
+Everything below belongs to release 1.0, the layout built from a clean
+checkout of commit f35d942 with the RTL frozen at b47694a (run
+``release_1_0``). That release is not signed off, because one project check
+(global-route overflow) stays open, as the last table says. Each measured
+figure names the run that made it, and every run has its record in
+``runs/``.
 
 Pads
 ----
@@ -260,28 +263,28 @@ at the workload's own power, where the same limit is 1.6%.
      - VSS drop
      - Run
    * - peak functional, a window of about 242 cycles inside a bench run with every lane issuing and random operands
-     - 101.5 mW, of which 93.5 mW in the core, typical corner
+     - 105.3 mW, of which 94.1 mW in the core, typical corner
      - at 1.25 times its power, 1.2 V, limit 2%
-     - 0.488% (4.69 mV at 1x)
-     - 0.760% (7.30 mV at 1x)
-     - ``power_peak`` (record ``ir_func_peak``)
+     - 0.606% (5.81 mV at 1x)
+     - 0.698% (6.70 mV at 1x)
+     - ``release_1_0`` (record ``ir_func_peak``)
    * - shift, from 128 frames of simulated shift on the final netlist
-     - 11.57 mW in the core
+     - 11.89 mW in the core
      - at 1.25 times its power, slow corner, 1.08 V, limit 2%
-     - 0.14% (1.5 mV)
      - 0.16% (1.7 mV)
-     - ``ir_shift``
+     - 0.13% (1.4 mV)
+     - ``release_1_0`` (record ``ir_shift``)
 
 The peak run replaces the functional figure of ``signoff_final`` (7.75 mW and
 0.109%), whose power window lay mostly in the idle gaps between runs. At the
 peak the worst points of both rails lie in the gap between the upper variable
-SRAMs of lanes 0 and 1, 540 to 630 um from the nearest pad feeds.
+SRAMs of lanes 0 and 1, 570 to 810 um from the nearest pad feeds.
 
 No analysis includes the pads' own current, and the 3.3 V buses are not
-analysed at all. The pads drew 7.97 mW in the functional peak and 12.6 mW in
-the shift window. For the tester's supply, the core draws 115.7 pJ per
+analysed at all. The pads drew 11.19 mW in the functional peak and 12.44 mW
+in the shift window. For the tester's supply, the core draws 118.9 pJ per
 ``tck`` edge on average in shift, of which each group's chain flops take 50 to
-55 pJ on their own edge (run ``ir_shift``).
+55 pJ on their own edge (run ``release_1_0``).
 
 Clocks
 ------
@@ -421,10 +424,10 @@ next shift 1         1                       shift
 A pattern thus takes 473 frames (18.92 us), and the response of one pattern is
 shifted out while the next is shifted in.
 
-The chains of the signed-off layout hold groups of 940, 940, 939 and 939 of
-the 3,758 scan flops (scan check in run ``checks_final``). The scan shift
-simulation in run ``ir_shift`` shifted, captured and checked every chain of
-the final netlist with these lengths.
+The chains of the released layout hold groups of 940, 940, 939 and 939 of
+the 3,758 scan flops (scan check in run ``release_1_0``). The scan shift
+simulation of that run shifted, captured and checked every chain of the
+final netlist with these lengths.
 
 ===== ===== =========== ============ ====== ===========
 Chain Group scan_in     scan_out     Flops  Shift edge
@@ -446,8 +449,8 @@ and the flop that drives ``scan_out`` last. The first bit out after a capture
 is therefore the last flop's, and it is on ``scan_out`` before the group's
 first shift edge. Every shift edge then brings out the flop listed before it,
 and a bit taken from ``scan_in`` reaches ``scan_out`` after as many shift edges
-as the chain has flops. For example, the last flop of chain 0 in the signed-off
-layout is ``u_core.gen_lane[0].u_lane.correction_2[0]$_DFF_PN0_``, so its
+as the chain has flops. For example, the last flop of chain 0 in the released
+layout is ``u_core.gen_lane[0].u_lane.variable_word[21]$_DFF_PN0_``, so its
 captured value is the first bit out of ``scan_out[0]``, and the bit taken on
 the first of 470 shift edges appears after the 470th. Flop names follow the
 netlist, so the description must come from the same build as the netlist and
@@ -464,7 +467,7 @@ two-port memory, at the core clock.
    memory requests are rejected.
 3. Wait for ``mbist_done``. It rises 5,142 ``clk`` cycles (38.3 us) after the
    edge that first samples ``mbist_en`` high (testbench figure
-   ``mbist_cycles``, run ``signoff_final``), and always within 8,000 cycles,
+   ``mbist_cycles``, run ``release_1_0``), and always within 8,000 cycles,
    so a tester can simply wait that long. ``mbist_fail`` rises at the first
    error and stays high.
 4. Read ``mbist_done`` and ``mbist_fail`` at the pins, or as MBIST_DONE and
@@ -475,15 +478,16 @@ two-port memory, at the core clock.
 
 On the final netlist the self-test simulation saw ``mbist_done`` after 5,143
 cycles counted from its own start, with each of the 16 memory ports writing
-and reading all 256 rows five times (run ``checks_final``).
+and reading all 256 rows five times (run ``release_1_0``).
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views into ``build/views/``, from the final
 database, netlist and GDS of the build folder, which are what sign-off judges.
-The run ``handoff`` wrote every view of the signed-off layout and read each one
-back.
+The run ``handoff`` wrote every view of the layout built at commit 1ac468e
+and read each one back, and the release run wrote them again for release
+1.0 (``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -515,6 +519,9 @@ back.
    * - constraints
      - ``vcp_chip_<mode>.sdc``
      - one per mode (func, mbist, shift, capture), with propagated clocks and without the board driver
+   * - scan description
+     - ``scan_chains.txt``
+     - every chain's flops in shift order, from the same build as the netlist
 
 The corners are those of sign-off:
 
@@ -543,11 +550,11 @@ Open and unmeasured
        sign-off counts the write-back low, so its SRAM power is 4.4 mW under
        the Liberty access energy. No run was made with that power corrected.
        The window covers one run with the bench's operands, and a program
-       with more write-back draws more (run ``power_peak``).
+       with more write-back draws more (run ``release_1_0``).
    * - shift IR drop
      - The window is one seed of pure shift without capture frames, simulated
        without cell delays, and only its static drop at the slow corner was
-       analysed (run ``ir_shift``).
+       analysed (run ``release_1_0``).
    * - pad current and the 3.3 V buses
      - No IR analysis includes them, because sign-off analyses only nets that
        feed logic cells or macros.
@@ -555,13 +562,18 @@ Open and unmeasured
      - The board load lies beyond the 16 mA pad's Liberty limits but inside its
        delay tables. Sign-off times the pads there and does not judge their
        slew.
-   * - Activ and GatPoly density
-     - 35.46% and 15.21% against minimums of 35% and 15%, less than half a
-       point of margin (run ``drc_bondpad``).
+   * - Activ density
+     - 37.97% against a window of 35 to 55%. It cannot reach the window's
+       middle, since fill goes only where no cell stands and GatPoly, filled
+       in the same places, would fall under its own minimum of 15% (run
+       ``release_1_0``, record ``fill_density``).
    * - global routing
-     - Five Metal2 gcell edges at lane 2's upper band stay over the reduced
-       capacity, all with free tracks. Detailed routing ends clean (run
-       ``signoff_final``).
+     - Seven gcells stay over the reduced capacity on the global routes that
+       detailed routing starts from, along lane 1's upper band, which the
+       host interface's buses fill to about 95% of its horizontal tracks.
+       Detailed routing ends clean (run ``release_1_0``, record
+       ``groute_overflow``). This is the open item that keeps the release
+       from being signed off.
    * - equivalence
      - The netlist is proved equal to the RTL with ``scan_en`` low and without
        ``scan_out``, and 51 of 14,187 compare points rest on 20,000 random
@@ -581,8 +593,9 @@ Open and unmeasured
      - The activity comes from a simulation without cell delays, so glitch
        power is left out, and only the typical corner is measured.
    * - surviving mutants
-     - Three mutants survive in run ``signoff_final``. They touch the
-       reset branch of the self-test's fail flag, bit 14 of the output
-       divider and a constant in the self-test's wait count.
+     - Two mutants survive in run ``release_1_0``: the self-test's fail flag
+       stuck low, which needs a memory that returns a wrong word, and bit 14
+       of the output divider inverted, which changes no output (the
+       testbench notes give both).
    * - silicon
      - Nothing here has been measured on silicon.

@@ -371,12 +371,16 @@ pins face each other. The tiers with their halos take 483 um of the core's
 the sequencer, signature unit, checker, vital outputs and host interface.
 Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the
 gap mouths. Vertical routes cross a tier only in the gaps between SRAMs.
+Every net between a lane's upper band and its datapath band therefore turns
+round a corner of the upper variable SRAM, so global placement caps the cell
+density at 30% in a patch at each of those twelve corners (hatched in the
+picture), which keeps the corners' routing tracks free.
 
 .. figure:: floorplan.png
    :width: 100%
    :alt: Routed die with the three SRAM tiers, the cell bands and the pad cells
 
-   The routed layout of the run ``signoff_final`` (commit 1ac468e), drawn by
+   The routed layout of release 1.0 (run ``release_1_0``, commit f35d942), drawn by
    ``make layout-picture`` without wiring, shows the SRAMs in blue under their
    instance paths, the standard cells as grey outlines and the pad cells in
    orange.
@@ -408,6 +412,6 @@ hold buffers   under 8% of cell area                     script on the final net
 shift skew     under 0.6 ns within each group            script, one group at a time
 fault latency  15 periods at the pins                    bench figure, by fault injection
 throughput     one operation per lane per cycle          bench figure
-static IR drop 2% at 1.25 times power                    1.6% at 1x in sign-off for func, script for shift
+static IR drop 2% at 1.25 times power                    1.6% at 1x in sign-off, peak window; script on shift
 cells          about 22,000 (first estimate 32,000)      first synthesis at LANES = 3 gave 22,290
 ============== ========================================= ===============================================

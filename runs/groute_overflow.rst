@@ -206,3 +206,10 @@ Open and not checked
 * Detailed routing ran once, on the flow's placement, and ended with no
   violations and no antenna faults. The finishing stage, the GDS, the
   project checks and sign-off were not run on this layout.
+* In the released layout the count is 7, not 1 (``runs/signoff_clean.rst``).
+  The limit repair that mended the slew of the net behind ``mbist_en`` uses a
+  wire length limit of 1 mm on every net, and buffered about 350 of them, many
+  in the crowded upper bands. That fix is wider than its cause, which is the
+  handful of nets that case analysis holds constant in every mode. Buffering
+  only those nets would likely give back most of the difference. It was not
+  tried, because it changes the layout and a release run takes about an hour.

@@ -23,3 +23,5 @@ signoff_candidate_1,2026-12-23,5651574,make signoff (clean checkout),0.665,0,0.0
 signoff_candidate_2,2026-12-23,ce7f0ba,make signoff (clean checkout),,,,4,,473283,28032,"stopped after electrical failed again (4.7 ns on the same net); crossing listed; check-groute 4"
 signoff_candidate_3,2026-12-23,e1bca28,make signoff (clean checkout),0.714,0,0.032,7,0,477443,28526,"SIGNOFF FAIL on record only; a partial run with --record wrote runs/signoff.csv; check-groute 7"
 release_1_0,2026-12-23,f35d942,make signoff and signoff --release (clean checkout),0.714,0,0.032,7,0,477443,28526,"SIGNOFF PASS in both runs, 30 checks; all project checks pass but check-groute (7 gcells); views written"
+checks_bad_inputs,2026-12-23,8f77c91,project checks on bad inputs (layout of 1ac468e),,,,,,,,"every check failed on its bad input: xprop, mbist-sim, r8, hold-buffers, skew, utilization, scan-sim, shift-ir twice"
+handoff,2026-12-23,313ddd7,hand-off views (layout of 1ac468e),,,,,,,,"every view written and read back; the three SPEF files share one RC model"

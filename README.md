@@ -82,7 +82,9 @@ Open:
   upper band (best 1, at commit c4ce8b9), which the host interface's buses
   fill to about 95% of its horizontal tracks. Detailed routing ends clean.
   Three changes did not clear it (`groute_overflow`), and `check-groute`
-  stands in `signoff/pending`.
+  stands in `signoff/pending`. The rise from 1 to 7 came with a limit repair
+  whose 1 mm wire length limit buffers every long net, where only the nets
+  held constant by case analysis needed it; a narrower repair is the next step.
 - The SRAM power is an estimate from the kit's typical Liberty, and sign-off
   counts the write-back low by 4.4 mW (`ir_func_peak`).
 - Two mutants survive that no pin-level test can reach (`tb/README.rst`).

@@ -109,12 +109,14 @@ foreach inst [core_cells] {
 }
 report_slack ${stage_prefix}_slack.rpt "after hold repair"
 
-# Limits once more after timing repair, with a wire length limit. Nets behind
-# the static mode pins carry no slew in the timer, since case analysis holds
-# them in every mode, so only their length gets them buffered. One such net
-# from mbist_en, an inverter of the smallest size with 1.5 mm of estimated
-# wire, was routed 3.3 mm long and reached 4.5 ns of slew at sign-off.
-repair_design -slew_margin $repair_slew_margin -max_wire_length $repair_max_wire_length
+# Limits once more, since setup repair sizes down and removes buffers off the
+# critical paths
+repair_design
+
+# Nets behind the mode pins
+source [file join [file dirname [info script]] case_nets.tcl]
+set case_repair [repair_case_held_nets $cts_modes $case_net_slew_margin]
+puts "case analysis: $case_repair"
 
 detailed_placement
 check_placement
@@ -124,6 +126,7 @@ report_slack ${stage_prefix}_slack.rpt "legalized"
 set hold_area [cell_area $hold_cells]
 set total_area [cell_area [core_cells]]
 set report [open ${stage_prefix}_slack.rpt a]
+puts $report "case analysis: $case_repair"
 puts $report [format "hold cells %d, %.0f um2 of %.0f um2 cell area (%.2f%%)" [llength $hold_cells] \
   $hold_area $total_area [expr {100.0 * $hold_area / $total_area}]]
 close $report

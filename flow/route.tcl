@@ -52,7 +52,10 @@ report_slack ${stage_prefix}_slack.rpt "global route"
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
-repair_design -slew_margin $repair_slew_margin -max_wire_length $repair_max_wire_length
+repair_design
+source [file join [file dirname [info script]] case_nets.tcl]
+set case_repair [repair_case_held_nets $cts_modes $case_net_slew_margin]
+puts "case analysis: $case_repair"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -302,8 +302,12 @@ set spi_root u_core.u_clock_ctrl.u_spi_mux.u_cell
 set repair_setup_margin 0.0
 set repair_hold_margin 0.1
 set hold_buffer_limit_pct 8.0
-set repair_slew_margin 30
-set repair_max_wire_length 1000
+
+# Nets that case analysis holds constant get no slew in the timer. They are
+# repaired with their case values taken off, and a margin for the detours
+# that routing adds to long nets: one such net from mbist_en was estimated at
+# 1.5 mm and routed 3.3 mm long.
+set case_net_slew_margin 30
 
 # ---------------------------------------------------------------------------
 # Routing

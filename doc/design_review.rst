@@ -121,3 +121,24 @@ Second review
      - S
      - The core reset is synchronized in assertion and release, so every SRAM input register and all logic feeding one sees it on the same edge. Only the vital output registers are cleared at once.
      - bench runs ``reset_single`` and ``reset_transfer``: reset during writes; structure check ``check-r8`` of the SRAM-driving registers
+
+Changes after layout
+--------------------
+
+A change to the frozen RTL needs a layout or sign-off report as its reason,
+and the testbench's runs must pass unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 4 35 21
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - L1
+     - Global routing of release 1.0 left 7 gcells over the reduced capacity, most at the top right corner of lane 1's upper variable SRAM. The host interface's read multiplexer took a 64-bit word from every lane, so the words of lanes 0 and 1 (128 wires) ran along lane 1's upper band, whose horizontal tracks were about 85% used, to the multiplexer beside that corner.
+     - M
+     - The lanes pass the read word along a chain from lane 0 to the last lane, and the host interface reads the last lane's word. The selection is the same, with one 64-bit bus along the die. The latencies of host accesses do not change.
+     - every bench run unchanged (``review``, ``reset_single``, ``sharing``, ``mbist`` and ``workload`` read rows of every lane); equivalence of release 1.0's placed netlist with the new RTL; ``check-groute`` (run record ``groute_overflow``)

@@ -200,8 +200,14 @@ only while no run is in progress and no tick is waiting, and starts no run
 in the three cycles after a grant. The addressed lane or the checker loads
 its SRAM input registers on the edge after the grant, the SRAM acts on the
 next edge, and the data are registered at the pins on the edge after that.
-``host_rdata`` (64 per lane, 32 from the checker) is valid from the third edge
-after the grant, and the host interface takes it on the fourth.
+The read data are valid from the third edge after the grant, and the host
+interface takes them on the fourth. The checker's ``host_rdata`` (32) goes
+straight to the host interface. The lanes' words travel on a read chain:
+each lane takes ``host_rdata_chain`` (64, *comb*) from the lane below it
+(zeros into lane 0) and passes on its own word when ``host_lane`` names it,
+else the word it was given. The host interface reads the last lane's
+``host_rdata``, so a lane number with no lane behind it reads 0. One 64-bit
+bus then runs along the die instead of one for each lane.
 
 SPI slave to host interface: ``req_toggle`` (flips once per decoded frame),
 ``req_command`` (8), ``req_address`` (16), ``req_data`` (64). The request

@@ -90,8 +90,12 @@ module vcp_core #(
   logic        host_write;
   logic [63:0] host_wdata;
   logic        host_grant;
-  logic [LANES*64-1:0] host_rdata_lanes;
+  logic [(LANES+1)*64-1:0] host_rdata_chain;
   logic [31:0] host_rdata_reference;
+
+  // Lane 0 starts the read chain with zeros, so a lane number with no lane
+  // behind it reads 0.
+  assign host_rdata_chain[63:0] = '0;
 
   // sequencer outputs
   logic        seq_issue;
@@ -184,7 +188,7 @@ module vcp_core #(
     .host_write(host_write),
     .host_wdata(host_wdata),
     .host_grant(host_grant),
-    .host_rdata_lanes(host_rdata_lanes),
+    .host_rdata_lane(host_rdata_chain[64*LANES+:64]),
     .host_rdata_reference(host_rdata_reference)
   );
 
@@ -248,7 +252,8 @@ module vcp_core #(
       .host_row(host_row),
       .host_write(host_write),
       .host_wdata(host_wdata),
-      .host_rdata(host_rdata_lanes[64*lane+:64]),
+      .host_rdata_chain(host_rdata_chain[64*lane+:64]),
+      .host_rdata(host_rdata_chain[64*(lane+1)+:64]),
       .bist_active(bist_active),
       .bist_port(bist_port),
       .bist_write(bist_write),

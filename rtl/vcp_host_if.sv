@@ -53,7 +53,7 @@ module vcp_host_if
   output logic                host_write,
   output logic [63:0]         host_wdata,
   input  logic                host_grant,
-  input  logic [LANES*64-1:0] host_rdata_lanes,
+  input  logic [63:0]         host_rdata_lane,
   input  logic [31:0]         host_rdata_reference
 );
 
@@ -307,12 +307,7 @@ module vcp_host_if
   always_comb begin
     memory_word = {32'b0, host_rdata_reference};
     if (selector != MEM_REFERENCE) begin
-      memory_word = '0;
-      for (int index = 0; index < LANES; index++) begin
-        if (lane == 4'(index)) begin
-          memory_word = host_rdata_lanes[64*index +: 64];
-        end
-      end
+      memory_word = host_rdata_lane;
     end
   end
 

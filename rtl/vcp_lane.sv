@@ -32,6 +32,7 @@ module vcp_lane
   input  logic [7:0]  host_row,
   input  logic        host_write,
   input  logic [63:0] host_wdata,
+  input  logic [63:0] host_rdata_chain,
   output logic [63:0] host_rdata,
   input  logic        bist_active,
   input  logic        bist_port,
@@ -624,7 +625,13 @@ module vcp_lane
     end
   end
 
-  assign host_rdata = host_select_variable ? host_read_data : operation;
+  // The selected lane puts its word on the read chain, and every other lane
+  // passes on what the lane before it sent. One 64-bit bus then runs along
+  // the die to the host interface instead of one for each lane.
+  logic [63:0] host_lane_word;
+
+  assign host_lane_word = host_select_variable ? host_read_data : operation;
+  assign host_rdata = (host_lane == 4'(LANE)) ? host_lane_word : host_rdata_chain;
 
   // Self-test collars
   // Their clock runs one edge past the self-test, which clears the BIST pin

@@ -183,6 +183,48 @@ foreach path_end $path_ends {
     $role [ns [dict get $path_end margin]]]
 }
 
+# Register-to-register setup, and each stage of the risk path from the
+# variable read through the scaling multiply and the lane sum into the
+# modulo-A reduction, into the registers' functional data pins. The worst
+# paths above may start at ports or end on scan data pins.
+proc worst_path_line {title args} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 1 -sort_by_slack -format json {*}$args
+  set text [sta::redirect_string_end]
+  set text [string range $text [string first "\{\"checks\"" $text] end]
+  set path_ends [lsearch -all -inline -not -index 1 \
+    [lmap path_end [dict get [json::json2dict $text] checks] {list $path_end [dict get $path_end path_group]}] asynchronous]
+  if {[llength $path_ends] == 0} {
+    puts "worst-paths: FAIL no setup path for $title"
+    exit 1
+  }
+  set path_end [lindex $path_ends 0 0]
+  return [format "%-34s %7.3f  %s  %s" $title [ns [dict get $path_end slack]] \
+    [dict get $path_end startpoint] [dict get $path_end endpoint]]
+}
+
+if {$check eq "setup"} {
+  lappend lines "# register to register and the risk path's stages"
+  lappend lines [worst_path_line "register to register" \
+    -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+  set risk_stages {
+    "date correction (edge 4)"         {*u_lane.corrected_4*}
+    "scaling multiply (edge 5)"        {*u_lane.product_sum_5* *u_lane.product_carry_5*}
+    "accumulate (edge 6)"              {*u_lane.lane_result*}
+    "lane sum (edge 7)"                {u_core.u_signature.total*}
+    "modulo-A reduction (edges 8, 9)"  {u_core.u_signature.folded* u_core.u_signature.residue*}
+    "signature add (edge 10)"          {u_core.u_signature.sig_value*}
+  }
+  foreach {stage patterns} $risk_stages {
+    set data_pins [get_pins -quiet [lmap pattern $patterns {string cat $pattern /D}]]
+    if {[llength $data_pins] == 0} {
+      puts "worst-paths: FAIL no register matches $patterns"
+      exit 1
+    }
+    lappend lines [worst_path_line $stage -from [all_registers -clock_pins] -to $data_pins]
+  }
+}
+
 # Worst slack against sign-off's figure of the same mode and corner
 set channel [open $signoff_report]
 set signoff_text [read $channel]

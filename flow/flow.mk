@@ -16,7 +16,7 @@ PLACED_NETLIST := $(BUILD)/6_place.v
 CHECK_TARGETS += floorplan-check
 
 .PHONY: floorplan pads macros pdn scan place place-timing layout-picture floorplan-check
-.PHONY: cts cts-clocks route final gds
+.PHONY: spares cts cts-clocks route final gds
 
 # Each stage reads the database of the one before, so any stage can be
 # rerun alone: $(1) script, $(2) stage name.
@@ -79,9 +79,16 @@ $(BUILD)/layout.png $(BUILD)/floorplan.png &: $(FINAL_DEF) flow/picture.tcl
 floorplan-check: $(PLACED_DEF)
 	VCP_RESULTS=$(BUILD) VCP_DEF=$(PLACED_DEF) $(PNR) -exit scripts/check_floorplan.tcl
 
+# Spare cell clusters, added to the stitched placement
+spares: $(BUILD)/7_spares.odb
+
+$(BUILD)/7_spares.odb: $(BUILD)/7_stitch.odb $(FLOW_SETTINGS) flow/spares.tcl
+	$(call flow_stage,spares,7_spares)
+
 # Clock trees, routing and the finished layout. The trees start from the
-# stitched scan chains; CTS_INPUT=$(BUILD)/6_place.odb builds them without.
-CTS_INPUT ?= $(BUILD)/7_stitch.odb
+# stitched scan chains with the spare cells; CTS_INPUT=$(BUILD)/7_stitch.odb
+# builds them without spares, and $(BUILD)/6_place.odb without chains too.
+CTS_INPUT ?= $(BUILD)/7_spares.odb
 CTS_CLOCK_REPORTS := $(foreach scene,func_slow func_fast shift_slow shift_fast,$(BUILD)/reports/8_cts_$(scene)_clocks.rpt)
 FINAL_NETLIST := $(BUILD)/final.v
 

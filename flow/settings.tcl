@@ -277,6 +277,85 @@ set corner_keepout_depth 40.0
 set corner_keepout_side 60.0
 
 # ---------------------------------------------------------------------------
+# Spare cells
+#
+# Clusters of unused gates for metal-only changes, added once the chains are
+# stitched, so that no spare sits in a chain. Every input is tied low or high
+# by a tie cell of its own cluster, and each tie cell drives at most eight
+# pins, the kit's fanout limit. The flop is held in reset with its clock low.
+# One cluster holds
+#
+#   2 sg13g2_nand2_2    2 x 10.89 = 21.77 um2    4 pins high
+#   2 sg13g2_nor2_2     2 x 10.89 = 21.77 um2    4 pins low
+#   2 sg13g2_inv_2      2 x  7.26 = 14.52 um2    2 pins low
+#   1 sg13g2_mux2_1             18.14 um2        3 pins low
+#   1 sg13g2_a21oi_1             9.07 um2        3 pins high
+#   1 sg13g2_buf_4              14.52 um2        1 pin low
+#   1 sg13g2_dfrbpq_1           48.99 um2        3 pins low
+#   2 sg13g2_tielo, 1 sg13g2_tiehi  3 x 7.26 = 21.77 um2 (13 pins low, 7 high)
+#
+# which is 13 cells and 170.55 um2. About 1% of the routed cell area
+# (about 477,000 um2) is 4,770 um2, so 28 clusters: 364 cells and
+# 4,775 um2.
+#
+# The first clusters go to the units and lane bands below, each at the spot
+# of lowest local density within the search reach of the unit's median cell.
+# The rest go, one by one, near the logic cell farthest from any cluster.
+# Spots keep clear of SRAMs and blockages, so clusters sit in the middle of
+# the channels. They also keep out of lane 1's upper band between x = 1750
+# and 2500 um, over its whole height, which carries the host buses and is
+# where global routing overflows.
+# ---------------------------------------------------------------------------
+set spare_prefix spare_
+set spare_cluster_count 28
+set spare_cluster_cells {
+  sg13g2_nand2_2  2 high
+  sg13g2_nor2_2   2 low
+  sg13g2_inv_2    2 low
+  sg13g2_mux2_1   1 low
+  sg13g2_a21oi_1  1 high
+  sg13g2_buf_4    1 low
+  sg13g2_dfrbpq_1 1 low
+}
+set spare_tie_masters {low sg13g2_tielo high sg13g2_tiehi}
+set spare_pins_per_tie 8
+
+# A spare flop with dont_touch stops the clock tree builder, so the flops
+# are left without it. check-spares confirms on the final layout that they
+# are still there, unconnected and tied.
+set spare_untouched_masters {sg13g2_dfrbpq_1}
+
+# Targets by instance name. A lane's cells below its upper variable SRAM
+# make up its datapath band, and those above it its upper band.
+set spare_lane_pattern {u_core.gen_lane\[%d\].u_lane.*}
+set spare_unit_patterns {
+  sequencer u_core.u_sequencer.*
+  signature u_core.u_signature.*
+  checker   u_core.u_checker.*
+  host      u_core.u_host.*
+}
+
+# Local density is taken over a 45 um square around each candidate spot.
+# The reach grows to 150 um where no spot qualifies. A spot 50 um further
+# away must be 10 points less dense to win.
+set spare_bin_size 15.12
+set spare_window_bins 3
+set spare_search_reach 100.0
+set spare_distance_weight 0.002
+set spare_clearance 15.0
+set spare_spacing 60.0
+set spare_keepouts {
+  {1750.0 800.0 2500.0 920.0}
+}
+
+# Buffers that placement repair and scan stitching added are left out of
+# the spread, since a metal-only change seldom starts at one
+set spare_fill_ignore {rebuffer* scan_*}
+
+# Spare flops stay out of the chains
+lappend scan_exclude_patterns ${spare_prefix}*
+
+# ---------------------------------------------------------------------------
 # Clock trees
 #
 # The four group roots and the SPI clock mux get trees. Every group comes
@@ -288,7 +367,7 @@ set corner_keepout_side 60.0
 # flop's clock-to-output, so the SRAM clock pins are built 0.8 ns ahead of
 # the registers around them.
 # ---------------------------------------------------------------------------
-set cts_input [setting_from_env VCP_CTS_INPUT [file join $results_dir 7_stitch.odb]]
+set cts_input [setting_from_env VCP_CTS_INPUT [file join $results_dir 7_spares.odb]]
 set cts_modes {func shift}
 set cts_max_skew 0.3
 set sram_clock_advance 0.8

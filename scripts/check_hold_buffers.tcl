@@ -9,7 +9,8 @@ set tree_built [setting_from_env VCP_CHECK_TREE_BUILT 0]
 set limit_pct 8.0
 
 # Hold repair names its cells hold1, hold2 and so on, and only it uses the
-# kit's delay cells, which synthesis may not map to.
+# kit's delay cells, which synthesis may not map to. Spare cells are never
+# hold cells, whatever their master.
 set instance_patterns {hold*}
 set master_patterns {sg13g2_dlygate*}
 
@@ -37,6 +38,7 @@ proc matches {name patterns} {
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set spare_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} {
@@ -44,7 +46,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set area [area_um2 $master]
   set cell_area [expr {$cell_area + $area}]
-  if {[matches [$inst getName] $instance_patterns] || [matches [$master getName] $master_patterns]} {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_count
+  } elseif {[matches [$inst getName] $instance_patterns] || [matches [$master getName] $master_patterns]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
@@ -55,8 +59,8 @@ if {$cell_area == 0.0} {
   exit 1
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
-set summary [format "%d hold cells, %.0f of %.0f um2 of standard cells, %.2f%% (limit %.0f%%) in %s" \
-  $hold_count $hold_area $cell_area $share $limit_pct [file tail $netlist_file]]
+set summary [format "%d hold cells, %.0f of %.0f um2 of standard cells with %d spares, %.2f%% (limit %.0f%%) in %s" \
+  $hold_count $hold_area $cell_area $spare_count $share $limit_pct [file tail $netlist_file]]
 if {!$tree_built} {
   puts "check-hold-buffers: N/A hold repair runs with the clock tree, which is not built yet ($summary)"
   exit 0

@@ -21,10 +21,13 @@ set row_count [llength [$block getRows]]
 set core [$block getCoreArea]
 set core_area [expr {double([$core getDX]) * [$core getDY] / $dbu / $dbu}]
 
-# Filler and decap cells are left out, as are the pads
+# Filler and decap cells are left out, as are the pads. Spare cells count
+# in, and are also given apart.
 set cell_area 0.0
 set sram_area 0.0
 set cell_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -34,6 +37,10 @@ foreach inst [$block getInsts] {
   } elseif {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP} && ![string match sg13g2_decap* [$master getName]] && ![string match sg13g2_fill* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
   }
 }
 
@@ -43,5 +50,5 @@ if {$row_count == 0 || $cell_count == 0 || $sram_area == 0.0} {
   exit 1
 }
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
-puts [format "check-utilization: PASS %.1f%% in %s (%.0f um2 of %d cells and %.0f um2 of SRAMs over %.0f um2 of core), %.0f%% at the start" \
-  $utilization [file tail $def_file] $cell_area $cell_count $sram_area $core_area [expr {100 * $target_utilization}]]
+puts [format "check-utilization: PASS %.1f%% in %s (%.0f um2 of %d cells, %d of them spares of %.0f um2, and %.0f um2 of SRAMs over %.0f um2 of core), %.0f%% at the start" \
+  $utilization [file tail $def_file] $cell_area $cell_count $spare_count $spare_area $sram_area $core_area [expr {100 * $target_utilization}]]

@@ -9,17 +9,18 @@ CHECK_TIMEOUT_S := 1800
 
 # The latest layout stage that exists, so the checks follow the flow from
 # placement to the final database.
-CHECK_STAGES := final 10_final 9_route 8_cts 7_stitch 6_place
+CHECK_STAGES := final 10_final 9_route 8_cts 7_spares 7_stitch 6_place
 CHECK_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).v)) $(BUILD)/final.v)
 CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(stage).def)) $(BUILD)/final.def)
 # Routed parasitics where the layout has them, else estimates from placement
 CHECK_SPEF ?= $(if $(filter %/final.def %/10_final.def %/9_route.def,$(CHECK_DEF)),$(wildcard $(BUILD)/9_route.spef))
 
 # Hold repair and the clock tree arrive together in the clock tree stage
-CHECK_TREE_BUILT ?= $(if $(filter %/6_place.def %/7_stitch.def,$(CHECK_DEF)),0,1)
+CHECK_TREE_BUILT ?= $(if $(filter %/6_place.def %/7_stitch.def %/7_spares.def,$(CHECK_DEF)),0,1)
+CHECK_SPARES_ADDED ?= $(if $(filter %/6_place.def %/7_stitch.def,$(CHECK_DEF)),0,1)
 
 check_run = VCP_RESULTS=$(BUILD) VCP_CHECK_DIR=$(CHECK_BUILD) VCP_CHECK_TREE_BUILT=$(CHECK_TREE_BUILT) \
-	VCP_CHECK_SPEF=$(CHECK_SPEF)
+	VCP_CHECK_SPARES_ADDED=$(CHECK_SPARES_ADDED) VCP_CHECK_SPEF=$(CHECK_SPEF)
 check_tcl = timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit scripts/$(1).tcl > $(CHECK_BUILD)/$(2).log 2>&1; \
 	status=$$?; grep -h '^check-\|^MISS\|^tck_g' $(CHECK_BUILD)/$(2).log; \
 	grep -q '^check-[a-z0-9-]*: \(PASS\|N/A\)' $(CHECK_BUILD)/$(2).log || { tail -5 $(CHECK_BUILD)/$(2).log; status=1; }; exit $$status
@@ -27,8 +28,8 @@ check_tcl = timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit sc
 # Simulation inputs: kit models, the netlist and a testbench
 sim_files = printf '%s\n' $(KIT_MODELS) $(1) $(2) > $(3)
 
-CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization scan-sim check-shift-ir check-groute check-fill-density
-.PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-shift-ir check-groute check-fill-density check-bad-inputs
+CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-spares scan-sim check-shift-ir check-groute check-fill-density
+.PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-spares check-shift-ir check-groute check-fill-density check-bad-inputs
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -68,6 +69,10 @@ check-skew: | $(CHECK_BUILD)
 
 check-utilization: | $(CHECK_BUILD)
 	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) $(call check_tcl,check_utilization,utilization)
+
+# Every spare cell still placed, with open outputs and tied inputs
+check-spares: | $(CHECK_BUILD)
+	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) $(call check_tcl,check_spares,spares)
 
 # No gcell over the reduced capacity on the global routes that detailed
 # routing starts from, as the route stage counts them
@@ -113,6 +118,8 @@ check-bad-inputs:
 	$(call expect_fail,check-skew CHECK_DEF=$(PLACED_DEF) CHECK_TREE_BUILT=1 CHECK_BUILD=$(BAD_BUILD),check-skew)
 	awk '!/^ROW /' $(CHECK_DEF) > $(BAD_BUILD)/no_rows.def
 	$(call expect_fail,check-utilization CHECK_DEF=$(BAD_BUILD)/no_rows.def CHECK_BUILD=$(BAD_BUILD),check-utilization)
+	sed 's/ ( spare_0_nand2_2_0 A )//' $(CHECK_DEF) > $(BAD_BUILD)/untied_spare.def
+	$(call expect_fail,check-spares CHECK_DEF=$(BAD_BUILD)/untied_spare.def CHECK_BUILD=$(BAD_BUILD),check-spares)
 	scripts/scan_shift_sim.sh break $(CHECK_NETLIST) $(SCAN_CHAINS) > $(BAD_BUILD)/broken_chain.v
 	$(call expect_fail,scan-sim CHECK_NETLIST=$(BAD_BUILD)/broken_chain.v CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim,scan-sim)
 	$(call expect_fail,check-shift-ir IR_SCALE=20 CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim SHIFT_VCD=$(BAD_BUILD)/scan_sim/shift.vcd,check-shift-ir)

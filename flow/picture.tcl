@@ -58,7 +58,28 @@ proc add_labels {labels size spacing} {
 add_labels $short_names 11 50.0
 save_image -area $die_area -width 1200 [file join $results_dir layout.png]
 
-# Floorplan picture
+# Floorplan picture, with the spare clusters highlighted and each named by a
+# label just above it, as the cells alone are hard to find at this scale
 gui::clear_labels
 add_labels $full_names 16 34.0
+set spare_centres [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> cluster]} {
+    continue
+  }
+  gui::highlight_inst [$inst getName] 0
+  set box [$inst getBBox]
+  dict lappend spare_centres $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set spare_label_offset 18.0
+dict for {cluster points} $spare_centres {
+  set xs {}
+  set ys {}
+  foreach {x y} $points {
+    lappend xs $x
+    lappend ys $y
+  }
+  gui::add_label [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] + $spare_label_offset}] \
+    "S$cluster" center yellow 14
+}
 save_image -area $die_area -width 2700 [file join $results_dir floorplan.png]

@@ -31,7 +31,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_topmetal2_width \
 add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -fixed_vias $rail_stack_vias \
   -split_cuts [list Metal2 $rail_stack_step Metal3 $rail_stack_step Metal4 $rail_stack_step] \
   -ongrid {Metal2 Metal4}
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_stack_topmetal1_columns
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 

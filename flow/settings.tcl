@@ -163,7 +163,9 @@ set pads_east {
 # Tier heights 118.78 + 136.97 + 136.97 and halos 10 + 20 + 20 + 10 + 20 + 10
 # take 482.7 um. The rest of the core height is shared between the datapath
 # band (between the variable SRAMs) and the upper band (below the program
-# SRAMs) in the ratio 150 : 120.
+# SRAMs) in the ratio 140 : 130. Global routing over five placements used
+# 83% of lane 1's upper band's horizontal tracks and 73% of its datapath
+# band's at 150 : 120, and this ratio evens the two out at about 77%.
 # ---------------------------------------------------------------------------
 set macro_pattern_program {*u_program*}
 set macro_pattern_var_high {*u_var_high*}
@@ -175,7 +177,7 @@ set macro_orient_var_low MX
 set macro_orient_reference R0
 set halo_pin_edge 20.0
 set halo_other_edge 10.0
-set datapath_band_share [expr {150.0 / 270.0}]
+set datapath_band_share [expr {140.0 / 270.0}]
 
 # Soft blockages reach this far into the bands from each gap between SRAMs
 # of a tier, so vertical routes have a clear mouth.
@@ -212,6 +214,12 @@ set strap_metal5_pitch [expr {8 * $row_height}]
 set strap_metal5_spacing [expr {$row_height - $strap_metal5_width}]
 set rail_stack_step 15.36
 set rail_stack_vias {Via1_DC1L Via2_DC1L Via3_DC1L Via4_DC1L}
+
+# The TopMetal1 straps meet every rail of their net with a stack of four
+# cuts a layer, about 1.8 um wide. A stack as wide as the 5 um strap took
+# two thirds of the Metal2 and Metal4 tracks of its gcell column, and nearly
+# every gcell that global routing left over its capacity lay in such a column.
+set rail_stack_topmetal1_columns 4
 
 # TopMetal straps over the whole core
 set strap_topmetal1_width 5.0
@@ -302,8 +310,8 @@ set corner_keepout_side 60.0
 # of lowest local density within the search reach of the unit's median cell.
 # The rest go, one by one, near the logic cell farthest from any cluster.
 # Spots keep clear of SRAMs and blockages, so clusters sit in the middle of
-# the channels. They also keep out of lane 1's upper band between x = 1750
-# and 2500 um, over its whole height, which carries the host buses and is
+# the channels. They also keep out of the east end of lane 1's upper band, x = 2100
+# to 2500 um over its whole height, which carries the host buses and is
 # where global routing overflows.
 # ---------------------------------------------------------------------------
 set spare_prefix spare_
@@ -345,7 +353,7 @@ set spare_distance_weight 0.002
 set spare_clearance 15.0
 set spare_spacing 60.0
 set spare_keepouts {
-  {1750.0 800.0 2500.0 920.0}
+  {2100.0 795.0 2500.0 940.0}
 }
 
 # Buffers that placement repair and scan stitching added are left out of

@@ -373,8 +373,13 @@ so they stand in three tiers, one column per lane:
 
 Each lane's datapath sits in the band between its two variable SRAMs, whose
 pins face each other. The tiers with their halos take 483 um of the core's
-718 um, which leaves a datapath band of 131 um and an upper band of 105 um for
+718 um, which leaves a datapath band of 122 um and an upper band of 113 um for
 the sequencer, signature unit, checker, vital outputs and host interface.
+The split between the two bands (140 : 130) follows the routing demand.
+With 131 and 105 um, global routing used on average 83% of the horizontal
+tracks in lane 1's upper band and 73% in its datapath band, and the upper
+band's crowded east end was where gcells went over their capacity. The new
+split brings both to about 77%.
 Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the
 gap mouths. Vertical routes cross a tier only in the gaps between SRAMs.
 Every net between a lane's upper band and its datapath band therefore turns
@@ -384,17 +389,20 @@ picture), which keeps the corners' routing tracks free.
 
 .. figure:: floorplan.png
    :width: 100%
-   :alt: Routed die with the three SRAM tiers, the cell bands and the pad cells
+   :alt: Routed die with the three SRAM tiers, the cell bands, the pad cells and the spare clusters
 
-   The routed layout of release 1.0 (run ``release_1_0``, commit f35d942), drawn by
+   The routed layout of release 1.1, drawn by
    ``make layout-picture`` without wiring, shows the SRAMs in blue under their
-   instance paths, the standard cells as grey outlines and the pad cells in
-   orange.
+   instance paths, the standard cells as grey outlines, the pad cells in
+   orange and the spare clusters in green, named S0 to S27.
 
 Power. A core ring on TopMetal1 and TopMetal2 is fed by short links from the
 six long-edge core pad pairs, the only core supply entry. Pairs of Metal5
 straps run over the standard cells every eighth row pair, joined to the
 Metal1 rails by two-cut via stacks, and under TopMetal1 and TopMetal2 straps.
+The TopMetal1 straps, 5 um wide every 60 um, meet each rail of their net
+through a via stack only four cuts (about 1.8 um) wide, because a stack as
+wide as the strap took two thirds of the vertical tracks of its gcell column.
 Metal5 straps also run over the SRAMs, crossing their Metal4 VDD!, VDDARRAY!
 and VSS! pins. Signals use Metal1 to Metal5, and the chip's ports are taken on
 Metal5 at their pads.
@@ -405,6 +413,65 @@ groups share one insertion delay in ``func``, and each group stays within
 of the registers around them at the slow corner. The advance scales with the
 tree's delay, to about 0.35 ns at the fast corner, where the SRAMs' hold need
 is smaller too.
+
+Nets held by case analysis. The mode pins ``test_mode``, ``scan_en`` and
+``mbist_en``, and the sampled scan enable inside the clock control, are held
+at 0 or 1 by case analysis in every mode, and so is every net behind them
+until a gate's other input frees it: the scan enable tree to each scan flop
+and clock gate, the test multiplexers' selects and the self-test enables,
+about 700 nets in all. The timer gives a constant net no slew, so the
+ordinary limit repair never buffers one, however long its wire. One such net
+from ``mbist_en`` was estimated at 1.5 mm, routed 3.3 mm long and reached
+4.5 ns of slew at sign-off. The clock tree and route stages therefore find
+these nets by query, as the nets that are constant with the case values set
+and free without them (tie cells' nets stay out). They take the case values
+off, repair these nets alone against the Liberty limits with a 30% slew
+margin for routing detours, and put the case values back. On the global
+routes this buffers the scan enable trunk, whose slew is about 3.3 ns
+before the repair.
+
+Spare cells
+~~~~~~~~~~~
+
+Metal-only changes draw on 28 clusters of spare cells, 364 cells and
+4,775 um2 in all, about 1% of the routed cell area. Every cluster holds the
+same cells, 170.55 um2 together:
+
+=================== ===== ==========================================
+Cell                Count Inputs
+=================== ===== ==========================================
+``sg13g2_nand2_2``  2     tied high
+``sg13g2_nor2_2``   2     tied low
+``sg13g2_inv_2``    2     tied low
+``sg13g2_mux2_1``   1     tied low
+``sg13g2_a21oi_1``  1     tied high
+``sg13g2_buf_4``    1     tied low
+``sg13g2_dfrbpq_1`` 1     tied low, so the flop is held in reset
+``sg13g2_tielo``    2     drive the low inputs, at most eight each
+``sg13g2_tiehi``    1     drives the high inputs
+=================== ===== ==========================================
+
+Every output is left open, and a change takes the tie cells of the same
+cluster when it needs a constant.
+
+The spares are added after scan stitching, on the stitched placement, so
+none of them is in a scan chain. Ten clusters serve each lane's datapath
+and upper band, the sequencer, the signature unit, the checker and the host
+interface. Each is placed at the spot of lowest cell density within 100 um
+(150 um where none qualifies) of the median of that unit's named cells. The
+other 18 go one by one near the logic cell that is farthest from any
+cluster. Spots keep 15 um from SRAMs and blockages, so clusters sit in the
+middle of the channels, and they keep out of the east end of lane 1's upper
+band (x = 2100 to 2500 um), whose horizontal tracks the host buses fill.
+The picture above marks the clusters S0 to S27.
+
+Repair must neither resize, remove nor rewire a spare, so the gates, the
+tie cells and the tie nets carry dont_touch. The flops carry none, because
+the clock tree builder stops on a flop with dont_touch. Nothing reaches
+their clocks, so neither the tree nor timing repair changes them. The
+project check ``check-spares`` confirms on the final layout that every spare
+is still placed in its cluster with its master, its outputs open and its
+inputs on its own cluster's tie cells.
 
 Budgets
 -------

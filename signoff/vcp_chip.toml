@@ -95,15 +95,6 @@ from = ["u_core.u_host.response*", "u_core.u_host.gen_slice*"]
 to = ["u_core.u_spi.shift_register*", "u_core.u_spi.spi_miso*"]
 reason = "the response changes only while the synchronized spi_cs_n is high, and the SPI slave loads it on a frame's first spi_sck edge, at least 50 ns after spi_cs_n falls; the bench's reset_transfer and sharing runs read it in every phase"
 
-# Outside the test modes scan_out shows the last flop of its chain, and nothing
-# reads it there. The chains are stitched by place, so an SPI flop can end one.
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_spi.*"]
-to = ["scan_out*"]
-modes = ["func", "mbist"]
-reason = "scan_out carries nothing outside the test modes; in shift and capture every chain flop runs on its group clock"
-
 # chip select in the SPI domain
 [[crossing]]
 scheme = "other"

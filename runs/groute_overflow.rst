@@ -213,3 +213,102 @@ Open and not checked
   handful of nets that case analysis holds constant in every mode. Buffering
   only those nets would likely give back most of the difference. It was not
   tried, because it changes the layout and a release run takes about an hour.
+
+Release 1.1: the fix at the cause
+---------------------------------
+
+Every run below starts from the same stitched placement or the same
+synthesized netlist and stops after the route stage's global routing and
+repairs, as ``flow/route.tcl`` does, in a test copy of the scripts under
+``build/exp``. Seed 1 is the flow's own placement (the placer's default).
+Counts are gcells over the reduced capacity after route repair, the figure
+that ``check-groute`` reads.
+
+Narrower limit repair. The clock tree and route stages now repair only the
+nets that case analysis holds (about 700, found by query), with the case
+values taken off. On release 1.0's placement the clock tree stage's limit
+repair added 9 buffers instead of 374, and the route stage 127 plus 155
+instead of 198. The count went from 7 to 6. With the case values off, the
+scan enable trunk showed 3.3 ns of slew on the global routes, which the
+1 mm limit had been hiding by chance, and it is now repaired.
+
+The map with the narrower repair in. Free tracks at the top right corner of
+lane 1's upper variable SRAM (Metal2 and Metal4 vertical, Metal3 and Metal5
+horizontal; the SRAM ends at x = 2484.6 um and y = 806 um). The column at
+2476.8 um lies under a TopMetal1 strap, whose rail stacks take its vertical
+tracks, and the band's horizontal tracks run out from x = 2470 um on::
+
+       y \ x   2440.8  2448.0  2455.2  2462.4  2469.6  2476.8  2484.0  2491.2  2498.4  2505.6
+       864.0   11/5    15/2    10/6    16/3    12/0    19/0     6/2    11/2     7/3     7/6
+       849.6   15/6    14/6    15/6    14/7    10/1     1/-1    4/5     6/6     9/6     8/10
+       842.4   18/6    13/4    15/4    16/3    10/1     0/0     6/4     6/7     8/6     6/8
+       828.0   13/1    14/2    13/3    16/5    13/1     1/-1    0/5     2/5     2/5     7/7
+       813.6   17/4    17/3    17/1    21/2    18/0     2/0     3/4     4/3     5/4     6/5
+       806.4   19/2    20/3    20/4    20/3    19/1     3/1     3/2     5/4     4/4     4/7
+
+Tracing each net through that corner back and forward to its registers
+showed what fills it: of 412 nets that cross x = 2450 um in the band, about
+110 carry lane words to the host interface's read multiplexer, 63 the host
+write data to the program SRAMs, and 45 the checker's own logic. Across
+x = 2200 um, 76 nets carried the words of lanes 0 and 1 side by side. Nearly
+every gcell over capacity, in this run and the seeds below, lay in a gcell
+column under a TopMetal1 strap: 2476.8 um (lane 1), 1216.8 um (lane 0),
+2959.2 um and 3180 um (lane 2).
+
+Fixes kept, each judged on five seeds:
+
+* Read chain (RTL, design review row L1): the lanes pass the read word
+  along a chain, so one 64-bit bus runs along the die. The netlist of
+  release 1.0 is equivalent to the new RTL, every bench run passes
+  unchanged, and synthesis gives 514 fewer cells. Lane 1's datapath band
+  fell from 78.5% to 73.2% of its horizontal tracks on average, its upper
+  band from 84.0% to 82.6%.
+* Narrow rail stacks: the TopMetal1 straps meet the rails through stacks
+  of four cuts a layer (about 1.8 um) instead of 5 um.
+* Band split 140 : 130 instead of 150 : 120: the upper band grows from 105
+  to 113 um and the datapath band shrinks from 131 to 122 um, which evens
+  the average horizontal use of the two at about 77%.
+* The spare clusters keep out of the east end of lane 1's upper band.
+
+Tried and dropped:
+
+* No rail stacks within 12 um of an upper variable SRAM's side: the freed
+  column drew more nets and its horizontal tracks overflowed (11 on seed 1).
+* A density cap of 42% over the whole upper band: cells moved into the
+  channels, and global routing left 92 to 1,166 gcells over, with setup
+  missed by up to 1.8 ns.
+
+=================================== ===== ===== ===== ===== ===== ======
+Scripts                             s1    s2    s3    s4    s5    mean
+=================================== ===== ===== ===== ===== ===== ======
+narrower repair (release RTL)       6     8     2     1     9     5.2
+  + read chain                      6     1     3     1     0     2.2
+  + band split                      3     0     0     42    0     9.0
+  + narrow stacks                   1     0     1     0     0     0.4
+  + band split and narrow stacks    0     0     0     23    0     4.6
+  + both and the spare cells        0     0     0     16    0     3.2
+=================================== ===== ===== ===== ===== ===== ======
+
+The last row is the flow of release 1.1. Its own placement ends with no
+gcell over the reduced capacity (``check-groute`` passes). Seed 4 is the
+outlier in every row with the band split: there the placer puts lane 0's
+date-term multiplier, whose registers sit in the datapath band, into lane 0's
+upper band, and 499 nets cross x = 1212 um in that band. Without the band
+split the same seed ends with 0 or 1. Setup after route repair stays
+between +0.33 and +0.64 ns over the seeds of the last row, and the
+global-route wirelength between 3.12 and 3.21 m.
+
+The map of release 1.1's flow at the same place (the SRAM now ends at
+y = 798.5 um)::
+
+       y \ x   2440.8  2448.0  2455.2  2462.4  2469.6  2476.8  2484.0  2491.2  2498.4  2505.6
+       864.0   14/5    17/3    11/6    16/5    16/6    18/7    11/7    15/8    10/7    13/8
+       849.6   14/6    16/6    16/7    15/7    16/4     7/3    11/8    11/8    11/7    14/9
+       842.4   17/6    17/6    18/6    17/6    16/3    11/3    13/5    12/6    12/7    12/7
+       828.0   16/5    18/5    15/5    20/5    16/2    11/1    11/6    13/7     7/7    12/7
+       813.6   18/6    19/4    18/4    20/4    19/0    13/0    10/3    11/6    12/8    12/8
+       806.4   18/4    21/4    18/3    20/2    20/3    13/2    10/5     8/7     9/8    12/11
+
+Open: the seed-4 outlier shows that lane logic can still drift into an
+upper band. Keeping each lane's datapath registers in its datapath band by
+a region would close that, and was not tried.

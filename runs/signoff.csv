@@ -4,17 +4,17 @@ vcp_chip,bench_issue_permille,1000
 vcp_chip,bench_mbist_cycles,5142
 vcp_chip,bench_peak_from_ns,9.76505e+06
 vcp_chip,bench_peak_to_ns,9.76685e+06
-vcp_chip,cell_area_um2,477443
+vcp_chip,cell_area_um2,474843
 vcp_chip,core_area_um2,2.5607e+06
 vcp_chip,die_area_um2,6.06625e+06
-vcp_chip,excepted_endpoints,18042
+vcp_chip,excepted_endpoints,18034
 vcp_chip,exceptions,26
-vcp_chip,hold_slack_ns,0.031516
+vcp_chip,hold_slack_ns,0.075441
 vcp_chip,max_delays_ns,148.9
 vcp_chip,multicycles,10
 vcp_chip,period_ns,7.45
-vcp_chip,power_mw,105.277
-vcp_chip,setup_slack_ns,0.714496
+vcp_chip,power_mw,101.046
+vcp_chip,setup_slack_ns,0.782708
 vcp_chip,synth_cells,22062
 vcp_chip,timed_endpoints,43142
-vcp_chip,wire_length_um,2.57578e+06
+vcp_chip,wire_length_um,2.5762e+06

@@ -26,3 +26,4 @@ release_1_0,2026-12-23,f35d942,make signoff and signoff --release (clean checkou
 checks_bad_inputs,2026-12-23,8f77c91,project checks on bad inputs (layout of 1ac468e),,,,,,,,"every check failed on its bad input: xprop, mbist-sim, r8, hold-buffers, skew, utilization, scan-sim, shift-ir twice"
 handoff,2026-12-23,313ddd7,hand-off views (layout of 1ac468e),,,,,,,,"every view written and read back; the three SPEF files share one RC model"
 groute_seeds_1_1,2026-12-23,2384a73,global route and its repairs (flow's placement and seeds 2 to 5),0.643,0,0.100,0,,,28544,"overflow over seeds 0 0 0 16 0 with the read chain, band split 140:130, narrow rail stacks and spares; mean 5.2 before (narrower repair on release 1.0's RTL); runs/groute_overflow.rst"
+release_1_1,2026-12-23,9202fde,make signoff and signoff --release (clean build of d1e670d; both runs repeated on 9202fde),0.783,0,0.075,0,0,474843,28545,"all project checks pass, check-groute among them; first runs failed only record (release 1.0's figures), which was then recorded; views written; every check failed on its bad input"

@@ -82,6 +82,14 @@ Open:
 - The static drop on VSS rose from 0.558% to 0.640% with the narrower rail
   stacks (`release_1_1`), still far inside the limit.
 - CI's early sign-off reads the stitched DEF, from before the spare cells.
+- The spare cells' keep-out in lane 1's upper band is a box in the settings
+  (x = 2100 to 2500 um), not derived from the SRAM positions by query, so a
+  change of the floorplan must move it by hand.
+- Scan stitching by place can end a chain on an SPI flop, which sign-off then
+  reports as a crossing to `scan_out` outside the test modes. Release 1.0
+  listed it; release 1.1's chains end on no SPI flop, and sign-off fails an
+  entry that matches nothing, so the entry is gone. A later layout may need
+  it back, or a stitch rule that keeps SPI flops off the chain ends.
 - The SRAM power is an estimate from the kit's typical Liberty
   (`ir_func_peak`, release 1.0).
 - Two mutants survive that no pin-level test can reach (`tb/README.rst`).

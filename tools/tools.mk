@@ -61,3 +61,32 @@ tools-present:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Registers whose next state differs between two netlists: $(1) work folder,
+# $(2) and $(3) the netlists. Registers are paired by name, and the list of
+# differing points goes to $(1)/registers.txt without the synthesis suffix.
+# Exit 1 (not equivalent) is the expected answer; 0 means no change, and
+# anything else is no answer.
+define equiv_diff
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/before.v
+	cp $(3) $(1)/in/after.v
+	printf '%s\n' \
+		"input_paths: ['in/before.v', 'in/after.v']" \
+		"verilog_design1_top: '$(TOP)'" \
+		"verilog_design2_top: '$(TOP)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+		"registers: paired" \
+		"clock: [clk, spi_sck, tck]" \
+		"control_rule: off" \
+		"threads: 4" \
+		"budget_wall_s: $(EQUIV_WALL_S)" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" > $(1)/job.yaml
+	cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+		if [ $$status -ne 1 ]; then echo "netlist difference: exit $$status, not a list of differing registers"; tail -5 run.log; exit 1; fi; }
+	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+		assert report["verdict"] == "NOT-EQUIVALENT" and not report["comparison"]["differences_truncated"]; \
+		names = sorted({re.sub(r"(\$$_[A-Z0-9_]+_)?:[a-z]+$$", "", d["golden"]) for d in report["comparison"]["differences"]}); \
+		print("\n".join(names))' $(1)/report.json > $(1)/registers.txt
+endef

@@ -5,6 +5,9 @@ This page gives what can be seen at the pins of ``vcp_chip``: the pins, the
 SPI frames, the register map, the memories as the host sees them, the
 behaviour of a run, and the outcome wherever two requests meet on one address
 or resource. A testbench that drives only the pins can be written from it.
+It covers release 1.1 and revision 2, a metal-only change of it. Where the
+two differ, the text names both, and *Revision 2* at the end gives the
+change in full.
 The coded arithmetic itself is specified in the plan (see *Specification of
 mahonia-VCP*, section *Coded arithmetic*); the parts of it that the host must
 know to prepare memory contents are repeated here in short.
@@ -121,7 +124,7 @@ register only while ``spi_cs_n`` is high, so it never changes within a frame.
 Bits      Field       Meaning
 ========= =========== ===============================================================
 79        VALID       the last posted read has completed and its data are below
-78        REJECTED    the last memory request or unknown command was rejected
+78        REJECTED    the last command other than NOP was rejected
 77        FAULT       a fault is latched
 76        HEALTHY     the vital outputs are allowed to run
 75:72     (zero)
@@ -131,8 +134,9 @@ Bits      Field       Meaning
 
 A read request clears VALID when it is decoded. VALID is set, with the data,
 at the first response update after the read has been carried out, so the host
-polls with NOP frames. A request that is rejected (a memory request, a DATE write or an unknown
-command) sets REJECTED and clears VALID. Any other accepted command except NOP
+polls with NOP frames. A request that is rejected (a memory request, a DATE
+write, an unknown command, or in revision 2 a COMMIT) sets REJECTED and
+clears VALID. Any other accepted command except NOP
 clears REJECTED, and NOP changes no flag. ROW changes only when a read
 completes. Address bits 15:8 of register commands are ignored, and the
 write-only registers read as zero. A
@@ -149,7 +153,9 @@ edge. Unlisted addresses read as zero and ignore writes.
 ======= ============= ==== ========= =========================================================
 Address Name          Type Reset     Fields
 ======= ============= ==== ========= =========================================================
-0x00    ID            RO   see text  31:16 0x5643, 15:8 version 0x01, 7:0 number of lanes
+0x00    ID            RO   fixed     31:16 0x5643, 15:8 version, 7:0 number of lanes. The
+                                     three-lane chip reads 0x56430103 in release 1.1
+                                     and 0x56430203 in revision 2
 0x01    CONTROL       RW   0         0 RUN_ENABLE, 11:8 TICK_SEL, 23:16 LAST_STEP
 0x02    STATUS        RO   see text  see below
 0x03    FAULT_CAUSE   RO   0         see below
@@ -161,8 +167,6 @@ Address Name          Type Reset     Fields
 0x09    FLAG_CLEAR    WO   --        writing 1 to bit 0 clears WRITE_REJECTED
 0x0A    RUN_CYCLES    RO   0         15:0 cycles of the last run, 31:16 steps it issued in each lane
 ======= ============= ==== ========= =========================================================
-
-The ID of the three-lane chip reads 0x56430103.
 
 STATUS:
 
@@ -195,8 +199,13 @@ Bits   Name          Cause
 ====== ============= ==================================================================
 
 A DATE write is accepted only while RUN_ENABLE is 0 and no run is in
-progress. Otherwise it is ignored and WRITE_REJECTED is set. A COMMIT while a
-swap is already pending changes nothing.
+progress. Otherwise it is ignored and WRITE_REJECTED is set.
+
+In release 1.1 a COMMIT while a swap is already pending is accepted and has
+no effect. REJECTED clears as for any accepted command, WRITE_REJECTED is not
+set, and the pending swap stays as it was, so the host cannot tell that its
+second COMMIT was not taken. Revision 2 rejects such a COMMIT. *Revision 2*
+also gives the outcome in both revisions when the COMMIT meets the swap.
 
 Memories as the host sees them
 ------------------------------
@@ -362,6 +371,8 @@ two host requests                the second frame is decoded after the first req
                                  is carried out, since a frame lasts 4.4 us and a
                                  request waits at most 2.1 us
 input write after COMMIT         rejected until the swap
+COMMIT while a swap is pending   no effect in release 1.1, rejected in revision 2
+COMMIT decoded next to the swap  see *Revision 2*
 DATE write with RUN_ENABLE set   rejected
 frame during reset               ignored
 frame during the self-test       register access works; memory requests rejected
@@ -419,3 +430,60 @@ leaves reset on the second ``tck`` edge after ``rst_n`` rises, in every mode,
 and the third ``tck`` edge after ``rst_n`` rises ends a frame. The frame after
 reset carries no pulses if ``scan_en`` is high. A chain's length and order are given by the scan description
 that the flow writes.
+
+Revision 2
+----------
+
+Revision 2 keeps the pins, the frames, the memories and the runs of release
+1.1. Two things change at the registers. The version field of ID reads 0x02
+(the register table gives both ID values), and a second COMMIT before the
+swap is rejected.
+
+A COMMIT with bit 0 set that is decoded while COMMIT_PENDING is set is
+rejected like a DATE write outside its window. It changes nothing, sets
+WRITE_REJECTED in STATUS, and sets REJECTED in the response with VALID
+cleared. It also never requests a swap of its own, so the pending swap takes
+place at the next run as before and no further swap follows it. A COMMIT with
+bit 0 clear, and a COMMIT while no swap is pending, are accepted as in
+release 1.1.
+
+COMMIT meeting the swap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The host interface decides on the COMMIT from COMMIT_PENDING as it stands in
+the decode cycle, and the sequencer clears COMMIT_PENDING on the edge on
+which a run starts. Two rising ``clk`` edges set the outcome:
+
+* Edge d is the one on which the COMMIT takes effect. REJECTED, VALID and
+  WRITE_REJECTED change on it, and the decision uses COMMIT_PENDING as it
+  stands in the cycle before it. With no earlier request in progress, d is
+  the fourth rising ``clk`` edge after the frame's 88th rising ``spi_sck``
+  edge. On silicon the synchronizer can add one cycle when the two clocks'
+  edges come close together, so only a testbench can aim at a given d.
+* Edge s starts the run. On it ACTIVE_BANK changes and COMMIT_PENDING
+  clears. With n as in *Runs* (the divider's low bits all ones before edge
+  n), s is n + 1, or later by as much as the tick waits for a host access.
+
+In every row the run that starts at s uses the image of the first COMMIT,
+which was pending until s.
+
+======== ================================================ ==============================================
+Edges    Revision 2                                       Release 1.1
+======== ================================================ ==============================================
+s = d-1  accepted. At d REJECTED clears, and VALID and    the same
+         WRITE_REJECTED keep their values. COMMIT_PENDING
+         is set again at d+1, so the next run swaps back
+         to the bank that was active before s
+s = d    rejected. At d REJECTED and WRITE_REJECTED are   accepted. At d REJECTED clears, and
+         set and VALID clears. COMMIT_PENDING clears at s COMMIT_PENDING is set again at d+1, because
+         and stays clear                                  the request reaches the sequencer a cycle
+                                                          after the swap. The next run swaps back
+s = d+1  rejected, with the flags as for s = d.           accepted. At d REJECTED clears. The request
+         COMMIT_PENDING clears at s and stays clear       reaches the sequencer in the cycle of the
+                                                          swap, which swaps once and clears
+                                                          COMMIT_PENDING
+======== ================================================ ==============================================
+
+When s is d-2 or earlier, the COMMIT finds no swap pending and is accepted.
+When s is d+2 or later, the COMMIT is rejected in revision 2 (accepted
+without effect in release 1.1), and the swap at s is unchanged.

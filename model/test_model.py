@@ -175,6 +175,56 @@ def test_input_banks():
     assert chip.lanes[0].store[0xE4] == 13
 
 
+# Revisions
+
+@pytest.mark.parametrize("revision, lanes, identity", [
+    (1, 3, 0x56430103), (2, 3, 0x56430203), (1, 2, 0x56430102), (2, 2, 0x56430202),
+])
+def test_identity(revision, lanes, identity):
+    assert model.Chip(lanes, revision).identity == identity
+
+
+def test_default_is_release_one_one():
+    assert model.Chip().revision == 1
+    with pytest.raises(ValueError):
+        model.Chip(revision=3)
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_commit_while_pending(revision):
+    chip = model.Chip(lanes=1, revision=revision)
+    assert chip.write_variable(0, 0xF4, 11)
+    assert chip.commit()
+    assert chip.commit(0)
+    assert not chip.write_rejected
+
+    assert chip.commit() == (revision == 1)
+    assert chip.write_rejected == (revision == 2)
+    assert chip.commit_pending
+    assert not chip.write_variable(0, 0xF4, 12)
+
+    # one swap only, whichever way the second commit went
+    chip.run()
+    assert chip.active_bank == 1
+    assert not chip.commit_pending
+    assert chip.read_variable(0, 0xE4) == 11
+
+    assert chip.commit()
+    chip.run()
+    assert chip.active_bank == 0
+
+
+@pytest.mark.parametrize("name", ["short", "wrap", "stale"])
+def test_cases_same_in_both_revisions(name):
+    case = getattr(gen_cases, f"{name}_case")()
+    first = model.play_case(case, revision=1)
+    second = model.play_case(case, revision=2)
+    assert first.signatures == second.signatures
+    assert first.expected == second.expected
+    assert first.images == second.images
+    assert first.fault_cause == second.fault_cause
+
+
 # Committed cases
 
 def test_committed_cases_are_current(tmp_path):

@@ -31,6 +31,10 @@ HOLD = 3
 AGE_STATIC = 3
 OPCODE_NAMES = ("LOAD", "ADD", "SUB", "HOLD")
 
+# ID register; the version field is the chip revision (release 1.1 is revision 1)
+ID_MARK = 0x5643
+REVISIONS = (1, 2)
+
 # FAULT_CAUSE fields
 CAUSE_SIGNATURE = 1 << 0
 CAUSE_DATE_SHIFT = 4
@@ -206,7 +210,10 @@ class RunRecord:
 class Chip:
     """Memories, registers and runs as the host sees them, without SPI or cycle timing."""
 
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, revision=1):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {REVISIONS}")
+        self.revision = revision
         self.lanes = [Lane() for _ in range(lanes)]
         self.reference = [0] * STEPS
         self.last_step = STEPS - 1
@@ -229,8 +236,20 @@ class Chip:
         self.date = date & DATE_MASK
         return True
 
-    def commit(self):
+    @property
+    def identity(self):
+        return (ID_MARK << 16) | (self.revision << 8) | len(self.lanes)
+
+    def commit(self, data=1):
+        # Revision 2 rejects a second commit before the swap. Release 1.1
+        # accepts it, and it changes nothing.
+        if not data & 1:
+            return True
+        if self.commit_pending and self.revision >= 2:
+            self.write_rejected = True
+            return False
         self.commit_pending = True
+        return True
 
     # memories
 
@@ -633,9 +652,9 @@ def input_image(case, chip, run, lane):
     return words
 
 
-def play_case(case, skipped_writes=()):
+def play_case(case, skipped_writes=(), revision=1):
     """Loads a case into a model chip and runs it as the testbench does."""
-    chip = Chip(case.lanes)
+    chip = Chip(case.lanes, revision)
     chip.last_step = case.last_step
     chip.reference = list(case.reference)
     for lane in range(case.lanes):
@@ -658,7 +677,8 @@ def play_case(case, skipped_writes=()):
             for index, word in enumerate(image[lane]):
                 if not chip.write_variable(lane, INPUT_BASE + BANK_ROWS + index, word):
                     raise RuntimeError("input write rejected")
-        chip.commit()
+        if not chip.commit():
+            raise RuntimeError("commit rejected")
         images.append(image)
 
         record = chip.run(skipped_writes)

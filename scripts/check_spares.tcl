@@ -7,6 +7,25 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 set def_file [setting_from_env VCP_CHECK_DEF [file join $results_dir final.def]]
 set spares_added [setting_from_env VCP_CHECK_SPARES_ADDED 1]
 
+# Spares that a metal-only change took, one name first on each line. They
+# are counted apart and must drive their change's nets; every other spare
+# stays as the spare stage left it.
+set used_file [setting_from_env VCP_CHECK_SPARES_USED ""]
+set used_names {}
+if {$used_file ne ""} {
+  set file [open $used_file r]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] > 0} {
+      lappend used_names [lindex $line 0]
+    }
+  }
+  close $file
+  if {[llength $used_names] == 0} {
+    puts "check-spares: FAIL no spare named in $used_file"
+    exit 1
+  }
+}
+
 if {!$spares_added} {
   puts "check-spares: N/A the spare cells are added after scan stitching ([file tail $def_file])"
   exit 0
@@ -53,6 +72,8 @@ proc miss {message} {
 # Every expected cell with its own master, placed
 set found 0
 set spare_area 0.0
+set used 0
+set used_area 0.0
 set cluster_xs [dict create]
 set cluster_ys [dict create]
 for {set cluster 0} {$cluster < $spare_cluster_count} {incr cluster} {
@@ -75,6 +96,27 @@ for {set cluster 0} {$cluster < $spare_cluster_count} {incr cluster} {
     set box [$inst getBBox]
     dict lappend cluster_xs $cluster [$box xMin] [$box xMax]
     dict lappend cluster_ys $cluster [$box yMin] [$box yMax]
+
+    # A used spare drives a net with loads, and each input is driven
+    if {$name in $used_names} {
+      incr used
+      set used_area [expr {$used_area + [area_um2 [$inst getMaster]]}]
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} {
+          miss "used $name/$pin is open"
+        } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          miss "used $name/$pin drives nothing"
+        } elseif {[$iterm isInputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          miss "used $name/$pin has no driver"
+        }
+      }
+      continue
+    }
 
     # A tie cell drives only spare inputs of its cluster, at most the fanout
     # limit. Any other cell has open outputs and every input on a tie of its
@@ -166,6 +208,9 @@ foreach inst [$block getInsts] {
 }
 
 set total [expr {$spare_cluster_count * [dict size $expected]}]
+if {$used != [llength $used_names]} {
+  miss "[llength $used_names] spares named as used, $used found"
+}
 foreach line [lrange $misses 0 19] {
   puts "MISS $line"
 }
@@ -175,5 +220,8 @@ set summary [format "%d of %d spare cells in %d clusters of at most %.0f um, %.0
 if {[llength $misses] > 0 || $found == 0} {
   puts "check-spares: FAIL [llength $misses] misses, $summary"
   exit 1
+}
+if {$used > 0} {
+  set summary [format "%d used by the change (%.0f um2), %s" $used $used_area $summary]
 }
 puts "check-spares: PASS outputs open and inputs tied, $summary"

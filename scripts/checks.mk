@@ -18,9 +18,11 @@ CHECK_SPEF ?= $(if $(filter %/final.def %/10_final.def %/9_route.def,$(CHECK_DEF
 # Hold repair and the clock tree arrive together in the clock tree stage
 CHECK_TREE_BUILT ?= $(if $(filter %/6_place.def %/7_stitch.def %/7_spares.def,$(CHECK_DEF)),0,1)
 CHECK_SPARES_ADDED ?= $(if $(filter %/6_place.def %/7_stitch.def,$(CHECK_DEF)),0,1)
+# Spares that a metal-only change took, listed by its stage; none by default
+CHECK_SPARES_USED ?=
 
 check_run = VCP_RESULTS=$(BUILD) VCP_CHECK_DIR=$(CHECK_BUILD) VCP_CHECK_TREE_BUILT=$(CHECK_TREE_BUILT) \
-	VCP_CHECK_SPARES_ADDED=$(CHECK_SPARES_ADDED) VCP_CHECK_SPEF=$(CHECK_SPEF)
+	VCP_CHECK_SPARES_ADDED=$(CHECK_SPARES_ADDED) VCP_CHECK_SPARES_USED=$(CHECK_SPARES_USED) VCP_CHECK_SPEF=$(CHECK_SPEF)
 check_tcl = timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit scripts/$(1).tcl > $(CHECK_BUILD)/$(2).log 2>&1; \
 	status=$$?; grep -h '^check-\|^MISS\|^tck_g' $(CHECK_BUILD)/$(2).log; \
 	grep -q '^check-[a-z0-9-]*: \(PASS\|N/A\)' $(CHECK_BUILD)/$(2).log || { tail -5 $(CHECK_BUILD)/$(2).log; status=1; }; exit $$status
@@ -130,3 +132,13 @@ check-bad-inputs:
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("$(TOP)"); \
 		[top.shapes(layout.layer(number, 22)).clear() for number in (1, 5)]; layout.write(sys.argv[2])' $(FINAL_GDS) $(BAD_BUILD)/no_fill.gds
 	$(call expect_fail,check-fill-density FINAL_GDS=$(BAD_BUILD)/no_fill.gds CHECK_BUILD=$(BAD_BUILD),check-fill-density)
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && !moved { \
+		for (field = 1; field < NF; field++) if ($$field == "PLACED") { $$(field + 2) += 480; moved = 1; break } } { print }' \
+		$(BASE_DEF) > $(BAD_BUILD)/moved_cell.def
+	$(call expect_fail,check-base BASE_DEF=$(BAD_BUILD)/moved_cell.def BASE_REFERENCE_DEF=$(BASE_DEF) CHECK_BUILD=$(BAD_BUILD),check-base)
+	grep -q '^check-base: FAIL .* differ from ' $(BAD_BUILD)/base.log
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("$(TOP)"); \
+		centre = top.bbox().center(); top.shapes(layout.layer(1, 0)).insert(db.Box(centre, centre + db.Vector(1000, 200))); \
+		layout.write(sys.argv[2])' $(FINAL_GDS) $(BAD_BUILD)/added_activ.gds
+	$(call expect_fail,check-masks MASKS_GDS=$(BAD_BUILD)/added_activ.gds MASKS_REPORT=$(BAD_BUILD)/mask_layers.txt CHECK_BUILD=$(BAD_BUILD),check-masks)
+	grep -q '^Layers outside Metal1 to Metal5 and Via1 to Via4 that differ: .*Activ.drawing (1/0)' $(BAD_BUILD)/mask_layers.txt

@@ -1,0 +1,37 @@
+include = ["signoff/vcp_chip_eco1.limits.toml", "signoff/vcp_chip_common.toml"]
+design = "eco/design.json"
+
+# Revision 2: the patched copy of the RTL and bench, its synthesis, and the
+# metal-only change on the rebuilt release 1.1 database in base
+[vars]
+results = "build/vcp_chip_eco1"
+base = "build/vcp_chip"
+
+[files]
+synth = "$results/synth.v"
+def = "$results/final.def"
+gds = "$results/vcp_chip_eco1.gds"
+
+# Metal-only: the base layers, the pad connections and the clock trees stay
+# as release 1.1 has them, and so does the core grid above the signal layers.
+[frozen]
+start = "$base/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "revision 2 is cut on the metal and via masks up to Metal5 alone, so every cell, filler, pin, clock tree and the TopMetal core grid stays as in release 1.1"
+
+# No cell is added, removed, moved or resized: the change uses spare cells
+[[goal]]
+figure = "cells_added"
+max = 0
+[[goal]]
+figure = "cells_removed"
+max = 0
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[goal]]
+figure = "cells_resized"
+max = 0
+[[goal]]
+figure = "nets_rerouted"

@@ -5,8 +5,10 @@ BUILD := build/$(TOP)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# design.json holds the source list in dependency order, and the bench
-design_value = $(shell python3 -c 'import json,sys; v=json.load(open("design.json")); [v := v[k] for k in sys.argv[1:]]; print(" ".join(v) if isinstance(v, list) else v)' $(1))
+# design.json holds the source list in dependency order, and the bench.
+# DESIGN_JSON=eco/design.json selects the patched copy of revision 2.
+DESIGN_JSON ?= design.json
+design_value = $(shell python3 -c 'import json,sys; v=json.load(open(sys.argv[1])); [v := v[k] for k in sys.argv[2:]]; print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1))
 RTL_FILES := $(call design_value,files)
 BENCH_TOP := $(call design_value,bench top)
 BENCH_FILES := $(call design_value,bench files)
@@ -20,7 +22,7 @@ FINAL_DEF ?= $(BUILD)/final.def
 FINAL_GDS ?= $(BUILD)/$(TOP).gds
 
 .DEFAULT_GOAL := test
-.PHONY: model bench synth equivalence early early-synth check test ci signoff signoff-ci FORCE
+.PHONY: model bench synth equivalence early early-synth check test ci signoff signoff-ci eco-signoff-ci FORCE
 
 # Rewrites the stamp $@ only when the hash of its inputs changes, so every
 # stage behind it is redone on content and never on dates.
@@ -30,8 +32,10 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/scan.mk
 -include scripts/checks.mk
+-include scripts/masks.mk
 -include scripts/reports.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 # reference model
 model:
@@ -53,7 +57,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 bench: $(BENCH_BUILD)/passed
 
 $(BENCH_BUILD)/inputs: FORCE
-	@$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) design.json)
+	@$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) $(DESIGN_JSON))
 
 $(BENCH_BUILD)/passed: $(BENCH_BUILD)/inputs
 	rm -f $@
@@ -61,7 +65,7 @@ $(BENCH_BUILD)/passed: $(BENCH_BUILD)/inputs
 		-Wno-TIMESCALEMOD -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 		--top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 		> $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
-	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH_BUILD)/runs
+	python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(DESIGN_JSON) > $(BENCH_BUILD)/runs
 	set -e; failed=0; count=0; \
 	while read -r plusargs; do \
 		count=$$((count + 1)); \
@@ -95,8 +99,9 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence.inputs
 	touch $@
 
 # early sign-off of the constraints and taps, on the placed DEF with its
-# chains stitched, so that the scan ports have their paths
-EARLY_DEF := $(BUILD)/7_stitch.def
+# chains stitched and its spare cells added, so that the scan ports have
+# their paths and the spares are seen
+EARLY_DEF := $(BUILD)/7_spares.def
 early: $(BUILD)/early/passed
 
 $(BUILD)/early.inputs: $(EARLY_DEF) FORCE
@@ -123,23 +128,34 @@ $(BUILD)/signoff_ci/passed: $(BUILD)/signoff_ci.inputs
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 	touch $@
 
+# the same checks for revision 2, on its patched copy
+ECO_CI_CHECKS := lock,design,bench,mutants,coverage
+eco-signoff-ci: $(ECO_BUILD)/signoff_ci/passed
+
+$(ECO_BUILD)/signoff_ci/passed: $(BUILD)/signoff_ci.inputs $(ECO_SRC)/applied
+	rm -f $@
+	signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(ECO_BUILD)/signoff_ci
+	touch $@
+
 # the project's own checks, which the flow include lists
 check: $(CHECK_TARGETS)
 	@test -n "$(CHECK_TARGETS)" || { echo "check: no project check is defined"; exit 1; }
 
 # what CI runs on every landing
-test: model signoff-ci synth place equivalence early floorplan-check scan-check
+test: model signoff-ci eco-signoff-ci synth place equivalence early floorplan-check scan-check
 
 ci: test
 
-# everything outside CI, down to the GDS
+# everything outside CI, down to the GDS of release 1.1 and of revision 2
 # The project checks run in a second make once the final database exists,
 # because each check picks its netlist and DEF when make reads the rules. A
-# failed check still lets the sign-off run go ahead, and fails the target.
-signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+# failed check still lets the sign-off runs go ahead, and fails the target.
+signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds
 	status=0; \
 	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory -k eco-check eco-masks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO) || status=1; \
 	exit $$status
 
 FORCE:

@@ -22,7 +22,7 @@ if {![dict exists $corner_libs $corner]} {
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
-read_db [file join $results_dir 10_final.odb]
+read_db [setting_from_env VCP_FINAL_DB [file join $results_dir 10_final.odb]]
 
 # Functional constraints without the board driver, whose cell is taken from
 # the slow library and would be counted into every input arc.

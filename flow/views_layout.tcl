@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set views_dir [setting_from_env VCP_VIEWS [file join $repo_dir build views]]
 file mkdir $views_dir
 
-read_db [file join $results_dir 10_final.odb]
+read_db [setting_from_env VCP_FINAL_DB [file join $results_dir 10_final.odb]]
 set block [ord::get_db_block]
 
 # Netlist with VDD and VSS on every cell, for LVS against the package

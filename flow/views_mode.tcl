@@ -7,7 +7,7 @@ file mkdir $views_dir
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db [file join $results_dir 10_final.odb]
+read_db [setting_from_env VCP_FINAL_DB [file join $results_dir 10_final.odb]]
 
 # Without the board driver, which names a cell of the slow library. The
 # clocks are propagated, because the views describe the routed clock trees.

@@ -150,12 +150,18 @@ ci: test
 # The project checks run in a second make once the final database exists,
 # because each check picks its netlist and DEF when make reads the rules. A
 # failed check still lets the sign-off runs go ahead, and fails the target.
+# The two sign-off runs go side by side with the checks, each with its own
+# log.
 signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds
 	status=0; \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 & base_run=$$!; \
+	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO) > build/signoff/$(ECO).log 2>&1 & eco_run=$$!; \
 	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory -k eco-check eco-masks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
-	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO) || status=1; \
+	wait $$base_run || status=1; \
+	wait $$eco_run || status=1; \
+	cat build/signoff/$(TOP).log build/signoff/$(ECO).log; \
 	exit $$status
 
 FORCE:

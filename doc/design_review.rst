@@ -142,3 +142,46 @@ and the testbench's runs must pass unchanged.
      - M
      - The lanes pass the read word along a chain from lane 0 to the last lane, and the host interface reads the last lane's word. The selection is the same, with one 64-bit bus along the die. The latencies of host accesses do not change.
      - every bench run unchanged (``review``, ``reset_single``, ``sharing``, ``mbist`` and ``workload`` read rows of every lane); equivalence of release 1.0's placed netlist with the new RTL; ``check-groute`` (run record ``groute_overflow``)
+
+Review of revision 2
+--------------------
+
+Revision 2 is a metal-only change on release 1.1's routed database (the
+ID's version and the rejected COMMIT, *Interface of mahonia-VCP*, section
+*Revision 2*). The change was reviewed against the project as it stood at
+release 1.1, looking for faults between its parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 4 35 21
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - E1
+     - The frozen start of the ECO's sign-off and the mask comparison both used the base that the release run rebuilds. A rebuild that drifted (one cell moved) would pass every check while revision 2 no longer matched the base layers that were taped out. Release 1.1's own commit was never rebuilt from an empty build folder.
+     - S
+     - A fingerprint of release 1.1's signed-off layout (every cell with master, place and orientation by row, and each GDS layer by a content hash) is committed, taken from its signed-off build. The rebuilt base must match it before the ECO stage runs, and the mask comparison runs against it as well as against the rebuilt base.
+     - ``check-base``, which fails on a DEF with one cell moved (``make check-bad-inputs``); ``check-masks``; run records ``eco1`` and ``release_1_2``
+   * - E2
+     - ``make views`` reads the base build folder, so it would hand off release 1.1's GDS. Pointed at the ECO folder, make would rebuild the missing stages from release 1.1's RTL over the ECO's files.
+     - S
+     - ``make eco-views`` reads the ECO's GDS, netlist, database and the unchanged chain description by explicit path into a folder of its own and rebuilds nothing. Its GDS carries the SHA-256 sum of the one that sign-off judged.
+     - release record ``release_1_2``: views from the ECO folder with equal checksums
+   * - E3
+     - Antenna repair as the flow does it inserts diode cells, which are new cells on Activ and so a front-end change that breaks the cell goals and ``base_layers``. The nets to the spare clusters run 150 to 260 um from the host interface.
+     - M
+     - The ECO stage cures antennas by metal jumpers only and checks antennas before the GDS fill. A net that would need a diode stops the stage with its name.
+     - run record ``eco1``: antenna check after routing, 0 violations
+   * - E4
+     - The bench already has the twelve runs that sign-off allows, so a new run for the COMMIT checks would make thirteen and fail ``design`` and ``bench``.
+     - M
+     - The new checks go into the ``review`` run, which already covers the write in the pending window and FLAG_CLEAR. The run stays within the bench's time budget.
+     - the patched bench passes on revision 2's RTL and fails on release 1.1's (run record ``eco1``)
+   * - E5
+     - CI would mutate and cover the frozen release 1.1 RTL, while the RTL that tapes out got mutants and coverage only outside CI.
+     - M
+     - CI runs lock, design, bench, mutants and coverage of ``vcp_chip_eco1`` on the patched copy, beside those of ``vcp_chip``.
+     - CI (``make test``, target ``eco-signoff-ci``)

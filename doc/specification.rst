@@ -473,6 +473,27 @@ project check ``check-spares`` confirms on the final layout that every spare
 is still placed in its cluster with its master, its outputs open and its
 inputs on its own cluster's tie cells.
 
+Revision 2 (ECO 1) took 19 gates from four clusters near the host
+interface. The ECO stage picks the nearest free spare of each function for
+each gate, and an ``a21oi`` with its A2 input left on the high tie serves as
+a NOR2. The list of used spares is written with the ECO layout, and
+``check-spares`` counts them apart and checks that each drives its net.
+
+======= ==================================================== ===================================================
+Cluster Used by revision 2                                   Left
+======= ==================================================== ===================================================
+S9      2 NAND2, 2 NOR2, 2 INV, MUX2, A21OI (all its gates)  BUF, flop
+S8      2 NOR2, INV, MUX2, A21OI                             2 NAND2, INV, BUF, flop
+S6      2 NAND2, INV, MUX2, A21OI                            2 NOR2, INV, BUF, flop
+S21     NAND2                                                NAND2, 2 NOR2, 2 INV, MUX2, A21OI, BUF, flop
+======= ==================================================== ===================================================
+
+The other 24 clusters are untouched, so 261 of the 280 spare gates and flops
+remain. Near the host interface S6 and S8 keep about half their gates, and
+the nearest cluster with every gate left is S21, about 270 um from the
+median of the host interface's cells, so a later change there will reach
+further.
+
 Budgets
 -------
 

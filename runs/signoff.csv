@@ -18,3 +18,22 @@ vcp_chip,setup_slack_ns,0.782708
 vcp_chip,synth_cells,22062
 vcp_chip,timed_endpoints,43142
 vcp_chip,wire_length_um,2.5762e+06
+vcp_chip_eco1,bench_fault_latency_cycles,14
+vcp_chip_eco1,bench_issue_permille,1000
+vcp_chip_eco1,bench_mbist_cycles,5142
+vcp_chip_eco1,bench_peak_from_ns,9.76505e+06
+vcp_chip_eco1,bench_peak_to_ns,9.76685e+06
+vcp_chip_eco1,cell_area_um2,474843
+vcp_chip_eco1,core_area_um2,2.5607e+06
+vcp_chip_eco1,die_area_um2,6.06625e+06
+vcp_chip_eco1,excepted_endpoints,18034
+vcp_chip_eco1,exceptions,26
+vcp_chip_eco1,hold_slack_ns,0.07546
+vcp_chip_eco1,max_delays_ns,148.9
+vcp_chip_eco1,multicycles,10
+vcp_chip_eco1,period_ns,7.45
+vcp_chip_eco1,power_mw,101.05
+vcp_chip_eco1,setup_slack_ns,0.532116
+vcp_chip_eco1,synth_cells,21972
+vcp_chip_eco1,timed_endpoints,43142
+vcp_chip_eco1,wire_length_um,2.58337e+06

@@ -402,24 +402,16 @@ close $report
 # Antennas are cured by metal bridges only, since a diode would be a new
 # cell on the base layers.
 # ---------------------------------------------------------------------------
-detailed_route \
-  -output_drc $stage_prefix.drc.rpt \
-  -bottom_routing_layer $signal_layer_min \
-  -top_routing_layer $signal_layer_max \
-  -bridge_antennas \
-  -verbose 1
+set route_options [list -output_drc $stage_prefix.drc.rpt -bottom_routing_layer $signal_layer_min \
+  -top_routing_layer $signal_layer_max -bridge_antennas -verbose 1]
+detailed_route {*}$route_options
 write_db [file join $results_dir eco_route.odb]
 
 set antenna_violations [check_antennas -report_file $stage_prefix.antennas.rpt]
 if {$antenna_violations > 0} {
   puts "eco: $antenna_violations antenna violations after routing, repaired by jumpers"
   repair_antennas -jumper_only
-  detailed_route \
-    -output_drc $stage_prefix.drc.rpt \
-    -bottom_routing_layer $signal_layer_min \
-    -top_routing_layer $signal_layer_max \
-    -bridge_antennas \
-    -verbose 1
+  detailed_route {*}$route_options
   set antenna_violations [check_antennas -report_file $stage_prefix.antennas.rpt]
   if {$antenna_violations > 0} {
     error "eco: $antenna_violations antenna violations that jumpers can't cure, in $stage_prefix.antennas.rpt; a diode would add a cell"

@@ -28,3 +28,4 @@ handoff,2026-12-23,313ddd7,hand-off views (layout of 1ac468e),,,,,,,,"every view
 groute_seeds_1_1,2026-12-23,2384a73,global route and its repairs (flow's placement and seeds 2 to 5),0.643,0,0.100,0,,,28544,"overflow over seeds 0 0 0 16 0 with the read chain, band split 140:130, narrow rail stacks and spares; mean 5.2 before (narrower repair on release 1.0's RTL); runs/groute_overflow.rst"
 release_1_1,2026-12-23,9202fde,make signoff and signoff --release (clean build of d1e670d; both runs repeated on 9202fde),0.783,0,0.075,0,0,474843,28545,"all project checks pass, check-groute among them; first runs failed only record (release 1.0's figures), which was then recorded; views written; every check failed on its bad input"
 release_1_1_first,2026-12-23,9809158,make signoff (clean checkout; stopped during DRC),,,,0,,,,"crossings failed: the entry from SPI flops to scan_out matched no crossing, since no chain of this layout ends on an SPI flop; entry removed at d1e670d"
+eco1,2026-12-23,1c812a3,ECO stage on the rebuilt release 1.1 base and sign-off of vcp_chip_eco1 (with --record),0.532,0,0.075,0,0,474843,28545,"SIGNOFF PASS (30 checks); 19 spare gates in clusters 6, 8, 9, 21; 45 nets rerouted; no cell added, removed, moved or resized; masks Metal1 to Metal5 and Via1 to Via4; every project check passes on the ECO layout; runs/eco1.rst"

@@ -85,6 +85,8 @@ spares: $(BUILD)/7_spares.odb
 $(BUILD)/7_spares.odb: $(BUILD)/7_stitch.odb $(FLOW_SETTINGS) flow/spares.tcl
 	$(call flow_stage,spares,7_spares)
 
+$(BUILD)/7_spares.def $(BUILD)/7_spares.v: $(BUILD)/7_spares.odb
+
 # Clock trees, routing and the finished layout. The trees start from the
 # stitched scan chains with the spare cells; CTS_INPUT=$(BUILD)/7_stitch.odb
 # builds them without spares, and $(BUILD)/6_place.odb without chains too.

@@ -10,12 +10,137 @@ registers are specified in *Interface of mahonia-VCP*, and the design behind
 them in *Specification of mahonia-VCP*. These notes add what the board,
 package and test engineers need around that.
 
-Everything below belongs to release 1.0, the layout built from a clean
-checkout of commit f35d942 with the RTL frozen at b47694a (run
-``release_1_0``). That release is not signed off, because one project check
-(global-route overflow) stays open, as the last table says. Each measured
-figure names the run that made it, and every run has its record in
-``runs/``.
+Everything below belongs to release 1.2, the chip that tapes out. Release 1.2
+is release 1.1 (commit 9202fde, signed off in run ``release_1_1``) with one
+metal-only change, revision 2, cut on release 1.1's routed database. Its
+figures come from the release run ``release_1_2``. In that run the sign-off
+configuration of revision 2 (``vcp_chip_eco1``) gave ``SIGNOFF PASS`` with 30
+checks passed and none failed, and every project check passed on the changed
+layout. The floorplan and scan stitching checks belong to the base and were
+not run again. Figures that belong to the unchanged base, such as the pad
+ring, the pin placement, the scan chains and the power grid, are the same as
+release 1.1's, and the text says so where it quotes them. Each measured figure
+names the run that made it, and every run has its record in ``runs/``.
+
+Revision 2
+----------
+
+Revision 2 changes nothing at the pins. The pads and their placement, the
+clocks, the resets, the port budgets, the test modes, the SPI frames and the
+memories are those of release 1.1. Two things change at the registers:
+
+================================= ============ ==============================================
+Behaviour                         Release 1.1  Revision 2
+================================= ============ ==============================================
+ID                                0x56430103   0x56430203 (version field 0x02)
+COMMIT with bit 0 set, decoded    accepted     rejected, with WRITE_REJECTED set in STATUS,
+while COMMIT_PENDING is set                    REJECTED set and VALID cleared in the
+                                               response, and no swap requested
+================================= ============ ==============================================
+
+The swap that is already pending still takes place at the next run. Host
+software can tell the two revisions apart by the ID. *Interface of
+mahonia-VCP*, section *Revision 2*, gives the rules in full, with the outcome
+when the COMMIT meets the swap.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Before the change is applied, the flow rebuilds release 1.1's layout and
+compares it with the fingerprint kept for release 1.1 (cells by row,
+instances off the rows, GDS layers by content hash). In run ``release_1_2``
+the rebuilt base matched it in all 95,296 cells, 556 rows and 58 layers. The
+change then wires 19 of the 364 spare cells into the host interface, near
+the six registers whose next state differs (``commit_request``,
+``rejected``, ``write_rejected``, ``read_valid``, ``read_data[8]`` and
+``read_data[9]``), and routes the 45 nets that it touches again on the signal
+layers. No cell is added, removed, moved or resized, and sign-off's frozen
+check found no change to the base layers, ports, pins, pin order, outline,
+clock trees, TopVia1, TopMetal1, TopVia2 or TopMetal2 (run ``release_1_2``).
+
+======= ===== ============================================================
+Cluster Gates Used for
+======= ===== ============================================================
+6       5     COMMIT rejection, next state of ``read_valid``, ``rejected``
+              and ``commit_request``
+8       5     ID select, address decode, ``read_data[9]``, ``rejected``
+9       8     address decode, ``read_data[8]``, ``commit_request``
+21      1     next state of ``write_rejected``
+======= ===== ============================================================
+
+The 19 gates are four ``sg13g2_nor2_2``, three ``sg13g2_a21oi_1`` wired as
+two-input NOR gates, five ``sg13g2_nand2_2``, four ``sg13g2_inv_2`` and three
+``sg13g2_mux2_1``, 209 um2 in all. The other 345 spares stay free, with their
+inputs tied and their outputs open (``check-spares``, run ``release_1_2``).
+
+The mask comparison of run ``release_1_2`` sets every layer of revision 2's
+GDS against the rebuilt base by XOR and content hash, and against release
+1.1's fingerprint by hash. These layers differ:
+
+========= ============ ============= ===============
+Layer     GDS layer    XOR polygons  XOR area (um2)
+========= ============ ============= ===============
+Metal1    8/0          0             0
+Via1      19/0         47            1.650
+Metal2    10/0         158           121.579
+Metal2    10/22 (fill) 357           812.851
+Via2      29/0         171           6.173
+Metal3    30/0         142           469.708
+Metal3    30/22 (fill) 52            154.000
+Via3      49/0         125           4.513
+Metal4    50/0         93            833.107
+Metal4    50/22 (fill) 283           974.000
+Via4      66/0         61            2.202
+Metal5    67/0         30            380.821
+Metal5    67/22 (fill) 133           482.000
+========= ============ ============= ===============
+
+So nine masks differ in their data, Metal1 to Metal5 and Via1 to Via4. Note
+that Metal1's drawn pattern is the same as in release 1.1. It holds 19 more
+shapes, all on top of existing Metal1, so its XOR is empty and only its hash
+differs. Every front-end layer (Activ, GatPoly, Cont, the implants, NWell,
+ThickGateOx and the rest) is unchanged, and so are the fill of Activ, GatPoly
+and Metal1, the pin and text layers, Passiv, the seal ring, TopVia1,
+TopMetal1, TopVia2 and TopMetal2.
+
+Release 1.2 beside release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is the worst slack at the slow corner and hold the worst at the fast
+corner, both from sign-off with extracted parasitics and 5% OCV.
+
+==================================== ================ ================
+Figure                               ``release_1_1``  ``release_1_2``
+==================================== ================ ================
+setup, func and mbist                +0.783 ns        +0.532 ns
+setup, shift / capture               +3.687 / +7.015  +3.684 / +7.009
+hold, func and mbist                 +0.075 ns        +0.075 ns
+hold, shift / capture                +0.101 / +0.101  +0.101 / +0.101
+placed cells                         28,545           28,545
+spare cells used                     none of 364      19 of 364
+utilization, routed                  53.9%            53.9%
+routed wirelength                    2,576,197 um     2,583,373 um
+gcells over capacity, global route   0                0
+peak power (peak window)             101.05 mW        101.05 mW
+IR drop func at 1x, VSS / VDD        0.640 / 0.481%   0.640 / 0.4815%
+IR drop func at 1.25x, worst         0.800%           0.800%
+shift power, core                    11.51 mW         11.51 mW
+IR drop shift at 1.25x, VDD / VSS    0.20 / 0.16%     0.20 / 0.16%
+shift skew, worst group (slow)       0.167 ns         0.167 ns
+hold cells                           1.50%            1.50%
+fill, smallest margin                2.92 points      2.92 points
+DRC                                  0                0
+LVS                                  pass             pass
+mutants caught, all                  29 of 30         28 of 30
+mutants caught, control              19 of 20         19 of 20
+==================================== ================ ================
+
+Of the timing figures only the functional setup slack moved by more than
+6 ps. Its worst path in release 1.2 runs on the new logic, from the core reset
+synchronizer to ``read_data[9]``, through the multiplexer of cluster 8, which
+stands 185 um from that register. Release 1.1's worst path was a ``scan_in``
+port path. The 45 nets routed again add 7,176 um of wire. The mutant draw
+differs because revision 2's RTL differs (see the last table).
 
 Pads
 ----
@@ -29,7 +154,8 @@ bond pads, with its inner edge 36.4 um from the die edge.
 The tables give every edge's pads in placement order, north and south from
 west to east, west and east from south to north. *Centre* is the pad's centre
 along its edge in um from the die's lower left corner (x on the north and
-south edges, y on the west and east edges), taken from the final DEF.
+south edges, y on the west and east edges), taken from the final DEF of
+release 1.2. Revision 2 keeps every pad where release 1.1 placed it.
 *Timed with* is the board that the constraints assume in every mode. Each
 output drives 10 pF, and each input is driven by a model of the kit's
 ``sg13g2_buf_4`` cell. Signal pads are the kit's 3.3 V input cell and its 16 mA
@@ -243,10 +369,12 @@ The core is fed from the long edges only. Each VDD pad has a 20 um link on
 TopMetal2 onto the outer wire of the core ring. Each VSS pad has a link on
 TopMetal1 that passes under the outer wire and steps up onto the inner one.
 The ring, on TopMetal1 and TopMetal2, feeds straps on Metal5, TopMetal1 and
-TopMetal2 over the whole core and the Metal1 rails along the rows. The pad ring's buses run
-around the whole die through the fillers and corners. Every IR figure assumes
-that all six pads of each core net are bonded and held at the supply, so the
-package must bond every supply pad.
+TopMetal2 over the whole core and the Metal1 rails along the rows. The
+TopMetal1 straps meet the rails through stacks four cuts wide. The pad ring's
+buses run around the whole die through the fillers and corners. This grid is
+release 1.1's, because revision 2 routes signal nets only. Every IR figure
+assumes that all six pads of each core net are bonded and held at the
+supply, so the package must bond every supply pad.
 
 The specification's limit is a static drop of 2% per rail at 1.25 times the
 power of each workload, fed from the long-edge pads alone. Sign-off measures
@@ -263,28 +391,30 @@ at the workload's own power, where the same limit is 1.6%.
      - VSS drop
      - Run
    * - peak functional, a window of about 242 cycles inside a bench run with every lane issuing and random operands
-     - 105.3 mW, of which 94.1 mW in the core, typical corner
+     - 101.05 mW, of which 92.6 mW in the core, typical corner
      - at 1.25 times its power, 1.2 V, limit 2%
-     - 0.606% (5.81 mV at 1x)
-     - 0.698% (6.70 mV at 1x)
-     - ``release_1_0`` (record ``ir_func_peak``)
+     - 0.602% (5.78 mV at 1x)
+     - 0.800% (7.68 mV at 1x)
+     - ``release_1_2``
    * - shift, from 128 frames of simulated shift on the final netlist
-     - 11.89 mW in the core
+     - 11.51 mW in the core
      - at 1.25 times its power, slow corner, 1.08 V, limit 2%
+     - 0.20% (2.2 mV)
      - 0.16% (1.7 mV)
-     - 0.13% (1.4 mV)
-     - ``release_1_0`` (record ``ir_shift``)
+     - ``release_1_2``
 
-The peak run replaces the functional figure of ``signoff_final`` (7.75 mW and
-0.109%), whose power window lay mostly in the idle gaps between runs. At the
-peak the worst points of both rails lie in the gap between the upper variable
-SRAMs of lanes 0 and 1, 570 to 810 um from the nearest pad feeds.
+The peak window is the one that record ``ir_func_peak`` chose, from 9,765,047
+to 9,766,850 ns of the bench's workload run. Sign-off measures the drop at 1x,
+and since a static drop scales with the current, the table gives it times
+1.25. At the peak both worst points lie about 19 um west of lane 2's SRAM
+column. The one of VDD is at (2911, 976) um beside lane 2's program SRAM, and
+the one of VSS at (2952, 722) um beside its upper variable SRAM.
 
 No analysis includes the pads' own current, and the 3.3 V buses are not
-analysed at all. The pads drew 11.19 mW in the functional peak and 12.44 mW
-in the shift window. For the tester's supply, the core draws 118.9 pJ per
-``tck`` edge on average in shift, of which each group's chain flops take 50 to
-55 pJ on their own edge (run ``release_1_0``).
+analysed at all. The pads drew 8.45 mW in the functional peak and 12.30 mW
+in the shift window. For the tester's supply, the core draws 115.1 pJ per
+``tck`` edge on average in shift, of which each group's chain flops take 50.0
+to 55.4 pJ on their own edge (run ``release_1_2``).
 
 Clocks
 ------
@@ -424,10 +554,12 @@ next shift 1         1                       shift
 A pattern thus takes 473 frames (18.92 us), and the response of one pattern is
 shifted out while the next is shifted in.
 
-The chains of the released layout hold groups of 940, 940, 939 and 939 of
-the 3,758 scan flops (scan check in run ``release_1_0``). The scan shift
-simulation of that run shifted, captured and checked every chain of the
-final netlist with these lengths.
+The chains are release 1.1's. They hold groups of 940, 940, 939 and 939 of
+the 3,758 scan flops (scan check in run ``release_1_1``). Revision 2 adds no
+flop and renames none, so release 1.1's chain description also serves its
+netlist. The scan shift simulation of run ``release_1_2`` shifted, captured
+and checked every chain of revision 2's final netlist with these lengths,
+using that description.
 
 ===== ===== =========== ============ ====== ===========
 Chain Group scan_in     scan_out     Flops  Shift edge
@@ -449,12 +581,12 @@ and the flop that drives ``scan_out`` last. The first bit out after a capture
 is therefore the last flop's, and it is on ``scan_out`` before the group's
 first shift edge. Every shift edge then brings out the flop listed before it,
 and a bit taken from ``scan_in`` reaches ``scan_out`` after as many shift edges
-as the chain has flops. For example, the last flop of chain 0 in the released
-layout is ``u_core.gen_lane[0].u_lane.variable_word[21]$_DFF_PN0_``, so its
+as the chain has flops. For example, the last flop of chain 0 in release 1.2
+is ``u_core.gen_lane[0].u_lane.host_read_data[2]$_DFFE_PN0P_``, so its
 captured value is the first bit out of ``scan_out[0]``, and the bit taken on
 the first of 470 shift edges appears after the 470th. Flop names follow the
-netlist, so the description must come from the same build as the netlist and
-the GDS.
+netlist, so the description must belong to the layout of the netlist and the
+GDS. For revision 2 that is the release 1.1 build that it was cut on.
 
 Self-test
 ~~~~~~~~~
@@ -467,7 +599,7 @@ two-port memory, at the core clock.
    memory requests are rejected.
 3. Wait for ``mbist_done``. It rises 5,142 ``clk`` cycles (38.3 us) after the
    edge that first samples ``mbist_en`` high (testbench figure
-   ``mbist_cycles``, run ``release_1_0``), and always within 8,000 cycles,
+   ``mbist_cycles``, run ``release_1_2``), and always within 8,000 cycles,
    so a tester can simply wait that long. ``mbist_fail`` rises at the first
    error and stays high.
 4. Read ``mbist_done`` and ``mbist_fail`` at the pins, or as MBIST_DONE and
@@ -478,16 +610,29 @@ two-port memory, at the core clock.
 
 On the final netlist the self-test simulation saw ``mbist_done`` after 5,143
 cycles counted from its own start, with each of the 16 memory ports writing
-and reading all 256 rows five times (run ``release_1_0``).
+and reading all 256 rows five times (run ``release_1_2``).
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views into ``build/views/``, from the final
-database, netlist and GDS of the build folder, which are what sign-off judges.
-The run ``handoff`` wrote every view of the layout built at commit 1ac468e
-and read each one back, and the release run wrote them again for release
-1.0 (``runs/release_1_0.rst``).
+Release 1.2 hands over the views of revision 2. ``make eco-views`` builds
+them into ``build/views_vcp_chip_eco1/`` from revision 2's own files, each
+named by its path: the GDS that sign-off judged, the final netlist and the
+routed database of the change, and release 1.1's scan chain description,
+which revision 2 keeps. The target rebuilds nothing. When one of those files
+is missing it stops and names ``make eco eco-gds``, because an ordinary make
+rule would rebuild the file from release 1.1's RTL. The GDS is copied
+unchanged, and the SHA-256 file beside it holds the sums of the source and of
+the copy, which the target requires to be equal. The LEF, the supply-pin
+netlist, the timing models, the parasitics and the constraints come from
+sessions on revision 2's routed database.
+
+``make views`` still builds release 1.1's views into ``build/views/``, from
+the final database, netlist and GDS of the base build (``build/vcp_chip/``).
+They describe release 1.1, whose ID reads 0x56430103, not the chip that
+tapes out. Both targets write the same set of files under the same names, and
+the scripts behind them were checked in run ``handoff``, which wrote every
+view of an earlier layout and read each one back.
 
 .. list-table::
    :header-rows: 1
@@ -497,11 +642,12 @@ and read each one back, and the release run wrote them again for release
      - File
      - Contents
    * - layout
-     - ``vcp_chip.gds`` and its SHA-256 sum
+     - ``vcp_chip.gds`` and its SHA-256 sums
      - the sign-off GDS, copied unchanged, with bond pads, seal ring and fill
    * - netlist
      - ``vcp_chip.v``
-     - the final netlist, with pads and SRAMs as instances
+     - the final netlist, with pads and SRAMs as instances, and in revision 2
+       the 19 spare gates of the change connected
    * - netlist with supply pins
      - ``vcp_chip.pg.v``
      - the same with the supply pins of every cell connected, for LVS with the package
@@ -521,7 +667,12 @@ and read each one back, and the release run wrote them again for release
      - one per mode (func, mbist, shift, capture), with propagated clocks and without the board driver
    * - scan description
      - ``scan_chains.txt``
-     - every chain's flops in shift order, from the same build as the netlist
+     - every chain's flops in shift order, from the build of the netlist's
+       layout (release 1.1's for revision 2)
+   * - scan description note
+     - ``scan_chains.note``
+     - revision 2 only, the SHA-256 of release 1.1's description and where it
+       comes from
 
 The corners are those of sign-off:
 
@@ -546,15 +697,16 @@ Open and unmeasured
    * - Item
      - Reason
    * - peak functional IR drop
-     - The SRAM power is an estimate from the kit's typical Liberty, and
-       sign-off counts the write-back low, so its SRAM power is 4.4 mW under
-       the Liberty access energy. No run was made with that power corrected.
-       The window covers one run with the bench's operands, and a program
-       with more write-back draws more (run ``release_1_0``).
+     - The SRAM power is an estimate from the kit's typical Liberty. Sign-off
+       counts the write-back low (record ``ir_func_peak``), so its SRAM power
+       of 47.6 mW lies about 4.4 mW under the Liberty access energy. No run
+       was made with that power corrected. The window covers one run with the
+       bench's operands, and a program with more write-back draws more (run
+       ``release_1_2``).
    * - shift IR drop
      - The window is one seed of pure shift without capture frames, simulated
        without cell delays, and only its static drop at the slow corner was
-       analysed (run ``release_1_0``).
+       analysed (run ``release_1_2``).
    * - pad current and the 3.3 V buses
      - No IR analysis includes them, because sign-off analyses only nets that
        feed logic cells or macros.
@@ -563,21 +715,18 @@ Open and unmeasured
        delay tables. Sign-off times the pads there and does not judge their
        slew.
    * - Activ density
-     - 37.97% against a window of 35 to 55%. It cannot reach the window's
+     - 37.96% against a window of 35 to 55%. It cannot reach the window's
        middle, since fill goes only where no cell stands and GatPoly, filled
        in the same places, would fall under its own minimum of 15% (run
-       ``release_1_0``, record ``fill_density``).
-   * - global routing
-     - Seven gcells stay over the reduced capacity on the global routes that
-       detailed routing starts from, along lane 1's upper band, which the
-       host interface's buses fill to about 95% of its horizontal tracks.
-       Detailed routing ends clean (run ``release_1_0``, record
-       ``groute_overflow``). This is the open item that keeps the release
-       from being signed off.
+       ``release_1_2``, record ``fill_density``). Revision 2 leaves both
+       layers as release 1.1 has them.
    * - equivalence
-     - The netlist is proved equal to the RTL with ``scan_en`` low and without
-       ``scan_out``, and 51 of 14,187 compare points rest on 20,000 random
-       cycles instead of a proof. The scan shift simulation covers the chains.
+     - Revision 2's final netlist is proved equal to the netlist synthesized
+       from its RTL, in every register, output and macro input. That netlist
+       is proved equal to the RTL with ``scan_en`` low and without
+       ``scan_out``, and 51 of 14,187 compare points rest on 64 random runs
+       of 20,000 cycles instead of a proof. The scan shift simulation covers
+       the chains (run ``release_1_2``).
    * - hand-off views
      - The flow's extraction rules hold one RC model, so the three SPEF files
        carry the same extraction. The timing models leave out the exceptions
@@ -593,9 +742,13 @@ Open and unmeasured
      - The activity comes from a simulation without cell delays, so glitch
        power is left out, and only the typical corner is measured.
    * - surviving mutants
-     - Two mutants survive in run ``release_1_0``: the self-test's fail flag
-       stuck low, which needs a memory that returns a wrong word, and bit 14
-       of the output divider inverted, which changes no output (the
-       testbench notes give both).
+     - Three mutants survive in run ``release_1_2``. Two are those of release
+       1.1, which the testbench notes give: the self-test's fail flag stuck
+       low, which needs a memory that returns a wrong word, and bit 14 of the
+       output divider inverted, which changes no output. The third comes from
+       the new draw on revision 2's RTL. It takes out the reset of lane 0's
+       ``first_4``, which takes 0 from ``first_3`` on the first ``clk`` edge
+       of every reset, so no pin-level test can tell it apart (record
+       ``eco1``).
    * - silicon
      - Nothing here has been measured on silicon.

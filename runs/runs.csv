@@ -29,3 +29,5 @@ groute_seeds_1_1,2026-12-23,2384a73,global route and its repairs (flow's placeme
 release_1_1,2026-12-23,9202fde,make signoff and signoff --release (clean build of d1e670d; both runs repeated on 9202fde),0.783,0,0.075,0,0,474843,28545,"all project checks pass, check-groute among them; first runs failed only record (release 1.0's figures), which was then recorded; views written; every check failed on its bad input"
 release_1_1_first,2026-12-23,9809158,make signoff (clean checkout; stopped during DRC),,,,0,,,,"crossings failed: the entry from SPI flops to scan_out matched no crossing, since no chain of this layout ends on an SPI flop; entry removed at d1e670d"
 eco1,2026-12-23,1c812a3,ECO stage on the rebuilt release 1.1 base and sign-off of vcp_chip_eco1 (with --record),0.532,0,0.075,0,0,474843,28545,"SIGNOFF PASS (30 checks); 19 spare gates in clusters 6, 8, 9, 21; 45 nets rerouted; no cell added, removed, moved or resized; masks Metal1 to Metal5 and Via1 to Via4; every project check passes on the ECO layout; runs/eco1.rst"
+release_1_2,2026-12-23,0572059,make signoff and signoff --release of vcp_chip and vcp_chip_eco1 (clean clone of 0572059),0.532,0,0.075,0,0,474843,28545,"SIGNOFF PASS for both configurations in the whole run and the release bars; check-base and check-masks pass; every project check passes on both layouts; views of both written, ECO GDS checksum equal to the judged one; every check failed on its bad input; runs/release_1_2.rst"
+release_1_2_first,2026-12-23,a5a0a97,make signoff (clean clone; stopped after 7 min),,,,,,,,"no make rule for the spare stage's DEF, which CI's early sign-off now reads; rule added at 0572059"

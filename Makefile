@@ -36,6 +36,7 @@ include tools/tools.mk
 -include scripts/reports.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/compact.mk
 
 # reference model
 model:

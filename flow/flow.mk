@@ -87,6 +87,27 @@ $(BUILD)/7_spares.odb: $(BUILD)/7_stitch.odb $(FLOW_SETTINGS) flow/spares.tcl
 
 $(BUILD)/7_spares.def $(BUILD)/7_spares.v: $(BUILD)/7_spares.odb
 
+# Global route of the stitched placement with its spares, before the clock
+# trees, to judge a floorplan; on the flow's placement and on other seeds,
+# each in a folder of its own that starts from this build's stage 5
+GROUTE_SEEDS ?= 2 3 4 5
+.PHONY: groute-trial groute-seeds
+groute-trial: $(BUILD)/reports/7_groute_overflow.rpt place-timing
+	@cat $(BUILD)/reports/7_groute_summary.rpt $(BUILD)/reports/7_groute_overflow.rpt $(BUILD)/reports/6_place_func_timing.rpt
+
+$(BUILD)/reports/7_groute_overflow.rpt: $(BUILD)/7_spares.odb $(FLOW_SETTINGS) flow/groute_trial.tcl flow/gcell_overflow.tcl
+	$(call flow_stage,groute_trial,7_groute)
+
+groute-seeds: groute-trial $(foreach seed,$(GROUTE_SEEDS),groute-seed-$(seed))
+	@for folder in $(BUILD) $(foreach seed,$(GROUTE_SEEDS),$(BUILD)/seed_$(seed)); do \
+		echo "$$folder: $$(cat $$folder/reports/7_groute_summary.rpt), placed $$(sed -n 2p $$folder/reports/6_place_func_timing.rpt)"; \
+	done
+
+groute-seed-%: $(BUILD)/5_scan.odb
+	mkdir -p $(BUILD)/seed_$*
+	cp -p $(BUILD)/1_floorplan.odb $(BUILD)/2_pads.odb $(BUILD)/3_macros.odb $(BUILD)/4_pdn.odb $(BUILD)/5_scan.odb $(BUILD)/seed_$*/
+	VCP_PLACE_SEED=$* $(MAKE) --no-print-directory BUILD=$(BUILD)/seed_$* groute-trial
+
 # Clock trees, routing and the finished layout. The trees start from the
 # stitched scan chains with the spare cells; CTS_INPUT=$(BUILD)/7_stitch.odb
 # builds them without spares, and $(BUILD)/6_place.odb without chains too.

@@ -66,7 +66,7 @@ proc height_of {inst} {
   return [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
 }
 proc snap_x {x} {
-  return [expr {round($x / $::site_width) * $::site_width}]
+  return [expr {round($x / $::macro_grid_x) * $::macro_grid_x}]
 }
 proc snap_y {y} {
   return [expr {$::core_lly + round(($y - $::core_lly) / $::row_height) * $::row_height}]
@@ -87,35 +87,78 @@ set datapath_band [expr {$band_total * $datapath_band_share}]
 set low_y [snap_y [expr {$core_lly + $halo_other_edge}]]
 set high_y [snap_y [expr {$low_y + $var_height + 2 * $halo_pin_edge + $datapath_band}]]
 set program_y [expr {$core_ury - $halo_other_edge - $program_height}]
-set program_y [expr {$core_lly + floor(($program_y - $core_lly) / $row_height) * $row_height}]
+set program_y [expr {$core_lly + (floor(($program_y - $core_lly) / $row_height) - $rows_above_top_tier) * $row_height}]
 puts [format "datapath band %.1f um, upper band %.1f um" $datapath_band [expr {$band_total - $datapath_band}]]
 
-# Variable SRAMs centred in their lane's column
+# Variable SRAMs centred in their lane's column, or with the given gap to
+# the core's ends and the room left shared by the gaps between lanes
 set placements {}
+set var_width [width_of [dict get $var_high 0]]
+set between_gap [expr {($core_width - 2 * $var_tier_end_gap - $lanes * $var_width) / ($lanes - 1)}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set centre [expr {$core_llx + ($lane + 0.5) * $column_width}]
-  set inst [dict get $var_low $lane]
-  lappend placements $inst [snap_x [expr {$centre - [width_of $inst] / 2.0}]] $low_y $macro_orient_var_low
-  set inst [dict get $var_high $lane]
-  lappend placements $inst [snap_x [expr {$centre - [width_of $inst] / 2.0}]] $high_y $macro_orient_var_high
+  set x [expr {$core_llx + ($lane + 0.5) * $column_width - $var_width / 2.0}]
+  if {$var_tier_end_gap > 0} {
+    set x [expr {$core_llx + $var_tier_end_gap + $lane * ($var_width + $between_gap)}]
+  }
+  lappend placements [dict get $var_low $lane] [snap_x $x] $low_y $macro_orient_var_low
+  lappend placements [dict get $var_high $lane] [snap_x $x] $high_y $macro_orient_var_high
 }
 
-# Program SRAMs along the top. The reference SRAM joins lane 1's, and that
-# pair is centred on the core, so the gaps on either side stay equal.
+# Program SRAMs along the top, with the reference SRAM to the right of the
+# middle lane's
 set middle_lane [expr {$lanes / 2}]
+set ref_inst [lindex $reference 0]
+set top_tier {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set inst [dict get $program $lane]
+  lappend top_tier [dict get $program $lane] $macro_orient_program
   if {$lane == $middle_lane} {
-    set ref_inst [lindex $reference 0]
-    set pair_width [expr {[width_of $inst] + 2 * $halo_other_edge + [width_of $ref_inst]}]
-    set x [snap_x [expr {$core_llx + ($core_width - $pair_width) / 2.0}]]
-    lappend placements $inst $x $program_y $macro_orient_program
-    set ref_x [snap_x [expr {$x + [width_of $inst] + 2 * $halo_other_edge}]]
-    set ref_y [expr {$program_y + $program_height - [height_of $ref_inst]}]
-    lappend placements $ref_inst $ref_x $ref_y $macro_orient_reference
-  } else {
-    set centre [expr {$core_llx + ($lane + 0.5) * $column_width}]
-    lappend placements $inst [snap_x [expr {$centre - [width_of $inst] / 2.0}]] $program_y $macro_orient_program
+    lappend top_tier $ref_inst $macro_orient_reference
+  }
+}
+
+switch $top_tier_layout {
+  centred {
+    # Lanes 0 and 2 centred in their columns, and the pair of lane 1's and
+    # the reference SRAM centred on the core, so the gaps on either side
+    # stay equal
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set inst [dict get $program $lane]
+      if {$lane == $middle_lane} {
+        set pair_width [expr {[width_of $inst] + 2 * $halo_other_edge + [width_of $ref_inst]}]
+        set x [snap_x [expr {$core_llx + ($core_width - $pair_width) / 2.0}]]
+        lappend placements $inst $x $program_y $macro_orient_program
+        set ref_x [snap_x [expr {$x + [width_of $inst] + 2 * $halo_other_edge}]]
+        set ref_y [expr {$program_y + $program_height - [height_of $ref_inst]}]
+        lappend placements $ref_inst $ref_x $ref_y $macro_orient_reference
+      } else {
+        set centre [expr {$core_llx + ($lane + 0.5) * $column_width}]
+        lappend placements $inst [snap_x [expr {$centre - [width_of $inst] / 2.0}]] $program_y $macro_orient_program
+      }
+    }
+  }
+  packed {
+    # The tier from one core edge to the other, the first and last SRAM at
+    # their halos from the edges and the room left shared by the gaps between
+    set tier_width 0.0
+    foreach {inst orient} $top_tier {
+      set tier_width [expr {$tier_width + [width_of $inst]}]
+    }
+    set gaps [expr {[llength $top_tier] / 2 - 1}]
+    set gap [expr {($core_width - 2 * $halo_other_edge - $tier_width) / $gaps}]
+    if {$gap < 2 * $halo_other_edge} {
+      error [format "the top tier needs %.1f um, the core is %.1f um wide" \
+        [expr {$tier_width + 2 * $halo_other_edge * ($gaps + 1)}] $core_width]
+    }
+    set x [expr {$core_llx + $halo_other_edge}]
+    foreach {inst orient} $top_tier {
+      set y [expr {$program_y + $program_height - [height_of $inst]}]
+      lappend placements $inst [snap_x $x] $y $orient
+      set x [expr {$x + [width_of $inst] + $gap}]
+    }
+    puts [format "top tier packed with gaps of %.1f um" $gap]
+  }
+  default {
+    error "unknown top tier layout $top_tier_layout"
   }
 }
 
@@ -127,6 +170,20 @@ foreach {inst x y orient} $placements {
 
 # No rows under the SRAMs, so no rails run through them
 cut_rows -halo_width_x $halo_other_edge -halo_width_y $halo_other_edge
+
+# Rows left in a narrow gap between two SRAMs would hold few cells, and no
+# strap of the grid reaches their rails there, so they are removed.
+if {$narrow_row_limit > 0} {
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box getDX] < [to_dbu $narrow_row_limit]} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts "removed $removed rows shorter than $narrow_row_limit um"
+}
 
 # Halos as hard blockages: 20 um on the pin edge, 10 um elsewhere
 set halo_boxes {}

@@ -62,32 +62,8 @@ estimate_parasitics -global_routing
 report_slack ${stage_prefix}_slack.rpt "repaired"
 
 # Gcells over the reduced capacity on the routes that detailed routing starts from
-set gcell_grid [[ord::get_db_block] getGCellGrid]
-set gcell_columns [llength [$gcell_grid getGridX]]
-set gcell_rows [llength [$gcell_grid getGridY]]
-set report [open ${stage_prefix}_overflow.rpt w]
-set overflow_total 0
-set tech [ord::get_db_tech]
-set first_level [[$tech findLayer $signal_layer_min] getRoutingLevel]
-set last_level [[$tech findLayer $signal_layer_max] getRoutingLevel]
-foreach layer [$tech getLayers] {
-  set level [$layer getRoutingLevel]
-  if {$level < $first_level || $level > $last_level} {
-    continue
-  }
-  set overflow 0
-  for {set column 0} {$column < $gcell_columns} {incr column} {
-    for {set row 0} {$row < $gcell_rows} {incr row} {
-      if {[$gcell_grid getUsage $layer $column $row] > [$gcell_grid getCapacity $layer $column $row]} {
-        incr overflow
-      }
-    }
-  }
-  puts $report "[$layer getName] $overflow"
-  incr overflow_total $overflow
-}
-puts $report "total $overflow_total"
-close $report
+source [file join [file dirname [info script]] gcell_overflow.tcl]
+write_gcell_overflow ${stage_prefix}_overflow.rpt $signal_layer_min $signal_layer_max
 
 # Antennas on the global routes
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin

@@ -83,16 +83,10 @@ set core_area_um2 [expr {($std_cell_area_um2 + $sram_area_um2) / $target_utiliza
 set core_height_estimate [expr {(sqrt(16.0 * $ring_margin_um ** 2 + 12.0 * $core_area_um2) - 4.0 * $ring_margin_um) / 6.0}]
 
 # The die is rounded up to whole microns for the 1 um pad fillers. The core
-# starts on the first site and row past the margin and ends on the last
-# whole site and row that keeps the margin.
+# is derived from it at the end of this file, after an outline's own
+# settings.
 set die_height [expr {ceil($core_height_estimate + 2.0 * $ring_margin_um)}]
 set die_width [expr {$die_aspect * $die_height}]
-set core_llx [expr {ceil($ring_margin_um / $site_width) * $site_width}]
-set core_lly [expr {ceil($ring_margin_um / $row_height) * $row_height}]
-set core_sites [expr {int(floor(($die_width - $ring_margin_um - $core_llx) / $site_width))}]
-set core_rows [expr {int(floor(($die_height - $ring_margin_um - $core_lly) / $row_height))}]
-set core_urx [expr {$core_llx + $core_sites * $site_width}]
-set core_ury [expr {$core_lly + $core_rows * $row_height}]
 set core_site CoreSite
 
 # Routing tracks: the cells' own grid, not the LEF pitch
@@ -179,6 +173,23 @@ set halo_pin_edge 20.0
 set halo_other_edge 10.0
 set datapath_band_share [expr {140.0 / 270.0}]
 
+# Release 1.1's core is wide enough to centre lanes 0 and 2 in their columns
+# and lane 1's SRAM with the reference SRAM on the core (centred). A narrower
+# core packs the tier from edge to edge (packed).
+set top_tier_layout centred
+
+# Rows shorter than this are removed after the SRAMs cut them (0 keeps all),
+# and whole rows kept above the top tier
+set narrow_row_limit 0
+set rows_above_top_tier 0
+
+# SRAMs start on this grid in x
+set macro_grid_x $site_width
+
+# Gap from the core's ends to the outer variable SRAMs (0 centres each in its
+# lane's column)
+set var_tier_end_gap 0
+
 # Soft blockages reach this far into the bands from each gap between SRAMs
 # of a tier, so vertical routes have a clear mouth.
 set gap_mouth_depth 20.0
@@ -263,6 +274,12 @@ set scan_tie_master sg13g2_tielo
 set scan_tie_pin L_LO
 set scan_flops_per_tie 4
 
+# Chains end on an ordinary flop of the core clock, never on an SPI flop or a
+# synchronizer stage (1). Release 1.1's chains were stitched without the rule.
+set scan_end_rule 0
+# synchronizer wrappers (u_*_sync and u_reset_sync)
+set scan_sync_patterns {*_sync.*}
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
@@ -283,6 +300,13 @@ set corner_keepout_density 0.3
 set corner_keepout_reach 80.0
 set corner_keepout_depth 40.0
 set corner_keepout_side 60.0
+
+# Lane regions keep each lane's cells in its column during global placement.
+# Release 1.1's columns are wide enough without them.
+set lane_regions 0
+set lane_region_rounds 12
+set lane_region_max_pins 16
+set lane_region_strip 120.0
 
 # ---------------------------------------------------------------------------
 # Spare cells
@@ -418,3 +442,23 @@ set route_hold_margin 0.1
 
 # Plain fillers only: the kit's decap cells break rule M1.b
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# Outline's own settings
+#
+# Another outline of the same design (the compact die) names a file that
+# overrides the values above. Without one these settings are release 1.1's.
+# ---------------------------------------------------------------------------
+set outline_settings [setting_from_env VCP_OUTLINE_SETTINGS ""]
+if {$outline_settings ne ""} {
+  source [file join $repo_dir $outline_settings]
+}
+
+# Core on whole sites and rows: it starts on the first site and row past the
+# margin and ends on the last whole site and row that keeps the margin.
+set core_llx [expr {ceil($ring_margin_um / $site_width) * $site_width}]
+set core_lly [expr {ceil($ring_margin_um / $row_height) * $row_height}]
+set core_sites [expr {int(floor(($die_width - $ring_margin_um - $core_llx) / $site_width))}]
+set core_rows [expr {int(floor(($die_height - $ring_margin_um - $core_lly) / $row_height))}]
+set core_urx [expr {$core_llx + $core_sites * $site_width}]
+set core_ury [expr {$core_lly + $core_rows * $row_height}]

@@ -1,0 +1,18 @@
+# The compact die: revision 2 laid out again on a smaller outline, as the
+# level vcp_chip_compact
+
+COMPACT := vcp_chip_compact
+COMPACT_BUILD := build/$(COMPACT)
+COMPACT_CONFIG := signoff/$(COMPACT).toml
+COMPACT_SETTINGS := flow/compact.tcl
+
+# Its stages are the flow's own rules in a make of their own, with its build
+# folder, revision 2's netlist and sources, and its outline's settings.
+# compact-TARGET makes TARGET of the compact die, for example compact-place.
+compact_make = VCP_OUTLINE_SETTINGS=$(COMPACT_SETTINGS) $(MAKE) --no-print-directory \
+	BUILD=$(COMPACT_BUILD) FLOW_NETLIST=$(ECO_BUILD)/synth.v FLOW_SETTINGS="$(FLOW_SETTINGS) $(COMPACT_SETTINGS)" \
+	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(COMPACT_CONFIG) FINAL_GDS=$(COMPACT_BUILD)/$(COMPACT).gds \
+	CHECK_BUILD=build/checks_$(COMPACT) VIEWS_DIR=build/views_$(COMPACT)
+
+compact-%: eco-synth FORCE
+	$(compact_make) $*

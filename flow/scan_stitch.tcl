@@ -69,6 +69,7 @@ proc new_net {name} {
 set flop_group [dict create]
 
 proc trace_clock {net group} {
+  set found {}
   set pending [list $net]
   while {[llength $pending] > 0} {
     set net [lindex $pending end]
@@ -88,9 +89,11 @@ proc trace_clock {net group} {
         error "inverted clock at [$inst getName]"
       } elseif {$pin eq "CLK" && [is_scan_flop $inst]} {
         dict set ::flop_group [$inst getName] $group
+        lappend found [$inst getName]
       }
     }
   }
+  return $found
 }
 
 for {set group 0} {$group < $group_count} {incr group} {
@@ -99,8 +102,11 @@ for {set group 0} {$group < $group_count} {incr group} {
   }
 }
 # The SPI registers take group 3's test clock through their own multiplexer
+set spi_domain [dict create]
 foreach inst [insts_matching "u_core.u_clock_ctrl.u_spi_mux.*"] {
-  trace_clock [output_net $inst] 3
+  foreach name [trace_clock [output_net $inst] 3] {
+    dict set spi_domain $name 1
+  }
 }
 
 # Scan flops by group
@@ -194,6 +200,57 @@ for {set group 0} {$group < $group_count} {incr group} {
   } else {
     lappend chains [nearest_walk $eastern $first_pad]
     lappend chains [nearest_walk $western $second_pad]
+  }
+}
+
+# Chain ends
+# In function scan_out repeats the last flop of its chain and is timed on clk,
+# so a chain that ends on an SPI flop or a synchronizer stage gives the
+# crossing check a path from spi_sck or from a synchronizer to a pin. Such a
+# chain has its tail reversed from the ordinary flop where that adds the
+# least wire, which changes a single hop.
+proc may_end_chain {inst} {
+  set name [$inst getName]
+  if {[dict exists $::spi_domain $name]} {
+    return 0
+  }
+  foreach pattern $::scan_sync_patterns {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+if {$scan_end_rule} {
+  for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
+    set chain [lindex $chains $chain_index]
+    if {[may_end_chain [lindex $chain end]]} {
+      continue
+    }
+    set last [centre [lindex $chain end]]
+    set previous [pad_centre u_pad_scan_in_$chain_index]
+    set best -1
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      set here [centre [lindex $chain $index]]
+      set added [expr {[distance $previous $last] - [distance $previous $here]}]
+      if {[may_end_chain [lindex $chain $index]] && ($best < 0 || $added < $best_added)} {
+        set best $index
+        set best_added $added
+      }
+      set previous $here
+    }
+    if {$best < 0} {
+      error "chain $chain_index holds no flop that may end it"
+    }
+    puts [format "chain %d ends on %s instead of %s: %d flops reversed, %.1f um added" \
+      $chain_index [string map {\\ {}} [[lindex $chain $best] getName]] [string map {\\ {}} [[lindex $chain end] getName]] \
+      [expr {[llength $chain] - $best}] [expr {double($best_added) / $dbu}]]
+    lset chains $chain_index [concat [lrange $chain 0 [expr {$best - 1}]] [lreverse [lrange $chain $best end]]]
   }
 }
 

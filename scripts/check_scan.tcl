@@ -65,7 +65,9 @@ set roots {}
 for {set group 0} {$group < $group_count} {incr group} {
   lappend roots "u_core.u_clock_ctrl.u_group_mux_$group.*" $group
 }
-lappend roots "u_core.u_clock_ctrl.u_spi_mux.*" 3
+set spi_root "u_core.u_clock_ctrl.u_spi_mux.*"
+lappend roots $spi_root 3
+set spi_domain [dict create]
 
 foreach {pattern group} $roots {
   set pending {}
@@ -87,6 +89,9 @@ foreach {pattern group} $roots {
         lappend pending [pin_net $inst GCLK]
       } elseif {$pin eq "CLK"} {
         dict set flop_group [$inst getName] $group
+        if {$pattern eq $spi_root} {
+          dict set spi_domain [$inst getName] 1
+        }
       }
     }
   }
@@ -169,6 +174,44 @@ for {set group 0} {$group < $group_count} {incr group} {
   }
 }
 result $balanced "the two chains of each group differ by at most one flop (lengths $lengths)"
+
+# Chain ends: the flop behind each scan_out pad, through buffers, is never in
+# the SPI domain. Synchronizer stages count too where the outline's stitch
+# keeps them off the ends. Release 1.1's frozen layout ends chain 6 on the
+# second stage of the output reset synchronizer, a core clock flop.
+set bad_ends 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [pin_net [$block findInst u_pad_scan_out_$chain] c2p]
+  set driver NULL
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [master_of [$driver getInst]]]} {
+      break
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+  if {$driver eq "NULL"} {
+    puts "  scan_out\[$chain\] has no driver"
+    incr bad_ends
+    continue
+  }
+  set name [[$driver getInst] getName]
+  set reason ""
+  if {[dict exists $spi_domain $name]} {
+    set reason "in the SPI domain"
+  }
+  foreach pattern $scan_sync_patterns {
+    if {$scan_end_rule && [string match $pattern $name]} {
+      set reason "a synchronizer stage"
+    }
+  }
+  if {$reason ne ""} {
+    puts "  chain $chain ends on [plain_name $name], $reason"
+    incr bad_ends
+  }
+}
+result [expr {$bad_ends == 0 && [dict size $spi_domain] > 0}] \
+  "no chain ends on an SPI flop[expr {$scan_end_rule ? " or a synchronizer stage" : ""}] ($bad_ends do, [dict size $spi_domain] flops in the SPI domain)"
 
 # Quarter rule over the scan flops in the groups
 set counts [lrepeat $group_count 0]

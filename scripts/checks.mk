@@ -122,6 +122,24 @@ check-bad-inputs:
 	$(call expect_fail,check-utilization CHECK_DEF=$(BAD_BUILD)/no_rows.def CHECK_BUILD=$(BAD_BUILD),check-utilization)
 	sed 's/ ( spare_0_nand2_2_0 A )//' $(CHECK_DEF) > $(BAD_BUILD)/untied_spare.def
 	$(call expect_fail,check-spares CHECK_DEF=$(BAD_BUILD)/untied_spare.def CHECK_BUILD=$(BAD_BUILD),check-spares)
+# scan-check: the first SPI flop of the description and the last flop of its
+# chain change places, in copies of the stitched DEF and the description
+	awk -v description=$(BAD_BUILD)/spi_end_chains.txt ' \
+		FNR == 1 { file++ } \
+		file == 1 { lines[FNR] = $$0; count = FNR } \
+		file == 1 && $$1 == "chain" { chain = $$2 } \
+		file == 1 && $$1 !~ /^(#|chain)/ { \
+			if (spi != "" && chain == spi_chain) { last = $$1; if (next_flop == "") next_flop = $$1 } \
+			if (spi == "" && $$1 ~ /^u_core\.u_spi\./) { spi = $$1; spi_chain = chain } } \
+		file == 1 { next } \
+		FNR == 1 { pad = "u_pad_scan_out_" spi_chain " c2p"; \
+			swap[spi " SCD"] = last " SCD"; swap[last " SCD"] = spi " SCD"; swap[next_flop " SCD"] = pad; swap[pad] = next_flop " SCD"; \
+			for (line = 1; line <= count; line++) print (lines[line] == spi ? last : lines[line] == last ? spi : lines[line]) > description } \
+		{ for (field = 1; field + 2 <= NF; field++) if ($$field == "(") { \
+			key = $$(field + 1) " " $$(field + 2); gsub(/\\/, "", key); \
+			if (key in swap) { split(swap[key], pin, " "); gsub(/[][]/, "\\\\&", pin[1]); $$(field + 1) = pin[1]; $$(field + 2) = pin[2] } } \
+		print }' $(SCAN_CHAINS) $(STITCHED_DEF) > $(BAD_BUILD)/spi_end.def
+	$(call expect_fail,scan-check STITCHED_DEF=$(BAD_BUILD)/spi_end.def SCAN_CHAINS=$(BAD_BUILD)/spi_end_chains.txt,scan-check)
 	scripts/scan_shift_sim.sh break $(CHECK_NETLIST) $(SCAN_CHAINS) > $(BAD_BUILD)/broken_chain.v
 	$(call expect_fail,scan-sim CHECK_NETLIST=$(BAD_BUILD)/broken_chain.v CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim,scan-sim)
 	$(call expect_fail,check-shift-ir IR_SCALE=20 CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim SHIFT_VCD=$(BAD_BUILD)/scan_sim/shift.vcd,check-shift-ir)

@@ -111,9 +111,14 @@ DRC, LVS                             0, pass      0, pass
 mutants, all / control               29/30, 19/20 28/30, 19/20 the draw follows the RTL; new survivor explained in ``eco1``
 ==================================== ============ ============ ==========================================
 
-The slow-corner shift skew of groups 1 and 3 fell by 10 ps and 1 ps against
-the base, since the router moved some neighbouring clock wires while it
-routed the changed nets.
+The slow-corner shift skew of group 1 fell from 0.142 to 0.132 ns because
+ECO-routed signal nets now run beside two of its unchanged clock wires,
+adding 3.8 fF of coupling on ``clknet_3_3_0__00628_`` (to
+``u_core.u_host.address[6]``, ``eco1_id_select`` and
+``eco1_read_data_9_next``) and 2.1 fF on ``clknet_4_3_0__00628_`` (to
+``u_core.u_host.read_wait[2]``), which delays the group's earliest flop,
+``u_core.u_vital_out.divider[10]``, by 9.4 ps more than its latest. Group 3
+changed by 0.2 ps, which shows as 1 ps only through rounding.
 
 Unchecked
 ---------

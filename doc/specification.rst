@@ -494,6 +494,94 @@ the nearest cluster with every gate left is S21, about 270 um from the
 median of the host interface's cells, so a later change there will reach
 further.
 
+Compact die
+-----------
+
+The compact die (level ``vcp_chip_compact``) is revision 2 laid out again on
+a smaller die, for a lower die cost. Function, pins, pad order and pad edges
+are revision 2's, and its ID reads 0x56430203. Only the outline, the
+floorplan and what follows from them change. The flow is the same set of
+scripts with the compact die's own settings (``flow/compact.tcl``), so
+release 1.1's layout still rebuilds to its fingerprint.
+
+Outline. The die area may be at most 85% of release 1.1's, 5,156,000 um2,
+and neither side may be longer than release 1.1's 4266 x 1422 um. The height
+stays at 1422 um, because the three SRAM tiers with their halos (483 um) and
+the two logic bands (235.5 um) fill the same 190 rows, with the same 350 um
+ring margin. The area limit then allows a die 3625 um long. With the margin
+the core is 6092 sites by 190 rows, 2924 x 718 um (2.100 mm2), and the
+synthesized cells and SRAMs (430,330 + 906,630 um2) fill 63.7% of it. That
+is the compact die's starting utilization, which the floorplan check holds
+within 4 points. The die is 5,154,750 um2, 85.0% of release 1.1's.
+
+The south edge's 33 pads would need a die of at least 3,280 um, so the pads
+do not set the width. They keep release 1.1's order and edges and are spread
+evenly, which gives a pitch of 90 um on the south edge and 139 um on the
+north edge. The short edges are as long as before and keep their pitches.
+
+SRAMs. The top tier holds three program SRAMs and the reference SRAM,
+2,770 um. Release 1.1 centres lanes 0 and 2 in their columns and the pair of
+lane 1's SRAM and the reference SRAM on the core, which needs a core of at
+least 3,068 um. The compact die packs the tier from one core edge to the
+other in the order lane 0, lane 1, reference, lane 2, with about 44 um
+between neighbours. Those gaps take no cells: their rows would be about
+24 um long and no strap of the grid reaches their rails, so the rows are
+removed. The top tier sits one row lower than in release 1.1, and that one
+whole row above it keeps the rows spanning the core.
+
+In the middle and bottom tiers lanes 0 and 2 move out to about 70 um from the
+core's ends, so the two gaps between lanes, which carry every net between
+the upper band and the lanes' bands, are 341 and 334 um wide (272 um if each
+SRAM were centred in its column, 486 um in release 1.1). Every SRAM starts on the global router's
+7.2 um gcell grid. The bands keep release 1.1's split of 140 : 130, a
+datapath band of 122 um and an upper band of about 105 um.
+
+Placement. The lanes are denser than in release 1.1, since a lane's column
+is 975 um wide instead of 1,188 um, so the target density of global
+placement rises from 0.60 to 0.70. The partial blockages at the corners of
+the upper variable SRAMs keep their 30% cap but reach 40 um along the band,
+30 um into it and 40 um down the tier's side (80, 40 and 60 um in release
+1.1), because the gaps between the middle tier's SRAMs are narrower.
+
+The plan also kept each lane's datapath cells in its column by placement
+regions. The placer closes a region to every cell outside its group, so a
+region also pushes the shared units and the placer's own buffers out of that
+area. We tried three forms of it: each lane's datapath band alone, each
+lane's column up to the middle tier with a 120 um strip left free between
+columns, and the same with the band split of 150 : 120. Each ended global
+routing with more gcells over the reduced capacity than no regions did, and
+some placement seeds lost up to 2 ns of placed setup slack. The compact die
+therefore places without regions. Lane 0 then keeps every register below
+the middle tier in its column, and lanes 1 and 2 keep 93% of theirs, the rest
+lying in the gap beside their column.
+
+Spare cells. The spare clusters are placed as in release 1.1, but without a
+keep-out box: on the compact die's global route, spares placed anywhere left
+no gcell over the reduced capacity, so no area needs keeping clear. Release
+1.1 keeps its box at the east end of lane 1's upper band.
+
+Scan. The compact die's stitch keeps flops of the SPI domain and
+synchronizer stages off the chain ends. Where a chain would end on one, its
+tail is reversed from the ordinary flop where that adds the least wire, so
+no chain ends in the SPI domain whatever the placement. Release 1.1's chains
+are as they were.
+
+================================ ===================== =========================
+Item                             Release 1.1           Compact die
+================================ ===================== =========================
+die                              4266 x 1422 um        3625 x 1422 um
+core                             3565 x 718 um         2924 x 718 um
+starting utilization             52.2%                 63.7%
+pad pitch, south and north       109 and 168 um        90 and 139 um
+top tier                         lanes 0 and 2 centred packed, gaps about 44 um
+gaps between lanes, middle tier  486 um                341 and 334 um
+upper band                       about 109 um          about 105 um
+global placement density         0.60                  0.70
+corner caps (reach, depth, side) 80, 40, 60 um         40, 30, 40 um
+spare keep-out                   east end of lane 1    none
+chain ends                       as placed             never SPI or synchronizer
+================================ ===================== =========================
+
 Budgets
 -------
 

@@ -185,6 +185,21 @@ if {$narrow_row_limit > 0} {
   puts "removed $removed rows shorter than $narrow_row_limit um"
 }
 
+# Whole rows above the top tier, which the cut leaves in pieces, so the rows
+# still span the core and give its outline
+set site [[lindex [$block getRows] 0] getSite]
+for {set index [expr {$core_rows - $rows_above_top_tier}]} {$index < $core_rows} {incr index} {
+  set y [to_dbu [expr {$core_lly + $index * $row_height}]]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      odb::dbRow_destroy $row
+    }
+  }
+  odb::dbRow_create $block ROW_$index $site [to_dbu $core_llx] $y [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL \
+    $core_sites [to_dbu $site_width]
+  puts "row $index spans the core again"
+}
+
 # Halos as hard blockages: 20 um on the pin edge, 10 um elsewhere
 set halo_boxes {}
 foreach {inst x y orient} $placements {

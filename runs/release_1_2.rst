@@ -92,24 +92,24 @@ Figures
 The ECO's DEF and netlist are byte-identical to those of run ``eco1``, and
 the sign-off figures equal the recorded ones.
 
-==================================== ============ ============ ==========================================
-Figure                               Release 1.1  Release 1.2  Cause of a change
-==================================== ============ ============ ==========================================
-setup slack, worst                   +0.783 ns    +0.532 ns    the ECO's ID path through clusters S9 and S8 (``eco1``)
-hold slack, worst                    +0.075 ns    +0.075 ns
-power, peak window                   101.05 mW    101.05 mW
-IR drop, VSS / VDD at 1x             0.640 / 0.481% 0.640 / 0.4815%
-shift IR at 1.25x, VDD / VSS         0.20 / 0.16% 0.20 / 0.16%
-shift skew, worst group              0.167 ns     0.167 ns
-hold cells                           1.50%        1.50%
-utilization                          53.9%        53.9%
-cells placed                         28,545       28,545       none added, removed, moved or resized
-spares used                          0            19
-wire length                          2.576e6 um   2.583e6 um   45 nets rerouted
-global-route overflow                0            0
-DRC, LVS                             0, pass      0, pass
-mutants, all / control               29/30, 19/20 28/30, 19/20 the draw follows the RTL; new survivor explained in ``eco1``
-==================================== ============ ============ ==========================================
+============================ ============== =============== ============================================================
+Figure                       Release 1.1    Release 1.2     Cause of a change
+============================ ============== =============== ============================================================
+setup slack, worst           +0.783 ns      +0.532 ns       the ECO's ID path through clusters S9 and S8 (``eco1``)
+hold slack, worst            +0.075 ns      +0.075 ns
+power, peak window           101.05 mW      101.05 mW
+IR drop, VSS / VDD at 1x     0.640 / 0.481% 0.640 / 0.4815%
+shift IR at 1.25x, VDD / VSS 0.20 / 0.16%   0.20 / 0.16%
+shift skew, worst group      0.167 ns       0.167 ns
+hold cells                   1.50%          1.50%
+utilization                  53.9%          53.9%
+cells placed                 28,545         28,545          none added, removed, moved or resized
+spares used                  0              19
+wire length                  2.576e6 um     2.583e6 um      45 nets rerouted
+global-route overflow        0              0
+DRC, LVS                     0, pass        0, pass
+mutants, all / control       29/30, 19/20   28/30, 19/20    the draw follows the RTL; new survivor explained in ``eco1``
+============================ ============== =============== ============================================================
 
 The slow-corner shift skew of group 1 fell from 0.142 to 0.132 ns because
 ECO-routed signal nets now run beside two of its unchanged clock wires,

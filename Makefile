@@ -25,8 +25,9 @@ FINAL_GDS ?= $(BUILD)/$(TOP).gds
 .PHONY: model bench synth equivalence early early-synth check test ci signoff signoff-ci eco-signoff-ci FORCE
 
 # Rewrites the stamp $@ only when the hash of its inputs changes, so every
-# stage behind it is redone on content and never on dates.
-content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# stage behind it is redone on content and never on dates. Each make writes
+# its own temporary file, so makes side by side cannot meet on it.
+content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -143,26 +144,30 @@ check: $(CHECK_TARGETS)
 	@test -n "$(CHECK_TARGETS)" || { echo "check: no project check is defined"; exit 1; }
 
 # what CI runs on every landing
-test: model signoff-ci eco-signoff-ci synth place equivalence early floorplan-check scan-check
+test: model signoff-ci eco-signoff-ci synth place equivalence early floorplan-check scan-check compact-ci
 
 ci: test
 
-# everything outside CI, down to the GDS of release 1.1 and of revision 2
+# everything outside CI, down to the GDS of release 1.1, of revision 2 and of
+# the compact die
 # The project checks run in a second make once the final database exists,
 # because each check picks its netlist and DEF when make reads the rules. A
 # failed check still lets the sign-off runs go ahead, and fails the target.
-# The two sign-off runs go side by side with the checks, each with its own
+# The three sign-off runs go side by side with the checks, each with its own
 # log.
-signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds
+signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds compact-gds
 	status=0; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 & base_run=$$!; \
 	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO) > build/signoff/$(ECO).log 2>&1 & eco_run=$$!; \
+	signoff run $(COMPACT_CONFIG) --out build/signoff/$(COMPACT) > build/signoff/$(COMPACT).log 2>&1 & compact_run=$$!; \
 	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory -k eco-check eco-masks || status=1; \
+	$(MAKE) --no-print-directory -k compact-check || status=1; \
 	wait $$base_run || status=1; \
 	wait $$eco_run || status=1; \
-	cat build/signoff/$(TOP).log build/signoff/$(ECO).log; \
+	wait $$compact_run || status=1; \
+	cat build/signoff/$(TOP).log build/signoff/$(ECO).log build/signoff/$(COMPACT).log; \
 	exit $$status
 
 FORCE:

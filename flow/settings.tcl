@@ -301,13 +301,6 @@ set corner_keepout_reach 80.0
 set corner_keepout_depth 40.0
 set corner_keepout_side 60.0
 
-# Lane regions keep each lane's cells in its column during global placement.
-# Release 1.1's columns are wide enough without them.
-set lane_regions 0
-set lane_region_rounds 12
-set lane_region_max_pins 16
-set lane_region_strip 120.0
-
 # ---------------------------------------------------------------------------
 # Spare cells
 #

@@ -10,8 +10,9 @@ compact-groute-trial``, and ``make compact-groute-seeds`` for placement seeds
 2 to 5, seed 1 being the flow's) from revision 2's netlist. Placed timing is
 the func mode at the slow corner with ideal clocks, scan flops, clock gates,
 5% OCV and the 225 ps uncertainty. The settings that stayed are those of
-commit 18326f8 with the full row above the top tier (next commit), and the
-layout built from them is the one in the picture.
+commit 29504be, and the layout built from them is the one in the picture.
+The lane regions were tried with the placement script of commit 18326f8
+(setting ``lane_regions``) and taken out of the flow afterwards.
 
 .. figure:: compact_floorplan.png
    :width: 100%

@@ -31,4 +31,4 @@ release_1_1_first,2026-12-23,9809158,make signoff (clean checkout; stopped durin
 eco1,2026-12-23,1c812a3,ECO stage on the rebuilt release 1.1 base and sign-off of vcp_chip_eco1 (with --record),0.532,0,0.075,0,0,474843,28545,"SIGNOFF PASS (30 checks); 19 spare gates in clusters 6, 8, 9, 21; 45 nets rerouted; no cell added, removed, moved or resized; masks Metal1 to Metal5 and Via1 to Via4; every project check passes on the ECO layout; runs/eco1.rst"
 release_1_2,2026-12-23,0572059,make signoff and signoff --release of vcp_chip and vcp_chip_eco1 (clean clone of 0572059),0.532,0,0.075,0,0,474843,28545,"SIGNOFF PASS for both configurations in the whole run and the release bars; check-base and check-masks pass; every project check passes on both layouts; views of both written, ECO GDS checksum equal to the judged one; every check failed on its bad input; runs/release_1_2.rst"
 release_1_2_first,2026-12-23,a5a0a97,make signoff (clean clone; stopped after 7 min),,,,,,,,"no make rule for the spare stage's DEF, which CI's early sign-off now reads; rule added at 0572059"
-compact_floorplan,2026-12-23,18326f8,global route before the clock trees on five seeds; route stage on the flow's seed,0.899,0,0.157,0,0,478330,28252,"packed top tier, lanes 0 and 2 at 70 um from the core ends, split 140:130, density 0.70, no lane regions; gcells over before the tree 1 0 0 3 0 (seeds 1 to 5), placed WNS +0.51 to +0.86 ns; route stage 0 over; lane regions in three forms and other corner fixes worse; runs/compact_floorplan.rst"
+compact_floorplan,2026-12-23,29504be,global route before the clock trees on five seeds; route stage on the flow's seed,0.899,0,0.157,0,0,478330,28252,"packed top tier, lanes 0 and 2 at 70 um from the core ends, split 140:130, density 0.70, no lane regions; gcells over before the tree 1 0 0 3 0 (seeds 1 to 5), placed WNS +0.51 to +0.86 ns; route stage 0 over; lane regions in three forms and other corner fixes worse; runs/compact_floorplan.rst"

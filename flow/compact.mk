@@ -9,10 +9,16 @@ COMPACT_SETTINGS := flow/compact.tcl
 # Its stages are the flow's own rules in a make of their own, with its build
 # folder, revision 2's netlist and sources, and its outline's settings.
 # compact-TARGET makes TARGET of the compact die, for example compact-place.
+#
+# The smaller die leaves less free area for Activ and GatPoly fill, and with
+# release 1.1's tiles GatPoly ended 1.3 points above its 15% minimum. Taller
+# tiles first, and a larger GatPoly share, bring both layers about 2.1 points
+# above theirs.
+COMPACT_FRONT_END_TILES := 20420:3200:5000,10420:3200:5000,5420:3200:5000,2420:1600:2000
 compact_make = VCP_OUTLINE_SETTINGS=$(COMPACT_SETTINGS) $(MAKE) --no-print-directory \
 	BUILD=$(COMPACT_BUILD) FLOW_NETLIST=$(ECO_BUILD)/synth.v FLOW_SETTINGS="$(FLOW_SETTINGS) $(COMPACT_SETTINGS)" \
 	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(COMPACT_CONFIG) FINAL_GDS=$(COMPACT_BUILD)/$(COMPACT).gds \
-	CHECK_BUILD=build/checks_$(COMPACT) VIEWS_DIR=build/views_$(COMPACT)
+	CHECK_BUILD=build/checks_$(COMPACT) VIEWS_DIR=build/views_$(COMPACT) GDS_FRONT_END_TILES=$(COMPACT_FRONT_END_TILES)
 
 compact-%: eco-synth FORCE
 	$(compact_make) $*

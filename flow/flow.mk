@@ -150,7 +150,7 @@ KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 
 die_size_um = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$$(1) / unit; exit}' $(FINAL_DEF))
 
 $(BUILD)/merged.gds: $(FINAL_DEF) $(BUILD)/10_final.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(BUILD)/logs/gds_merge.log 2>&1 \
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ $(GDS_FRONT_END_TILES) > $(BUILD)/logs/gds_merge.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/gds_merge.log; exit 1; }
 
 $(BUILD)/sealed.gds: $(BUILD)/merged.gds

@@ -6,6 +6,9 @@ import sys
 import klayout.db as db
 
 def_file, gds_file = sys.argv[1:3]
+# Front-end fill tiles, largest first, as height:Activ width:GatPoly width in
+# nm; an outline with less free area for fill gives GatPoly a larger share
+front_end_tiles = sys.argv[3] if len(sys.argv) > 3 else "10420:3800:5000,5420:3800:5000,2420:1600:2000"
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
@@ -206,11 +209,11 @@ def activ_gatpoly_tile(activ_width, gatpoly_width, height):
     return (gatpoly.right + 400, height), [(activ_fill, activ), (gatpoly_fill, gatpoly)]
 
 
-front_end = lay_tiles(free, [
-    activ_gatpoly_tile(3800, 5000, 10420),
-    activ_gatpoly_tile(3800, 5000, 5420),
-    activ_gatpoly_tile(1600, 2000, 2420),
-])
+tiles = []
+for tile in front_end_tiles.split(","):
+    height, activ_width, gatpoly_width = (int(value) for value in tile.split(":"))
+    tiles.append(activ_gatpoly_tile(activ_width, gatpoly_width, height))
+front_end = lay_tiles(free, tiles)
 print(f"Activ fill +{100 * front_end[activ_fill].area() / die_area:.2f}%, GatPoly fill"
       f" +{100 * front_end[gatpoly_fill].area() / die_area:.2f}% of the die, in {free.area() / 1e6:.0f} um2 of free area")
 

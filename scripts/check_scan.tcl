@@ -59,6 +59,19 @@ proc driver_of {net} {
   return NULL
 }
 
+# The first driver behind a net that is not a buffer
+proc driver_behind_buffers {net} {
+  set driver NULL
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [master_of [$driver getInst]]]} {
+      break
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+  return $driver
+}
+
 # Groups from the clock roots, through buffers and clock gates
 set flop_group [dict create]
 set roots {}
@@ -181,15 +194,7 @@ result $balanced "the two chains of each group differ by at most one flop (lengt
 # second stage of the output reset synchronizer, a core clock flop.
 set bad_ends 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [pin_net [$block findInst u_pad_scan_out_$chain] c2p]
-  set driver NULL
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [master_of [$driver getInst]]]} {
-      break
-    }
-    set net [pin_net [$driver getInst] A]
-  }
+  set driver [driver_behind_buffers [pin_net [$block findInst u_pad_scan_out_$chain] c2p]]
   if {$driver eq "NULL"} {
     puts "  scan_out\[$chain\] has no driver"
     incr bad_ends
@@ -266,15 +271,7 @@ foreach inst [$block getInsts] {
 set enable_roots [dict create]
 foreach flops $chains {
   foreach flop $flops {
-    set net [pin_net $flop SCE]
-    set driver NULL
-    while {$net ne "NULL"} {
-      set driver [driver_of $net]
-      if {$driver eq "NULL" || ![string match sg13g2_buf_* [master_of [$driver getInst]]]} {
-        break
-      }
-      set net [pin_net [$driver getInst] A]
-    }
+    set driver [driver_behind_buffers [pin_net $flop SCE]]
     dict set enable_roots [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}] 1
   }
 }

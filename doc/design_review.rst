@@ -216,7 +216,7 @@ budgets from release 1.1's own settings.
    * - C3
      - Lane cells would need about 77% density in their bands and gaps (59% in release 1.1) against the global placement's target of 0.60, so about 0.025 mm2 per lane spills into the upper band. That is how release 1.1's failing seed went 16 gcells over, and it lengthens the path from the variable read to the lane sum. The corner density caps would cover 41% of each gap between lanes (22% before).
      - M
-     - The compact settings raise the target density, keep each lane's datapath cells in its own band by placement regions, and shrink the corner caps. The floorplan is judged on five placement seeds at global route before any clock tree or detailed routing.
+     - The compact settings keep release 1.1's band split, which the upper band needed more than the datapath band, raise the target density to 0.70, move lanes 0 and 2 out so the gaps between lanes widen to about 338 um, and shrink the corner caps. The floorplan is judged on five placement seeds at global route before any clock tree or detailed routing. Placement regions that keep each lane's cells in its column were tried in three forms, and each made global routing and placed timing worse, because the placer closes a region to every other cell. The compact die places without them, which stays listed as open.
      - run record ``compact_floorplan``: overflow and placed timing on five seeds
    * - C4
      - Figures of the plan were off. The pad-limited south width is 3,280 um, not 3,338, even pad pitches are 89 um south and 138 um north, and the middle-tier gaps total about 730 um, not 670.

@@ -10,7 +10,9 @@ registers are specified in *Interface of mahonia-VCP*, and the design behind
 them in *Specification of mahonia-VCP*. These notes add what the board,
 package and test engineers need around that.
 
-Everything below belongs to release 1.2, the chip that tapes out. Release 1.2
+Release 1.3 adds a second layout of the same chip, the compact die, whose
+pads and figures are in section *Compact die*. Everything else below belongs
+to release 1.2 and holds for the compact die as well. Release 1.2
 is release 1.1 (commit 9202fde, signed off in run ``release_1_1``) with one
 metal-only change, revision 2, cut on release 1.1's routed database. Its
 figures come from the release run ``release_1_2``. In that run the sign-off
@@ -141,6 +143,127 @@ synchronizer to ``read_data[9]``, through the multiplexer of cluster 8, which
 stands 185 um from that register. Release 1.1's worst path was a ``scan_in``
 port path. The 45 nets routed again add 7,176 um of wire. The mutant draw
 differs because revision 2's RTL differs (see the last table).
+
+Compact die
+-----------
+
+Release 1.3 adds a second layout of revision 2, the compact die
+(``vcp_chip_compact``), on a die of 3625 x 1422 um, 85.0% of release 1.1's
+area. Its function, pins, pad order, pad edges, supplies, clocks, resets,
+port budgets, test modes and ID (0x56430203) are revision 2's, and every
+section of these notes holds for it unless this section says otherwise. The
+die fits wherever release 1.1's fits: it is as high and 641 um shorter. The
+specification (section *Compact die*) gives its floorplan.
+
+The pads keep release 1.1's order and edges, spread evenly along the shorter
+long edges. The west and east edges are as long as before, and their pads
+sit where release 1.1's do (tables under *Pads*). Centres along the edge, in
+um from the die's lower left corner, from the compact die's final DEF:
+
+North edge, 21 pads at a pitch of 139 um:
+
+=== ====== ============
+No. Centre Pin
+=== ====== ============
+1   419    IOVDD
+2   558    IOVSS
+3   697    VDD
+4   836    VSS
+5   975    vital_out[0]
+6   1114   vital_out[1]
+7   1253   vital_out[2]
+8   1392   vital_out[3]
+9   1531   IOVDD
+10  1670   VDD
+11  1809   VSS
+12  1948   IOVSS
+13  2087   vital_out[4]
+14  2226   vital_out[5]
+15  2365   vital_out[6]
+16  2504   vital_out[7]
+17  2643   fault_n
+18  2782   VDD
+19  2921   VSS
+20  3060   IOVDD
+21  3199   IOVSS
+=== ====== ============
+
+South edge, 33 pads at a pitch of 90 um:
+
+=== ====== ===========
+No. Centre Pin
+=== ====== ===========
+1   370    IOVDD
+2   460    IOVSS
+3   550    VDD
+4   640    VSS
+5   730    scan_in[0]
+6   820    scan_out[0]
+7   910    scan_in[1]
+8   1000   scan_out[1]
+9   1090   scan_en
+10  1180   test_mode
+11  1270   IOVDD
+12  1360   scan_in[2]
+13  1450   scan_out[2]
+14  1540   scan_in[3]
+15  1630   scan_out[3]
+16  1720   VDD
+17  1810   VSS
+18  1900   scan_in[6]
+19  1990   scan_out[6]
+20  2080   scan_in[7]
+21  2170   scan_out[7]
+22  2260   IOVSS
+23  2350   mbist_en
+24  2440   mbist_done
+25  2530   mbist_fail
+26  2620   scan_in[4]
+27  2710   scan_out[4]
+28  2800   scan_in[5]
+29  2890   scan_out[5]
+30  2980   VDD
+31  3070   VSS
+32  3160   IOVDD
+33  3250   IOVSS
+=== ====== ===========
+
+The compact die's figures beside revision 2's, both from whole sign-off runs
+with extracted parasitics and 5% OCV (``compact_signoff`` and
+``release_1_2``), and from the project checks:
+
+================================== =============== ===================
+Figure                             ``release_1_2`` ``compact_signoff``
+================================== =============== ===================
+die                                4266 x 1422 um  3625 x 1422 um
+setup, func and mbist              +0.532 ns       +1.011 ns
+setup, shift / capture             +3.684 / +7.009 +4.003 / +6.787
+hold, func and mbist               +0.075 ns       +0.072 ns
+hold, shift / capture              +0.101 / +0.101 +0.113 / +0.113
+placed cells                       28,545          28,252
+spare cells used                   19 of 364       none of 364
+utilization, routed                53.9%           65.9%
+routed wirelength                  2,583,373 um    2,377,586 um
+gcells over capacity, global route 0               0
+peak power (peak window)           101.05 mW       103.44 mW
+IR drop func at 1x, VSS / VDD      0.640 / 0.4815% 0.683 / 0.46%
+IR drop func at 1.25x, worst       0.800%          0.854%
+shift power, core                  11.51 mW        11.63 mW
+IR drop shift at 1.25x, VDD / VSS  0.20 / 0.16%    0.22 / 0.16%
+shift skew, worst group (slow)     0.167 ns        0.115 ns
+hold cells                         1.50%           1.71%
+fill, smallest margin              2.92 points     2.14 points
+DRC                                0               0
+LVS                                pass            pass
+mutants caught, all                28 of 30        28 of 30
+mutants caught, control            19 of 20        19 of 20
+================================== =============== ===================
+
+The shorter die shortens the buses along it, so the worst setup path gains
+0.48 ns and the wire is 8% shorter. Hold, power and the IR drop are a little
+worse: the cells are denser, so the grid carries more current per strap, and
+the worst VSS node lies in the gap beside lane 1's upper variable SRAM. The
+run record ``release_1_3`` gives the cause of each figure that got worse.
 
 Pads
 ----

@@ -18,6 +18,25 @@ vcp_chip,setup_slack_ns,0.782708
 vcp_chip,synth_cells,22062
 vcp_chip,timed_endpoints,43142
 vcp_chip,wire_length_um,2.5762e+06
+vcp_chip_compact,bench_fault_latency_cycles,14
+vcp_chip_compact,bench_issue_permille,1000
+vcp_chip_compact,bench_mbist_cycles,5142
+vcp_chip_compact,bench_peak_from_ns,9.76505e+06
+vcp_chip_compact,bench_peak_to_ns,9.76685e+06
+vcp_chip_compact,cell_area_um2,478330
+vcp_chip_compact,core_area_um2,2.10013e+06
+vcp_chip_compact,die_area_um2,5.15475e+06
+vcp_chip_compact,excepted_endpoints,17906
+vcp_chip_compact,exceptions,26
+vcp_chip_compact,hold_slack_ns,0.07158
+vcp_chip_compact,max_delays_ns,148.9
+vcp_chip_compact,multicycles,10
+vcp_chip_compact,period_ns,7.45
+vcp_chip_compact,power_mw,103.441
+vcp_chip_compact,setup_slack_ns,1.01133
+vcp_chip_compact,synth_cells,21972
+vcp_chip_compact,timed_endpoints,43142
+vcp_chip_compact,wire_length_um,2.37759e+06
 vcp_chip_eco1,bench_fault_latency_cycles,14
 vcp_chip_eco1,bench_issue_permille,1000
 vcp_chip_eco1,bench_mbist_cycles,5142

@@ -18,39 +18,39 @@ the tiers.
 
 ## Targets and results
 
-Release 1.2 is release 1.1 with its first metal-only change (ECO 1), the
-chip of revision 2 (*Interface of mahonia-VCP*, section *Revision 2*). Its
-figures come from the release run `release_1_2` (`runs/release_1_2.rst`),
-built from a clean checkout of commit 0572059 with `make signoff`, and those of release 1.1
-from `release_1_1` (commit 9202fde), unless another run is named.
+Release 1.3 adds the compact die (`vcp_chip_compact`), revision 2 laid out
+again on a die of 85% of release 1.1's area, beside release 1.2, which is
+release 1.1 with its first metal-only change (ECO 1), the chip of revision 2
+(*Interface of mahonia-VCP*, section *Revision 2*). The compact die's figures
+come from its sign-off run with `--record` on the layout of commit d57d282
+(`compact_signoff`), release 1.2's from the release run `release_1_2`
+(commit 0572059) and release 1.1's from `release_1_1` (commit 9202fde),
+unless another run is named.
 
-| Target | Specification | Release 1.2 (revision 2) | Release 1.1 | Run |
-|---|---|---|---|---|
-| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +0.532 ns (reset synchronizer to the host's `read_data[9]`, through the ECO's ID select) | +0.783 ns (a scan input port path in func) | `release_1_2`, `eco1` |
-| register to register | (part of the core clock) | see the core clock | +0.960 ns in func | `release_1_1`, worst-path report |
-| risk path | variable read, scaling multiply, lane sum, modulo-A reduction | unchanged by the ECO | +1.078 ns at its tightest stage (date correction) | `release_1_1`, worst-path report |
-| hold | 50 ps, slow and fast | +0.075 ns | +0.075 ns (an SRAM data input at fast) | `release_1_2` |
-| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | the same | `release_1_2` |
-| cells | about 22,000 planned (first estimate 32,000), at most 44,000 | 28,545 placed, 19 spares now in use; 21,972 in the resynthesis of revision 2's RTL | 22,062 synthesized, 28,545 placed; `LANES` = 3 | `release_1_2`, `synth_first` |
-| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 45 nets rerouted | | `release_1_2`, `eco1` |
-| changed masks | Metal1 to Metal5 and Via1 to Via4 only | Metal1 to Metal5, Via1 to Via4 and their fill | | `release_1_2`, `eco1` |
-| spare cells | about 1% of the cell area | 28 clusters, 364 cells, 19 used | 4,776 um2 (1.02%) | `release_1_2` |
-| die area | at most 6,066,252 um2 (4266 x 1422 um, fixed at RTL freeze) | 6,066,252 um2 | 6,066,252 um2 | `release_1_2` |
-| utilization | 52% at the start | 53.9% routed, spares included | 53.9% | `release_1_2` |
-| throughput | one operation per lane per cycle | 1000 per mille | 1000 per mille | bench `workload` |
-| fault latency | at most 15 cycles to the pins | 14 | 14 | bench `fault_latency` |
-| shift skew | under 0.6 ns per group | 0.167 ns worst group, slow corner | 0.167 ns | `release_1_2` |
-| hold buffers | under 8% of cell area | 1.50% | 1.50% | `release_1_2` |
-| static IR drop, func | 2% at 1.25 times peak power (1.6% at 1x) | 0.640% (VSS) at 101.0 mW, 0.80% at 1.25x | the same | `release_1_2` |
-| static IR drop, shift | 2% at 1.25 times shift power | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.51 mW | the same | `release_1_2` |
-| scan groups | at most a quarter of the scan flops each | 940, 940, 939, 939 of 3,758 (chains unchanged) | the same | `release_1_2` |
-| global route | no gcell over the reduced capacity before detailed routing | 0 on the ECO's incremental routes | 0 | `release_1_2`, `groute_overflow` |
-| fill density | inside the deck's bounds | every layer at least 2 points inside | at least 2.9 points (Activ 37.96%, GatPoly 17.92%) | `release_1_2` |
-| DRC | clean | 0 markers on the kit's deck | 0 | `release_1_2` |
-| LVS | clean | pass | pass | `release_1_2` |
-| equivalence | final netlist equal to the RTL | pass, with revision 2's resynthesis and its RTL | pass | `release_1_2` |
-| coverage | 90% of lines and branches | 100% lines, 99.6% branches | the same | `release_1_2` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | 29 of 30, 19 of 20 | `release_1_2` |
+| Target | Specification | Compact die | Release 1.2 (revision 2) | Release 1.1 | Run |
+|---|---|---|---|---|---|
+| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +1.011 ns | +0.532 ns (reset synchronizer to the host's `read_data[9]`, through the ECO's ID select) | +0.783 ns (a scan input port path in func) | `compact_signoff`, `release_1_2`, `eco1` |
+| hold | 50 ps, slow and fast | +0.072 ns | +0.075 ns | +0.075 ns (an SRAM data input at fast) | `compact_signoff`, `release_1_2` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | the same | the same | `compact_signoff`, `release_1_2` |
+| cells | about 22,000 planned (first estimate 32,000), at most 44,000 | 21,972 synthesized (revision 2's RTL), 28,252 placed | 28,545 placed, 19 spares now in use | 22,062 synthesized, 28,545 placed; `LANES` = 3 | `compact_signoff`, `release_1_2`, `synth_first` |
+| metal-only change | no cell added, removed, moved or resized | (a layout of its own) | 0, 0, 0, 0; 45 nets rerouted | | `release_1_2`, `eco1` |
+| spare cells | about 1% of the cell area | 28 clusters, 4,776 um2 (1.01%), none used | 28 clusters, 364 cells, 19 used | 4,776 um2 (1.02%) | `compact_signoff`, `release_1_2` |
+| die area | at most 6,066,252 um2 (release 1.1), at most 5,156,000 um2 and neither side longer than release 1.1's (compact die) | 5,154,750 um2 (3625 x 1422 um) | 6,066,252 um2 | 6,066,252 um2 | `compact_signoff`, `release_1_2` |
+| utilization | 52% at the start; the compact die's outline gives 63.7% | 65.9% routed, spares included | 53.9% | 53.9% | `compact_signoff`, `release_1_2` |
+| throughput | one operation per lane per cycle | 1000 per mille | 1000 per mille | 1000 per mille | bench `workload` |
+| fault latency | at most 15 cycles to the pins | 14 | 14 | 14 | bench `fault_latency` |
+| shift skew | under 0.6 ns per group | 0.115 ns worst group, slow corner | 0.167 ns | 0.167 ns | `compact_signoff`, `release_1_2` |
+| hold buffers | under 8% of cell area | 1.71% | 1.50% | 1.50% | `compact_signoff`, `release_1_2` |
+| static IR drop, func | 2% at 1.25 times peak power (1.6% at 1x) | 0.683% (VSS) at 103.4 mW, 0.85% at 1.25x | 0.640% (VSS) at 101.0 mW, 0.80% at 1.25x | the same | `compact_signoff`, `release_1_2` |
+| static IR drop, shift | 2% at 1.25 times shift power | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.63 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.51 mW | the same | `compact_signoff`, `release_1_2` |
+| scan groups | at most a quarter of the scan flops each | 940, 940, 939, 939 of 3,758; no chain ends in the SPI domain | 940, 940, 939, 939 of 3,758 (chains unchanged) | the same | `compact_signoff`, `release_1_2` |
+| global route | no gcell over the reduced capacity before detailed routing | 0 on the flow's seed after the clock trees; 1, 0, 0, 3, 0 over five seeds before them | 0 on the ECO's incremental routes | 0 | `compact_floorplan`, `release_1_2`, `groute_overflow` |
+| fill density | inside the deck's bounds | every layer at least 2.1 points inside | every layer at least 2 points inside | at least 2.9 points (Activ 37.96%, GatPoly 17.92%) | `compact_signoff`, `release_1_2` |
+| DRC | clean | 0 markers on the kit's deck | 0 | 0 | `compact_signoff`, `release_1_2` |
+| LVS | clean | pass | pass | pass | `compact_signoff`, `release_1_2` |
+| equivalence | final netlist equal to the RTL | pass, with revision 2's RTL | pass, with revision 2's resynthesis and its RTL | pass | `compact_signoff`, `release_1_2` |
+| coverage | 90% of lines and branches | 100% lines, 99.6% branches | the same | the same | `compact_signoff`, `release_1_2` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 29 of 30, 19 of 20 | `compact_signoff`, `release_1_2` |
 
 ## Releases
 
@@ -65,45 +65,55 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.0 | f35d942 | not signed off: `check-groute` found 7 gcells over the reduced capacity (`release_1_0`) |
 | 1.1 | 9202fde | **signed off**: `SIGNOFF PASS` (30 checks) in the whole sign-off run and in the release bars, every project check passing, `signoff/pending` empty (`release_1_1`) |
 | 1.2 | 0572059 | **signed off**: release 1.1 with ECO 1 (revision 2). `SIGNOFF PASS` for `vcp_chip` (30 checks) and `vcp_chip_eco1` (31 checks) in the whole sign-off run and in the release bars, the rebuilt base matching release 1.1's fingerprint, every project check passing on both layouts, only Metal1 to Metal5 and Via1 to Via4 changed, `signoff/pending` and `tb/pending` empty (`release_1_2`) |
+| 1.3 | | not yet released: the compact die gives `SIGNOFF PASS` (29 checks) and passes every project check on its own build (`compact_signoff`); the release run of all three levels from a clean checkout follows |
 
 ## Closed and open
 
-Closed in release 1.2, each with its run record in `runs/`:
+Closed in release 1.3, each with its run record in `runs/`:
 
-- Revision 2 as a metal-only change (ECO 1) on release 1.1's routed
-  database (`eco1`): 19 gates on spare cells of four clusters, 45 nets
-  rerouted, no cell added, removed, moved or resized, and only Metal1 to
-  Metal5 and Via1 to Via4 changed. Its own sign-off configuration
-  (`vcp_chip_eco1`) holds the base layers, pins, clock trees and the
-  TopMetal grid frozen.
-- The rebuilt base must match a committed fingerprint of release 1.1's
-  signed-off layout before the ECO stage runs (`check-base`), and the ECO's
-  masks are compared with both (`check-masks`).
-- CI's early sign-off reads the DEF after the spare cells, and CI runs
-  lock, design, bench, mutants and coverage on revision 2's patched copy.
+- The compact die, revision 2 on 3625 x 1422 um (85.0% of release 1.1's
+  area), as its own level with its own settings (`flow/compact.tcl`) on the
+  flow's scripts, judged at global route on five placement seeds before its
+  clock trees (`compact_floorplan`), and signed off on its own
+  configuration (`compact_first`, `compact_signoff`). Release 1.1 still
+  rebuilds to its fingerprint with the same scripts.
+- Scan stitching on the compact die keeps SPI-domain flops and synchronizer
+  stages off the chain ends, and the scan check fails on a chain that ends
+  in the SPI domain, on every layout.
+- The compact die needs no spare keep-out: its global route shows no
+  crowding where release 1.1 kept its box.
+- Release 1.2's record gives the extracted cause of group 1's skew change.
+
+Closed in release 1.2: revision 2 as a metal-only change on release 1.1's
+routed database (`eco1`), with the base fingerprint check and the mask
+comparison.
 
 Open:
 
+- The plan kept each lane's cells in its column by placement regions. The
+  placer closes a region to every other cell, and each of three forms of
+  regions made global routing and placed timing worse, so the compact die
+  places without them; lanes 1 and 2 keep 93% of their registers below the
+  middle tier in their columns (`compact_floorplan`).
+- On the compact die, before the clock trees, the flow's placement seed
+  ends global routing with one gcell one track over, and seed 4 with three,
+  all at the left corners of lane 1's upper variable SRAM. After the clock
+  trees and repair the flow's seed has none, which `check-groute` holds.
+  Seeds 2 to 5 were not routed.
+- The compact die's front-end fill keeps about 2.1 points above the kit's
+  minimum densities, against 2.9 in release 1.1 (`compact_first`).
 - The ECO's ID path spreads over clusters S9 and S8, and the worst setup
-  slack fell from +0.783 to +0.532 ns on it (`eco1`). It still meets the
-  clock, and the spares near the host interface are now mostly used.
+  slack of release 1.2 fell from +0.783 to +0.532 ns on it (`eco1`).
 - A new mutant survives in revision 2's draw: lane 0's `first_4` without
   its reset, which the first clock edge of any reset clears, so no
   pin-level test can catch it (`eco1`). The two survivors of release 1.1
   remain.
-- One placement seed of five still ends global routing with 16 gcells over,
-  where lane 0's date-term multiplier lands in its upper band
-  (`groute_overflow`); the flow's own placement ends with none.
-- The static drop on VSS rose from 0.558% to 0.640% with the narrower rail
-  stacks (`release_1_1`), still far inside the limit.
-- The spare cells' keep-out in lane 1's upper band is a box in the settings
-  (x = 2100 to 2500 um), not derived from the SRAM positions by query, so a
-  change of the floorplan must move it by hand.
-- Scan stitching by place can end a chain on an SPI flop, which sign-off then
-  reports as a crossing to `scan_out` outside the test modes. Release 1.1's
-  chains end on no SPI flop, and revision 2 keeps them. A later layout may
-  need the entry back, or a stitch rule that keeps SPI flops off the chain
-  ends.
+- One placement seed of five of release 1.1 ends global routing with 16
+  gcells over (`groute_overflow`); the flow's own placement ends with none.
+- Release 1.1's spare keep-out is a box in its settings, not derived from
+  the layout, and release 1.1's chain 6 ends on the second stage of the
+  output reset synchronizer, a core clock flop; both stay as they were
+  taped out.
 - The SRAM power is an estimate from the kit's typical Liberty
   (`ir_func_peak`, release 1.0).
 - The shift window is pure shift from one seed, without capture frames or
@@ -114,11 +124,12 @@ Open:
 
 | Make target | What it does |
 |---|---|
-| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check |
-| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it, runs the project checks on both layouts and the mask comparison, and runs the sign-off command on both configurations |
+| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die |
+| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it and the compact die, runs the project checks on the three layouts and the mask comparison, and runs the sign-off command on the three configurations |
 | `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist, structure of the SRAM input registers, hold cells, shift skew, utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |
 | `make views`, `make eco-views` | Hand-off views of release 1.1 into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
+| `make compact-TARGET` | TARGET of the compact die in `build/vcp_chip_compact/`, for example `compact-place`, `compact-gds`, `compact-check`, `compact-groute-seeds` (global route of five placement seeds before the clock trees) and `compact-views` (its hand-off views into `build/views_vcp_chip_compact/`) |
 
 Results go to `build/`. The tools the project needs, installed with the
 build machine:

@@ -34,3 +34,4 @@ release_1_2_first,2026-12-23,a5a0a97,make signoff (clean clone; stopped after 7 
 compact_floorplan,2026-12-23,29504be,global route before the clock trees on five seeds; route stage on the flow's seed,0.899,0,0.157,0,0,478330,28252,"packed top tier, lanes 0 and 2 at 70 um from the core ends, split 140:130, density 0.70, no lane regions; gcells over before the tree 1 0 0 3 0 (seeds 1 to 5), placed WNS +0.51 to +0.86 ns; route stage 0 over; lane regions in three forms and other corner fixes worse; runs/compact_floorplan.rst"
 compact_signoff,2026-12-23,d57d282,signoff run --record of vcp_chip_compact and its project checks,1.011,0,0.072,0,0,478330,28252,"SIGNOFF PASS (29 checks); every project check passes; figures recorded in runs/signoff.csv; runs/compact_signoff.rst"
 compact_first,2026-12-23,83368a6,first full layout of the compact die: signoff run and project checks,1.011,0,0.072,0,0,478330,28252,"every sign-off check passed but record (no row yet); check-fill-density failed on GatPoly 1.31 points over its minimum; fixed by the compact fill tiles at 47d307d; runs/compact_first.rst"
+release_1_3,2026-12-24,a4ef6b5,make signoff and signoff --release of vcp_chip vcp_chip_eco1 and vcp_chip_compact (clean clone of a4ef6b5),1.011,0,0.072,0,0,478330,28252,"SIGNOFF PASS for the three configurations in the whole run and the release bars; check-base and check-masks pass; every project check passes on the three layouts; views of all three written; every check failed on its bad input; figures of the compact die; runs/release_1_3.rst"

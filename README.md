@@ -23,7 +23,9 @@ again on a die of 85% of release 1.1's area, beside release 1.2, which is
 release 1.1 with its first metal-only change (ECO 1), the chip of revision 2
 (*Interface of mahonia-VCP*, section *Revision 2*). The compact die's figures
 come from its sign-off run with `--record` on the layout of commit d57d282
-(`compact_signoff`), release 1.2's from the release run `release_1_2`
+(`compact_signoff`), which the release run of release 1.3 (`release_1_3`,
+commit a4ef6b5) rebuilt byte for byte with the same figures, release 1.2's
+from the release run `release_1_2`
 (commit 0572059) and release 1.1's from `release_1_1` (commit 9202fde),
 unless another run is named.
 
@@ -65,7 +67,7 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.0 | f35d942 | not signed off: `check-groute` found 7 gcells over the reduced capacity (`release_1_0`) |
 | 1.1 | 9202fde | **signed off**: `SIGNOFF PASS` (30 checks) in the whole sign-off run and in the release bars, every project check passing, `signoff/pending` empty (`release_1_1`) |
 | 1.2 | 0572059 | **signed off**: release 1.1 with ECO 1 (revision 2). `SIGNOFF PASS` for `vcp_chip` (30 checks) and `vcp_chip_eco1` (31 checks) in the whole sign-off run and in the release bars, the rebuilt base matching release 1.1's fingerprint, every project check passing on both layouts, only Metal1 to Metal5 and Via1 to Via4 changed, `signoff/pending` and `tb/pending` empty (`release_1_2`) |
-| 1.3 | | not yet released: the compact die gives `SIGNOFF PASS` (29 checks) and passes every project check on its own build (`compact_signoff`); the release run of all three levels from a clean checkout follows |
+| 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 
 ## Closed and open
 

@@ -26,11 +26,7 @@ compact-%: eco-synth FORCE
 # CI's part: the flow through global placement with the equivalence of the
 # placed netlist, the early sign-off on the DEF after the spare cells, and
 # the floorplan and scan checks
-.PHONY: compact-ci compact-signoff
+.PHONY: compact-ci
 compact-ci: eco-synth
 	$(compact_make) place equivalence early floorplan-check scan-check
 
-# The whole sign-off of the compact layout in a folder of its own
-compact-signoff: eco-synth
-	$(compact_make) gds
-	signoff run $(COMPACT_CONFIG) --out build/signoff/$(COMPACT)

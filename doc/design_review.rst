@@ -203,23 +203,23 @@ budgets from release 1.1's own settings.
      - Sev
      - Fix
      - Covered by
-   * - C1
+   * - K1
      - Release 1.1's macro placement centres lanes 0 and 2 in their columns and the pair of lane 1's program SRAM and the reference SRAM (1,221 um) on the core. On a 2,899 um core lane 0's SRAM ends at 875.4 um and the pair starts at 839.0 um, a 36 um overlap on each side. That rule needs a core of at least 3,068 um.
      - S
      - The compact settings select a packed top tier (lane 0, lane 1, the reference SRAM, lane 2, edge to edge with the room left shared by the gaps). Release 1.1's settings keep the centred tier, and its rebuilt layout must still match its fingerprint.
      - ``floorplan-check`` on the compact layout (SRAMs placed, orientations, halos); ``check-base`` on release 1.1; run record ``compact_floorplan``
-   * - C2
+   * - K2
      - The plan kept every other target, 52% starting utilization among them. Inside 5.156 mm2 no outline reaches it (52% needs a 2.571 mm2 core, a 6.09 mm2 die at 718 um of core height), and the floorplan check holds the target within 4 points. The plan's die was also 10 um taller than release 1.1's.
      - S
      - The compact die's starting utilization is the one its outline gives, 63.7%, derived in the specification, and the floorplan check takes it from the compact settings. The die keeps 1,422 um of height and is 3,625 um long.
      - ``floorplan-check`` with the compact settings; ``die_area_um2`` goal of ``vcp_chip_compact``; section *Compact die* of the specification
-   * - C3
+   * - K3
      - Lane cells would need about 77% density in their bands and gaps (59% in release 1.1) against the global placement's target of 0.60, so about 0.025 mm2 per lane spills into the upper band. That is how release 1.1's failing seed went 16 gcells over, and it lengthens the path from the variable read to the lane sum. The corner density caps would cover 41% of each gap between lanes (22% before).
      - M
      - The compact settings keep release 1.1's band split, which the upper band needed more than the datapath band, raise the target density to 0.70, move lanes 0 and 2 out so the gaps between lanes widen to about 338 um, and shrink the corner caps. The floorplan is judged on five placement seeds at global route before any clock tree or detailed routing. Placement regions that keep each lane's cells in its column were tried in three forms, and each made global routing and placed timing worse, because the placer closes a region to every other cell. The compact die places without them, which stays listed as open.
      - run record ``compact_floorplan``: overflow and placed timing on five seeds
-   * - C4
+   * - K4
      - Figures of the plan were off. The pad-limited south width is 3,280 um, not 3,338, even pad pitches are 89 um south and 138 um north, and the middle-tier gaps total about 730 um, not 670.
      - L
-     - Corrected in the plan.
-     - section *Compact die* of the specification
+     - Corrected in the plan. The built layout spreads the pads evenly along its 3,625 um edges, and its final DEF places them at pitches of 90 um south and 139 um north, the pitches that the specification and the integration notes give; the plan's 89 and 138 um were its estimate of the same spread.
+     - section *Compact die* of the specification; the compact die's pad tables in the integration notes

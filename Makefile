@@ -144,7 +144,7 @@ check: $(CHECK_TARGETS)
 	@test -n "$(CHECK_TARGETS)" || { echo "check: no project check is defined"; exit 1; }
 
 # what CI runs on every landing
-test: model signoff-ci eco-signoff-ci synth place equivalence early floorplan-check scan-check compact-ci
+test: model signoff-ci eco-signoff-ci compact-lock-ci synth place equivalence early floorplan-check scan-check compact-ci
 
 ci: test
 

@@ -8,7 +8,7 @@ REPORT_TIMEOUT_S := 900
 TIMING_MODES := func mbist shift capture
 TIMING_CHECKS := setup hold
 
-.PHONY: worst-paths power-breakdown
+.PHONY: worst-paths power-breakdown pad-power
 
 # Ten worst setup paths at the slow corner and hold paths at the fast one, in
 # each mode, one session per mode and corner. They run in OpenROAD's timer,
@@ -39,3 +39,23 @@ REPORT_DEF ?= $(BUILD)/final.def
 power-breakdown:
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/power_breakdown.py --run $(SIGNOFF_RUN) --def $(REPORT_DEF) --out $(REPORT_DIR)/power_breakdown.txt
+
+# Pad power of two sign-off runs, pad by pad: the power of each pad, the
+# activity of its core-side net, and that net's driver, capacitance and slew
+# from the run's own layout and typical parasitics
+PAD_POWER_BASE ?= build/signoff/vcp_chip_eco1
+PAD_POWER_RUN ?= build/signoff/vcp_chip_compact
+PAD_POWER_DIR ?= $(REPORT_DIR)/pad_power
+pad-power:
+	@mkdir -p $(PAD_POWER_DIR)
+	@status=0; for run in $(PAD_POWER_BASE) $(PAD_POWER_RUN); do \
+		name=$$(basename $$run); rm -f $(PAD_POWER_DIR)/$$name.tsv; \
+		VCP_PAD_RUN=$$run VCP_PAD_OUT=$(PAD_POWER_DIR)/$$name.tsv \
+		timeout $(REPORT_TIMEOUT_S) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/pad_nets.tcl \
+			> $(PAD_POWER_DIR)/$$name.log 2>&1 || status=1; \
+		grep -q '^pad-nets: [0-9]* signal pads' $(PAD_POWER_DIR)/$$name.log || status=1; \
+		grep -h '^pad-nets:' $(PAD_POWER_DIR)/$$name.log || tail -5 $(PAD_POWER_DIR)/$$name.log; \
+	done; test $$status = 0
+	python3 scripts/pad_power.py --base $(PAD_POWER_BASE) --run $(PAD_POWER_RUN) \
+		--base-nets $(PAD_POWER_DIR)/$$(basename $(PAD_POWER_BASE)).tsv \
+		--run-nets $(PAD_POWER_DIR)/$$(basename $(PAD_POWER_RUN)).tsv --out $(PAD_POWER_DIR)/pad_power.txt

@@ -265,6 +265,16 @@ worse: the cells are denser, so the grid carries more current per strap, and
 the worst VSS node lies in the gap beside lane 1's upper variable SRAM. The
 run record ``release_1_3`` gives the cause of each figure that got worse.
 
+Of the 2.39 mW of extra peak-window power, 1.71 mW is in the scan-out pads
+(run record ``pad_power``). In function each ``scan_out`` pin repeats the last
+flop of its chain, and every toggle of an output pad costs about 62 pJ,
+54 pJ of it in the 10 pF board load. The compact die's chains end on other
+flops than revision 2's: chain 0 ends on a lane 0 operation bit that toggles
+33.8 million times a second in the peak window, where revision 2's chain 0
+ends on a flop that does not switch. The scan-out pads draw 9.98 mW on the compact die and
+8.27 mW on revision 2. On a board that leaves ``scan_out`` unloaded in
+function a toggle costs only the pad's own 7.4 pJ.
+
 Pads
 ----
 

@@ -50,7 +50,7 @@ The shorter buses along the die give setup 0.48 ns more and 8% less wire.
 The clock tree was built anew on a denser die and takes larger drivers
 (126 ``buf_16`` and 172 ``buf_8`` against 68 and 81), so its power rises by
 0.70 mW although its wire capacitance is 4% lower. The pads draw 1.71 mW
-more; we did not trace that further. The worst VSS node lies in the gap
+more, traced afterwards in run record ``pad_power`` to scan-out pads that repeat busier chain-end flops in function. The worst VSS node lies in the gap
 beside lane 1's upper variable SRAM (1431, 752 um), where the denser cells
 draw more current per strap. Hold fell by 3 ps and the hold cells rose to
 1.71%, both with ample margin.

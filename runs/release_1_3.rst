@@ -108,6 +108,7 @@ the new scan-chain end among them.
 Unchecked
 ---------
 
-The pads' extra 1.71 mW of the compact die was not traced to its nets.
+The pads' extra 1.71 mW of the compact die was traced afterwards, in run record
+``pad_power``: scan-out pads that repeat busier chain-end flops in function.
 Placement seeds 2 to 5 of the compact die were judged only before the clock
 trees (``compact_floorplan``).

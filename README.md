@@ -86,6 +86,11 @@ Closed in release 1.3, each with its run record in `runs/`:
   crowding where release 1.1 kept its box.
 - Release 1.2's record gives the extracted cause of group 1's skew change.
 
+Closed after release 1.3, with no change to what builds a layout: the
+compact die's rows of the design review have IDs of their own (K1 to K4),
+CI runs the lock check on the compact configuration, and the compact die's
+extra 1.71 mW of pad power is traced to its scan-out pads (`pad_power`).
+
 Closed in release 1.2: revision 2 as a metal-only change on release 1.1's
 routed database (`eco1`), with the base fingerprint check and the mask
 comparison.
@@ -116,6 +121,18 @@ Open:
   the layout, and release 1.1's chain 6 ends on the second stage of the
   output reset synchronizer, a core clock flop; both stay as they were
   taped out.
+- In function each `scan_out` pin repeats the last flop of its chain, and
+  the stitch picks that flop by location alone. The scan-out pads draw
+  8.27 mW of release 1.1's and revision 2's peak-window power and 9.98 mW of
+  the compact die's (about 8% and 10%), into the 10 pF board load; that
+  difference is the compact die's extra 1.71 mW of pad power (`pad_power`).
+  Ending each chain on a flop that is static in function, or holding the
+  scan outputs outside test mode, would remove it; that changes the netlist
+  and the layouts, so it is not done.
+- The output pad cell's Liberty limits its `pad` pin to 2.10 pF at the slow
+  corner (4.21 typical, 6.50 fast), below the 10 pF board load that the
+  constraints put on every output; sign-off's electrical check judged that
+  pin at 10 pF against 15 pF and passed. Not pursued (`pad_power`).
 - The SRAM power is an estimate from the kit's typical Liberty
   (`ir_func_peak`, release 1.0).
 - The shift window is pure shift from one seed, without capture frames or
@@ -131,6 +148,7 @@ Open:
 | `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist, structure of the SRAM input registers, hold cells, shift skew, utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |
 | `make views`, `make eco-views` | Hand-off views of release 1.1 into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
+| `make worst-paths`, `make power-breakdown`, `make pad-power` | Reports on sign-off runs under `build/signoff/`: the ten worst paths of each mode and check, power by group and SRAM with the worst drop of each rail, and the pad power of two runs pad by pad (`PAD_POWER_BASE`, `PAD_POWER_RUN`; revision 2 and the compact die by default) |
 | `make compact-TARGET` | TARGET of the compact die in `build/vcp_chip_compact/`, for example `compact-place`, `compact-gds`, `compact-check`, `compact-groute-seeds` (global route of five placement seeds before the clock trees) and `compact-views` (its hand-off views into `build/views_vcp_chip_compact/`) |
 
 Results go to `build/`. The tools the project needs, installed with the

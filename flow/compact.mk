@@ -31,14 +31,15 @@ compact-ci: eco-synth
 	$(compact_make) place equivalence early floorplan-check scan-check
 
 # The lock check on the compact configuration, which is the only run that sees
-# whether that configuration still includes its locked limits. The sources'
-# checks (design, bench, mutants, coverage) are revision 2's and run in
-# eco-signoff-ci.
+# whether that configuration still includes its locked limits. The design
+# check (two seconds) runs with it: where no lock copy lies beside the
+# checkout, lock is not applicable, and a run that judges nothing fails. The
+# bench, mutants and coverage are revision 2's and run in eco-signoff-ci.
 .PHONY: compact-lock-ci
 compact-lock-ci: $(COMPACT_BUILD)/signoff_lock/passed
 
 $(COMPACT_BUILD)/signoff_lock/passed: $(BUILD)/signoff_ci.inputs $(ECO_SRC)/applied
 	rm -f $@
-	signoff run $(COMPACT_CONFIG) --only lock --out $(COMPACT_BUILD)/signoff_lock
+	signoff run $(COMPACT_CONFIG) --only lock,design --out $(COMPACT_BUILD)/signoff_lock
 	touch $@
 

@@ -143,7 +143,7 @@ Open:
 
 | Make target | What it does |
 |---|---|
-| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), `signoff run --only lock` for `vcp_chip_compact`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die |
+| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), `signoff run --only lock,design` for `vcp_chip_compact`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die |
 | `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it and the compact die, runs the project checks on the three layouts and the mask comparison, and runs the sign-off command on the three configurations |
 | `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist, structure of the SRAM input registers, hold cells, shift skew, utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |

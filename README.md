@@ -90,6 +90,9 @@ Closed after release 1.3, with no change to what builds a layout: the
 compact die's rows of the design review have IDs of their own (K1 to K4),
 CI runs the lock check on the compact configuration, and the compact die's
 extra 1.71 mW of pad power is traced to its scan-out pads (`pad_power`).
+A clean clone of commit 0b8d2c6 rebuilt the three layouts with DEFs
+byte-identical to release 1.3's, and GDS that differ only in their time
+stamps (`rebuild_upkeep`).
 
 Closed in release 1.2: revision 2 as a metal-only change on release 1.1's
 routed database (`eco1`), with the base fingerprint check and the mask

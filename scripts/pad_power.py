@@ -142,6 +142,9 @@ def main():
 
     base_name = os.path.basename(os.path.normpath(args.base))
     run_name = os.path.basename(os.path.normpath(args.run))
+    # Two runs of one configuration share a folder name: tell them apart
+    if base_name == run_name:
+        base_name, run_name = f"{base_name} (base)", f"{run_name} (run)"
     lines = [f"# Pad power, {run_name} against {base_name}, written by scripts/pad_power.py",
              f"# base {os.path.normpath(args.base)}, run {os.path.normpath(args.run)}",
              "# power in mW, toggle rate in M/s, energy per toggle in pJ, capacitance of the core-side net in pF,",

@@ -48,8 +48,8 @@ PAD_POWER_RUN ?= build/signoff/vcp_chip_compact
 PAD_POWER_DIR ?= $(REPORT_DIR)/pad_power
 pad-power:
 	@mkdir -p $(PAD_POWER_DIR)
-	@status=0; for run in $(PAD_POWER_BASE) $(PAD_POWER_RUN); do \
-		name=$$(basename $$run); rm -f $(PAD_POWER_DIR)/$$name.tsv; \
+	@status=0; for side in base:$(PAD_POWER_BASE) run:$(PAD_POWER_RUN); do \
+		name=$${side%%:*}; run=$${side#*:}; rm -f $(PAD_POWER_DIR)/$$name.tsv; \
 		VCP_PAD_RUN=$$run VCP_PAD_OUT=$(PAD_POWER_DIR)/$$name.tsv \
 		timeout $(REPORT_TIMEOUT_S) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/pad_nets.tcl \
 			> $(PAD_POWER_DIR)/$$name.log 2>&1 || status=1; \
@@ -57,5 +57,4 @@ pad-power:
 		grep -h '^pad-nets:' $(PAD_POWER_DIR)/$$name.log || tail -5 $(PAD_POWER_DIR)/$$name.log; \
 	done; test $$status = 0
 	python3 scripts/pad_power.py --base $(PAD_POWER_BASE) --run $(PAD_POWER_RUN) \
-		--base-nets $(PAD_POWER_DIR)/$$(basename $(PAD_POWER_BASE)).tsv \
-		--run-nets $(PAD_POWER_DIR)/$$(basename $(PAD_POWER_RUN)).tsv --out $(PAD_POWER_DIR)/pad_power.txt
+		--base-nets $(PAD_POWER_DIR)/base.tsv --run-nets $(PAD_POWER_DIR)/run.tsv --out $(PAD_POWER_DIR)/pad_power.txt

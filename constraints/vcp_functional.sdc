@@ -73,9 +73,14 @@ set_input_delay -clock clk -max [expr {0.5 * $clk_period}] [get_ports {scan_in[*
 set_input_delay -clock clk -min 0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk -max 0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0 [get_ports {scan_out[*]}]
-# In these modes scan_out only repeats the last flop of each chain, which no
-# board logic reads, so its setup is not checked. Its hold stays.
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# A layout that holds scan_out low outside the test modes sets
+# scan_out_follows_chain to 0, because there the exception below would match
+# no path.
+if {![info exists ::scan_out_follows_chain] || $::scan_out_follows_chain} {
+  # In these modes scan_out only repeats the last flop of each chain, which no
+  # board logic reads, so its setup is not checked. Its hold stays.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # reset
 # rst_n is asynchronous to every clock. It reaches the synchronizer chains, the

@@ -1,4 +1,4 @@
-include = ["signoff/vcp_chip.limits.toml", "signoff/vcp_chip_common.toml"]
+include = ["signoff/vcp_chip.limits.toml", "signoff/vcp_chip_common.toml", "signoff/vcp_chip_modes.toml"]
 design = "design.json"
 
 # the build folder; -D results=... points a run at another build of the flow

@@ -1,4 +1,4 @@
-# Sign-off settings that release 1.1 and revision 2 share
+# Sign-off settings that every level shares
 
 # The layout is built on the kit's own technology LEF, whose top vias
 # (viaTop1Array, viaTop2Array) the flow platform's copy lacks.
@@ -15,20 +15,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# modes, the main one first
-[[mode]]
-name = "func"
-sdc = ["constraints/vcp_func.sdc"]
-[[mode]]
-name = "mbist"
-sdc = ["constraints/vcp_mbist.sdc"]
-[[mode]]
-name = "shift"
-sdc = ["constraints/vcp_shift.sdc"]
-[[mode]]
-name = "capture"
-sdc = ["constraints/vcp_capture.sdc"]
 
 # Power over the steps of one workload run in which every stage from issue to
 # compare is busy in every lane, the peak that the IR-drop limit names
@@ -127,10 +113,3 @@ reason = "set before a test starts and held for the whole mode; its change sets 
 scheme = "static"
 from = ["mbist_en"]
 reason = "held high for the whole self-test and low otherwise; its rise starts the test and sets the test-entry flag asynchronously"
-
-# scan is stitched in layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"

@@ -1,4 +1,4 @@
-include = ["signoff/vcp_chip_compact.limits.toml", "signoff/vcp_chip_common.toml"]
+include = ["signoff/vcp_chip_compact.limits.toml", "signoff/vcp_chip_common.toml", "signoff/vcp_chip_modes.toml"]
 design = "eco/design.json"
 
 # Revision 2 laid out again on the compact die: the patched copy of the RTL

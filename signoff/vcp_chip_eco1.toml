@@ -1,4 +1,4 @@
-include = ["signoff/vcp_chip_eco1.limits.toml", "signoff/vcp_chip_common.toml"]
+include = ["signoff/vcp_chip_eco1.limits.toml", "signoff/vcp_chip_common.toml", "signoff/vcp_chip_modes.toml"]
 design = "eco/design.json"
 
 # Revision 2: the patched copy of the RTL and bench, its synthesis, and the

@@ -1,4 +1,4 @@
-# Stitched design against the scan targets
+# Stitched or final design against the scan targets
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
 set def_file [setting_from_env VCP_DEF [file join $results_dir 7_stitch.def]]
@@ -15,6 +15,17 @@ set plain_masters [dict keys $scan_flop_map]
 set group_count 4
 set chain_count 8
 set failures 0
+
+# Hold gate mode, for the final DEF of the metal-only change that holds the
+# scan outputs low outside test mode. Timing repair has put delay cells and
+# inverter pairs into its chains, and each pad hangs on a spare hold gate.
+set hold_gate_mode [expr {[setting_from_env VCP_SCAN_HOLD_GATE 0] eq "1"}]
+set buffer_patterns {sg13g2_buf_*}
+set inverter_patterns {}
+if {$hold_gate_mode} {
+  lappend buffer_patterns sg13g2_dlygate*
+  lappend inverter_patterns sg13g2_inv_*
+}
 
 proc result {passed message} {
   if {$passed} {
@@ -59,17 +70,75 @@ proc driver_of {net} {
   return NULL
 }
 
-# The first driver behind a net that is not a buffer
-proc driver_behind_buffers {net} {
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The first driver behind a net that is neither a buffer nor, where allowed,
+# an inverter, with the number of inverters passed
+proc source_of {net {inverters {}}} {
   set driver NULL
+  set inversions 0
   while {$net ne "NULL"} {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [master_of [$driver getInst]]]} {
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [master_of [$driver getInst]]
+    if {[matches $inverters $master]} {
+      incr inversions
+    } elseif {![matches $::buffer_patterns $master]} {
       break
     }
     set net [pin_net [$driver getInst] A]
   }
-  return $driver
+  return [list $driver $inversions]
+}
+
+proc driver_behind_buffers {net} {
+  return [lindex [source_of $net] 0]
+}
+
+# Scan flops and scan_out pads fed by a net through buffers, inverters and
+# the spare hold gates, each with the number of inversions on the way
+proc chain_loads {net} {
+  set loads {}
+  set pending [list $net 0]
+  set visited [dict create]
+  while {[llength $pending] > 0} {
+    lassign [lrange $pending end-1 end] net inversions
+    set pending [lrange $pending 0 end-2]
+    if {$net eq "NULL" || [dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set master [master_of $inst]
+      set pin [[$iterm getMTerm] getName]
+      set spare [string match ${::spare_prefix}* $name]
+      if {$pin eq "SCD" && $master in $::scan_masters} {
+        lappend loads $inst $inversions
+      } elseif {$pin eq "c2p" && [string match u_pad_scan_out_* $name]} {
+        lappend loads $inst $inversions
+      } elseif {$pin eq "A" && [matches $::buffer_patterns $master]} {
+        lappend pending [pin_net $inst X] $inversions
+      } elseif {$pin eq "A" && [matches $::inverter_patterns $master]} {
+        lappend pending [pin_net $inst Y] [expr {$inversions + 1}]
+      } elseif {$spare && $pin eq "A1" && [string match sg13g2_mux2_* $master]} {
+        lappend pending [pin_net $inst X] $inversions
+      } elseif {$spare && $pin in {A B} && [string match sg13g2_nand2_* $master]} {
+        lappend pending [pin_net $inst Y] [expr {$inversions + 1}]
+      }
+    }
+  }
+  return $loads
 }
 
 # Groups from the clock roots, through buffers and clock gates
@@ -92,12 +161,17 @@ foreach {pattern group} $roots {
   while {[llength $pending] > 0} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [master_of $inst]
       set pin [[$iterm getMTerm] getName]
-      if {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+      if {[matches $buffer_patterns $master] && $pin eq "A"} {
         lappend pending [pin_net $inst X]
+      } elseif {[matches $inverter_patterns $master] && $pin eq "A"} {
+        lappend pending [pin_net $inst Y]
       } elseif {[string match sg13g2_slgcp_* $master] && $pin eq "CLK"} {
         lappend pending [pin_net $inst GCLK]
       } elseif {$pin eq "CLK"} {
@@ -120,13 +194,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end_pad ""
   while {$net ne "NULL" && $end_pad eq ""} {
     set next {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD" && [master_of $inst] in $scan_masters} {
-        lappend next $inst
-      } elseif {$pin eq "c2p" && [string match u_pad_scan_out_* [$inst getName]]} {
-        set end_pad [$inst getName]
+    if {$hold_gate_mode} {
+      set inverted [dict create]
+      foreach {inst inversions} [chain_loads $net] {
+        dict set inverted $inst [expr {$inversions % 2}]
+        if {[master_of $inst] in $scan_masters} {
+          lappend next $inst
+        } else {
+          set end_pad [$inst getName]
+          set end_inst $inst
+        }
+      }
+      set reached [expr {$end_pad ne "" ? $end_inst : [lindex $next 0]}]
+      if {[llength $next] + ($end_pad ne "") > 0 && [dict get $inverted $reached]} {
+        puts "  chain $chain passes an odd number of inverters before [plain_name [$reached getName]]"
+        set traced 0
+      }
+    } else {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" && [master_of $inst] in $scan_masters} {
+          lappend next $inst
+        } elseif {$pin eq "c2p" && [string match u_pad_scan_out_* [$inst getName]]} {
+          set end_pad [$inst getName]
+        }
       }
     }
     if {$end_pad ne ""} {
@@ -194,13 +286,19 @@ result $balanced "the two chains of each group differ by at most one flop (lengt
 # second stage of the output reset synchronizer, a core clock flop.
 set bad_ends 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set driver [driver_behind_buffers [pin_net [$block findInst u_pad_scan_out_$chain] c2p]]
-  if {$driver eq "NULL"} {
+  if {$hold_gate_mode} {
+    # The pad hangs on its hold gate, so the end is the last traced flop
+    set end_flop [lindex $chains $chain end]
+  } else {
+    set driver [driver_behind_buffers [pin_net [$block findInst u_pad_scan_out_$chain] c2p]]
+    set end_flop [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+  }
+  if {$end_flop eq ""} {
     puts "  scan_out\[$chain\] has no driver"
     incr bad_ends
     continue
   }
-  set name [[$driver getInst] getName]
+  set name [$end_flop getName]
   set reason ""
   if {[dict exists $spi_domain $name]} {
     set reason "in the SPI domain"
@@ -271,8 +369,8 @@ foreach inst [$block getInsts] {
 set enable_roots [dict create]
 foreach flops $chains {
   foreach flop $flops {
-    set driver [driver_behind_buffers [pin_net $flop SCE]]
-    dict set enable_roots [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}] 1
+    lassign [source_of [pin_net $flop SCE] $inverter_patterns] driver inversions
+    dict set enable_roots [expr {$driver eq "NULL" || $inversions % 2 ? "none" : [[$driver getInst] getName]}] 1
   }
 }
 set from_sampler 0
@@ -315,6 +413,93 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 result $matching "scan description lists every chain in its traced order"
+
+# Hold gates on the scan outputs, a spare MUX2 or a spare NAND2 and INV
+# that passes the chain end while test_mode is high and gives 0 while it is
+# low
+if {$hold_gate_mode} {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set reasons {}
+    set gate ""
+    set driver [driver_behind_buffers [pin_net [$block findInst u_pad_scan_out_$chain] c2p]]
+    set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    set spare [expr {$driver_inst ne "NULL" && [string match ${spare_prefix}* [$driver_inst getName]]}]
+    if {$spare && [string match sg13g2_mux2_* [master_of $driver_inst]]} {
+      set gate $driver_inst
+      set form MUX2
+      set select_pins {S}
+      set chain_pins {A1}
+    } elseif {$spare && [string match sg13g2_inv_* [master_of $driver_inst]]} {
+      set nand [driver_behind_buffers [pin_net $driver_inst A]]
+      if {$nand ne "NULL" && [string match ${spare_prefix}* [[$nand getInst] getName]] \
+          && [string match sg13g2_nand2_* [master_of [$nand getInst]]]} {
+        set gate [$nand getInst]
+        set form "NAND2 and INV"
+        set select_pins {A B}
+        set chain_pins {A B}
+      }
+    }
+
+    if {$gate eq ""} {
+      if {$driver_inst eq "NULL"} {
+        lappend reasons "has no hold gate and no driver"
+      } else {
+        lappend reasons "has no hold gate, it is driven by [plain_name [$driver_inst getName]] ([master_of $driver_inst])"
+      }
+    } else {
+      # Select: test_mode through buffers only
+      set select ""
+      set select_sources {}
+      foreach pin $select_pins {
+        set source [lindex [source_of [pin_net $gate $pin]] 0]
+        if {$source ne "NULL" && [[$source getInst] getName] eq "u_pad_test_mode" && [[$source getMTerm] getName] eq "p2c"} {
+          set select $pin
+          break
+        }
+        lappend select_sources "$pin from [expr {$source eq "NULL" ? "no driver" : [plain_name [[$source getInst] getName]]}]"
+      }
+      if {$select eq ""} {
+        lappend reasons "select is not test_mode ([join $select_sources {, }])"
+      } elseif {$form ne "MUX2"} {
+        set chain_pins [lsearch -all -inline -not -exact $chain_pins $select]
+      }
+
+      # Constant input of the MUX2 on a low tie
+      if {$form eq "MUX2"} {
+        set constant_net [pin_net $gate A0]
+        set tie [expr {$constant_net eq "NULL" ? "NULL" : [driver_of $constant_net]}]
+        if {$constant_net eq "NULL"} {
+          lappend reasons "constant input A0 is unconnected"
+        } elseif {$tie eq "NULL"} {
+          lappend reasons "constant input A0 is not tied low, its net [plain_name [$constant_net getName]] has no driver"
+        } elseif {[master_of [$tie getInst]] ne "sg13g2_tielo"} {
+          lappend reasons "constant input A0 is not tied low, it is driven by [plain_name [[$tie getInst] getName]] ([master_of [$tie getInst]])"
+        }
+      }
+
+      # Chain input from the described last flop, inverters in pairs
+      set last_flop [expr {[dict exists $described_flops $chain] ? [lindex [dict get $described_flops $chain] end] : ""}]
+      if {[llength $chain_pins] == 1} {
+        set pin [lindex $chain_pins 0]
+        lassign [source_of [pin_net $gate $pin] $inverter_patterns] source inversions
+        if {$source eq "NULL"} {
+          lappend reasons "chain input $pin has no driver"
+        } elseif {[plain_name [[$source getInst] getName]] ne $last_flop || [[$source getMTerm] getName] ne "Q"} {
+          set found "[plain_name [[$source getInst] getName]] [[$source getMTerm] getName]"
+          lappend reasons "chain input $pin comes from $found, not from the chain end [expr {$last_flop eq "" ? "(undescribed)" : $last_flop}]"
+        } elseif {$inversions % 2} {
+          lappend reasons "chain input $pin passes an odd number of inverters"
+        }
+      }
+    }
+
+    if {[llength $reasons] == 0} {
+      result 1 "chain $chain: scan_out\[$chain\] held low outside test mode by $form [plain_name [$gate getName]]"
+    } else {
+      result 0 "chain $chain: scan_out\[$chain\] [join $reasons {, }]"
+    }
+  }
+}
 
 puts "scan check: $failures failed"
 if {$failures > 0} {

@@ -140,6 +140,12 @@ check-bad-inputs:
 			if (key in swap) { split(swap[key], pin, " "); gsub(/[][]/, "\\\\&", pin[1]); $$(field + 1) = pin[1]; $$(field + 2) = pin[2] } } \
 		print }' $(SCAN_CHAINS) $(STITCHED_DEF) > $(BAD_BUILD)/spi_end.def
 	$(call expect_fail,scan-check STITCHED_DEF=$(BAD_BUILD)/spi_end.def SCAN_CHAINS=$(BAD_BUILD)/spi_end_chains.txt,scan-check)
+# The scan check in its hold gate mode, on the compact die's final DEF,
+# which has no hold gates. Its output is kept, since a missing target would
+# also fail.
+	$(call expect_fail,eco2-scan-check ECO2_SCAN_DEF=build/vcp_chip_compact/final.def > $(BAD_BUILD)/eco2_scan.log 2>&1,eco2-scan-check)
+	grep '^FAIL\|^scan check' $(BAD_BUILD)/eco2_scan.log
+	grep -q '^FAIL chain [0-7]: scan_out\[[0-7]\] has no hold gate' $(BAD_BUILD)/eco2_scan.log
 	scripts/scan_shift_sim.sh break $(CHECK_NETLIST) $(SCAN_CHAINS) > $(BAD_BUILD)/broken_chain.v
 	$(call expect_fail,scan-sim CHECK_NETLIST=$(BAD_BUILD)/broken_chain.v CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim,scan-sim)
 	$(call expect_fail,check-shift-ir IR_SCALE=20 CHECK_BUILD=$(BAD_BUILD) SCAN_SIM_BUILD=$(BAD_BUILD)/scan_sim SHIFT_VCD=$(BAD_BUILD)/scan_sim/shift.vcd,check-shift-ir)

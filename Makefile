@@ -38,6 +38,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include flow/eco.mk
 -include flow/compact.mk
+-include flow/eco2.mk
 
 # reference model
 model:
@@ -144,7 +145,7 @@ check: $(CHECK_TARGETS)
 	@test -n "$(CHECK_TARGETS)" || { echo "check: no project check is defined"; exit 1; }
 
 # what CI runs on every landing
-test: model signoff-ci eco-signoff-ci compact-lock-ci synth place equivalence early floorplan-check scan-check compact-ci
+test: model signoff-ci eco-signoff-ci compact-lock-ci eco2-lock-ci synth place equivalence early floorplan-check scan-check compact-ci
 
 ci: test
 

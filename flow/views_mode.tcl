@@ -11,7 +11,10 @@ read_db [setting_from_env VCP_FINAL_DB [file join $results_dir 10_final.odb]]
 
 # Without the board driver, which names a cell of the slow library. The
 # clocks are propagated, because the views describe the routed clock trees.
+# A layout that holds scan_out low writes its constraints with the scan_out
+# exception off, as its sign-off reads them.
 set vcp_views 1
+set ::scan_out_follows_chain [setting_from_env VCP_SCAN_OUT_FOLLOWS_CHAIN 1]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 

@@ -59,7 +59,7 @@ $(ECO2_ODB) $(ECO2_DEF) $(ECO2_NETLIST) $(ECO2_SPEF) $(ECO2_SPARES) &: $(ECO2_BU
 eco2-timing: $(ECO2_TIMING)
 
 $(ECO2_TIMING): $(ECO2_ODB) $(ECO2_SPEF) flow/eco2_timing.tcl
-	set -e; timing() { $(ECO2_SETTINGS) VCP_RESULTS=$(ECO2_BUILD) $$* $(PNR) -threads $(FLOW_THREADS) -exit flow/eco2_timing.tcl; }; \
+	set -e; timing() { env $(ECO2_SETTINGS) VCP_RESULTS=$(ECO2_BUILD) "$$@" $(PNR) -threads $(FLOW_THREADS) -exit flow/eco2_timing.tcl; }; \
 	timing VCP_TIMING_DB=$(COMPACT_BUILD)/10_final.odb VCP_TIMING_SPEF=$(COMPACT_BUILD)/9_route.spef VCP_SCAN_OUT_FOLLOWS_CHAIN=1 \
 		VCP_TIMING_REPORT=$(ECO2_BUILD)/reports/eco2.timing_base.txt > $(ECO2_BUILD)/logs/eco2_timing_base.log 2>&1; \
 	timing VCP_TIMING_DB=$(ECO2_ODB) VCP_TIMING_SPEF=$(ECO2_SPEF) VCP_SCAN_OUT_FOLLOWS_CHAIN=0 \

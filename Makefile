@@ -149,26 +149,27 @@ test: model signoff-ci eco-signoff-ci compact-lock-ci eco2-lock-ci synth place e
 
 ci: test
 
-# everything outside CI, down to the GDS of release 1.1, of revision 2 and of
-# the compact die
+# everything outside CI, down to the GDS of release 1.1, of revision 2, of
+# the compact die and of ECO 2
 # The project checks run in a second make once the final database exists,
 # because each check picks its netlist and DEF when make reads the rules. A
 # failed check still lets the sign-off runs go ahead, and fails the target.
-# The three sign-off runs go side by side with the checks, each with its own
+# The four sign-off runs go side by side with the checks, each with its own
 # log.
-signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds compact-gds
+SIGNOFF_LEVELS := $(TOP) $(ECO) $(COMPACT) $(ECO2)
+signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds compact-gds eco2-gds
 	status=0; \
 	mkdir -p build/signoff; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 & base_run=$$!; \
-	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO) > build/signoff/$(ECO).log 2>&1 & eco_run=$$!; \
-	signoff run $(COMPACT_CONFIG) --out build/signoff/$(COMPACT) > build/signoff/$(COMPACT).log 2>&1 & compact_run=$$!; \
+	runs=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
+	done; \
 	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory -k eco-check eco-masks || status=1; \
 	$(MAKE) --no-print-directory -k compact-check || status=1; \
-	wait $$base_run || status=1; \
-	wait $$eco_run || status=1; \
-	wait $$compact_run || status=1; \
-	cat build/signoff/$(TOP).log build/signoff/$(ECO).log build/signoff/$(COMPACT).log; \
+	$(MAKE) --no-print-directory -k eco2-check eco2-masks || status=1; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	exit $$status
 
 FORCE:

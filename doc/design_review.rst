@@ -223,3 +223,42 @@ budgets from release 1.1's own settings.
      - L
      - Corrected in the plan. The built layout spreads the pads evenly along its 3,625 um edges, and its final DEF places them at pitches of 90 um south and 139 um north, the pitches that the specification and the integration notes give; the plan's 89 and 138 um were its estimate of the same spread.
      - section *Compact die* of the specification; the compact die's pad tables in the integration notes
+
+ECO 2 on the compact die
+------------------------
+
+ECO 2 holds every scan output of the compact die low while ``test_mode`` is
+low, as a metal-only change with spare cells (section *ECO 2* of the
+specification). The plan for it was reviewed against the project as it stood
+after release 1.3, looking for faults at limits, errors and mode changes and
+against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 4 35 21
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - T1
+     - The functional constraints set a false path on the setup of ``scan_out[*]`` in ``func`` and ``mbist``. With ``test_mode`` held at 0 the gate's output is constant, so on ECO 2 that exception matches no path in any mode, and sign-off's exceptions check fails the level. The line cannot simply go, because on the three other layouts the path is real (``scan_out[4]`` was once the worst ``func`` path), and the modes sat in the common sign-off file, which a level cannot override.
+     - S
+     - The exception is guarded by the constraint variable ``scan_out_follows_chain``, on unless set to 0. ECO 2's own mode tables set it to 0, and its hand-off constraints are written the same way. The four modes and the scan insertion moved from the common file into a second shared file that only the three other levels include.
+     - ECO 2's sign-off run (exceptions, sdc, constrained); the three other levels' runs with unchanged checks and figures; run record ``eco2``
+   * - T2
+     - No check would see a missing or wrong gate. If no MUX2 were found near ``scan_out[5]`` and the pad stayed on its old net, it would still toggle 60.45 million times a second (3.74 mW), and every check would pass: the scan check read the stitched DEF, written before the spares exist, and stopped at the first buffer, the shift simulation holds ``test_mode`` high throughout, the testbench never reads ``scan_out``, and equivalence skipped ``scan_out`` as an inserted port.
+     - S
+     - ECO 2's configuration holds ``test_mode`` low beside ``scan_en`` and lists only ``scan_in`` as inserted, so equivalence proves every ``scan_out`` equal to the RTL's constant in function. The scan check runs on ECO 2's final DEF, traces every chain through buffers, inverter pairs and its hold gate, and fails on a missing gate, a select that is not ``test_mode`` or a constant input that is not tied low, in either gate form.
+     - ECO 2's equiv and rtl checks; ``eco2-scan-check`` on ECO 2's final DEF, which fails on the compact die's final DEF in ``check-bad-inputs``
+   * - T3
+     - The plan put each gate on the pad's own branch. On the compact die ``scan_out[3]`` and ``vital_out[3]`` share one net from a ``sg13g2_buf_2`` (0.339 pF, 1.00 ns slew at typical), so the change reroutes the net of a vital output with a 12 ns two-cycle budget into 10 pF, which the plan did not time.
+     - M
+     - Where a pad shares its net with functional loads (chains 0 to 5 on the compact die, ``vital_out[3]`` among them), the gate goes on the route toward the pad. The ECO stage times every load and output of each changed net, setup at the slow corner and hold at the fast corner, before and after the change.
+     - ECO stage timing report; run record ``eco2``, table of the paths on changed nets
+   * - T4
+     - Defining ``scan_out`` as low in function in the interface would make a board test that reads ID 0x56430203 fail on revision 2 and the compact die, which read the same ID and toggle their scan outputs (chain 0 of the compact die at 33.8 million times a second). A testbench assertion of it would fail on those levels' netlists.
+     - M
+     - The interface keeps ``scan_out`` undefined in function. The integration notes give ECO 2's low level and its power, and equivalence proves it (T2).
+     - integration notes, section *ECO 2*; ECO 2's equiv check

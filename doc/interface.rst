@@ -40,7 +40,8 @@ tck            in     east    test clock, 100 MHz, used only in test modes
 
 In functional operation ``test_mode``, ``scan_en`` and ``mbist_en`` are low and
 ``tck`` may stop. ``scan_in`` is then ignored and ``scan_out`` carries no
-defined value.
+defined value. The compact die after ECO 2 drives it low there, but every
+revision reads the same ID, so a board test must not rely on that level.
 
 Reset
 -----

@@ -582,6 +582,62 @@ spare keep-out                   east end of lane 1    none
 chain ends                       as placed             never SPI or synchronizer
 ================================ ===================== =========================
 
+ECO 2 on the compact die
+------------------------
+
+In function every ``scan_out`` pin of the three earlier layouts repeats the
+last flop of its chain, because the scan stitch takes over the pad input
+that the RTL ties low. Into the board's 10 pF each toggle costs about 62 pJ,
+so the compact die's eight scan-out pads draw 9.98 mW of its 103.44 mW
+peak-window power, and which flop the stitch puts last decides how much.
+ECO 2 (level ``vcp_chip_compact_eco2``) holds every scan output low while
+``test_mode`` is low. It is a metal-only change on the compact die's routed
+database with spare cells, as a die in production would take it. Revision
+2's RTL and testbench, the ID, the chains with their order, lengths and
+groups, the scan chain description and every limit stay as they are.
+
+====================== ============= ==========================================================
+Mode                   ``test_mode`` Scan outputs
+====================== ============= ==========================================================
+``func``, ``mbist``    0             constant 0, no path to the pins
+``shift``, ``capture`` 1             the chain end through one more gate, 18 ns against its group
+====================== ============= ==========================================================
+
+The gate. For chain n the scan-out pad's input is driven by a spare MUX2
+whose A0 stays on its cluster's low tie, whose S takes ``test_mode`` and
+whose A1 takes the net that drove the pad before. A NAND2 and an INV of one
+cluster do the same where no MUX2 is free within 250 um of detour. The stage
+places each gate where it lengthens the route from the pad net's driver to
+the pad least, and among spares that lengthen it alike it takes the one
+nearer the pad, because a spare MUX2 drives a long wire worse than most of
+the drivers that drive the pads today. On the compact die only the pads of
+chains 6 and 7 have nets of their own. The others share their net with
+functional loads, and ``vital_out[3]`` shares chain 3's, so the ECO stage
+times every load and output of the changed nets before and after the
+change.
+
+The ``test_mode`` branch. The eight selects spread over about 2.5 mm of the
+south side. Case analysis holds ``test_mode`` in every mode, so, as with the
+nets of *Nets held by case analysis*, the stage judges the branch with the
+case values off against the Liberty slew and capacitance limits with the
+30% margin of held nets and a fanout of 8. It tries one spare BUF4 at the
+``test_mode`` pad first, then a root BUF4 feeding two, three or four group
+BUF4s, and takes the first that passes on placement estimates. It checks the
+branch again, and every gate output against the plain Liberty limits, on the
+extracted routes.
+
+Constraints. The functional constraints keep the false path on the setup of
+``scan_out`` in ``func`` and ``mbist``, because on the other three layouts
+the pins repeat the chain ends. On ECO 2 that exception would match no path,
+so it is guarded by the variable ``scan_out_follows_chain``, on unless set
+to 0. ECO 2's sign-off modes and its hand-off constraints set it to 0.
+Equivalence holds ``test_mode`` low beside ``scan_en`` and compares
+``scan_out`` with the RTL's constant, for either gate form.
+
+Nothing else changes. No cell is added, removed, moved or resized,
+antennas may be cured by layer jumpers only, and the stage stops and names
+the cause when the change needs a cell that no spare gives.
+
 Budgets
 -------
 

@@ -155,14 +155,17 @@ ci: test
 # because each check picks its netlist and DEF when make reads the rules. A
 # failed check still lets the sign-off runs go ahead, and fails the target.
 # The four sign-off runs go side by side with the checks, each with its own
-# log.
+# log. A run takes up to 12 GB in its power, IR and LVS steps, so ECO 2's run
+# starts 20 minutes after the others, when theirs are past those steps.
 SIGNOFF_LEVELS := $(TOP) $(ECO) $(COMPACT) $(ECO2)
+SIGNOFF_STAGGER_S := 1200
 signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds compact-gds eco2-gds
 	status=0; \
 	mkdir -p build/signoff; \
-	runs=""; \
+	runs=""; delay=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
+		if [ $$level = $(ECO2) ]; then delay=$(SIGNOFF_STAGGER_S); fi; \
+		( sleep $$delay; signoff run signoff/$$level.toml --out build/signoff/$$level ) > build/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
 	done; \
 	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory -k eco-check eco-masks || status=1; \

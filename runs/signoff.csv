@@ -37,6 +37,25 @@ vcp_chip_compact,setup_slack_ns,1.01133
 vcp_chip_compact,synth_cells,21972
 vcp_chip_compact,timed_endpoints,43142
 vcp_chip_compact,wire_length_um,2.37759e+06
+vcp_chip_compact_eco2,bench_fault_latency_cycles,14
+vcp_chip_compact_eco2,bench_issue_permille,1000
+vcp_chip_compact_eco2,bench_mbist_cycles,5142
+vcp_chip_compact_eco2,bench_peak_from_ns,9.76505e+06
+vcp_chip_compact_eco2,bench_peak_to_ns,9.76685e+06
+vcp_chip_compact_eco2,cell_area_um2,478330
+vcp_chip_compact_eco2,core_area_um2,2.10013e+06
+vcp_chip_compact_eco2,die_area_um2,5.15475e+06
+vcp_chip_compact_eco2,excepted_endpoints,17890
+vcp_chip_compact_eco2,exceptions,25
+vcp_chip_compact_eco2,hold_slack_ns,0.071841
+vcp_chip_compact_eco2,max_delays_ns,148.9
+vcp_chip_compact_eco2,multicycles,10
+vcp_chip_compact_eco2,period_ns,7.45
+vcp_chip_compact_eco2,power_mw,93.4517
+vcp_chip_compact_eco2,setup_slack_ns,1.01191
+vcp_chip_compact_eco2,synth_cells,21972
+vcp_chip_compact_eco2,timed_endpoints,43142
+vcp_chip_compact_eco2,wire_length_um,2.38211e+06
 vcp_chip_eco1,bench_fault_latency_cycles,14
 vcp_chip_eco1,bench_issue_permille,1000
 vcp_chip_eco1,bench_mbist_cycles,5142

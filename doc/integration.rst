@@ -275,6 +275,64 @@ ends on a flop that does not switch. The scan-out pads draw 9.98 mW on the compa
 8.27 mW on revision 2. On a board that leaves ``scan_out`` unloaded in
 function a toggle costs only the pad's own 7.4 pJ.
 
+ECO 2 on the compact die
+------------------------
+
+Release 1.4 adds ECO 2 (``vcp_chip_compact_eco2``), the compact die with
+every scan output held low while ``test_mode`` is low. It is a metal-only
+change on the compact die, so every section of these notes that holds for
+the compact die holds for ECO 2, apart from what follows. The ID still reads
+0x56430203, and a board cannot tell the two dies apart over SPI.
+
+On this die ``scan_out[7:0]`` are driven low in ``func`` and ``mbist``. In
+``shift`` and ``capture`` each pin shows its chain's last flop through one
+more gate, a spare MUX2 whose select is ``test_mode``, and keeps the 18 ns
+budget against its group clock with at least 12.4 ns to spare at the slow
+corner. The interface still leaves ``scan_out`` undefined in function,
+because revision 2 and the compact die drive the chain ends there, so a
+board test must not read it. The scan chains, their order, lengths and
+groups and the scan chain description are the compact die's.
+
+ECO 2 changes the masks of Metal1 to Metal5 and Via1 to Via4, with their
+fill. Every front-end layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+the compact die's, which ``make eco2-masks`` checks against the compact
+die's rebuilt GDS and against the committed fingerprint of release 1.3's
+compact layout.
+
+``make eco2-views`` builds ECO 2's views into
+``build/views_vcp_chip_compact_eco2/`` from its own files by path, as for
+revision 2, and rebuilds nothing. Its constraints are written with the
+``scan_out`` exception off (``scan_out_follows_chain`` set to 0), because on
+this die the functional modes have no path to ``scan_out``.
+
+ECO 2's figures beside the compact die's, both from whole sign-off runs with
+extracted parasitics and 5% OCV (``compact_signoff`` and ``eco2``):
+
+================================== =================== ===================
+Figure                             ``compact_signoff`` ``eco2``
+================================== =================== ===================
+setup, func and mbist              +1.011 ns           +1.012 ns
+setup, shift / capture             +4.003 / +6.787     +3.989 / +6.789
+hold, func and mbist               +0.072 ns           +0.072 ns
+hold, shift / capture              +0.113 / +0.113     +0.113 / +0.113
+cells added, removed, moved        own layout          0, 0, 0
+spare cells used                   none of 364         9 of 364
+routed wirelength                  2,377,586 um        2,382,114 um
+peak power (peak window)           103.44 mW           93.45 mW
+pad power                          10.17 mW            0.18 mW
+scan-out pads                      9.98 mW             0.00 mW
+IR drop func at 1x, VSS / VDD      0.683 / 0.458%      0.683 / 0.458%
+port skew, group 1 in shift        0.060 ns            0.072 ns
+DRC                                0                   0
+LVS                                pass                pass
+================================== =================== ===================
+
+The peak-window power falls by 9.99 mW, the whole of the scan-out pads'
+power. The IR drop does not move, because the pads draw from the I/O supply
+and the core's power is unchanged. Group 1's port skew rose because the
+router rerouted the root net of lane 1's collar clock gate beside a new
+route (run record ``eco2``).
+
 Pads
 ----
 

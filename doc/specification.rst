@@ -494,6 +494,27 @@ the nearest cluster with every gate left is S21, about 270 um from the
 median of the host interface's cells, so a later change there will reach
 further.
 
+ECO 2 on the compact die takes nine spares, one gate from each of eight
+clusters and a BUF4 (section *ECO 2 on the compact die*). The compact die
+builds its own 28 clusters and used none of them before.
+
+======= ================================================ ============================================
+Cluster Used by ECO 2                                    Left
+======= ================================================ ============================================
+S1      MUX2 (``scan_out[0]``)                           2 NAND2, 2 NOR2, 2 INV, A21OI, BUF, flop
+S2      MUX2 (``scan_out[3]``)                           2 NAND2, 2 NOR2, 2 INV, A21OI, BUF, flop
+S4      MUX2 (``scan_out[4]``)                           2 NAND2, 2 NOR2, 2 INV, A21OI, BUF, flop
+S7      MUX2 (``scan_out[6]``)                           2 NAND2, 2 NOR2, 2 INV, A21OI, BUF, flop
+S11     MUX2 (``scan_out[1]``), BUF (``test_mode``)      2 NAND2, 2 NOR2, 2 INV, A21OI, flop
+S15     MUX2 (``scan_out[7]``)                           2 NAND2, 2 NOR2, 2 INV, A21OI, BUF, flop
+S19     MUX2 (``scan_out[5]``)                           2 NAND2, 2 NOR2, 2 INV, A21OI, BUF, flop
+S25     MUX2 (``scan_out[2]``)                           2 NAND2, 2 NOR2, 2 INV, A21OI, BUF, flop
+======= ================================================ ============================================
+
+The other 20 clusters are untouched, so 271 of the compact die's 280 spare
+gates and flops remain, among them 20 MUX2s. A later change near the
+scan-out pads will find the MUX2s nearest to them taken.
+
 Compact die
 -----------
 

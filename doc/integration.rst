@@ -323,15 +323,16 @@ pad power                          10.17 mW            0.18 mW
 scan-out pads                      9.98 mW             0.00 mW
 IR drop func at 1x, VSS / VDD      0.683 / 0.458%      0.683 / 0.458%
 port skew, group 1 in shift        0.060 ns            0.072 ns
+shift skew, worst group (slow)     0.115 ns            0.128 ns
 DRC                                0                   0
 LVS                                pass                pass
 ================================== =================== ===================
 
 The peak-window power falls by 9.99 mW, the whole of the scan-out pads'
 power. The IR drop does not move, because the pads draw from the I/O supply
-and the core's power is unchanged. Group 1's port skew rose because the
-router rerouted the root net of lane 1's collar clock gate beside a new
-route (run record ``eco2``).
+and the core's power is unchanged. Group 1's port skew and shift skew rose
+because the router rerouted the root net of lane 1's collar clock gate
+beside a new route (run record ``eco2``).
 
 Pads
 ----

@@ -162,7 +162,10 @@ the frozen check passes, but the collar gate's flops now see their clock
 13 ps later at the slow corner. Group 1's port skew in ``shift`` and
 ``capture`` (chain 2 ends on one of those flops) rose from 0.060 to 0.072 ns
 of its 1.2 ns limit, and sign-off's clock skew figure from 0.145 to
-0.159 ns. Every other clock figure moved by less than 5 ps. Holding the
+0.159 ns. The project's shift skew check gives group 1 0.128 ns at the slow
+corner and 0.079 ns at the fast corner, against 0.115 and 0.066 ns on the
+compact die, of a 0.6 ns limit. Every other clock figure moved by less than
+5 ps. Holding the
 clock nets' wires through the ECO's detailed routing was not tried.
 
 Power

@@ -18,41 +18,44 @@ the tiers.
 
 ## Targets and results
 
-Release 1.3 adds the compact die (`vcp_chip_compact`), revision 2 laid out
-again on a die of 85% of release 1.1's area, beside release 1.2, which is
-release 1.1 with its first metal-only change (ECO 1), the chip of revision 2
-(*Interface of mahonia-VCP*, section *Revision 2*). The compact die's figures
-come from its sign-off run with `--record` on the layout of commit d57d282
-(`compact_signoff`), which the release run of release 1.3 (`release_1_3`,
-commit a4ef6b5) rebuilt byte for byte with the same figures, release 1.2's
-from the release run `release_1_2`
-(commit 0572059) and release 1.1's from `release_1_1` (commit 9202fde),
-unless another run is named.
+Release 1.4 adds ECO 2 (`vcp_chip_compact_eco2`), the compact die with every
+scan output held low while `test_mode` is low, a metal-only change with spare
+cells on the compact die's routed database. Release 1.3 added the compact die
+(`vcp_chip_compact`), revision 2 laid out again on a die of 85% of release
+1.1's area, beside release 1.2, which is release 1.1 with its first
+metal-only change (ECO 1), the chip of revision 2 (*Interface of
+mahonia-VCP*, section *Revision 2*). ECO 2's figures come from its sign-off
+run with `--record` on the layout of commit 9839221 (`eco2`), the compact
+die's from its run on the layout of commit d57d282 (`compact_signoff`),
+which the release run of release 1.3 (`release_1_3`, commit a4ef6b5) rebuilt
+byte for byte with the same figures, release 1.2's from the release run
+`release_1_2` (commit 0572059) and release 1.1's from `release_1_1` (commit
+9202fde), unless another run is named.
 
-| Target | Specification | Compact die | Release 1.2 (revision 2) | Release 1.1 | Run |
-|---|---|---|---|---|---|
-| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +1.011 ns | +0.532 ns (reset synchronizer to the host's `read_data[9]`, through the ECO's ID select) | +0.783 ns (a scan input port path in func) | `compact_signoff`, `release_1_2`, `eco1` |
-| hold | 50 ps, slow and fast | +0.072 ns | +0.075 ns | +0.075 ns (an SRAM data input at fast) | `compact_signoff`, `release_1_2` |
-| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | the same | the same | `compact_signoff`, `release_1_2` |
-| cells | about 22,000 planned (first estimate 32,000), at most 44,000 | 21,972 synthesized (revision 2's RTL), 28,252 placed | 28,545 placed, 19 spares now in use | 22,062 synthesized, 28,545 placed; `LANES` = 3 | `compact_signoff`, `release_1_2`, `synth_first` |
-| metal-only change | no cell added, removed, moved or resized | (a layout of its own) | 0, 0, 0, 0; 45 nets rerouted | | `release_1_2`, `eco1` |
-| spare cells | about 1% of the cell area | 28 clusters, 4,776 um2 (1.01%), none used | 28 clusters, 364 cells, 19 used | 4,776 um2 (1.02%) | `compact_signoff`, `release_1_2` |
-| die area | at most 6,066,252 um2 (release 1.1), at most 5,156,000 um2 and neither side longer than release 1.1's (compact die) | 5,154,750 um2 (3625 x 1422 um) | 6,066,252 um2 | 6,066,252 um2 | `compact_signoff`, `release_1_2` |
-| utilization | 52% at the start; the compact die's outline gives 63.7% | 65.9% routed, spares included | 53.9% | 53.9% | `compact_signoff`, `release_1_2` |
-| throughput | one operation per lane per cycle | 1000 per mille | 1000 per mille | 1000 per mille | bench `workload` |
-| fault latency | at most 15 cycles to the pins | 14 | 14 | 14 | bench `fault_latency` |
-| shift skew | under 0.6 ns per group | 0.115 ns worst group, slow corner | 0.167 ns | 0.167 ns | `compact_signoff`, `release_1_2` |
-| hold buffers | under 8% of cell area | 1.71% | 1.50% | 1.50% | `compact_signoff`, `release_1_2` |
-| static IR drop, func | 2% at 1.25 times peak power (1.6% at 1x) | 0.683% (VSS) at 103.4 mW, 0.85% at 1.25x | 0.640% (VSS) at 101.0 mW, 0.80% at 1.25x | the same | `compact_signoff`, `release_1_2` |
-| static IR drop, shift | 2% at 1.25 times shift power | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.63 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.51 mW | the same | `compact_signoff`, `release_1_2` |
-| scan groups | at most a quarter of the scan flops each | 940, 940, 939, 939 of 3,758; no chain ends in the SPI domain | 940, 940, 939, 939 of 3,758 (chains unchanged) | the same | `compact_signoff`, `release_1_2` |
-| global route | no gcell over the reduced capacity before detailed routing | 0 on the flow's seed after the clock trees; 1, 0, 0, 3, 0 over five seeds before them | 0 on the ECO's incremental routes | 0 | `compact_floorplan`, `release_1_2`, `groute_overflow` |
-| fill density | inside the deck's bounds | every layer at least 2.1 points inside | every layer at least 2 points inside | at least 2.9 points (Activ 37.96%, GatPoly 17.92%) | `compact_signoff`, `release_1_2` |
-| DRC | clean | 0 markers on the kit's deck | 0 | 0 | `compact_signoff`, `release_1_2` |
-| LVS | clean | pass | pass | pass | `compact_signoff`, `release_1_2` |
-| equivalence | final netlist equal to the RTL | pass, with revision 2's RTL | pass, with revision 2's resynthesis and its RTL | pass | `compact_signoff`, `release_1_2` |
-| coverage | 90% of lines and branches | 100% lines, 99.6% branches | the same | the same | `compact_signoff`, `release_1_2` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 29 of 30, 19 of 20 | `compact_signoff`, `release_1_2` |
+| Target | Specification | ECO 2 | Compact die | Release 1.2 (revision 2) | Release 1.1 | Run |
+|---|---|---|---|---|---|---|
+| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +1.012 ns | setup slack +1.011 ns | +0.532 ns (reset synchronizer to the host's `read_data[9]`, through the ECO's ID select) | +0.783 ns (a scan input port path in func) | `compact_signoff`, `release_1_2`, `eco1` |
+| hold | 50 ps, slow and fast | +0.072 ns | +0.072 ns | +0.075 ns | +0.075 ns (an SRAM data input at fast) | `compact_signoff`, `release_1_2` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | all four pass setup and hold at the three corners | the same | the same | `compact_signoff`, `release_1_2` |
+| cells | about 22,000 planned (first estimate 32,000), at most 44,000 | 28,252 placed, the compact die's | 21,972 synthesized (revision 2's RTL), 28,252 placed | 28,545 placed, 19 spares now in use | 22,062 synthesized, 28,545 placed; `LANES` = 3 | `compact_signoff`, `release_1_2`, `synth_first` |
+| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 55 nets rerouted | (a layout of its own) | 0, 0, 0, 0; 45 nets rerouted | | `release_1_2`, `eco1` |
+| spare cells | about 1% of the cell area | 28 clusters, 9 used (8 MUX2, 1 BUF4) | 28 clusters, 4,776 um2 (1.01%), none used | 28 clusters, 364 cells, 19 used | 4,776 um2 (1.02%) | `compact_signoff`, `release_1_2` |
+| die area | at most 6,066,252 um2 (release 1.1), at most 5,156,000 um2 and neither side longer than release 1.1's (compact die) | 5,154,750 um2, the compact die's | 5,154,750 um2 (3625 x 1422 um) | 6,066,252 um2 | 6,066,252 um2 | `compact_signoff`, `release_1_2` |
+| utilization | 52% at the start; the compact die's outline gives 63.7% | 65.9% | 65.9% routed, spares included | 53.9% | 53.9% | `compact_signoff`, `release_1_2` |
+| throughput | one operation per lane per cycle | 1000 per mille | 1000 per mille | 1000 per mille | 1000 per mille | bench `workload` |
+| fault latency | at most 15 cycles to the pins | 14 | 14 | 14 | 14 | bench `fault_latency` |
+| shift skew | under 0.6 ns per group | 0.128 ns worst group (group 1, slow corner), the compact die's tree with one root net rerouted | 0.115 ns worst group, slow corner | 0.167 ns | 0.167 ns | `compact_signoff`, `release_1_2` |
+| hold buffers | under 8% of cell area | 1.71% | 1.71% | 1.50% | 1.50% | `compact_signoff`, `release_1_2` |
+| static IR drop, func | 2% at 1.25 times peak power (1.6% at 1x) | 0.683% (VSS) at 93.5 mW, 0.85% at 1.25x | 0.683% (VSS) at 103.4 mW, 0.85% at 1.25x | 0.640% (VSS) at 101.0 mW, 0.80% at 1.25x | the same | `compact_signoff`, `release_1_2` |
+| static IR drop, shift | 2% at 1.25 times shift power | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.64 mW | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.63 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.51 mW | the same | `compact_signoff`, `release_1_2` |
+| scan groups | at most a quarter of the scan flops each | the compact die's chains, each held low outside test mode by its own gate | 940, 940, 939, 939 of 3,758; no chain ends in the SPI domain | 940, 940, 939, 939 of 3,758 (chains unchanged) | the same | `compact_signoff`, `release_1_2` |
+| global route | no gcell over the reduced capacity before detailed routing | 0 on the ECO's incremental routes | 0 on the flow's seed after the clock trees; 1, 0, 0, 3, 0 over five seeds before them | 0 on the ECO's incremental routes | 0 | `compact_floorplan`, `release_1_2`, `groute_overflow` |
+| fill density | inside the deck's bounds | every layer at least 2.1 points inside | every layer at least 2.1 points inside | every layer at least 2 points inside | at least 2.9 points (Activ 37.96%, GatPoly 17.92%) | `compact_signoff`, `release_1_2` |
+| DRC | clean | 0 | 0 markers on the kit's deck | 0 | 0 | `compact_signoff`, `release_1_2` |
+| LVS | clean | pass | pass | pass | pass | `compact_signoff`, `release_1_2` |
+| equivalence | final netlist equal to the RTL | pass, `scan_out` compared with `test_mode` low | pass, with revision 2's RTL | pass, with revision 2's resynthesis and its RTL | pass | `compact_signoff`, `release_1_2` |
+| coverage | 90% of lines and branches | the same | 100% lines, 99.6% branches | the same | the same | `compact_signoff`, `release_1_2` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 29 of 30, 19 of 20 | `compact_signoff`, `release_1_2` |
 
 ## Releases
 
@@ -70,6 +73,17 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 
 ## Closed and open
+
+Closed by ECO 2, for the compact die only (`eco2`):
+
+- In function the compact die's scan outputs no longer repeat their chain
+  ends: each is held low by a spare MUX2 while `test_mode` is low, and the
+  scan-out pads' 9.98 mW of peak-window power falls to nothing (pads 10.17
+  to 0.18 mW, the chip 103.44 to 93.45 mW). Equivalence compares every
+  `scan_out` with the RTL's constant, and the scan check follows each chain
+  through its gate on the final DEF.
+- The jumper-only antenna repair of a metal-only change has now run: the
+  router bridged 2 nets, and no diode was needed.
 
 Closed in release 1.3, each with its run record in `runs/`:
 
@@ -124,14 +138,19 @@ Open:
   the layout, and release 1.1's chain 6 ends on the second stage of the
   output reset synchronizer, a core clock flop; both stay as they were
   taped out.
-- In function each `scan_out` pin repeats the last flop of its chain, and
-  the stitch picks that flop by location alone. The scan-out pads draw
-  8.27 mW of release 1.1's and revision 2's peak-window power and 9.98 mW of
-  the compact die's (about 8% and 10%), into the 10 pF board load; that
-  difference is the compact die's extra 1.71 mW of pad power (`pad_power`).
-  Ending each chain on a flop that is static in function, or holding the
-  scan outputs outside test mode, would remove it; that changes the netlist
-  and the layouts, so it is not done.
+- On release 1.1, revision 2 and the compact die each `scan_out` pin still
+  repeats the last flop of its chain in function, and the scan-out pads draw
+  8.27 mW (release 1.1 and revision 2) and 9.98 mW (compact die) of their
+  peak-window power into the 10 pF board load (`pad_power`). Those layouts
+  are released as they are; ECO 2 removes it on the compact die.
+- ECO 2's detailed routing ripped up and rerouted 29 nets beside its own,
+  two clock root nets among them (lane 1's collar clock gate and `spi_sck`).
+  The tree's cells are unchanged, but group 1's shift skew rose from 0.115
+  to 0.128 ns and its port skew from 0.060 to 0.072 ns, within their limits.
+  Holding the clock nets' wires through the ECO was not tried (`eco2`).
+- The NAND2 and INV form of ECO 2's gate was not needed on this layout. The
+  scan check was shown to pass on it, and to fail on its faults, only on
+  test inputs made by reconnecting spares in a copy of the compact die's DEF.
 - The output pad cell's Liberty limits its `pad` pin to 2.10 pF at the slow
   corner (4.21 typical, 6.50 fast), below the 10 pF board load that the
   constraints put on every output; sign-off's electrical check judged that
@@ -146,12 +165,13 @@ Open:
 
 | Make target | What it does |
 |---|---|
-| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), `signoff run --only lock,design` for `vcp_chip_compact`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die |
-| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it and the compact die, runs the project checks on the three layouts and the mask comparison, and runs the sign-off command on the three configurations |
+| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), `signoff run --only lock,design` for `vcp_chip_compact` and `vcp_chip_compact_eco2`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die |
+| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it, the compact die and ECO 2 on the compact die (after checking the compact die against its fingerprint), runs the project checks on the four layouts and both mask comparisons, and runs the sign-off command on the four configurations |
 | `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist, structure of the SRAM input registers, hold cells, shift skew, utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |
 | `make views`, `make eco-views` | Hand-off views of release 1.1 into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
 | `make worst-paths`, `make power-breakdown`, `make pad-power` | Reports on sign-off runs under `build/signoff/`: the ten worst paths of each mode and check, power by group and SRAM with the worst drop of each rail, and the pad power of two runs pad by pad (`PAD_POWER_BASE`, `PAD_POWER_RUN`; revision 2 and the compact die by default) |
+| `make eco2`, `make eco2-gds`, `make eco2-check`, `make eco2-masks`, `make eco2-views` | ECO 2: the stage on the compact die's routed database (after its fingerprint check) with the timing of the changed nets before and after, its GDS, the project checks on its layout with the scan check on the final DEF, its changed mask layers, and its hand-off views into `build/views_vcp_chip_compact_eco2/` |
 | `make compact-TARGET` | TARGET of the compact die in `build/vcp_chip_compact/`, for example `compact-place`, `compact-gds`, `compact-check`, `compact-groute-seeds` (global route of five placement seeds before the clock trees) and `compact-views` (its hand-off views into `build/views_vcp_chip_compact/`) |
 
 Results go to `build/`. The tools the project needs, installed with the
@@ -173,8 +193,8 @@ build machine:
 | `model/` | reference model, test case generator, code constant check |
 | `tests/` | generated test cases, and the testbenches of the project's own checks |
 | `constraints/` | SDC for the modes func, mbist, shift and capture |
-| `flow/` | floorplan, pad ring, power grid, scan, spare cells, clock tree, routing, ECO, GDS, views and picture scripts |
-| `eco/` | revision 2's RTL and bench patches, its design list and release 1.1's layout fingerprint |
+| `flow/` | floorplan, pad ring, power grid, scan, spare cells, clock tree, routing, the two ECO stages, GDS, views and picture scripts |
+| `eco/` | revision 2's RTL and bench patches, its design list, and the layout fingerprints of release 1.1 and of release 1.3's compact die |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `tools/` | everything specific to the team's tools |

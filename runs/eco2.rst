@@ -165,8 +165,17 @@ of its 1.2 ns limit, and sign-off's clock skew figure from 0.145 to
 0.159 ns. The project's shift skew check gives group 1 0.128 ns at the slow
 corner and 0.079 ns at the fast corner, against 0.115 and 0.066 ns on the
 compact die, of a 0.6 ns limit. Every other clock figure moved by less than
-5 ps. Holding the
-clock nets' wires through the ECO's detailed routing was not tried.
+5 ps.
+
+The collar gate's root net kept its route but for a jog of its Metal5 trunk
+near x = 1452 to 1476 um, y = 801 um, where the router moved it to make way
+for a new wire. The ``spi_sck`` root only lost a 10 um tapered piece at a
+pin, with the same path. We tried to hold the clock wires in two ways, each
+a run of the stage in a scratch folder: dont_touch on all 950 clock nets
+before detailed routing, and the clock nets given to the router as first
+nets, which give way last. Both wrote the same DEF byte for byte, with the
+same two clock nets changed, so this router does not hold them by either
+means. Fixed wires are known to stall it and were not tried.
 
 Power
 -----

@@ -147,7 +147,8 @@ Open:
   two clock root nets among them (lane 1's collar clock gate and `spi_sck`).
   The tree's cells are unchanged, but group 1's shift skew rose from 0.115
   to 0.128 ns and its port skew from 0.060 to 0.072 ns, within their limits.
-  Holding the clock nets' wires through the ECO was not tried (`eco2`).
+  Neither dont_touch on the clock nets nor routing them first kept the
+  router from moving them (`eco2`).
 - The NAND2 and INV form of ECO 2's gate was not needed on this layout. The
   scan check was shown to pass on it, and to fail on its faults, only on
   test inputs made by reconnecting spares in a copy of the compact die's DEF.

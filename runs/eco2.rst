@@ -169,8 +169,8 @@ compact die, of a 0.6 ns limit. Every other clock figure moved by less than
 
 The collar gate's root net kept its route but for a jog of its Metal5 trunk
 near x = 1452 to 1476 um, y = 801 um, where the router moved it to make way
-for a new wire. The ``spi_sck`` root only lost a 10 um tapered piece at a
-pin, with the same path. We tried to hold the clock wires in two ways, each
+for a new wire. On the ``spi_sck`` root a 10 um piece of its Metal5 trunk
+that was drawn tapered is now drawn at the trunk's width, on the same path. We tried to hold the clock wires in two ways, each
 a run of the stage in a scratch folder: dont_touch on all 950 clock nets
 before detailed routing, and the clock nets given to the router as first
 nets, which give way last. Both wrote the same DEF byte for byte, with the

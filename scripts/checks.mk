@@ -161,6 +161,13 @@ check-bad-inputs:
 		$(BASE_DEF) > $(BAD_BUILD)/moved_cell.def
 	$(call expect_fail,check-base BASE_DEF=$(BAD_BUILD)/moved_cell.def BASE_REFERENCE_DEF=$(BASE_DEF) CHECK_BUILD=$(BAD_BUILD),check-base)
 	grep -q '^check-base: FAIL .* differ from ' $(BAD_BUILD)/base.log
+# The same for the compact die's fingerprint, which ECO 2 starts from
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && !moved { \
+		for (field = 1; field < NF; field++) if ($$field == "PLACED") { $$(field + 2) += 480; moved = 1; break } } { print }' \
+		$(COMPACT_FINAL_DEF) > $(BAD_BUILD)/compact_moved_cell.def
+	$(call expect_fail,check-base BASE_DEF=$(BAD_BUILD)/compact_moved_cell.def BASE_GDS=$(COMPACT_GDS) BASE_FINGERPRINT=$(COMPACT_FINGERPRINT) \
+		BASE_REFERENCE_DEF=$(COMPACT_FINAL_DEF) CHECK_BUILD=$(BAD_BUILD),check-base)
+	grep -q '^check-base: FAIL .* differ from $(COMPACT_FINGERPRINT)' $(BAD_BUILD)/base.log
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("$(TOP)"); \
 		centre = top.bbox().center(); top.shapes(layout.layer(1, 0)).insert(db.Box(centre, centre + db.Vector(1000, 200))); \
 		layout.write(sys.argv[2])' $(FINAL_GDS) $(BAD_BUILD)/added_activ.gds

@@ -154,24 +154,25 @@ ci: test
 # The project checks run in a second make once the final database exists,
 # because each check picks its netlist and DEF when make reads the rules. A
 # failed check still lets the sign-off runs go ahead, and fails the target.
-# The four sign-off runs go side by side with the checks, each with its own
-# log. A run takes up to 12 GB in its power, IR and LVS steps, so ECO 2's run
-# starts 20 minutes after the others, when theirs are past those steps.
+# The sign-off runs go side by side with the checks, each with its own log,
+# at most three at once. A run holds up to 14 GB in its power, LVS and DRC
+# steps, and four at once ran out of memory in the release run of release
+# 1.4, so ECO 2's run follows the compact die's.
 SIGNOFF_LEVELS := $(TOP) $(ECO) $(COMPACT) $(ECO2)
-SIGNOFF_STAGGER_S := 1200
 signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds compact-gds eco2-gds
 	status=0; \
 	mkdir -p build/signoff; \
-	runs=""; delay=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-		if [ $$level = $(ECO2) ]; then delay=$(SIGNOFF_STAGGER_S); fi; \
-		( sleep $$delay; signoff run signoff/$$level.toml --out build/signoff/$$level ) > build/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
-	done; \
+	run() { signoff run signoff/$$1.toml --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; }; \
+	run $(TOP) & base_run=$$!; \
+	run $(ECO) & eco_run=$$!; \
+	( run $(COMPACT); compact_status=$$?; run $(ECO2) && exit $$compact_status ) & compact_runs=$$!; \
 	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory -k eco-check eco-masks || status=1; \
 	$(MAKE) --no-print-directory -k compact-check || status=1; \
 	$(MAKE) --no-print-directory -k eco2-check eco2-masks || status=1; \
-	for run in $$runs; do wait $$run || status=1; done; \
+	wait $$base_run || status=1; \
+	wait $$eco_run || status=1; \
+	wait $$compact_runs || status=1; \
 	for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	exit $$status
 

@@ -38,3 +38,4 @@ release_1_3,2026-12-24,a4ef6b5,make signoff and signoff --release of vcp_chip vc
 pad_power,2026-12-24,a4ef6b5,pad power by pad of the release_1_3 sign-off runs of vcp_chip_eco1 and vcp_chip_compact (make pad-power; no rebuild),,,,,,,,"pads 8.4524 against 10.1663 mW; scan_out[0] +2.094 mW (chain 0 ends on a flop at 33.8 M toggles/s), scan_out[5] -0.515, scan_out[4] +0.172, scan_out[3] -0.034; 54.45 pJ a toggle in the 10 pF board load in both; no layout fault; the scan outputs repeat chain-end flops in function (open); runs/pad_power.rst"
 rebuild_upkeep,2026-12-24,0b8d2c6,"make eco-synth, gds, eco-gds and compact-gds on a clean clone",,,,,,,,"final.def of vcp_chip, vcp_chip_eco1 and vcp_chip_compact byte-identical to release_1_3 (SHA-256 d1e93a8a, 5e55512a, 2bccd8f5); GDS equal in every record but the BGNLIB and BGNSTR time stamps; no sign-off run"
 eco2,2026-12-24,9839221,"ECO 2 stage, GDS, project checks and whole sign-off run with --record of vcp_chip_compact_eco2 (base: clean rebuild of 304a741 matching the compact fingerprint)",1.012,0,0.072,0,0,478330,28252,"SIGNOFF PASS, 30 checks; 8 spare MUX2s and 1 BUF4; 0 cells added, removed, moved or resized; 55 nets rerouted by sign-off's count, two clock root nets among them; 2 antenna jumpers; masks Metal1-5, Via1-4 only; power 103.44 to 93.45 mW, pads 10.17 to 0.18 mW; group 1 port skew 0.060 to 0.072 ns; runs/eco2.rst"
+release_1_4,2026-12-24,5404145,make signoff and signoff --release of vcp_chip vcp_chip_eco1 vcp_chip_compact and vcp_chip_compact_eco2 (clean clone of 5404145),1.012,0,0.072,0,0,478330,28252,"SIGNOFF PASS for the four configurations in the whole runs and the release bars; make signoff exited 1 because its ECO 2 run was killed for memory (four runs at once), and that run passed when repeated alone with the same command in the same build; both fingerprints match; masks of both changes Metal1-5 and Via1-4 only; every project check passes on the four layouts; views of all four written; every check failed on its bad input; figures of ECO 2; runs/release_1_4.rst"

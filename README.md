@@ -25,7 +25,9 @@ cells on the compact die's routed database. Release 1.3 added the compact die
 1.1's area, beside release 1.2, which is release 1.1 with its first
 metal-only change (ECO 1), the chip of revision 2 (*Interface of
 mahonia-VCP*, section *Revision 2*). ECO 2's figures come from its sign-off
-run with `--record` on the layout of commit 9839221 (`eco2`), the compact
+run with `--record` on the layout of commit 9839221 (`eco2`), which the
+release run of release 1.4 (`release_1_4`, commit 5404145) rebuilt byte for
+byte with the same figures, the compact
 die's from its run on the layout of commit d57d282 (`compact_signoff`),
 which the release run of release 1.3 (`release_1_3`, commit a4ef6b5) rebuilt
 byte for byte with the same figures, release 1.2's from the release run
@@ -70,11 +72,12 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.0 | f35d942 | not signed off: `check-groute` found 7 gcells over the reduced capacity (`release_1_0`) |
 | 1.1 | 9202fde | **signed off**: `SIGNOFF PASS` (30 checks) in the whole sign-off run and in the release bars, every project check passing, `signoff/pending` empty (`release_1_1`) |
 | 1.2 | 0572059 | **signed off**: release 1.1 with ECO 1 (revision 2). `SIGNOFF PASS` for `vcp_chip` (30 checks) and `vcp_chip_eco1` (31 checks) in the whole sign-off run and in the release bars, the rebuilt base matching release 1.1's fingerprint, every project check passing on both layouts, only Metal1 to Metal5 and Via1 to Via4 changed, `signoff/pending` and `tb/pending` empty (`release_1_2`) |
+| 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 
 ## Closed and open
 
-Closed by ECO 2, for the compact die only (`eco2`):
+Closed in release 1.4 by ECO 2, for the compact die only (`eco2`, `release_1_4`):
 
 - In function the compact die's scan outputs no longer repeat their chain
   ends: each is held low by a spare MUX2 while `test_mode` is low, and the
@@ -149,6 +152,11 @@ Open:
   to 0.128 ns and its port skew from 0.060 to 0.072 ns, within their limits.
   Neither dont_touch on the clock nets nor routing them first kept the
   router from moving them (`eco2`).
+- `make signoff` with four sign-off runs at once ran out of memory in the
+  release run; its rule now runs ECO 2's after the compact die's, which has
+  not been through a whole `make signoff`. The compact fingerprint's
+  bad-input case joined `check-bad-inputs` after the release commit and was
+  run alone (`release_1_4`).
 - The NAND2 and INV form of ECO 2's gate was not needed on this layout. The
   scan check was shown to pass on it, and to fail on its faults, only on
   test inputs made by reconnecting spares in a copy of the compact die's DEF.

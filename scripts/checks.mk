@@ -104,6 +104,10 @@ check-shift-ir: scan-sim | $(CHECK_BUILD)
 # Every check above must fail on its own bad input. Each bad input is made
 # in the build folder from the current netlist or DEF.
 BAD_BUILD := $(CHECK_BUILD)/bad
+# $(1) with its first placed cell moved one site (480 nm) to the right, into $(2)
+move_first_cell = awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && !moved { \
+	for (field = 1; field < NF; field++) if ($$field == "PLACED") { $$(field + 2) += 480; moved = 1; break } } { print }' \
+	$(1) > $(2)
 expect_fail = if $(MAKE) --no-print-directory $(1); then echo "$(2): passed a bad input"; exit 1; \
 	else echo "$(2): failed on its bad input, as it must"; fi
 
@@ -143,7 +147,7 @@ check-bad-inputs:
 # The scan check in its hold gate mode, on the compact die's final DEF,
 # which has no hold gates. Its output is kept, since a missing target would
 # also fail.
-	$(call expect_fail,eco2-scan-check ECO2_SCAN_DEF=build/vcp_chip_compact/final.def > $(BAD_BUILD)/eco2_scan.log 2>&1,eco2-scan-check)
+	$(call expect_fail,eco2-scan-check ECO2_SCAN_DEF=$(COMPACT_FINAL_DEF) > $(BAD_BUILD)/eco2_scan.log 2>&1,eco2-scan-check)
 	grep '^FAIL\|^scan check' $(BAD_BUILD)/eco2_scan.log
 	grep -q '^FAIL chain [0-7]: scan_out\[[0-7]\] has no hold gate' $(BAD_BUILD)/eco2_scan.log
 	scripts/scan_shift_sim.sh break $(CHECK_NETLIST) $(SCAN_CHAINS) > $(BAD_BUILD)/broken_chain.v
@@ -156,15 +160,11 @@ check-bad-inputs:
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("$(TOP)"); \
 		[top.shapes(layout.layer(number, 22)).clear() for number in (1, 5)]; layout.write(sys.argv[2])' $(FINAL_GDS) $(BAD_BUILD)/no_fill.gds
 	$(call expect_fail,check-fill-density FINAL_GDS=$(BAD_BUILD)/no_fill.gds CHECK_BUILD=$(BAD_BUILD),check-fill-density)
-	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && !moved { \
-		for (field = 1; field < NF; field++) if ($$field == "PLACED") { $$(field + 2) += 480; moved = 1; break } } { print }' \
-		$(BASE_DEF) > $(BAD_BUILD)/moved_cell.def
+	$(call move_first_cell,$(BASE_DEF),$(BAD_BUILD)/moved_cell.def)
 	$(call expect_fail,check-base BASE_DEF=$(BAD_BUILD)/moved_cell.def BASE_REFERENCE_DEF=$(BASE_DEF) CHECK_BUILD=$(BAD_BUILD),check-base)
 	grep -q '^check-base: FAIL .* differ from ' $(BAD_BUILD)/base.log
 # The same for the compact die's fingerprint, which ECO 2 starts from
-	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && !moved { \
-		for (field = 1; field < NF; field++) if ($$field == "PLACED") { $$(field + 2) += 480; moved = 1; break } } { print }' \
-		$(COMPACT_FINAL_DEF) > $(BAD_BUILD)/compact_moved_cell.def
+	$(call move_first_cell,$(COMPACT_FINAL_DEF),$(BAD_BUILD)/compact_moved_cell.def)
 	$(call expect_fail,check-base BASE_DEF=$(BAD_BUILD)/compact_moved_cell.def BASE_GDS=$(COMPACT_GDS) BASE_FINGERPRINT=$(COMPACT_FINGERPRINT) \
 		BASE_REFERENCE_DEF=$(COMPACT_FINAL_DEF) CHECK_BUILD=$(BAD_BUILD),check-base)
 	grep -q '^check-base: FAIL .* differ from $(COMPACT_FINGERPRINT)' $(BAD_BUILD)/base.log

@@ -22,7 +22,7 @@ FINAL_DEF ?= $(BUILD)/final.def
 FINAL_GDS ?= $(BUILD)/$(TOP).gds
 
 .DEFAULT_GOAL := test
-.PHONY: model bench synth equivalence early early-synth check test ci signoff signoff-ci eco-signoff-ci FORCE
+.PHONY: model bench synth equivalence early early-synth check test ci signoff signoff-release signoff-ci eco-signoff-ci FORCE
 
 # Rewrites the stamp $@ only when the hash of its inputs changes, so every
 # stage behind it is redone on content and never on dates. Each make writes
@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/compact.mk
 -include flow/eco2.mk
+-include scripts/antenna.mk
 
 # reference model
 model:
@@ -154,26 +155,39 @@ ci: test
 # The project checks run in a second make once the final database exists,
 # because each check picks its netlist and DEF when make reads the rules. A
 # failed check still lets the sign-off runs go ahead, and fails the target.
-# The sign-off runs go side by side with the checks, each with its own log,
-# at most three at once. A run holds up to 14 GB in its power, LVS and DRC
-# steps, and four at once ran out of memory in the release run of release
-# 1.4, so ECO 2's run follows the compact die's.
-SIGNOFF_LEVELS := $(TOP) $(ECO) $(COMPACT) $(ECO2)
+# The sign-off runs go side by side with the checks, each with its own log.
+# The queue starts a run only when the memory available, less what the runs
+# in progress may still take up to their peaks, holds its peak and the
+# margin, and never more runs than the cores give at the command's four
+# threads. A peak is the resident memory of a run's whole process tree:
+# 13.6 GiB for release 1.1's die and 12.7 GiB for the compact die in whole
+# runs of release 1.4's layouts, rounded up, and each change takes its
+# base's. The margin covers the project checks that run beside them. Each
+# changed level's run follows its base's, and the runs are the kernel's
+# first choice when memory runs out.
+SIGNOFF_LEVELS := $(TOP) $(ECO):$(TOP) $(COMPACT) $(ECO2):$(COMPACT)
+SIGNOFF_THREADS := 4
+SIGNOFF_PEAK_GIB := $(TOP)=14 $(ECO)=14 $(COMPACT)=13 $(ECO2)=13
+SIGNOFF_DEFAULT_PEAK_GIB := 14
+SIGNOFF_MARGIN_GIB := 4
+SIGNOFF_QUEUE = python3 scripts/signoff_queue.py --threads $(SIGNOFF_THREADS) \
+	$(foreach peak,$(SIGNOFF_PEAK_GIB),--peak-gib $(peak)) --default-peak-gib $(SIGNOFF_DEFAULT_PEAK_GIB) \
+	--margin-gib $(SIGNOFF_MARGIN_GIB)
+
 signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds compact-gds eco2-gds
 	status=0; \
-	mkdir -p build/signoff; \
-	run() { signoff run signoff/$$1.toml --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; }; \
-	run $(TOP) & base_run=$$!; \
-	run $(ECO) & eco_run=$$!; \
-	( run $(COMPACT); compact_status=$$?; run $(ECO2) && exit $$compact_status ) & compact_runs=$$!; \
+	$(SIGNOFF_QUEUE) --out build/signoff --build-pid $$$$ $(SIGNOFF_LEVELS) > build/signoff_queue.log 2>&1 & queue=$$!; \
 	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory -k eco-check eco-masks || status=1; \
 	$(MAKE) --no-print-directory -k compact-check || status=1; \
 	$(MAKE) --no-print-directory -k eco2-check eco2-masks || status=1; \
-	wait $$base_run || status=1; \
-	wait $$eco_run || status=1; \
-	wait $$compact_runs || status=1; \
-	for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
+	wait $$queue || status=1; \
+	for level in $(SIGNOFF_LEVELS); do cat build/signoff/$${level%%:*}.log; done; \
+	cat build/signoff_queue.log; \
 	exit $$status
+
+# the release bars of the four levels, through the same queue
+signoff-release:
+	$(SIGNOFF_QUEUE) --release --out build/release $(SIGNOFF_LEVELS)
 
 FORCE:

@@ -168,6 +168,12 @@ check-bad-inputs:
 	$(call expect_fail,check-base BASE_DEF=$(BAD_BUILD)/compact_moved_cell.def BASE_GDS=$(COMPACT_GDS) BASE_FINGERPRINT=$(COMPACT_FINGERPRINT) \
 		BASE_REFERENCE_DEF=$(COMPACT_FINAL_DEF) CHECK_BUILD=$(BAD_BUILD),check-base)
 	grep -q '^check-base: FAIL .* differ from $(COMPACT_FINGERPRINT)' $(BAD_BUILD)/base.log
+# antenna: ECO 2's GDS with one gate that has only a long strip of Metal1
+# on it, so both forms of the deck must mark it and fail
+	$(PYTHON_EXE) scripts/antenna_bad_gds.py $(ECO2_GDS) $(BAD_BUILD)/antenna_strip.gds $(TOP)
+	$(call expect_fail,antenna-one ANTENNA_ONE_GDS=$(BAD_BUILD)/antenna_strip.gds ANTENNA_ONE_DEF=$(ECO2_DEF) ANTENNA_ONE_BUILD=$(BAD_BUILD)/antenna,antenna)
+	grep -q '^antenna one kit: FAIL [1-9][0-9]* markers' $(BAD_BUILD)/antenna/kit.txt
+	grep -q '^antenna one strict: FAIL .* [1-9][0-9]* failing' $(BAD_BUILD)/antenna/strict.txt
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("$(TOP)"); \
 		centre = top.bbox().center(); top.shapes(layout.layer(1, 0)).insert(db.Box(centre, centre + db.Vector(1000, 200))); \
 		layout.write(sys.argv[2])' $(FINAL_GDS) $(BAD_BUILD)/added_activ.gds

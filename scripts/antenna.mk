@@ -34,7 +34,7 @@ ANTENNA_REPORTS := $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_BUILD)/$(level)/k
 antenna:
 	-$(MAKE) --no-print-directory -k -j $(ANTENNA_JOBS) antenna-reports
 	@status=0; for report in $(ANTENNA_REPORTS); do \
-		if test -f $$report; then head -2 $$report; grep -q '^antenna [^ ]* [a-z]*: PASS' $$report || status=1; \
+		if test -f $$report; then head -1 $$report; grep -q '^antenna [^ ]* [a-z]*: PASS' $$report || status=1; \
 		else echo "antenna: FAIL no report $$report"; status=1; fi; \
 	done; exit $$status
 
@@ -80,5 +80,5 @@ antenna-one: $(ANTENNA_BUILD)/strict.drc
 	wait $$kit && wait $$strict
 	@status=0; for form in kit strict; do \
 		$(call antenna_report_run,one,$$form,$(ANTENNA_ONE_DEF),$(ANTENNA_ONE_BUILD)) || status=1; \
-		head -4 $(ANTENNA_ONE_BUILD)/$$form.txt; grep -q '^antenna one [a-z]*: PASS' $(ANTENNA_ONE_BUILD)/$$form.txt || status=1; \
+		grep -v "^  " $(ANTENNA_ONE_BUILD)/$$form.txt; grep -q '^antenna one [a-z]*: PASS' $(ANTENNA_ONE_BUILD)/$$form.txt || status=1; \
 	done; exit $$status

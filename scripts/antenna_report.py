@@ -5,7 +5,8 @@ Markers are gates. Each is placed in the DEF by location: the instance that
 holds it, the nearest input pin of that instance, and the pin's net. The
 kit's form fails on any marker. The stricter form fails on a marker whose
 ratio is over its limit by more than the allowance, and on any marker that
-has no ratio to judge.
+has no ratio to judge. The report lists every rule of the deck with its
+limit and its number of markers, zeros included.
 """
 
 import argparse
@@ -93,7 +94,7 @@ def read_markers(path):
             raise ReportError(f"a {rule} marker has no {key}")
         ratio = values[key] if key else None
         markers.append({"rule": rule, "box": shape, "ratio": ratio, "limit": limits[rule]})
-    return markers
+    return markers, limits
 
 
 # LEF and DEF
@@ -245,7 +246,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        markers = read_markers(args.lyrdb)
+        markers, limits = read_markers(args.lyrdb)
         components, pin_nets = read_def(args.def_file)
         lefs = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
         macros = read_lef_macros(lefs, {master for master, *_ in components.values()})
@@ -296,7 +297,11 @@ def main():
     verdict = "FAIL" if failing else "PASS"
     lines = [f"antenna {args.level} {args.form}: {verdict} {len(markers)} markers on {len(by_net)} nets, "
              f"{len(failing)} failing, deck {seconds} s"]
-    lines.append("markers by rule: " + (", ".join(f"{rule} {count}" for rule, count in sorted(by_rule.items())) or "none"))
+    lines.append(f"markers by rule, {len(limits)} rules in the report:")
+    lines.append(f"  {'rule':<18} {'limit':>6} {'markers':>7}")
+    for rule in EXPECTED_RULES + sorted(set(limits) - set(EXPECTED_RULES)):
+        limit = f"{limits[rule]:g}" if limits[rule] is not None else "-"
+        lines.append(f"  {rule:<18} {limit:>6} {by_rule.get(rule, 0):>7}")
     if by_net:
         lines.append(f"{'net':<48} {'first rule':<16} {'worst ratio':>11} {'limit':>6} {'gates':>5}  gate, verdict")
     for net, group in sorted(by_net.items(), key=lambda item: -max(m["ratio"] or 0 for m in item[1])):

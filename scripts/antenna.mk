@@ -44,9 +44,10 @@ $(ANTENNA_BUILD)/strict.drc: $(ANTENNA_KIT_DECK) scripts/antenna_strict.py
 	mkdir -p $(@D)
 	python3 scripts/antenna_strict.py $< $@
 
-# one deck run: level, form, deck, extra options, GDS, output folder
+# one deck run: level, form, deck, extra options, GDS, output folder. The deck
+# takes a relative report path from the GDS's folder, so both paths are given in full.
 antenna_deck_run = mkdir -p $(6) && rm -f $(6)/$(2).lyrdb $(6)/$(2).seconds && start=$$(date +%s) && \
-	{ klayout -b -r $(3) -rd input=$(5) -rd topcell=$(TOP) -rd report=$(6)/$(2).lyrdb.partial \
+	{ klayout -b -r $(3) -rd input=$(abspath $(5)) -rd topcell=$(TOP) -rd report=$(abspath $(6))/$(2).lyrdb.partial \
 		-rd threads=$(ANTENNA_THREADS) $(4) -rd log=$(6)/$(2).deck.log > $(6)/$(2).log 2>&1 \
 		|| { echo "antenna $(1) $(2): FAIL the deck stopped, see $(6)/$(2).log"; exit 1; }; } && \
 	echo $$(( $$(date +%s) - start )) > $(6)/$(2).seconds && mv $(6)/$(2).lyrdb.partial $(6)/$(2).lyrdb

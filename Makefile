@@ -159,16 +159,18 @@ ci: test
 # The queue starts a run only when the memory available, less what the runs
 # in progress may still take up to their peaks, holds its peak and the
 # margin, and never more runs than the cores give at the command's four
-# threads. A peak is the resident memory of a run's whole process tree:
-# 13.6 GiB for release 1.1's die and 12.7 GiB for the compact die in whole
-# runs of release 1.4's layouts, rounded up, and each change takes its
-# base's. The margin covers the project checks that run beside them. Each
+# threads. A peak is the resident memory of a run's whole process tree, the
+# highest of two whole runs rounded up: 13.6 and 13.3 GiB for release 1.1's
+# die, 14.4 for revision 2, 12.7 and 12.5 for the compact die, 13.5 for
+# ECO 2 (release 1.4's layouts, and the release run of 46c0769, where the
+# changes took their base's budget and went 0.4 and 0.5 GiB over it). The
+# margin covers the project checks that run beside them (2.4 GiB). Each
 # changed level's run follows its base's, and the runs are the kernel's
 # first choice when memory runs out.
 SIGNOFF_LEVELS := $(TOP) $(ECO):$(TOP) $(COMPACT) $(ECO2):$(COMPACT)
 SIGNOFF_THREADS := 4
-SIGNOFF_PEAK_GIB := $(TOP)=14 $(ECO)=14 $(COMPACT)=13 $(ECO2)=13
-SIGNOFF_DEFAULT_PEAK_GIB := 14
+SIGNOFF_PEAK_GIB := $(TOP)=14 $(ECO)=15 $(COMPACT)=13 $(ECO2)=14
+SIGNOFF_DEFAULT_PEAK_GIB := 15
 SIGNOFF_MARGIN_GIB := 4
 SIGNOFF_QUEUE = python3 scripts/signoff_queue.py --threads $(SIGNOFF_THREADS) \
 	$(foreach peak,$(SIGNOFF_PEAK_GIB),--peak-gib $(peak)) --default-peak-gib $(SIGNOFF_DEFAULT_PEAK_GIB) \

@@ -39,3 +39,5 @@ pad_power,2026-12-24,a4ef6b5,pad power by pad of the release_1_3 sign-off runs o
 rebuild_upkeep,2026-12-24,0b8d2c6,"make eco-synth, gds, eco-gds and compact-gds on a clean clone",,,,,,,,"final.def of vcp_chip, vcp_chip_eco1 and vcp_chip_compact byte-identical to release_1_3 (SHA-256 d1e93a8a, 5e55512a, 2bccd8f5); GDS equal in every record but the BGNLIB and BGNSTR time stamps; no sign-off run"
 eco2,2026-12-24,9839221,"ECO 2 stage, GDS, project checks and whole sign-off run with --record of vcp_chip_compact_eco2 (base: clean rebuild of 304a741 matching the compact fingerprint)",1.012,0,0.072,0,0,478330,28252,"SIGNOFF PASS, 30 checks; 8 spare MUX2s and 1 BUF4; 0 cells added, removed, moved or resized; 55 nets rerouted by sign-off's count, two clock root nets among them; 2 antenna jumpers; masks Metal1-5, Via1-4 only; power 103.44 to 93.45 mW, pads 10.17 to 0.18 mW; group 1 port skew 0.060 to 0.072 ns; runs/eco2.rst"
 release_1_4,2026-12-24,5404145,make signoff and signoff --release of vcp_chip vcp_chip_eco1 vcp_chip_compact and vcp_chip_compact_eco2 (clean clone of 5404145),1.012,0,0.072,0,0,478330,28252,"SIGNOFF PASS for the four configurations in the whole runs and the release bars; make signoff exited 1 because its ECO 2 run was killed for memory (four runs at once), and that run passed when repeated alone with the same command in the same build; both fingerprints match; masks of both changes Metal1-5 and Via1-4 only; every project check passes on the four layouts; views of all four written; every check failed on its bad input; figures of ECO 2; runs/release_1_4.rst"
+release_1_5,2026-12-24,46c0769,make signoff (memory queue) and make signoff-release of the four levels on a clean clone of 46c0769,1.012,0,0.072,0,0,478330,28252,"make signoff exit 0 in 117 min; SIGNOFF PASS for vcp_chip (30), vcp_chip_eco1 (31), vcp_chip_compact (30), vcp_chip_compact_eco2 (31) in the whole runs and the release bars; two runs at a time; whole-tree peaks 13.3, 14.4, 12.5, 13.5 GiB (bars 11.5, 12.7, 10.2, 11.0), project checks 2.4 GiB, machine 15 cores 47.2 GiB; the two changes 0.4 and 0.5 GiB over their budgets (raised in a220622); both fingerprints match; every project check passes; views written; antenna target and its bad input failed for a relative report path (fixed in 700945c); figures of ECO 2; runs/release_1_5.rst"
+antenna,2026-12-24,a220622,make antenna (kit's antenna deck as shipped and stricter) and make check-bad-inputs on the GDS of the release_1_5 build,,,,,0,,,"0 markers on all 31 rules for vcp_chip, vcp_chip_eco1, vcp_chip_compact and vcp_chip_compact_eco2 in both forms; deck runs 710 to 948 s, 1.9 to 3.3 GB; bad input (floating gate on a 589 um Metal1 strip in ECO 2's GDS) fails both forms with 7 Ant.b markers at ratio 1359.9 against 200; check-bad-inputs exit 0; runs/antenna.rst"

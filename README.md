@@ -18,7 +18,9 @@ the tiers.
 
 ## Targets and results
 
-Release 1.4 adds ECO 2 (`vcp_chip_compact_eco2`), the compact die with every
+Release 1.5, not yet cut, changes no layout: `make signoff` now fits the
+machine's memory, and the kit's antenna deck runs on the GDS of the four
+layouts (0 markers in both forms, `antenna`). Release 1.4 adds ECO 2 (`vcp_chip_compact_eco2`), the compact die with every
 scan output held low while `test_mode` is low, a metal-only change with spare
 cells on the compact die's routed database. Release 1.3 added the compact die
 (`vcp_chip_compact`), revision 2 laid out again on a die of 85% of release
@@ -72,10 +74,36 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.0 | f35d942 | not signed off: `check-groute` found 7 gcells over the reduced capacity (`release_1_0`) |
 | 1.1 | 9202fde | **signed off**: `SIGNOFF PASS` (30 checks) in the whole sign-off run and in the release bars, every project check passing, `signoff/pending` empty (`release_1_1`) |
 | 1.2 | 0572059 | **signed off**: release 1.1 with ECO 1 (revision 2). `SIGNOFF PASS` for `vcp_chip` (30 checks) and `vcp_chip_eco1` (31 checks) in the whole sign-off run and in the release bars, the rebuilt base matching release 1.1's fingerprint, every project check passing on both layouts, only Metal1 to Metal5 and Via1 to Via4 changed, `signoff/pending` and `tb/pending` empty (`release_1_2`) |
-| 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
+| 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
+| 1.5 | (not yet cut) | **not yet a release**: no layout change. The release run of 46c0769 ended `make signoff` with exit 0 (the memory rule below; at most two runs at once were needed, peaks 13.3, 14.4, 12.5 and 13.5 GiB), with `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs and the release bars, both fingerprints matching and every project check passing; its antenna target failed for a report path, mended in 700945c. At a220622 the kit's antenna deck gives 0 markers on all four layouts in both forms, and `make check-bad-inputs` ends with exit 0. a220622 has not been through a whole release run (`release_1_5`, `antenna`) |
 
 ## Closed and open
+
+Closed after release 1.4, with no layout change (`release_1_5`, `antenna`):
+
+- `make signoff` starts each sign-off run only when the memory available,
+  less what the runs in progress may still take up to their budgets, holds
+  the run's budget and a 4 GiB margin, with at most three runs at once for
+  the four-thread runs on 15 cores, each change after its base, and every
+  run marked for the kernel to end first. Each run's whole process tree is
+  sampled and its peak written to `build/signoff/memory.txt`. The release
+  run of 46c0769 ended `make signoff` with exit 0 on a machine of 15 cores
+  and 47.2 GiB, with peaks of 13.3 GiB (release 1.1), 14.4 (revision 2),
+  12.5 (compact die) and 13.5 (ECO 2), and 2.4 GiB for the project checks
+  beside them. With the budgets of a220622 (14, 15, 13 and 14 GiB) a run
+  starts only with 19 GiB available, so `make signoff` runs the four one at
+  a time on a machine with about 22 GiB free, and waits, then fails after
+  two hours, on less. The release bars run through the same queue (`make
+  signoff-release`).
+- The nets into the output pads' core-side inputs, which no LEF-based
+  antenna check sees, are judged by the kit's antenna deck on the GDS (`make
+  antenna`), as the kit ships it and in the stricter form of the sign-off
+  command's notes. All four layouts give 0 markers on all 31 rules in both
+  forms. It fails, as it must, on a copy of ECO 2's GDS with a floating
+  gate on a 589 um strip of Metal1.
+- The compact fingerprint's bad-input case ran in a whole `make
+  check-bad-inputs` (exit 0 at a220622 on the release build of 46c0769).
 
 Closed in release 1.4 by ECO 2, for the compact die only (`eco2`, `release_1_4`):
 
@@ -152,11 +180,17 @@ Open:
   to 0.128 ns and its port skew from 0.060 to 0.072 ns, within their limits.
   Neither dont_touch on the clock nets nor routing them first kept the
   router from moving them (`eco2`).
-- `make signoff` with four sign-off runs at once ran out of memory in the
-  release run; its rule now runs ECO 2's after the compact die's, which has
-  not been through a whole `make signoff`. The compact fingerprint's
-  bad-input case joined `check-bad-inputs` after the release commit and was
-  run alone (`release_1_4`).
+- The memory budgets of revision 2's and ECO 2's sign-off runs (a220622)
+  and the antenna target's path fix (700945c) have not been through a whole
+  release run on a clean clone; the release run that ended `make signoff`
+  with exit 0 was of 46c0769, with lower budgets for the two changes, which
+  their runs passed by 0.4 and 0.5 GiB within the 4 GiB margin
+  (`release_1_5`). The queue's third slot has never been used, since each
+  change waits for its base.
+- `make antenna` is a target of its own, not part of `make signoff` or of
+  CI; it reads the layouts that `make signoff` built. Its bad input is a
+  floating gate outside every instance, so the placement of a marker in the
+  DEF (net, pin, gate kind) was shown only by hand (`antenna`).
 - The NAND2 and INV form of ECO 2's gate was not needed on this layout. The
   scan check was shown to pass on it, and to fail on its faults, only on
   test inputs made by reconnecting spares in a copy of the compact die's DEF.
@@ -175,7 +209,9 @@ Open:
 | Make target | What it does |
 |---|---|
 | `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), `signoff run --only lock,design` for `vcp_chip_compact` and `vcp_chip_compact_eco2`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die |
-| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it, the compact die and ECO 2 on the compact die (after checking the compact die against its fingerprint), runs the project checks on the four layouts and both mask comparisons, and runs the sign-off command on the four configurations |
+| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it, the compact die and ECO 2 on the compact die (after checking the compact die against its fingerprint), runs the project checks on the four layouts and both mask comparisons, and runs the sign-off command on the four configurations, through a queue that starts each run only when memory allows (see below), and writes each run's peak memory to `build/signoff/memory.txt` |
+| `make signoff-release` | The release bars (`signoff run NAME.toml --release`) of the four configurations, each with its own `--out` under `build/release/`, through the same queue |
+| `make antenna` | The kit's antenna deck on the GDS of the four layouts, as the kit ships it and in the stricter form generated into `build/antenna/`, with each marker's rule, ratio, limit, net and gate from the DEF; reads the layouts and builds none (`ANTENNA_JOBS` deck runs at once, four threads each, about 13 minutes a run) |
 | `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist, structure of the SRAM input registers, hold cells, shift skew, utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |
 | `make views`, `make eco-views` | Hand-off views of release 1.1 into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
@@ -191,6 +227,15 @@ build machine:
   `tools/README.rst`, which also says which tool runs each step
 - Verilator, OpenROAD (pictures and reports), KLayout with its Python module
   (GDS), Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`
+
+Memory: `make signoff` starts a sign-off run only when the memory available
+(`MemAvailable`), less what the runs in progress may still take up to their
+budgets, holds the new run's budget and a margin of 4 GiB, and runs at most
+three at once (15 cores, four threads a run). The budgets are the highest
+whole-tree peak of two whole runs, rounded up: 14 GiB for release 1.1, 15
+for revision 2, 13 for the compact die and 14 for ECO 2 (`release_1_5`). On
+the build machine (15 cores, 47.2 GiB) it ran two at a time. On about 22 GiB
+free it runs the four one at a time; on less it waits two hours and fails.
 
 ## Contents
 

@@ -1,5 +1,5 @@
 Release 1.5: make signoff that fits the machine, and the kit's antenna deck
-==========================================================================
+===========================================================================
 
 This record holds the release run of commit 46c0769, the first commit with
 the memory rule of ``make signoff``, and what followed from it. No layout
@@ -17,8 +17,9 @@ check-bad-inputs`` and the four views targets.
 
 The run found a fault in the antenna target (below). Commit 700945c mends it,
 and commit a220622 raises the memory budgets of the two changes to what this
-run measured. Those commits have not been through a whole release run of
-their own: that is what stands between this record and release 1.5.
+run measured. A clean clone of a220622 then ended ``make signoff`` with exit
+0; its release bars, views and bad inputs on that clone have not run, and
+that is what stands between this record and release 1.5.
 
 make signoff
 ------------
@@ -132,12 +133,30 @@ case failing on its bad input as it must, the antenna case among them::
 
 A clean clone of a220622, with ``build/`` linked to an empty folder under
 ``/var/cache``, started ``make signoff`` at 14:06 while the antenna runs
-went on. It had not ended when this record was written.
+went on. It ended with **exit 0** at 16:07, with ``SIGNOFF PASS`` for
+the four (30, 31, 30 and 31 checks), both fingerprints matching, both mask
+comparisons passing, every project check passing, and the same four final
+DEFs. Every run stayed inside its new budget::
+
+    run                           start      end minutes peak GiB budget  exit
+    vcp_chip                   14:40:46 15:26:21    45.6     13.8   14.0  0
+    vcp_chip_eco1              15:26:21 16:06:58    40.6     14.6   15.0  0
+    vcp_chip_compact           14:40:46 15:21:45    41.0     12.7   13.0  0
+    vcp_chip_compact_eco2      15:21:45 15:59:32    37.8     13.3   14.0  0
+    rest of the build peak 2.4 GiB
+    machine 15 cores, 47.2 GiB
+
+Release 1.1's run came within 0.2 GiB of its budget (13.3, 13.6 and 13.8 GiB
+in three whole runs); the margin of 4 GiB is what covers such spread. The
+release bars, views, ``make check-bad-inputs`` and ``make antenna`` were not
+run on this clone before the session's time ran out.
 
 Unchecked
 ---------
 
-- The commits after 46c0769 (700945c, a220622) have not been through a whole
-  release run: ``make signoff``, the release bars and the views on a clean
-  clone of one commit.
+- a220622 has been through ``make signoff`` on a clean clone (exit 0), but
+  not through the rest of a release run on that clone: the release bars,
+  the views, ``make check-bad-inputs`` and ``make antenna``. Those ran on
+  the build of 46c0769 (bars and views at 46c0769, the bad inputs and the
+  antenna deck at a220622).
 - The third queue slot has not been used in a run.

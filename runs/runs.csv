@@ -41,3 +41,4 @@ eco2,2026-12-24,9839221,"ECO 2 stage, GDS, project checks and whole sign-off run
 release_1_4,2026-12-24,5404145,make signoff and signoff --release of vcp_chip vcp_chip_eco1 vcp_chip_compact and vcp_chip_compact_eco2 (clean clone of 5404145),1.012,0,0.072,0,0,478330,28252,"SIGNOFF PASS for the four configurations in the whole runs and the release bars; make signoff exited 1 because its ECO 2 run was killed for memory (four runs at once), and that run passed when repeated alone with the same command in the same build; both fingerprints match; masks of both changes Metal1-5 and Via1-4 only; every project check passes on the four layouts; views of all four written; every check failed on its bad input; figures of ECO 2; runs/release_1_4.rst"
 release_1_5,2026-12-24,46c0769,make signoff (memory queue) and make signoff-release of the four levels on a clean clone of 46c0769,1.012,0,0.072,0,0,478330,28252,"make signoff exit 0 in 117 min; SIGNOFF PASS for vcp_chip (30), vcp_chip_eco1 (31), vcp_chip_compact (30), vcp_chip_compact_eco2 (31) in the whole runs and the release bars; two runs at a time; whole-tree peaks 13.3, 14.4, 12.5, 13.5 GiB (bars 11.5, 12.7, 10.2, 11.0), project checks 2.4 GiB, machine 15 cores 47.2 GiB; the two changes 0.4 and 0.5 GiB over their budgets (raised in a220622); both fingerprints match; every project check passes; views written; antenna target and its bad input failed for a relative report path (fixed in 700945c); figures of ECO 2; runs/release_1_5.rst"
 antenna,2026-12-24,a220622,make antenna (kit's antenna deck as shipped and stricter) and make check-bad-inputs on the GDS of the release_1_5 build,,,,,0,,,"0 markers on all 31 rules for vcp_chip, vcp_chip_eco1, vcp_chip_compact and vcp_chip_compact_eco2 in both forms; deck runs 710 to 948 s, 1.9 to 3.3 GB; bad input (floating gate on a 589 um Metal1 strip in ECO 2's GDS) fails both forms with 7 Ant.b markers at ratio 1359.9 against 200; check-bad-inputs exit 0; runs/antenna.rst"
+release_1_5_budgets,2026-12-24,a220622,make signoff (memory queue with the revised budgets) on a clean clone of a220622,1.012,0,0.072,0,0,478330,28252,"make signoff exit 0 in 180 min (beside the antenna runs and CI); SIGNOFF PASS 30/31/30/31; whole-tree peaks 13.8, 14.6, 12.7, 13.3 GiB against budgets 14, 15, 13, 14; project checks 2.4 GiB; both fingerprints match; final DEFs unchanged; release bars, views and bad inputs not run on this clone; runs/release_1_5.rst"

@@ -76,7 +76,7 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.2 | 0572059 | **signed off**: release 1.1 with ECO 1 (revision 2). `SIGNOFF PASS` for `vcp_chip` (30 checks) and `vcp_chip_eco1` (31 checks) in the whole sign-off run and in the release bars, the rebuilt base matching release 1.1's fingerprint, every project check passing on both layouts, only Metal1 to Metal5 and Via1 to Via4 changed, `signoff/pending` and `tb/pending` empty (`release_1_2`) |
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 | 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
-| 1.5 | (not yet cut) | **not yet a release**: no layout change. The release run of 46c0769 ended `make signoff` with exit 0 (the memory rule below; at most two runs at once were needed, peaks 13.3, 14.4, 12.5 and 13.5 GiB), with `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs and the release bars, both fingerprints matching and every project check passing; its antenna target failed for a report path, mended in 700945c. At a220622 the kit's antenna deck gives 0 markers on all four layouts in both forms, and `make check-bad-inputs` ends with exit 0. a220622 has not been through a whole release run (`release_1_5`, `antenna`) |
+| 1.5 | (not yet cut) | **not yet a release**: no layout change. The release run of 46c0769 ended `make signoff` with exit 0 (the memory rule below; at most two runs at once were needed, peaks 13.3, 14.4, 12.5 and 13.5 GiB), with `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs and the release bars, both fingerprints matching and every project check passing; its antenna target failed for a report path, mended in 700945c. A clean clone of a220622 (revised budgets) ended `make signoff` with exit 0, 4 times `SIGNOFF PASS`, every run inside its budget (peaks 13.8, 14.6, 12.7 and 13.3 GiB). At a220622 on 46c0769's build the kit's antenna deck gives 0 markers on all four layouts in both forms, and `make check-bad-inputs` ends with exit 0. The release bars, views and bad inputs have not run on a220622's own clone (`release_1_5`, `antenna`) |
 
 ## Closed and open
 
@@ -91,7 +91,9 @@ Closed after release 1.4, with no layout change (`release_1_5`, `antenna`):
   run of 46c0769 ended `make signoff` with exit 0 on a machine of 15 cores
   and 47.2 GiB, with peaks of 13.3 GiB (release 1.1), 14.4 (revision 2),
   12.5 (compact die) and 13.5 (ECO 2), and 2.4 GiB for the project checks
-  beside them. With the budgets of a220622 (14, 15, 13 and 14 GiB) a run
+  beside them. A clean clone of a220622 then ended `make signoff` with exit
+  0 with every run inside its budget. With those budgets (14, 15, 13 and
+  14 GiB) a run
   starts only with 19 GiB available, so `make signoff` runs the four one at
   a time on a machine with about 22 GiB free, and waits, then fails after
   two hours, on less. The release bars run through the same queue (`make
@@ -180,11 +182,11 @@ Open:
   to 0.128 ns and its port skew from 0.060 to 0.072 ns, within their limits.
   Neither dont_touch on the clock nets nor routing them first kept the
   router from moving them (`eco2`).
-- The memory budgets of revision 2's and ECO 2's sign-off runs (a220622)
-  and the antenna target's path fix (700945c) have not been through a whole
-  release run on a clean clone; the release run that ended `make signoff`
-  with exit 0 was of 46c0769, with lower budgets for the two changes, which
-  their runs passed by 0.4 and 0.5 GiB within the 4 GiB margin
+- Release 1.5 is not cut. A clean clone of a220622 ended `make signoff`
+  with exit 0, but its release bars, views, `make check-bad-inputs` and
+  `make antenna` ran only on the build of 46c0769, whose `make signoff`
+  also ended with exit 0 with lower budgets for the two changes (which
+  their runs passed by 0.4 and 0.5 GiB, within the 4 GiB margin)
   (`release_1_5`). The queue's third slot has never been used, since each
   change waits for its base.
 - `make antenna` is a target of its own, not part of `make signoff` or of

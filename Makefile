@@ -160,10 +160,9 @@ ci: test
 # in progress may still take up to their peaks, holds its peak and the
 # margin, and never more runs than the cores give at the command's four
 # threads. A peak is the resident memory of a run's whole process tree, the
-# highest of two whole runs rounded up: 13.6 and 13.3 GiB for release 1.1's
-# die, 14.4 for revision 2, 12.7 and 12.5 for the compact die, 13.5 for
-# ECO 2 (release 1.4's layouts, and the release run of 46c0769, where the
-# changes took their base's budget and went 0.4 and 0.5 GiB over it). The
+# highest measured in the release runs of 46c0769 and a220622, rounded up:
+# 13.8 GiB for release 1.1's die, 14.6 for revision 2, 12.7 for the compact
+# die, 13.5 for ECO 2 (release 1.4's layouts). The
 # margin covers the project checks that run beside them (2.4 GiB). Each
 # changed level's run follows its base's, and the runs are the kernel's
 # first choice when memory runs out.

@@ -159,17 +159,18 @@ ci: test
 # The queue starts a run only when the memory available, less what the runs
 # in progress may still take up to their peaks, holds its peak and the
 # margin, and never more runs than the cores give at the command's four
-# threads. A peak is the resident memory of a run's whole process tree, the
-# highest measured in the release runs of 46c0769 and a220622, rounded up:
-# 13.8 GiB for release 1.1's die, 14.6 for revision 2, 12.7 for the compact
-# die, 13.5 for ECO 2 (release 1.4's layouts). The
+# threads. A budget is the highest whole-tree peak of a run measured in the
+# release runs of 46c0769, a220622 and d135de8 (13.9 GiB for release 1.1's
+# die, 15.1 for revision 2, 12.7 for the compact die, 13.5 for ECO 2), plus
+# 1 GiB because the samples are 5 s apart and whole runs of one level have
+# peaked up to 0.7 GiB apart, rounded up to a whole GiB. The
 # margin covers the project checks that run beside them (2.4 GiB). Each
 # changed level's run follows its base's, and the runs are the kernel's
 # first choice when memory runs out.
 SIGNOFF_LEVELS := $(TOP) $(ECO):$(TOP) $(COMPACT) $(ECO2):$(COMPACT)
 SIGNOFF_THREADS := 4
-SIGNOFF_PEAK_GIB := $(TOP)=14 $(ECO)=15 $(COMPACT)=13 $(ECO2)=14
-SIGNOFF_DEFAULT_PEAK_GIB := 15
+SIGNOFF_PEAK_GIB := $(TOP)=15 $(ECO)=17 $(COMPACT)=14 $(ECO2)=15
+SIGNOFF_DEFAULT_PEAK_GIB := 17
 SIGNOFF_MARGIN_GIB := 4
 SIGNOFF_QUEUE = python3 scripts/signoff_queue.py --threads $(SIGNOFF_THREADS) \
 	$(foreach peak,$(SIGNOFF_PEAK_GIB),--peak-gib $(peak)) --default-peak-gib $(SIGNOFF_DEFAULT_PEAK_GIB) \

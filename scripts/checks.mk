@@ -104,6 +104,8 @@ check-shift-ir: scan-sim | $(CHECK_BUILD)
 # Every check above must fail on its own bad input. Each bad input is made
 # in the build folder from the current netlist or DEF.
 BAD_BUILD := $(CHECK_BUILD)/bad
+# the output pad that takes the antenna bad input's second gate
+ANTENNA_BAD_PAD := u_pad_mbist_done
 # $(1) with its first placed cell moved one site (480 nm) to the right, into $(2)
 move_first_cell = awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && !moved { \
 	for (field = 1; field < NF; field++) if ($$field == "PLACED") { $$(field + 2) += 480; moved = 1; break } } { print }' \
@@ -168,12 +170,21 @@ check-bad-inputs:
 	$(call expect_fail,check-base BASE_DEF=$(BAD_BUILD)/compact_moved_cell.def BASE_GDS=$(COMPACT_GDS) BASE_FINGERPRINT=$(COMPACT_FINGERPRINT) \
 		BASE_REFERENCE_DEF=$(COMPACT_FINAL_DEF) CHECK_BUILD=$(BAD_BUILD),check-base)
 	grep -q '^check-base: FAIL .* differ from $(COMPACT_FINGERPRINT)' $(BAD_BUILD)/base.log
-# antenna: ECO 2's GDS with one gate that has only a long strip of Metal1
-# on it, so both forms of the deck must mark it and fail
-	$(PYTHON_EXE) scripts/antenna_bad_gds.py $(ECO2_GDS) $(BAD_BUILD)/antenna_strip.gds $(TOP)
+# antenna: ECO 2's GDS with two gates that have only a long strip of Metal1
+# on them, one outside every instance and one inside an output pad, so both
+# forms of the deck must mark them and fail, and each report must place the
+# second in that pad, at its c2p input, on the DEF's net of that pin
+	$(PYTHON_EXE) scripts/antenna_bad_gds.py $(ECO2_GDS) $(BAD_BUILD)/antenna_strip.gds $(TOP) $(ECO2_DEF) \
+		$(ANTENNA_BAD_PAD) $(BAD_BUILD)/antenna_pad_net.txt
 	$(call expect_fail,antenna-one ANTENNA_ONE_GDS=$(BAD_BUILD)/antenna_strip.gds ANTENNA_ONE_DEF=$(ECO2_DEF) ANTENNA_ONE_BUILD=$(BAD_BUILD)/antenna,antenna)
-	grep -q '^antenna one kit: FAIL [1-9][0-9]* markers' $(BAD_BUILD)/antenna/kit.txt
-	grep -q '^antenna one strict: FAIL .* [1-9][0-9]* failing' $(BAD_BUILD)/antenna/strict.txt
+	grep -q '^antenna one kit: FAIL [1-9][0-9]* markers on 2 nets' $(BAD_BUILD)/antenna/kit.txt
+	grep -q '^antenna one strict: FAIL [1-9][0-9]* markers on 2 nets, [1-9][0-9]* failing' $(BAD_BUILD)/antenna/strict.txt
+	net=$$(cat $(BAD_BUILD)/antenna_pad_net.txt); for form in kit strict; do \
+		grep -q "^$$net .* output pad input $(ANTENNA_BAD_PAD)/c2p, fails$$" $(BAD_BUILD)/antenna/$$form.txt \
+		|| { echo "check-bad-inputs: the $$form report does not place the pad's gate on $$net at $(ANTENNA_BAD_PAD)/c2p"; exit 1; }; \
+		grep -q "^- .* outside every instance -/-, fails$$" $(BAD_BUILD)/antenna/$$form.txt \
+		|| { echo "check-bad-inputs: the $$form report does not give the gate outside every instance"; exit 1; }; \
+	done
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("$(TOP)"); \
 		centre = top.bbox().center(); top.shapes(layout.layer(1, 0)).insert(db.Box(centre, centre + db.Vector(1000, 200))); \
 		layout.write(sys.argv[2])' $(FINAL_GDS) $(BAD_BUILD)/added_activ.gds

@@ -42,3 +42,7 @@ release_1_4,2026-12-24,5404145,make signoff and signoff --release of vcp_chip vc
 release_1_5,2026-12-24,46c0769,make signoff (memory queue) and make signoff-release of the four levels on a clean clone of 46c0769,1.012,0,0.072,0,0,478330,28252,"make signoff exit 0 in 117 min; SIGNOFF PASS for vcp_chip (30), vcp_chip_eco1 (31), vcp_chip_compact (30), vcp_chip_compact_eco2 (31) in the whole runs and the release bars; two runs at a time; whole-tree peaks 13.3, 14.4, 12.5, 13.5 GiB (bars 11.5, 12.7, 10.2, 11.0), project checks 2.4 GiB, machine 15 cores 47.2 GiB; the two changes 0.4 and 0.5 GiB over their budgets (raised in a220622); both fingerprints match; every project check passes; views written; antenna target and its bad input failed for a relative report path (fixed in 700945c); figures of ECO 2; runs/release_1_5.rst"
 antenna,2026-12-24,a220622,make antenna (kit's antenna deck as shipped and stricter) and make check-bad-inputs on the GDS of the release_1_5 build,,,,,0,,,"0 markers on all 31 rules for vcp_chip, vcp_chip_eco1, vcp_chip_compact and vcp_chip_compact_eco2 in both forms; deck runs 710 to 948 s, 1.9 to 3.3 GB; bad input (floating gate on a 589 um Metal1 strip in ECO 2's GDS) fails both forms with 7 Ant.b markers at ratio 1359.9 against 200; check-bad-inputs exit 0; runs/antenna.rst"
 release_1_5_budgets,2026-12-24,a220622,make signoff (memory queue with the revised budgets) on a clean clone of a220622,1.012,0,0.072,0,0,478330,28252,"make signoff exit 0 in 180 min (beside the antenna runs and CI); SIGNOFF PASS 30/31/30/31; whole-tree peaks 13.8, 14.6, 12.7, 13.3 GiB against budgets 14, 15, 13, 14; project checks 2.4 GiB; both fingerprints match; final DEFs unchanged; release bars, views and bad inputs not run on this clone; runs/release_1_5.rst"
+release_1_5_d135de8,2026-12-24,d135de8,make signoff (memory queue with a220622's budgets) then check-bad-inputs and the four views targets on a clean clone of d135de8,1.012,0,0.072,0,0,478330,28252,"make signoff exit 0 in 120 min; SIGNOFF PASS 30/31/30/31; whole-tree peaks 13.9, 15.1, 12.6, 13.5 GiB against budgets 14, 15, 13, 14 (revision 2 0.1 GiB over, inside the margin); project checks 2.4 GiB; check-bad-inputs exit 0; four views exit 0; release bars and antenna runs lost when the machine was shut down; led to the budgets of 64a4e4b; runs/release_1_5.rst"
+release_1_5_64a4e4b,2026-12-25,64a4e4b,"release 1.5: make signoff, make signoff-release, check-bad-inputs, four views targets and make antenna on a clean clone of 64a4e4b with an empty build folder",1.012,0,0.072,0,0,478330,28252,"make signoff exit 0 in 201 min; SIGNOFF PASS vcp_chip (30), vcp_chip_eco1 (31), vcp_chip_compact (30), vcp_chip_compact_eco2 (31) in the whole runs and the release bars; both fingerprints match; both mask comparisons pass; every project check passes; two runs at a time; whole-tree peaks 13.1, 14.9, 12.7, 13.3 GiB against budgets 15, 17, 14, 15 (bars 11.5, 12.5, 10.7, 11.0); project checks 2.4 GiB; machine 15 cores 47.2 GiB; check-bad-inputs exit 0; four views exit 0; make antenna exit 0 with 0 markers in both forms on the four GDS; figures of ECO 2; runs/release_1_5.rst"
+antenna_64a4e4b,2026-12-25,64a4e4b,make antenna (kit's antenna deck as shipped and stricter) in the release run of 64a4e4b,,,,,0,,,"0 markers on all 31 rules for the four layouts in both forms; deck runs 1701 to 5031 s two at a time beside the sign-off runs and bars; bad input fails both forms with 7 markers; runs/antenna.rst"
+antenna_pad,2026-12-25,7a38eac,antenna pad probe and the new bad input (second gate inside u_pad_mbist_done) on ECO 2's GDS of the release run of 64a4e4b,,,,,,,,"c2p island of u_pad_mbist_done up to Metal2: gate 3.66 um2, source/drain diffusion 4.50 um2; 2x500 um Metal2 strip on it (ratio 290) gives 0 markers in both forms on a clip; new bad input fails both forms with 14 markers on 2 nets, the pad's gate placed at u_pad_mbist_done/c2p on net _00992_ (ratio 1386.2); decks 3176 and 2942 s; run by hand, not yet in a whole check-bad-inputs; runs/antenna.rst"

@@ -18,7 +18,7 @@ the tiers.
 
 ## Targets and results
 
-Release 1.5, not yet cut, changes no layout: `make signoff` now fits the
+Release 1.5 (commit 64a4e4b) changes no layout: `make signoff` now fits the
 machine's memory, and the kit's antenna deck runs on the GDS of the four
 layouts (0 markers in both forms, `antenna`). Release 1.4 adds ECO 2 (`vcp_chip_compact_eco2`), the compact die with every
 scan output held low while `test_mode` is low, a metal-only change with spare
@@ -76,36 +76,40 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.2 | 0572059 | **signed off**: release 1.1 with ECO 1 (revision 2). `SIGNOFF PASS` for `vcp_chip` (30 checks) and `vcp_chip_eco1` (31 checks) in the whole sign-off run and in the release bars, the rebuilt base matching release 1.1's fingerprint, every project check passing on both layouts, only Metal1 to Metal5 and Via1 to Via4 changed, `signoff/pending` and `tb/pending` empty (`release_1_2`) |
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 | 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
-| 1.5 | (not yet cut) | **not yet a release**: no layout change. The release run of 46c0769 ended `make signoff` with exit 0 (the memory rule below; at most two runs at once were needed, peaks 13.3, 14.4, 12.5 and 13.5 GiB), with `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs and the release bars, both fingerprints matching and every project check passing; its antenna target failed for a report path, mended in 700945c. A clean clone of a220622 (revised budgets) ended `make signoff` with exit 0, 4 times `SIGNOFF PASS`, every run inside its budget (peaks 13.8, 14.6, 12.7 and 13.3 GiB). At a220622 on 46c0769's build the kit's antenna deck gives 0 markers on all four layouts in both forms, and `make check-bad-inputs` ends with exit 0. The release bars, views and bad inputs have not run on a220622's own clone (`release_1_5`, `antenna`) |
+| 1.5 | 64a4e4b | **signed off**: no layout change; `make signoff` fits the machine. On a clean clone of 64a4e4b with an empty build folder, `make signoff` ended with exit 0: `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs, both fingerprints matching, every project check passing on the four layouts, two runs at a time under the memory rule below (whole-tree peaks 13.1, 14.9, 12.7 and 13.3 GiB against budgets of 15, 17, 14 and 15). The release bars (`make signoff-release`, each with its own `--out`) gave `SIGNOFF PASS` for the four, and `make check-bad-inputs` and the four views targets ended with exit 0. The kit's antenna deck gives 0 markers on all 31 rules on the four layouts, as shipped and in the stricter form (`make antenna` in the same release run). `signoff/pending` empty and no `tb/pending` (`release_1_5`, `antenna`) |
 
 ## Closed and open
 
-Closed after release 1.4, with no layout change (`release_1_5`, `antenna`):
+Closed in release 1.5, with no layout change (`release_1_5`, `antenna`):
 
 - `make signoff` starts each sign-off run only when the memory available,
   less what the runs in progress may still take up to their budgets, holds
   the run's budget and a 4 GiB margin, with at most three runs at once for
   the four-thread runs on 15 cores, each change after its base, and every
   run marked for the kernel to end first. Each run's whole process tree is
-  sampled and its peak written to `build/signoff/memory.txt`. The release
-  run of 46c0769 ended `make signoff` with exit 0 on a machine of 15 cores
-  and 47.2 GiB, with peaks of 13.3 GiB (release 1.1), 14.4 (revision 2),
-  12.5 (compact die) and 13.5 (ECO 2), and 2.4 GiB for the project checks
-  beside them. A clean clone of a220622 then ended `make signoff` with exit
-  0 with every run inside its budget. With those budgets (14, 15, 13 and
-  14 GiB) a run
-  starts only with 19 GiB available, so `make signoff` runs the four one at
-  a time on a machine with about 22 GiB free, and waits, then fails after
-  two hours, on less. The release bars run through the same queue (`make
-  signoff-release`).
+  sampled every 5 s and its peak written to `build/signoff/memory.txt`. A
+  budget is the highest whole-tree peak of the release runs of 46c0769,
+  a220622 and d135de8 plus 1 GiB, rounded up: 15 GiB for release 1.1
+  (peaks 13.3, 13.8, 13.9), 17 for revision 2 (14.4, 14.6, 15.1), 14 for the
+  compact die (12.5, 12.7, 12.6) and 15 for ECO 2 (13.5, 13.3, 13.5). In the
+  release run of 64a4e4b, on a machine of 15 cores and 47.2 GiB, `make
+  signoff` ended with exit 0, running two at a time, with peaks of 13.1,
+  14.9, 12.7 and 13.3 GiB, and 2.4 GiB for the project checks beside them.
+  The release bars run through the same queue (`make signoff-release`).
 - The nets into the output pads' core-side inputs, which no LEF-based
   antenna check sees, are judged by the kit's antenna deck on the GDS (`make
   antenna`), as the kit ships it and in the stricter form of the sign-off
   command's notes. All four layouts give 0 markers on all 31 rules in both
   forms. It fails, as it must, on a copy of ECO 2's GDS with a floating
-  gate on a 589 um strip of Metal1.
-- The compact fingerprint's bad-input case ran in a whole `make
-  check-bad-inputs` (exit 0 at a220622 on the release build of 46c0769).
+  gate on a 589 um strip of Metal1, in the whole `make check-bad-inputs`.
+  On such a net the output pad's own source/drain diffusion (4.5 um2 on
+  3.66 um2 of gate) protects the net from Metal1 up, so the deck passes even
+  a strip of 290 times the gate area on it.
+
+After release 1.5, the antenna bad input gains a second floating gate
+inside an output pad, and its case requires both reports to place that gate
+at the pad's `c2p` input on the DEF's net of that pin; both deck forms were
+run on it by hand and fail with the gate so placed (7a38eac, `antenna`).
 
 Closed in release 1.4 by ECO 2, for the compact die only (`eco2`, `release_1_4`):
 
@@ -182,17 +186,13 @@ Open:
   to 0.128 ns and its port skew from 0.060 to 0.072 ns, within their limits.
   Neither dont_touch on the clock nets nor routing them first kept the
   router from moving them (`eco2`).
-- Release 1.5 is not cut. A clean clone of a220622 ended `make signoff`
-  with exit 0, but its release bars, views, `make check-bad-inputs` and
-  `make antenna` ran only on the build of 46c0769, whose `make signoff`
-  also ended with exit 0 with lower budgets for the two changes (which
-  their runs passed by 0.4 and 0.5 GiB, within the 4 GiB margin)
-  (`release_1_5`). The queue's third slot has never been used, since each
-  change waits for its base.
+- The queue's third slot has never been used in a run, since each change
+  waits for its base (`release_1_5`).
 - `make antenna` is a target of its own, not part of `make signoff` or of
-  CI; it reads the layouts that `make signoff` built. Its bad input is a
-  floating gate outside every instance, so the placement of a marker in the
-  DEF (net, pin, gate kind) was shown only by hand (`antenna`).
+  CI; it reads the layouts that `make signoff` built. The bad input with a
+  gate inside an output pad, which exercises the placement of a marker in
+  the DEF (net, pin, gate kind), has run by hand, not yet in a whole `make
+  check-bad-inputs` (`antenna`).
 - The NAND2 and INV form of ECO 2's gate was not needed on this layout. The
   scan check was shown to pass on it, and to fail on its faults, only on
   test inputs made by reconnecting spares in a copy of the compact die's DEF.
@@ -213,7 +213,8 @@ Open:
 | `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), `signoff run --only lock,design` for `vcp_chip_compact` and `vcp_chip_compact_eco2`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die |
 | `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it, the compact die and ECO 2 on the compact die (after checking the compact die against its fingerprint), runs the project checks on the four layouts and both mask comparisons, and runs the sign-off command on the four configurations, through a queue that starts each run only when memory allows (see below), and writes each run's peak memory to `build/signoff/memory.txt` |
 | `make signoff-release` | The release bars (`signoff run NAME.toml --release`) of the four configurations, each with its own `--out` under `build/release/`, through the same queue |
-| `make antenna` | The kit's antenna deck on the GDS of the four layouts, as the kit ships it and in the stricter form generated into `build/antenna/`, with each marker's rule, ratio, limit, net and gate from the DEF; reads the layouts and builds none (`ANTENNA_JOBS` deck runs at once, four threads each, about 13 minutes a run) |
+| `make antenna` | The kit's antenna deck on the GDS of the four layouts, as the kit ships it and in the stricter form generated into `build/antenna/`, with each marker's rule, ratio, limit, net and gate from the DEF; reads the layouts and builds none (`ANTENNA_JOBS` deck runs at once, four threads each: 12 to 16 minutes a run four at a time on an idle machine, 28 to 84 beside the sign-off runs) |
+| `make check-bad-inputs` | Each project check, the fingerprint and mask checks and `make antenna` on a bad input of its own, made in `build/` from the current layouts; the target fails unless every one of them fails as it must |
 | `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist, structure of the SRAM input registers, hold cells, shift skew, utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |
 | `make views`, `make eco-views` | Hand-off views of release 1.1 into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
@@ -234,10 +235,14 @@ Memory: `make signoff` starts a sign-off run only when the memory available
 (`MemAvailable`), less what the runs in progress may still take up to their
 budgets, holds the new run's budget and a margin of 4 GiB, and runs at most
 three at once (15 cores, four threads a run). The budgets are the highest
-whole-tree peak of two whole runs, rounded up: 14 GiB for release 1.1, 15
-for revision 2, 13 for the compact die and 14 for ECO 2 (`release_1_5`). On
-the build machine (15 cores, 47.2 GiB) it ran two at a time. On about 22 GiB
-free it runs the four one at a time; on less it waits two hours and fails.
+whole-tree peak of three release runs plus 1 GiB, rounded up: 15 GiB for
+release 1.1, 17 for revision 2, 14 for the compact die and 15 for ECO 2
+(`release_1_5`). On the build machine (15 cores, 47.2 GiB) it ran two at a
+time. The least memory on which it runs the four one at a time is 21 GiB
+available when each run starts (revision 2's budget and the margin), with
+the project checks' 2.4 GiB beside the first runs: about 24 GiB free. On
+less it waits two hours and fails. `make antenna` needs about 3.2 GB a deck
+run on top (`ANTENNA_JOBS` at once).
 
 ## Contents
 

@@ -15,10 +15,11 @@ usage: antenna_bad_gds.py SOURCE_GDS TARGET_GDS TOP DEF PAD NET_FILE
 NET_FILE receives the DEF's net on PAD's c2p pin.
 """
 
-import re
 import sys
 
 import klayout.db as db
+
+from antenna_pad import south_output_pad
 
 source, target, top_name, def_path, pad_name, net_file = sys.argv[1:7]
 layout = db.Layout()
@@ -55,22 +56,10 @@ outside = gate_with_strip(x0, y0, [db.DBox(x0 + 0.7, y0 + 1.6, x0 + 590.0, y0 + 
 require_empty(db.DBox(x0 - 1.0, y0 - 1.0, x0 + 591.0, y0 + 3.0))
 
 # the second gate, inside the output pad
-text = open(def_path).read()
-match = re.search(rf"^\s*- {re.escape(pad_name)} (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.M)
-if not match:
-    sys.exit(f"antenna-bad-gds: no placed instance {pad_name} in {def_path}")
-master, orientation = match.group(1), match.group(4)
-units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-pad_x, pad_y = int(match.group(2)) / units, int(match.group(3)) / units
-if not master.startswith("sg13g2_IOPadOut") or orientation != "N":
-    sys.exit(f"antenna-bad-gds: {pad_name} is {master} in {orientation}, not an output pad of the south row")
-net = None
-for statement in re.split(r"^NETS ", text, 1, flags=re.M)[1].split(";"):
-    if re.search(rf"\( {re.escape(pad_name)} c2p \)", statement):
-        net = statement.split()[1]
-        break
-if net is None:
-    sys.exit(f"antenna-bad-gds: no net on {pad_name} c2p in {def_path}")
+try:
+    master, pad_x, pad_y, net = south_output_pad(def_path, pad_name)
+except ValueError as error:
+    sys.exit(f"antenna-bad-gds: {error}")
 # the pad is 180 um high with its core side on top; the gate sits 10 um
 # below that edge, 48 um from the pad's left side, clear of the c2p pin
 # (Metal2 and Metal3 only) at 38 to 42 um

@@ -15,10 +15,11 @@ usage: antenna_pad_probe.py GDS DEF TOP PAD CLIP_GDS [--no-strip]
 Only a pad of the south row (orientation N) is handled.
 """
 
-import re
 import sys
 
 import klayout.db as db
+
+from antenna_pad import south_output_pad
 
 gds, def_path, top_name, pad_name, clip_path = sys.argv[1:6]
 strip = "--no-strip" not in sys.argv[6:]
@@ -27,15 +28,10 @@ layout.read(gds)
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"antenna-pad-probe: no cell {top_name} in {gds}")
-text = open(def_path).read()
-match = re.search(rf"^\s*- {re.escape(pad_name)} (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.M)
-if not match:
-    sys.exit(f"antenna-pad-probe: no placed instance {pad_name} in {def_path}")
-units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-master, orientation = match.group(1), match.group(4)
-x, y = int(match.group(2)) / units, int(match.group(3)) / units
-if not master.startswith("sg13g2_IOPadOut") or orientation != "N":
-    sys.exit(f"antenna-pad-probe: {pad_name} is {master} in {orientation}, not an output pad of the south row")
+try:
+    master, x, y, _ = south_output_pad(def_path, pad_name)
+except ValueError as error:
+    sys.exit(f"antenna-pad-probe: {error}")
 
 ACTIV, GATPOLY, CONT, METAL1, VIA1, METAL2 = (1, 0), (5, 0), (6, 0), (8, 0), (19, 0), (10, 0)
 # the pad's c2p pin on Metal2 spans 38.145 to 41.855 um across, up to its

@@ -6,8 +6,10 @@ SPI frames, the register map, the memories as the host sees them, the
 behaviour of a run, and the outcome wherever two requests meet on one address
 or resource. A testbench that drives only the pins can be written from it.
 It covers release 1.1 and revision 2, a metal-only change of it. Where the
-two differ, the text names both, and *Revision 2* at the end gives the
-change in full.
+two differ, the text names both, and *Revision 2* gives the change in full.
+The 512-step derivative, a product of its own with longer programs, differs
+in the fields and addresses that *512-step derivative* at the end gives; all
+the rest of this page holds for it as written.
 The coded arithmetic itself is specified in the plan (see *Specification of
 mahonia-VCP*, section *Coded arithmetic*); the parts of it that the host must
 know to prepare memory contents are repeated here in short.
@@ -42,6 +44,7 @@ In functional operation ``test_mode``, ``scan_en`` and ``mbist_en`` are low and
 ``tck`` may stop. ``scan_in`` is then ignored and ``scan_out`` carries no
 defined value. The compact die after ECO 2 drives it low there, but every
 revision reads the same ID, so a board test must not rely on that level.
+The 512-step derivative (ID 0x56430303) holds every ``scan_out`` low there.
 
 Reset
 -----
@@ -488,3 +491,86 @@ s = d+1  rejected, with the flags as for s = d.           accepted. At d REJECTE
 When s is d-2 or earlier, the COMMIT finds no swap pending and is accepted.
 When s is d+2 or later, the COMMIT is rejected in revision 2 (accepted
 without effect in release 1.1), and the swap at s is unchanged.
+
+512-step derivative
+-------------------
+
+The derivative runs programs of up to 512 steps. Its program memories hold
+512 operation words a lane and its reference memory 512 signatures, while
+each lane keeps 256 variable rows. Pins, pad order, SPI frames, resets, test
+modes and every timing of this page are revision 2's, including the
+rejection of a second COMMIT. The fields below change.
+
+========================== ======================== ===============================
+Item                       Revision 2               512-step derivative
+========================== ======================== ===============================
+ID                         0x56430203               0x56430303
+CONTROL.LAST_STEP          bits 23:16               bits 24:16
+FAULT_CAUSE.FIRST_STEP     bits 23:16               bits 24:16
+response ROW               bits 71:64               bits 72:64, bits 75:73 zero
+memory address lane field  bits 11:8                bits 10:8
+program and reference row  bits 7:0                 bit 11 and bits 7:0
+run of LAST_STEP + 1 steps LAST_STEP + 15 cycles    the same, 526 cycles for 512
+self-test                  5,142 cycles             7,702 cycles
+``scan_out`` in function   undefined                low
+========================== ======================== ===============================
+
+Memory addresses
+~~~~~~~~~~~~~~~~
+
+============== ============ ============ ==========================================
+Memory         Bits 15:12   Bits 10:8    Row
+============== ============ ============ ==========================================
+program        0            lane, 0 to 2 ``{address[11], address[7:0]}``, 0 to 511
+variable       1            lane, 0 to 2 ``address[7:0]``; a request with bit 11 set
+                                         is rejected
+reference      2            ignored      ``{address[11], address[7:0]}``, 0 to 511
+============== ============ ============ ==========================================
+
+Rows 0 to 255 of a program memory keep the addresses they have on revision 2.
+Those of the reference memory keep them only with bit 11 clear: on revision
+2 the lane field of a reference address, bit 11 included, is ignored, so an
+address such as 0x2800 reached row 0 there and reaches row 256 here. A
+program or variable request with a lane field of 3 or more is rejected, as
+before. The response's ROW field gives the 9-bit row of the last posted
+read, ``address[7:0]`` with bit 8 clear for a variable row.
+
+Runs
+~~~~
+
+LAST_STEP takes any value from 0 to 511, and a run issues steps 0 to
+LAST_STEP, one a cycle in every lane. Step i is read at edge n + 3 + i as
+before, and a run of 512 steps ends 526 cycles after its tick. The shortest
+tick period (1024 cycles) leaves 498 cycles between runs. RUN_CYCLES reads
+512 in both fields after a run of 512 steps. FIRST_STEP holds the step of the
+first signature difference, up to 511.
+
+Sharing
+~~~~~~~
+
+The outcomes of *Sharing* hold with these changes:
+
+================================ =====================================================
+Requests                         Outcome on the 512-step derivative
+================================ =====================================================
+host memory access during a run  waits until the run has ended, up to 526 cycles,
+                                 then is carried out
+two host requests                the second frame is decoded after the first request
+                                 is carried out, since frames are decoded at least
+                                 4.575 us apart and a request completes within about
+                                 535 cycles (3.99 us) of its frame's last edge
+variable request with bit 11 set rejected, REJECTED set and VALID cleared, and no
+                                 memory is touched
+reference request with bit 11    row 256 + ``address[7:0]``, whatever the lane field
+set
+================================ =====================================================
+
+Self-test
+~~~~~~~~~
+
+The self-test runs March C- over all 512 rows of the program and reference
+memories and all 256 rows of each port of the variable memories. It takes
+7,702 ``clk`` cycles from the edge that first samples ``mbist_en`` high to
+``mbist_done``, and always fewer than 8,000. A fault in any row, in rows 256
+to 511 of a program or reference memory as well, raises ``mbist_fail``. After a
+passing test every word of every memory reads 0.

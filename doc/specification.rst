@@ -659,6 +659,169 @@ Nothing else changes. No cell is added, removed, moved or resized,
 antennas may be cured by layer jumpers only, and the stage stops and names
 the cause when the change needs a cell that no spare gives.
 
+512-step derivative
+-------------------
+
+The 512-step derivative (level ``vcp_chip_p512``) is a new product for
+larger interlockings, whose programs need more than 256 steps a cycle while
+256 variables a lane are still enough. It doubles the program and reference
+memories to 512 rows and keeps everything else of revision 2: the pins, pad
+order and pad ring, the package, the variables, the operation word, the
+coded arithmetic, the pipeline and every target of this specification. It
+also holds the scan outputs low outside the test modes, as ECO 2 does, but
+built in from the start. The derivative has its own synthesis, floorplan and
+layout, and release 1.1, revision 2, the compact die and ECO 2 keep building
+to their fingerprints from the same checkout.
+
+Its RTL is revision 2's with a patch of its own, kept beside ``rtl/`` in
+``p512/`` and applied to a copy under the derivative's build folder, and the
+same holds for its testbench. Its ID reads 0x56430303 (version 3, three
+lanes).
+
+Memories
+~~~~~~~~
+
+================ ================================ =============== =====================
+Instance         Macro                            Size (um)       Slow clock-to-output
+================ ================================ =============== =====================
+program, x3      RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34 6.42 to 6.56 ns
+reference        RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34 6.38 to 6.52 ns
+variable, x6     RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97 unchanged
+================ ================================ =============== =====================
+
+The 512-row macros have a 9-bit address and the same setup and hold at their
+inputs as the 256-row ones at both corners. The SRAM area grows from
+906,630 to 1,107,627 um2.
+
+Step numbers and addresses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Step numbers are 9 bits wide everywhere they travel: the sequencer's step
+counter and ``seq_step``, the program SRAM address in every lane, the
+checker's step delay line and reference address, CONTROL.LAST_STEP (bits
+24:16) and FAULT_CAUSE.FIRST_STEP (bits 24:16). The run counters count to 512,
+so RUN_CYCLES reads 512 cycles and 512 steps after a full run. Variable rows
+stay 8 bits.
+
+A host memory address keeps the selector in bits 15:12 and the low row bits in
+7:0. For the program and reference memories address bit 11 is row bit 8, and
+the lane field shrinks to bits 10:8, so rows 0 to 255 of a program memory keep
+the addresses they have in release 1.1. A variable-memory request with bit 11
+set is rejected, as is any program or variable request whose lane field is 3
+or more. The reference memory still ignores the lane field, but its bit 11 is
+now the row's, so rows 0 to 255 keep their release 1.1 addresses only with
+bit 11 clear. The response's ROW field grows to bits 72:64 and carries the
+9-bit row of the last posted read (bit 72 is 0 for a variable row).
+
+Inside the core ``host_row`` becomes 9 bits. The variable SRAMs take its low 8
+bits, and the host interface never raises a variable request with bit 8 set.
+
+Runs and host requests
+~~~~~~~~~~~~~~~~~~~~~~
+
+A run of 512 steps issues its last program read at tick edge n + 3 + 511 and
+ends 11 cycles later, so it takes 526 cycles (3.92 us) from its tick. The
+shortest tick period of 1024 cycles leaves 498 cycles between runs.
+
+A posted host request waits for the sequencer to be idle. Counted from the
+frame's last edge, the synchronizer and decode take 4 cycles, a run that has
+just started holds the request for up to 526 cycles, and the grant, the SRAM
+access and the response update take about 5 more, so a request completes
+within about 535 cycles (3.99 us). Two frames' decodes are at least 4.575 us
+apart: 88 SPI clocks at 50 ns from the first rising edge to the 88th take
+4.35 us, and the last falling edge, the 50 ns of ``spi_cs_n`` after it, the
+100 ns high and the 50 ns before the next first edge add 225 ns. So a
+request has always been carried out when the next frame is decoded, and one
+request buffer is still enough.
+
+Self-test
+~~~~~~~~~
+
+The self-test's row counter and ``bist_row`` grow to 9 bits. The port A pass
+sweeps 512 rows, which covers the 512-row program and reference memories, and
+the port B pass, which reaches only the two-port variable memories, sweeps
+256. A collar of a 256-row memory keeps MEN low and its compare off while
+row bit 8 is set. An 8-bit address would otherwise alias row 256 onto row 0:
+in element (r0,w1) row 0 is written 1 before row 256 is read, so a good die
+would read 1 where 0 is expected and fail. The 256-row memories therefore
+see March C- over rows 0 to 255 with pauses between, which is still March C-.
+
+The controller's overhead is unchanged (22 cycles over both passes), so the
+test takes 10 x 512 + 10 x 256 + 22 = 7,702 ``clk`` cycles from the edge that
+first samples ``mbist_en`` high to ``mbist_done``, inside the 8,000-cycle
+bound that a tester waits for.
+
+Timing of the 512-row memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512-row macros' clock-to-output is 1.27 ns longer than the 256-row
+ones' at the slow corner (6.56 against 5.29 ns), 1.33 ns with the 5% late
+derate. In release 1.1 the program read path kept 0.83 ns at placement
+with ideal clocks (run record ``place_first``). The same path on a 512-row
+macro would lose that and about 0.5 ns more, so the clock pins of the four
+512-row SRAMs are built about 1.2 ns ahead of the registers around them at
+the slow corner, and the variable SRAMs keep their 0.8 ns. The read path then
+keeps about 0.7 ns at placement. The input paths of those SRAMs, a register
+and a short wire, keep about 5 ns of the period less the advance. Their
+address and data setup is negative and the enables' is 0.31 to 0.97 ns, so
+the earlier clock costs them nothing that matters. The advance helps their
+input hold, and on the output side the hold at the fast corner still has the
+2.3 ns minimum clock-to-output less about 0.5 ns of advance. Nothing may
+stand between ``A_DOUT`` and the operation and reference registers but wire
+and at most one buffer.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps release 1.1's die of 4266 x 1422 um, its core of
+3565 x 718 um (190 rows) and its pad ring, so it drops into the same package
+and board. The three tiers and one column per lane stay. The top tier grows
+from 118.78 to 191.34 um, so the tiers with their halos take about 555.3 um of the
+718 and the two cell bands shrink from 235.5 um to about 163 um together.
+With the synthesized cells of revision 2 (430,330 um2) and the larger SRAMs
+the starting utilization is (430,330 + 1,107,627) / 2,560,699 = 60.1%.
+
+Release 1.1's global route used about 77% of the bands' horizontal tracks.
+On bands 31% lower that demand would be about 111%, so wires, and not only
+cells, must leave the bands. The top tier is therefore packed with its free
+width in the middle: lanes 0 and 1 at the west end and the reference SRAM
+and lane 2 at the east end, each pair about 44 um apart as on the compact
+die. That opens a gap of about 640 x 191 um between lane 1's program SRAM
+and the reference SRAM, over lane 1's column and next to the north pads. The
+SPI slave, the host interface and the checker (about 2,400 cells and
+46,000 um2) are placed in that gap. The SPI-to-host link (169 nets) and the
+register and request nets become local, and only the four SPI pad nets cross
+about 2 mm of die, a few hundred ps against the 22 and 25 ns SPI budgets.
+The west end would instead add about 95 nets across lane 1's column, where
+release 1.1 went over its routing capacity.
+
+The split between the upper band and the datapath band follows the global
+route's demand, as in release 1.1, and lane logic keeps filling the gaps
+beside the middle tier. Before the RTL is frozen the nets crossing lane 1's
+column are counted and the placement is judged on the global route of
+several seeds, before the clock trees. Detailed routing starts only with no
+gcell over its capacity.
+
+Scan and the scan outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL keeps ``scan_out`` tied low, as in every level. Scan insertion stitches
+eight chains in four groups as before and places a gate at each chain end
+that passes the chain while ``test_mode`` is high and drives the pad low
+while it is low. The derivative's modes therefore have no ``scan_out``
+exception, and equivalence holds ``test_mode`` low and compares every
+``scan_out`` with the RTL's constant. The group slices of the host response
+register are set again from the derivative's flop counts.
+
+Power
+~~~~~
+
+The larger SRAMs' reads add about 9 mW to the core grid's peak functional
+power, about 110 mW against revision 2's 101 mW, so the static IR drop at
+1.25 times that peak is about 0.85%. The 10 mW that the held scan outputs
+save is drawn from IOVDD, which the core IR analysis does not include, and
+shows as pad power below 0.5 mW.
+
 Budgets
 -------
 

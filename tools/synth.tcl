@@ -15,6 +15,10 @@ set macros {
   RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
+# the 512-step derivative names its own
+if {[info exists ::env(VCP_MACROS)] && [string trim $::env(VCP_MACROS)] ne ""} {
+  set macros $::env(VCP_MACROS)
+}
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }

@@ -13,8 +13,9 @@ SLOW_LIBS := \
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
 
-# synthesis: $(1) output folder, $(2) SDC, $(3) RTL files
-synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+# synthesis: $(1) output folder, $(2) SDC, $(3) RTL files, $(4) the SRAM
+# macros where they are not release 1.1's
+synth_run = VCP_MACROS="$(4)" $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 
 # Equivalence of a netlist with the RTL: $(1) work folder, $(2) netlist.
 # eqcheck refuses links and inputs in its own folder, so it runs in the real

@@ -40,6 +40,8 @@ include tools/tools.mk
 -include flow/compact.mk
 -include flow/eco2.mk
 -include scripts/antenna.mk
+-include flow/p512_src.mk
+-include flow/p512.mk
 
 # reference model
 model:

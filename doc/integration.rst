@@ -334,6 +334,59 @@ and the core's power is unchanged. Group 1's port skew and shift skew rose
 because the router rerouted the root net of lane 1's collar clock gate
 beside a new route (run record ``eco2``).
 
+512-step derivative
+-------------------
+
+The 512-step derivative (``vcp_chip_p512``) is a product of its own for
+interlockings whose programs need more than 256 steps a cycle. It uses
+release 1.1's die of 4266 x 1422 um, its pad ring, pins and pad order, so it
+drops into the same package and board, and its pads, supplies, clocks,
+resets, port budgets and test modes are those of the sections below. Host
+software sees these differences:
+
+================================= ======================== ===============================
+Item                              Revision 2               512-step derivative
+================================= ======================== ===============================
+ID                                0x56430203               0x56430303
+program memory, each lane         256 x 64                 512 x 64
+reference memory                  256 x 32                 512 x 32
+variable memory, each lane        256 rows                 256 rows, unchanged
+CONTROL.LAST_STEP                 bits 23:16, 0 to 255     bits 24:16, 0 to 511
+FAULT_CAUSE.FIRST_STEP            bits 23:16               bits 24:16
+memory address, lane field        bits 11:8                bits 10:8
+memory address, row               bits 7:0                 bit 11 and bits 7:0 (program
+                                                           and reference)
+variable request with bit 11 set  lane out of range,       rejected
+                                  rejected
+response ROW field                bits 71:64               bits 72:64
+run of 512 steps                  not possible             526 cycles (3.92 us) from its
+                                                           tick
+self-test                         5,142 cycles             7,702 cycles, within 8,000
+``scan_out`` in function          chain ends (undefined)   held low
+================================= ======================== ===============================
+
+Software that reads the ID can serve both parts with one driver. Rows 0 to
+255 of a program memory keep their addresses, so a program of up to 256
+steps loads the same way on both. The reference memory keeps its rows 0 to
+255 at their addresses only with address bit 11 clear; revision 2 ignored
+that bit together with the lane field, so a driver that wrote the reference
+memory with a lane number of 8 or more must clear it. Programs of 257 to 512
+steps take rows 256 to 511 with address bit 11 set. A posted request that
+meets a 512-step run waits up to 526 cycles and completes within about
+3.99 us of its frame, still before the next frame can be decoded (4.575 us),
+so the host's polling rules do not change.
+
+A tester waits for ``mbist_done`` as before, up to 8,000 cycles: the
+self-test now takes 7,702 cycles (57.4 us at 134.2 MHz) because the port A
+pass sweeps 512 rows.
+
+Power. The larger SRAMs draw more on the core grid during runs. The plan
+estimates about 110 mW of peak functional power against revision 2's 101 mW.
+The scan outputs are held low in function, so the I/O supply no longer
+carries the 10 mW that toggling scan-out pads drew on release 1.1 and the
+compact die. The measured figures are given in the run records of the
+derivative's sign-off.
+
 Pads
 ----
 

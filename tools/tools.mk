@@ -22,13 +22,19 @@ synth_run = VCP_MACROS="$(4)" $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/syn
 # path with its inputs one folder below. The scan outputs are taken off both
 # sides and scan_en is held low, so the functional logic alone is compared.
 # Every pad stays in the reference, as the netlist keeps them all.
+# A level whose scan insertion holds scan_out low while test_mode is low
+# (EQUIV_SCAN_OUT_HELD=1) keeps scan_out on both sides and holds test_mode
+# low too, so every scan output is compared with the RTL's constant.
 EQUIV_WALL_S ?= 3000
+EQUIV_SCAN_OUT_HELD ?= 0
+EQUIV_CONSTANTS = $(if $(filter 1,$(EQUIV_SCAN_OUT_HELD)),{scan_en: 0$(comma) test_mode: 0},{scan_en: 0})
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out --all-boxes \
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(if $(filter 1,$(EQUIV_SCAN_OUT_HELD)),,--remove-port scan_out) --all-boxes \
 		-o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
-	sed -e '/^module $(TOP)/,/);/s/\bscan_out\b *,\?//' \
-		-e 's/^\( *\)output\( *\[7:0\] *\)scan_out *;/\1wire\2scan_out;/' $(2) > $(1)/in/netlist.v
+	if [ "$(EQUIV_SCAN_OUT_HELD)" = 1 ]; then cp $(2) $(1)/in/netlist.v; \
+	else sed -e '/^module $(TOP)/,/);/s/\bscan_out\b *,\?//' \
+		-e 's/^\( *\)output\( *\[7:0\] *\)scan_out *;/\1wire\2scan_out;/' $(2) > $(1)/in/netlist.v; fi
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -41,7 +47,7 @@ define equiv_run
 		"coarse_cells: true" \
 		"clock: [clk, spi_sck, tck]" \
 		"control_rule: off" \
-		"constants: {scan_en: 0}" \
+		"constants: $(EQUIV_CONSTANTS)" \
 		"threads: 4" \
 		"budget_wall_s: $(EQUIV_WALL_S)" \
 		"report_json: report.json" \

@@ -94,7 +94,25 @@ def hazard_case():
     return case
 
 
+# Cases of the 512-step derivative
+
+P512_DEPTH = model.PROGRAM_DEPTH[3]
+
+
+def p512_workload_case():
+    rng = case_random("p512_workload")
+    return model.build_case(rng, "p512_workload", steps=512, runs=4, inputs=8, depth=P512_DEPTH)
+
+
+def p512_short_case():
+    """Rows 256 to 271 of the program and reference memories in use, few enough
+    steps to load quickly. The bench corrupts the last reference row."""
+    rng = case_random("p512_short")
+    return model.build_case(rng, "p512_short", steps=272, runs=2, inputs=4, depth=P512_DEPTH)
+
+
 CASES = (workload_case, short_case, wrap_case, mismatch_case, stale_case, hazard_case)
+P512_CASES = (p512_workload_case, p512_short_case)
 
 
 # Consistency with the model
@@ -133,6 +151,8 @@ def write_case(case, result, folder):
     folder.mkdir(parents=True, exist_ok=True)
     params = [case.lanes, case.last_step, case.tick_sel, case.start_date, case.runs,
               case.expected_fault, case.fault_run, case.fault_step, case.input_rows]
+    if case.depth != model.STEPS:
+        params.append(case.depth)
     write_lines(folder / "params.hex", params + [0] * (16 - len(params)), 8)
     write_lines(folder / "reference.hex", case.reference, 8)
     write_lines(folder / "signature.hex", result.signatures, 8)
@@ -149,7 +169,18 @@ def write_case(case, result, folder):
         write_lines(folder / f"expected_l{lane}.hex", expected, 16)
 
 
-def readme_text(entries):
+def table_row(case, result):
+    dates = str(case.run_date(0))
+    if case.runs > 1:
+        dates += f" to {case.run_date(case.runs - 1)}"
+    fault = FAULT_NAMES[case.expected_fault]
+    if case.expected_fault:
+        fault += f", run {case.fault_run}"
+    return (f"{case.name:<11} {case.last_step + 1:<5} {case.runs:<4} {dates:<14} "
+            f"{fault:<16} 0x{result.fault_cause:06x}")
+
+
+def readme_text(entries, p512_entries):
     lines = [
         "Test cases",
         "==========",
@@ -166,14 +197,7 @@ def readme_text(entries):
         "=========== ===== ==== ============== ================ ===========",
     ]
     for case, result in entries:
-        dates = str(case.run_date(0))
-        if case.runs > 1:
-            dates += f" to {case.run_date(case.runs - 1)}"
-        fault = FAULT_NAMES[case.expected_fault]
-        if case.expected_fault:
-            fault += f", run {case.fault_run}"
-        lines.append(f"{case.name:<11} {case.last_step + 1:<5} {case.runs:<4} {dates:<14} "
-                     f"{fault:<16} 0x{result.fault_cause:06x}")
+        lines.append(table_row(case, result))
     lines += [
         "=========== ===== ==== ============== ================ ===========",
         "",
@@ -192,19 +216,42 @@ def readme_text(entries):
         "writes of that row carry the same word, so the expected contents do not",
         "depend on the value that the hazardous read returns.",
         "",
+        "The cases of the 512-step derivative fill 512 program rows and 512",
+        "reference rows a file, and line 9 of their ``params.hex``, counted from",
+        "0, gives that depth. The cases above hold 0 there and 256 rows.",
+        "",
+        "============= ===== ==== ============== ================ ===========",
+        "Case          Steps Runs Dates          Expected fault   FAULT_CAUSE",
+        "============= ===== ==== ============== ================ ===========",
+    ]
+    for case, result in p512_entries:
+        lines.append(table_row(case, result).replace(f"{case.name:<11} ", f"{case.name:<13} ", 1))
+    lines += [
+        "============= ===== ==== ============== ================ ===========",
+        "",
+        "In *p512_short* the testbench corrupts the reference row of the last",
+        "step, 271, after the first run, so the next run faults at a step above",
+        "255.",
+        "",
     ]
     return "\n".join(lines)
 
 
-def generate(root):
+def generate_cases(root, makers):
     entries = []
-    for make_case in CASES:
+    for make_case in makers:
         case = make_case()
         result = model.play_case(case)
         check_case(case, result)
         write_case(case, result, root / case.name)
         entries.append((case, result))
-    (root / "README.rst").write_text(readme_text(entries))
+    return entries
+
+
+def generate(root):
+    entries = generate_cases(root, CASES)
+    p512_entries = generate_cases(root, P512_CASES)
+    (root / "README.rst").write_text(readme_text(entries, p512_entries))
 
 
 def same_tree(left, right):

@@ -178,7 +178,7 @@ def test_input_banks():
 # Revisions
 
 @pytest.mark.parametrize("revision, lanes, identity", [
-    (1, 3, 0x56430103), (2, 3, 0x56430203), (1, 2, 0x56430102), (2, 2, 0x56430202),
+    (1, 3, 0x56430103), (2, 3, 0x56430203), (1, 2, 0x56430102), (2, 2, 0x56430202), (3, 3, 0x56430303),
 ])
 def test_identity(revision, lanes, identity):
     assert model.Chip(lanes, revision).identity == identity
@@ -186,8 +186,9 @@ def test_identity(revision, lanes, identity):
 
 def test_default_is_release_one_one():
     assert model.Chip().revision == 1
+    assert model.Chip().depth == 256
     with pytest.raises(ValueError):
-        model.Chip(revision=3)
+        model.Chip(revision=4)
 
 
 @pytest.mark.parametrize("revision", model.REVISIONS)
@@ -199,7 +200,7 @@ def test_commit_while_pending(revision):
     assert not chip.write_rejected
 
     assert chip.commit() == (revision == 1)
-    assert chip.write_rejected == (revision == 2)
+    assert chip.write_rejected == (revision >= 2)
     assert chip.commit_pending
     assert not chip.write_variable(0, 0xF4, 12)
 
@@ -231,3 +232,107 @@ def test_committed_cases_are_current(tmp_path):
     committed = Path(__file__).resolve().parent.parent / "tests" / "cases"
     gen_cases.generate(tmp_path)
     assert gen_cases.same_tree(tmp_path, committed)
+
+
+# 512-step derivative
+
+def test_derivative_has_512_rows():
+    chip = model.Chip(revision=3)
+    assert chip.depth == 512
+    assert chip.last_step == 511
+    assert len(chip.reference) == 512
+    assert all(len(lane.program) == 512 for lane in chip.lanes)
+    with pytest.raises(ValueError):
+        model.Chip(revision=3, depth=256)
+    with pytest.raises(ValueError):
+        model.Chip(revision=2, depth=512)
+
+
+@pytest.mark.parametrize("address, depth, reached", [
+    (0x0000, 256, (0, 0, 0x00)),
+    (0x02A5, 256, (0, 2, 0xA5)),
+    (0x0A05, 256, None),
+    (0x2800, 256, (2, 0, 0x00)),
+    (0x1AFF, 256, None),
+    (0x0000, 512, (0, 0, 0x000)),
+    (0x02A5, 512, (0, 2, 0x0A5)),
+    (0x0A05, 512, (0, 2, 0x105)),
+    (0x0B05, 512, None),
+    (0x0805, 512, (0, 0, 0x105)),
+    (0x1200, 512, (1, 2, 0x00)),
+    (0x1800, 512, None),
+    (0x1A10, 512, None),
+    (0x1310, 512, None),
+    (0x2800, 512, (2, 0, 0x100)),
+    (0x2FFF, 512, (2, 0, 0x1FF)),
+    (0x2700, 512, (2, 0, 0x000)),
+    (0x3000, 512, None),
+    (0xF805, 512, None),
+])
+def test_address_map(address, depth, reached):
+    assert model.decode_address(address, depth) == reached
+
+
+def test_every_program_row_has_one_address():
+    rows = {}
+    for address in range(0x3000):
+        reached = model.decode_address(address, 512)
+        if reached is not None:
+            rows.setdefault(reached, set()).add(address)
+    program = [key for key in rows if key[0] == model.MEMORY_PROGRAM]
+    assert len(program) == 3 * 512
+    assert all(len(rows[key]) == 1 for key in program)
+    reference = [key for key in rows if key[0] == model.MEMORY_REFERENCE]
+    assert sorted(row for _, _, row in reference) == list(range(512))
+    assert all(len(rows[key]) == 8 for key in reference)
+
+
+def test_run_of_512_steps_matches():
+    case = gen_cases.p512_workload_case()
+    assert case.depth == 512 and case.last_step == 511
+    result = model.play_case(case)
+    assert [len(record.steps) for record in result.records] == [512] * case.runs
+    assert result.fault_cause == 0
+    assert model.codeword_errors(case, result) == []
+    assert [step.signature for step in result.records[0].steps] == case.reference
+
+
+@pytest.mark.parametrize("step", [255, 256, 300, 511])
+def test_first_step_above_255(step):
+    rng = random.Random(4)
+    case = model.build_case(rng, "unit", steps=512, runs=2, inputs=4, depth=512)
+    case.reference[step] ^= 1
+    result = model.play_case(case)
+    assert result.records[0].first_mismatch == step
+    assert result.fault_cause == model.CAUSE_SIGNATURE | (step << model.CAUSE_FIRST_STEP_SHIFT)
+    assert result.fault_cause >> model.CAUSE_FIRST_STEP_SHIFT & 0x1FF == step
+
+
+def test_later_mismatch_keeps_first_step():
+    rng = random.Random(5)
+    case = model.build_case(rng, "unit", steps=400, runs=2, inputs=4, depth=512)
+    chip = model.Chip(case.lanes, revision=3)
+    chip.last_step = case.last_step
+    chip.reference = list(case.reference)
+    for lane in range(case.lanes):
+        chip.load_program(lane, case.programs[lane])
+        for row, word in enumerate(case.variable_image(lane)[:model.INPUT_BASE]):
+            assert chip.write_variable(lane, row, word)
+    chip.write_date(case.start_date)
+    for run, step in enumerate((390, 12)):
+        for lane in range(case.lanes):
+            for index, word in enumerate(model.input_image(case, chip, run, lane)):
+                assert chip.write_variable(lane, model.INPUT_BASE + model.BANK_ROWS + index, word)
+        assert chip.commit()
+        chip.reference = list(case.reference)
+        chip.reference[step] ^= 1
+        assert chip.run().first_mismatch == step
+    assert chip.fault_cause == model.CAUSE_SIGNATURE | (390 << model.CAUSE_FIRST_STEP_SHIFT)
+
+
+def test_p512_short_reaches_rows_above_255():
+    case = gen_cases.p512_short_case()
+    assert case.last_step > 255
+    result = model.play_case(case)
+    assert result.fault_cause == 0
+    assert model.codeword_errors(case, result) == []

@@ -31,9 +31,16 @@ HOLD = 3
 AGE_STATIC = 3
 OPCODE_NAMES = ("LOAD", "ADD", "SUB", "HOLD")
 
-# ID register; the version field is the chip revision (release 1.1 is revision 1)
+# ID register; the version field is the chip revision (release 1.1 is revision 1,
+# the 512-step derivative is version 3)
 ID_MARK = 0x5643
-REVISIONS = (1, 2)
+REVISIONS = (1, 2, 3)
+PROGRAM_DEPTH = {1: STEPS, 2: STEPS, 3: 512}
+
+# host memory addresses
+MEMORY_PROGRAM = 0
+MEMORY_VARIABLE = 1
+MEMORY_REFERENCE = 2
 
 # FAULT_CAUSE fields
 CAUSE_SIGNATURE = 1 << 0
@@ -164,6 +171,30 @@ def program_row(row, bank):
     return row
 
 
+def decode_address(address, depth=STEPS, lanes=LANES):
+    """(memory, lane, row) that a host memory address reaches, or None for a rejected request.
+    With 512 program rows, address bit 11 is row bit 8 of the program and reference
+    memories and the lane field shrinks to bits 10:8."""
+    memory = (address >> 12) & 0xF
+    row = address & 0xFF
+    if depth == STEPS:
+        lane = (address >> 8) & 0xF
+    else:
+        lane = (address >> 8) & 0x7
+        high = (address >> 11) & 1
+        if memory == MEMORY_VARIABLE and high:
+            return None
+        if memory != MEMORY_VARIABLE:
+            row |= high << 8
+    if memory > MEMORY_REFERENCE:
+        return None
+    if memory == MEMORY_REFERENCE:
+        return memory, 0, row
+    if lane >= lanes:
+        return None
+    return memory, lane, row
+
+
 # Lanes and the chip
 
 @dataclass
@@ -210,13 +241,18 @@ class RunRecord:
 class Chip:
     """Memories, registers and runs as the host sees them, without SPI or cycle timing."""
 
-    def __init__(self, lanes=LANES, revision=1):
+    def __init__(self, lanes=LANES, revision=1, depth=None):
         if revision not in REVISIONS:
             raise ValueError(f"revision {revision} is not one of {REVISIONS}")
+        if depth is None:
+            depth = PROGRAM_DEPTH[revision]
+        if depth != PROGRAM_DEPTH[revision]:
+            raise ValueError(f"revision {revision} has {PROGRAM_DEPTH[revision]} program rows, not {depth}")
         self.revision = revision
-        self.lanes = [Lane() for _ in range(lanes)]
-        self.reference = [0] * STEPS
-        self.last_step = STEPS - 1
+        self.depth = depth
+        self.lanes = [Lane(program=[0] * depth) for _ in range(lanes)]
+        self.reference = [0] * depth
+        self.last_step = depth - 1
         self.run_enable = False
         self.date = 0
         self.active_bank = 0
@@ -252,6 +288,9 @@ class Chip:
         return True
 
     # memories
+
+    def decode_address(self, address):
+        return decode_address(address, self.depth, len(self.lanes))
 
     def host_variable_row(self, row):
         """Physical row for a host access: rows 0xE0-0xEF reach the active bank, 0xF0-0xFF the inactive one."""
@@ -345,7 +384,7 @@ class Chip:
             self.armed = True
         cause = record.cause
         if self.fault_cause & CAUSE_SIGNATURE:
-            cause &= ~(0xFF << CAUSE_FIRST_STEP_SHIFT)
+            cause &= ~((self.depth - 1) << CAUSE_FIRST_STEP_SHIFT)
         self.fault_cause |= cause
         return record
 
@@ -448,14 +487,14 @@ class ProgramBuilder:
         return operation
 
 
-def reference_signatures(lane_signatures):
+def reference_signatures(lane_signatures, depth=STEPS):
     """Reference row of every step from the compiler's static signature of each lane result."""
     references = []
     running = 0
     for step_signatures in zip(*lane_signatures):
         running = fold_signature(running, sum(step_signatures) % CODE_A)
         references.append(running)
-    return references + [0] * (STEPS - len(references))
+    return references + [0] * (depth - len(references))
 
 
 def random_layout(rng, inputs, delayed, constants=16, states=12, input_max=255):
@@ -574,6 +613,7 @@ class Case:
     expected_fault: int = 0
     fault_run: int = 0
     fault_step: int = 0
+    depth: int = STEPS
 
     @property
     def input_rows(self):
@@ -604,7 +644,9 @@ class CaseResult:
     fault_cause: int
 
 
-def build_case(rng, name, steps, runs, inputs, delayed=0, start_date=None, tick_sel=6, lanes=LANES):
+def build_case(rng, name, steps, runs, inputs, delayed=0, start_date=None, tick_sel=6, lanes=LANES, depth=STEPS):
+    if steps > depth:
+        raise ValueError(f"{steps} steps do not fit {depth} program rows")
     if start_date is None:
         start_date = rng.randrange(DATE_WRAP)
     layouts = [random_layout(rng, inputs, delayed) for _ in range(lanes)]
@@ -622,11 +664,12 @@ def build_case(rng, name, steps, runs, inputs, delayed=0, start_date=None, tick_
         start_date=start_date,
         runs=runs,
         layouts=layouts,
-        programs=[builder.words + [0] * (STEPS - steps) for builder in builders],
+        programs=[builder.words + [0] * (depth - steps) for builder in builders],
         lane_signatures=lane_signatures,
         input_values=input_values,
         delayed_values=delayed_values,
-        reference=reference_signatures(lane_signatures),
+        reference=reference_signatures(lane_signatures, depth),
+        depth=depth,
     )
 
 
@@ -652,9 +695,12 @@ def input_image(case, chip, run, lane):
     return words
 
 
-def play_case(case, skipped_writes=(), revision=1):
-    """Loads a case into a model chip and runs it as the testbench does."""
-    chip = Chip(case.lanes, revision)
+def play_case(case, skipped_writes=(), revision=None):
+    """Loads a case into a model chip and runs it as the testbench does. The
+    revision defaults to release 1.1, or to the derivative for 512 program rows."""
+    if revision is None:
+        revision = 3 if case.depth == PROGRAM_DEPTH[3] else 1
+    chip = Chip(case.lanes, revision, case.depth)
     chip.last_step = case.last_step
     chip.reference = list(case.reference)
     for lane in range(case.lanes):

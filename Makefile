@@ -42,6 +42,7 @@ include tools/tools.mk
 -include scripts/antenna.mk
 -include flow/p512_src.mk
 -include flow/p512.mk
+-include scripts/p512_checks.mk
 
 # reference model
 model:

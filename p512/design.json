@@ -64,11 +64,11 @@
       "+test=reset_single",
       "+test=reset_transfer",
       "+test=reset_random +verilator+rand+reset+2",
-      "+test=stale",
+      "+test=stale_hazard",
       "+test=review",
       "+test=wrap",
       "+test=missed_run",
-      "+test=hazard",
+      "+test=address_map",
       "+test=mbist",
       "+test=sharing"
     ]

@@ -533,7 +533,8 @@ Those of the reference memory keep them only with bit 11 clear: on revision
 address such as 0x2800 reached row 0 there and reaches row 256 here. A
 program or variable request with a lane field of 3 or more is rejected, as
 before. The response's ROW field gives the 9-bit row of the last posted
-read, ``address[7:0]`` with bit 8 clear for a variable row.
+read, ``address[7:0]`` with bit 8 clear for a variable row and for a register
+read, since address bits 15:8 of register commands are ignored.
 
 Runs
 ~~~~

@@ -810,8 +810,35 @@ eight chains in four groups as before and places a gate at each chain end
 that passes the chain while ``test_mode`` is high and drives the pad low
 while it is low. The derivative's modes therefore have no ``scan_out``
 exception, and equivalence holds ``test_mode`` low and compares every
-``scan_out`` with the RTL's constant. The group slices of the host response
-register are set again from the derivative's flop counts.
+``scan_out`` with the RTL's constant.
+
+The wider steps add 51 scan flops, 24 of them in group 3, mostly in the
+checker's twelve-stage step delay line. Moving response bits alone would
+leave group 3 at 961 flops at least, over the quarter of 953, so the
+reference memory's collar (15 flops) takes group 1's root in the
+derivative. The response register's slices are then 2, 9 and 54 bits in
+groups 0, 1 and 2, and the groups hold 952, 952, 952 and 953 of 3,809 scan
+flops, counted on the synthesized netlist by tracing each flop's clock to
+its group root.
+
+Registers at the 512-row memories' outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512-row macros leave no time for a load multiplexer or a reset gate
+between ``A_DOUT`` and the register that takes it. Each lane's operation
+register and the checker's reference register therefore load straight from
+the pins and are held between reads by a clock gate of their own (four more
+``vcp_clock_gate`` instances, enabled after a read and during the
+self-test). The operation register has no reset. An asynchronous reset is
+not allowed because it drives the variable memory's read address, and a
+synchronous one would need a gate in front of it. Its contents after reset
+are therefore undefined until the first program read, and every stage that
+it feeds is qualified by the pipeline's valid flags. The reference register
+keeps its asynchronous reset.
+
+The memory enables keep the ``test_mode`` gate in their wrappers, as on
+every level, so MEN is the one SRAM input that does not come straight from
+a register.
 
 Power
 ~~~~~

@@ -92,3 +92,74 @@ proc report_clock_groups {file_name} {
 set report_dir [file join $results_dir reports]
 file mkdir $report_dir
 report_clock_groups [file join $report_dir ${stage}_${timing_mode}_${corner}_clocks.rpt]
+
+# Clock advance of each SRAM: the mean late arrival of the registers at its
+# pins, followed through buffers, less the arrival at its own clock pins
+proc report_sram_advance {file_name} {
+  global sram_masters sram_clock_pins
+  set block [ord::get_db_block]
+  set report [open $file_name w]
+  puts $report [format "%-48s %9s %8s %8s %8s" sram registers reg_ns sram_ns ahead_ns]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    set registers [dict create]
+    set pending {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni $sram_clock_pins && [$iterm getNet] ne "NULL" \
+          && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend pending [$iterm getNet] $inst
+      }
+    }
+    set seen [dict create]
+    while {[llength $pending]} {
+      set from [lindex $pending end]
+      set net [lindex $pending end-1]
+      set pending [lrange $pending 0 end-2]
+      if {[dict exists $seen $net] || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      dict set seen $net 1
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $from || $cell eq $inst} {
+          continue
+        }
+        set master [[$cell getMaster] getName]
+        if {[string match {sg13g2_*df*} $master]} {
+          dict set registers [$cell getName] 1
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+          foreach pin [$cell getITerms] {
+            if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net && [[$pin getNet] getSigType] eq "SIGNAL"} {
+              lappend pending [$pin getNet] $cell
+            }
+          }
+        }
+      }
+    }
+    set arrivals {}
+    dict for {name value} $registers {
+      set pin [get_pins -quiet $name/CLK]
+      if {[llength $pin]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set sram_arrivals {}
+    foreach pin_name $sram_clock_pins {
+      set pin [get_pins -quiet [$inst getName]/$pin_name]
+      if {[llength $pin] && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+        lappend sram_arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {![llength $arrivals] || ![llength $sram_arrivals]} {
+      continue
+    }
+    set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set sram_mean [expr {[tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals]}]
+    puts $report [format "%-48s %9d %8.3f %8.3f %8.3f" [string map {\\ {}} [$inst getName]] [llength $arrivals] \
+      $register_mean $sram_mean [expr {$register_mean - $sram_mean}]]
+  }
+  close $report
+}
+report_sram_advance [file join $report_dir ${stage}_${timing_mode}_${corner}_sram_advance.rpt]

@@ -34,18 +34,28 @@ file mkdir $report_dir
 # SRAM clock pins ahead of the registers
 # The tree builds a pin's clock latency as skew and then removes it, so the
 # SRAM clocks arrive earlier by that much and are timed as propagated after.
+# A master named in sram_clock_advance_by_master takes its own advance.
 set sram_pins {}
+set advance_pins [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $sram_masters} {
+  set master [[$inst getMaster] getName]
+  if {$master in $sram_masters} {
+    set advance $sram_clock_advance
+    if {[dict exists $sram_clock_advance_by_master $master]} {
+      set advance [dict get $sram_clock_advance_by_master $master]
+    }
     foreach pin $sram_clock_pins {
       if {[$inst findITerm $pin] ne "NULL"} {
         lappend sram_pins [get_pins [$inst getName]/$pin]
+        dict lappend advance_pins $advance [get_pins [$inst getName]/$pin]
       }
     }
   }
 }
-set_clock_latency [expr {-$sram_clock_advance}] $sram_pins
-puts "[llength $sram_pins] SRAM clock pins set $sram_clock_advance ns ahead"
+dict for {advance pins} $advance_pins {
+  set_clock_latency [expr {-$advance}] $pins
+  puts "[llength $pins] SRAM clock pins set $advance ns ahead"
+}
 
 build_clock_tree $cts_max_skew
 

@@ -103,6 +103,25 @@ groute-seeds: groute-trial $(foreach seed,$(GROUTE_SEEDS),groute-seed-$(seed))
 		echo "$$folder: $$(cat $$folder/reports/7_groute_summary.rpt), placed $$(sed -n 2p $$folder/reports/6_place_func_timing.rpt)"; \
 	done
 
+# Nets across lane 1's column on the stitched placement with its spares
+.PHONY: net-cuts sram-read-paths
+net-cuts: $(BUILD)/7_spares.odb flow/net_cuts.tcl
+	VCP_RESULTS=$(BUILD) $(PNR) -exit flow/net_cuts.tcl > $(BUILD)/logs/net_cuts.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/net_cuts.log; exit 1; }
+	@cat $(BUILD)/reports/net_cuts.rpt
+
+# Worst read path of each SRAM at placement, with ideal clocks before and
+# after the planned clock advance, and after the clock trees where they exist
+sram-read-paths: $(BUILD)/6_place.odb flow/sram_read_paths.tcl
+	VCP_RESULTS=$(BUILD) $(PNR) -exit flow/sram_read_paths.tcl > $(BUILD)/logs/sram_read_paths.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/sram_read_paths.log; exit 1; }
+	@cat $(BUILD)/reports/6_place_sram_read_paths.rpt
+	@if [ -e $(BUILD)/8_cts.odb ]; then \
+		VCP_RESULTS=$(BUILD) VCP_STAGE=8_cts $(PNR) -exit flow/sram_read_paths.tcl > $(BUILD)/logs/sram_read_paths_cts.log 2>&1 \
+			|| { tail -20 $(BUILD)/logs/sram_read_paths_cts.log; exit 1; }; \
+		cat $(BUILD)/reports/8_cts_sram_read_paths.rpt; \
+	fi
+
 groute-seed-%: $(BUILD)/5_scan.odb
 	mkdir -p $(BUILD)/seed_$*
 	cp -p $(BUILD)/1_floorplan.odb $(BUILD)/2_pads.odb $(BUILD)/3_macros.odb $(BUILD)/4_pdn.odb $(BUILD)/5_scan.odb $(BUILD)/seed_$*/

@@ -12,7 +12,8 @@ front_end_tiles = sys.argv[3] if len(sys.argv) > 3 else "10420:3800:5000,5420:38
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-sram_masters = [
+# An outline with other SRAMs names them in VCP_SRAM_MASTERS
+sram_masters = os.environ.get("VCP_SRAM_MASTERS", "").split() or [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

@@ -24,6 +24,7 @@ global_route -congestion_report_file ${prefix}_congestion.rpt -verbose
 
 source [file join [file dirname [info script]] gcell_overflow.tcl]
 set overflow [write_gcell_overflow ${prefix}_overflow.rpt $signal_layer_min $signal_layer_max]
+write_band_usage ${prefix}_bands.rpt $signal_layer_min $signal_layer_max
 
 # The worst setup path is read from the placed timing report, since reset and
 # enable nets are buffered only in the clock tree stage and their global

@@ -100,6 +100,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   if {$var_tier_end_gap > 0} {
     set x [expr {$core_llx + $var_tier_end_gap + $lane * ($var_width + $between_gap)}]
   }
+  if {[dict exists $var_tier_shift $lane]} {
+    set x [expr {$x + [dict get $var_tier_shift $lane]}]
+  }
   lappend placements [dict get $var_low $lane] [snap_x $x] $low_y $macro_orient_var_low
   lappend placements [dict get $var_high $lane] [snap_x $x] $high_y $macro_orient_var_high
 }
@@ -156,6 +159,36 @@ switch $top_tier_layout {
       set x [expr {$x + [width_of $inst] + $gap}]
     }
     puts [format "top tier packed with gaps of %.1f um" $gap]
+  }
+  split {
+    # The SRAMs before the reference SRAM from the west end, the rest from
+    # the east end, so the free width lies between the two groups. Each is
+    # snapped away from the core's end it counts from, so the spacing and
+    # the end halos never shrink.
+    set reference_index [lsearch -exact $top_tier $ref_inst]
+    set west [lrange $top_tier 0 [expr {$reference_index - 1}]]
+    set east [lrange $top_tier $reference_index end]
+    set x [expr {$core_llx + $halo_other_edge}]
+    foreach {inst orient} $west {
+      set snapped [expr {ceil($x / $macro_grid_x - 1e-6) * $macro_grid_x}]
+      set y [expr {$program_y + $program_height - [height_of $inst]}]
+      lappend placements $inst $snapped $y $orient
+      set west_end [expr {$snapped + [width_of $inst]}]
+      set x [expr {$west_end + $top_tier_spacing}]
+    }
+    set x [expr {$core_urx - $halo_other_edge}]
+    foreach {orient inst} [lreverse $east] {
+      set snapped [expr {floor(($x - [width_of $inst]) / $macro_grid_x + 1e-6) * $macro_grid_x}]
+      set y [expr {$program_y + $program_height - [height_of $inst]}]
+      lappend placements $inst $snapped $y $orient
+      set east_start $snapped
+      set x [expr {$snapped - $top_tier_spacing}]
+    }
+    if {$east_start - $west_end < 2 * $halo_other_edge} {
+      error [format "the split top tier overlaps itself by %.1f um" [expr {2 * $halo_other_edge - $east_start + $west_end}]]
+    }
+    puts [format "top tier split, free width %.1f um from x = %.1f to %.1f um" \
+      [expr {$east_start - $west_end}] $west_end $east_start]
   }
   default {
     error "unknown top tier layout $top_tier_layout"

@@ -335,6 +335,30 @@ if {!$from_sampler} {
 }
 puts "scan enable net [$enable_net getName], driven by [$enable_gate getName]"
 
+# Hold gate at a chain end
+# A1 takes the chain, A0 a low tie of its own and S test_mode from its pad,
+# so scan_out stays low outside the test modes. The gate sits at the last
+# flop, whose functional net then gains no wire to the pad.
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+
+proc hold_gate {chain_index chain_net last_flop} {
+  set gate [odb::dbInst_create $::block [$::db findMaster $::scan_hold_gate_master] ${::scan_hold_gate_prefix}gate_$chain_index]
+  set tie [odb::dbInst_create $::block [$::db findMaster $::scan_tie_master] ${::scan_hold_gate_prefix}tie_$chain_index]
+  set tie_net [new_net ${::scan_hold_gate_prefix}tie_net_$chain_index]
+  set gate_net [new_net ${::scan_hold_gate_prefix}net_$chain_index]
+  [$tie findITerm $::scan_tie_pin] connect $tie_net
+  [$gate findITerm A0] connect $tie_net
+  [$gate findITerm A1] connect $chain_net
+  [$gate findITerm S] connect $::test_mode_net
+  [$gate findITerm X] connect $gate_net
+  lassign [centre $last_flop] x y
+  foreach inst [list $gate $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $gate_net
+}
+
 # Chain wiring
 set chain_index 0
 set spare_count 0
@@ -355,6 +379,9 @@ foreach chain $chains {
   set pad_input [[$block findInst u_pad_scan_out_$chain_index] findITerm c2p]
   set old_net [$pad_input getNet]
   $pad_input disconnect
+  if {$scan_hold_gates} {
+    set net [hold_gate $chain_index $net [lindex $chain end]]
+  }
   $pad_input connect $net
   while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
     set driver [driver_of $old_net]

@@ -23,6 +23,8 @@ set top_module vcp_chip
 # Libraries
 set kit_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
 set tech_lef [file join $kit_dir sg13g2_stdcell lef sg13g2_tech.lef]
+# The SRAMs' views are added to these lists at the end of this file, once an
+# outline's own settings have named its SRAMs.
 set sram_masters {
   RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -37,12 +39,6 @@ set slow_libs [list \
 set fast_libs [list \
   [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
   [file join $kit_dir sg13g2_io lib sg13g2_io_fast_1p32V_3p6V_m40C.lib]]
-foreach master $sram_masters {
-  lappend cell_lefs [file join $kit_dir sg13g2_sram lef $master.lef]
-  lappend slow_libs [file join $kit_dir sg13g2_sram lib ${master}_slow_1p08V_125C.lib]
-  # The kit's fast SRAM views are characterized at -55 C
-  lappend fast_libs [file join $kit_dir sg13g2_sram lib ${master}_fast_1p32V_m55C.lib]
-}
 
 # Extraction rules of the flow platform, as sign-off uses
 set extraction_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 IHP_rcx_patterns.rules]
@@ -175,8 +171,12 @@ set datapath_band_share [expr {140.0 / 270.0}]
 
 # Release 1.1's core is wide enough to centre lanes 0 and 2 in their columns
 # and lane 1's SRAM with the reference SRAM on the core (centred). A narrower
-# core packs the tier from edge to edge (packed).
+# core packs the tier from edge to edge (packed). A split tier puts the
+# lanes below the middle one at the west end and the reference SRAM with the
+# other lanes at the east end, each SRAM top_tier_spacing from its neighbour,
+# and leaves its free width in the middle (split).
 set top_tier_layout centred
+set top_tier_spacing 0
 
 # Rows shorter than this are removed after the SRAMs cut them (0 keeps all),
 # and whole rows kept above the top tier
@@ -189,6 +189,10 @@ set macro_grid_x $site_width
 # Gap from the core's ends to the outer variable SRAMs (0 centres each in its
 # lane's column)
 set var_tier_end_gap 0
+
+# Shift in x of a lane's variable SRAMs from the place above, as pairs of
+# lane and microns (none: no shift)
+set var_tier_shift {}
 
 # Soft blockages reach this far into the bands from each gap between SRAMs
 # of a tier, so vertical routes have a clear mouth.
@@ -280,6 +284,13 @@ set scan_end_rule 0
 # synchronizer wrappers (u_*_sync and u_reset_sync)
 set scan_sync_patterns {*_sync.*}
 
+# A gate at each chain end that passes the chain to scan_out while
+# test_mode is high and drives the pad low while it is low (1). Release 1.1
+# and the compact die drive the pads from the chain ends.
+set scan_hold_gates 0
+set scan_hold_gate_master sg13g2_mux2_1
+set scan_hold_gate_prefix scan_hold_
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
@@ -300,6 +311,21 @@ set corner_keepout_density 0.3
 set corner_keepout_reach 80.0
 set corner_keepout_depth 40.0
 set corner_keepout_side 60.0
+
+# Units placed in the free width of a split top tier, as instance patterns
+# of their registers (none: no region). Their unnamed cells join them by
+# their nets, round by round, as long as the nets reach no other unit, and
+# nets with more pins than the limit are not followed.
+set tier_gap_units {}
+set tier_gap_label_rounds 8
+set tier_gap_label_max_pins 12
+# Reach along the band of the partial blockages at the gap's lower corners,
+# which take the depth, side and density of the corner blockages above (0:
+# none)
+set tier_gap_corner_reach 0
+# Depth of the region's strip below the pin edge of a top-tier SRAM that
+# belongs to a gap unit (0: none)
+set tier_gap_pin_strip_depth 0
 
 # ---------------------------------------------------------------------------
 # Spare cells
@@ -396,6 +422,8 @@ set cts_input [setting_from_env VCP_CTS_INPUT [file join $results_dir 7_spares.o
 set cts_modes {func shift}
 set cts_max_skew 0.3
 set sram_clock_advance 0.8
+# Advance of the SRAMs of the masters named here, where it differs
+set sram_clock_advance_by_master {}
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set group_root_pattern {u_core.u_clock_ctrl.u_group_mux_%d.u_cell}
 set spi_root u_core.u_clock_ctrl.u_spi_mux.u_cell
@@ -445,6 +473,14 @@ set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set outline_settings [setting_from_env VCP_OUTLINE_SETTINGS ""]
 if {$outline_settings ne ""} {
   source [file join $repo_dir $outline_settings]
+}
+
+# SRAM views
+foreach master $sram_masters {
+  lappend cell_lefs [file join $kit_dir sg13g2_sram lef $master.lef]
+  lappend slow_libs [file join $kit_dir sg13g2_sram lib ${master}_slow_1p08V_125C.lib]
+  # The kit's fast SRAM views are characterized at -55 C
+  lappend fast_libs [file join $kit_dir sg13g2_sram lib ${master}_fast_1p32V_m55C.lib]
 }
 
 # Core on whole sites and rows: it starts on the first site and row past the

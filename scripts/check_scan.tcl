@@ -19,7 +19,10 @@ set failures 0
 # Hold gate mode, for the final DEF of the metal-only change that holds the
 # scan outputs low outside test mode. Timing repair has put delay cells and
 # inverter pairs into its chains, and each pad hangs on a spare hold gate.
-set hold_gate_mode [expr {[setting_from_env VCP_SCAN_HOLD_GATE 0] eq "1"}]
+# A layout whose scan insertion places the gates is checked in this mode on
+# every DEF, and its gates carry the stitch's names instead of the spares'.
+set hold_gate_mode [expr {[setting_from_env VCP_SCAN_HOLD_GATE $scan_hold_gates] eq "1"}]
+set hold_gate_prefix [expr {$scan_hold_gates ? $scan_hold_gate_prefix : $spare_prefix}]
 set buffer_patterns {sg13g2_buf_*}
 set inverter_patterns {}
 if {$hold_gate_mode} {
@@ -122,7 +125,7 @@ proc chain_loads {net} {
       set name [$inst getName]
       set master [master_of $inst]
       set pin [[$iterm getMTerm] getName]
-      set spare [string match ${::spare_prefix}* $name]
+      set spare [string match ${::hold_gate_prefix}* $name]
       if {$pin eq "SCD" && $master in $::scan_masters} {
         lappend loads $inst $inversions
       } elseif {$pin eq "c2p" && [string match u_pad_scan_out_* $name]} {
@@ -423,7 +426,7 @@ if {$hold_gate_mode} {
     set gate ""
     set driver [driver_behind_buffers [pin_net [$block findInst u_pad_scan_out_$chain] c2p]]
     set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-    set spare [expr {$driver_inst ne "NULL" && [string match ${spare_prefix}* [$driver_inst getName]]}]
+    set spare [expr {$driver_inst ne "NULL" && [string match ${hold_gate_prefix}* [$driver_inst getName]]}]
     if {$spare && [string match sg13g2_mux2_* [master_of $driver_inst]]} {
       set gate $driver_inst
       set form MUX2
@@ -431,7 +434,7 @@ if {$hold_gate_mode} {
       set chain_pins {A1}
     } elseif {$spare && [string match sg13g2_inv_* [master_of $driver_inst]]} {
       set nand [driver_behind_buffers [pin_net $driver_inst A]]
-      if {$nand ne "NULL" && [string match ${spare_prefix}* [[$nand getInst] getName]] \
+      if {$nand ne "NULL" && [string match ${hold_gate_prefix}* [[$nand getInst] getName]] \
           && [string match sg13g2_nand2_* [master_of [$nand getInst]]]} {
         set gate [$nand getInst]
         set form "NAND2 and INV"

@@ -420,11 +420,17 @@ result $matching "scan description lists every chain in its traced order"
 # Hold gates on the scan outputs, a spare MUX2 or a spare NAND2 and INV
 # that passes the chain end while test_mode is high and gives 0 while it is
 # low
+# Where the stitch placed the gates, timing repair came after it and may
+# have put inverter pairs on the gate's output and on its select.
 if {$hold_gate_mode} {
+  set paired_inverters [expr {$scan_hold_gates ? $inverter_patterns : {}}]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set reasons {}
     set gate ""
-    set driver [driver_behind_buffers [pin_net [$block findInst u_pad_scan_out_$chain] c2p]]
+    lassign [source_of [pin_net [$block findInst u_pad_scan_out_$chain] c2p] $paired_inverters] driver pad_inversions
+    if {$pad_inversions % 2} {
+      lappend reasons "passes an odd number of inverters to its pad"
+    }
     set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
     set spare [expr {$driver_inst ne "NULL" && [string match ${hold_gate_prefix}* [$driver_inst getName]]}]
     if {$spare && [string match sg13g2_mux2_* [master_of $driver_inst]]} {
@@ -450,12 +456,13 @@ if {$hold_gate_mode} {
         lappend reasons "has no hold gate, it is driven by [plain_name [$driver_inst getName]] ([master_of $driver_inst])"
       }
     } else {
-      # Select: test_mode through buffers only
+      # Select: test_mode through buffers, and inverter pairs where allowed
       set select ""
       set select_sources {}
       foreach pin $select_pins {
-        set source [lindex [source_of [pin_net $gate $pin]] 0]
-        if {$source ne "NULL" && [[$source getInst] getName] eq "u_pad_test_mode" && [[$source getMTerm] getName] eq "p2c"} {
+        lassign [source_of [pin_net $gate $pin] $paired_inverters] source select_inversions
+        if {$source ne "NULL" && [[$source getInst] getName] eq "u_pad_test_mode" && [[$source getMTerm] getName] eq "p2c" \
+            && $select_inversions % 2 == 0} {
           set select $pin
           break
         }

@@ -50,7 +50,8 @@ model:
 	set -e; for script in $(wildcard model/check_*.py); do python3 $$script; done
 	cd model && python3 -m pytest -q -p no:cacheprovider
 
-# testbench on the RTL, every run of design.json
+# testbench on the RTL, every run of design.json, or the runs that
+# BENCH_RUNS gives, one quoted string a run
 # The kit's pad models drive their pad pin as an inout, which Verilator reports
 # as an assignment to an input at the top ports.
 BENCH_BUILD := $(BUILD)/bench
@@ -72,7 +73,8 @@ $(BENCH_BUILD)/passed: $(BENCH_BUILD)/inputs
 		-Wno-TIMESCALEMOD -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 		--top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 		> $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
-	python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(DESIGN_JSON) > $(BENCH_BUILD)/runs
+	$(if $(BENCH_RUNS),printf '%s\n' $(BENCH_RUNS),python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(DESIGN_JSON)) \
+		> $(BENCH_BUILD)/runs
 	set -e; failed=0; count=0; \
 	while read -r plusargs; do \
 		count=$$((count + 1)); \
@@ -149,7 +151,8 @@ check: $(CHECK_TARGETS)
 	@test -n "$(CHECK_TARGETS)" || { echo "check: no project check is defined"; exit 1; }
 
 # what CI runs on every landing
-test: model signoff-ci eco-signoff-ci compact-lock-ci eco2-lock-ci synth place equivalence early floorplan-check scan-check compact-ci
+test: model signoff-ci eco-signoff-ci compact-lock-ci eco2-lock-ci synth place equivalence early floorplan-check scan-check compact-ci \
+	p512-signoff-ci p512-bench-faults p512-ci
 
 ci: test
 

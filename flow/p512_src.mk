@@ -32,6 +32,16 @@ $(P512_SRC)/applied: $(P512_SRC).inputs
 p512-bench: p512-src
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(P512_DESIGN) BENCH_BUILD=$(P512_BUILD)/bench MACROS="$(P512_MACROS)"
 
+# The self-test with a stuck cell planted in a 512-row SRAM's model, once in
+# reference row 300 and once in program row 511. Sign-off's bench may not
+# reach inside the design, so this run is the project's own and the fault
+# binds come in as one more bench file.
+P512_FAULT_BENCH_FILES := $(P512_SRC)/tb/vcp_output_monitor.sv $(P512_SRC)/tb/vcp_sram_fault.sv $(P512_SRC)/tb/vcp_tb.sv
+.PHONY: p512-bench-faults
+p512-bench-faults: p512-src
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(P512_DESIGN) BENCH_BUILD=$(P512_BUILD)/bench_faults MACROS="$(P512_MACROS)" \
+		BENCH_FILES="$(P512_FAULT_BENCH_FILES)" BENCH_RUNS='"+test=mbist +sram_fault"'
+
 p512-synth: $(P512_BUILD)/synth.v
 
 $(P512_BUILD)/synth.inputs: $(P512_SRC)/applied FORCE

@@ -571,7 +571,8 @@ Self-test
 
 The self-test runs March C- over all 512 rows of the program and reference
 memories and all 256 rows of each port of the variable memories. It takes
-7,702 ``clk`` cycles from the edge that first samples ``mbist_en`` high to
-``mbist_done``, and always fewer than 8,000. A fault in any row, in rows 256
+7,702 ``clk`` cycles, counting the rising edges from the one that first
+samples ``mbist_en`` high to the one that raises ``mbist_done``, both
+included, and always fewer than 8,000. A fault in any row, in rows 256
 to 511 of a program or reference memory as well, raises ``mbist_fail``. After a
 passing test every word of every memory reads 0.

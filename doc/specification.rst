@@ -748,8 +748,8 @@ see March C- over rows 0 to 255 with pauses between, which is still March C-.
 
 The controller's overhead is unchanged (22 cycles over both passes), so the
 test takes 10 x 512 + 10 x 256 + 22 = 7,702 ``clk`` cycles from the edge that
-first samples ``mbist_en`` high to ``mbist_done``, inside the 8,000-cycle
-bound that a tester waits for.
+first samples ``mbist_en`` high to the edge that raises ``mbist_done``, both
+edges counted, inside the 8,000-cycle bound that a tester waits for.
 
 Timing of the 512-row memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -856,7 +856,7 @@ Budgets
 Budget         Figure                                    How it is held
 ============== ========================================= ===============================================
 setup          slow corner, 225 ps uncertainty, 5% OCV   placed timing within 5% of the period
-hold           50 ps uncertainty, fast and slow corners  SRAM clocks about 0.8 ns early
+hold           50 ps uncertainty, fast and slow corners  SRAM clocks about 0.8 ns early (1.2 ns for the derivative's 512-row SRAMs)
 hold buffers   under 8% of cell area                     script on the final netlist
 shift skew     under 0.6 ns within each group            script, one group at a time
 fault latency  15 periods at the pins                    bench figure, by fault injection

@@ -46,3 +46,6 @@ release_1_5_d135de8,2026-12-24,d135de8,make signoff (memory queue with a220622's
 release_1_5_64a4e4b,2026-12-25,64a4e4b,"release 1.5: make signoff, make signoff-release, check-bad-inputs, four views targets and make antenna on a clean clone of 64a4e4b with an empty build folder",1.012,0,0.072,0,0,478330,28252,"make signoff exit 0 in 201 min; SIGNOFF PASS vcp_chip (30), vcp_chip_eco1 (31), vcp_chip_compact (30), vcp_chip_compact_eco2 (31) in the whole runs and the release bars; both fingerprints match; both mask comparisons pass; every project check passes; two runs at a time; whole-tree peaks 13.1, 14.9, 12.7, 13.3 GiB against budgets 15, 17, 14, 15 (bars 11.5, 12.5, 10.7, 11.0); project checks 2.4 GiB; machine 15 cores 47.2 GiB; check-bad-inputs exit 0; four views exit 0; make antenna exit 0 with 0 markers in both forms on the four GDS; figures of ECO 2; runs/release_1_5.rst"
 antenna_64a4e4b,2026-12-25,64a4e4b,make antenna (kit's antenna deck as shipped and stricter) in the release run of 64a4e4b,,,,,0,,,"0 markers on all 31 rules for the four layouts in both forms; deck runs 1701 to 5031 s two at a time beside the sign-off runs and bars; bad input fails both forms with 7 markers; runs/antenna.rst"
 antenna_pad,2026-12-25,7a38eac,antenna pad probe and the new bad input (second gate inside u_pad_mbist_done) on ECO 2's GDS of the release run of 64a4e4b,,,,,,,,"c2p island of u_pad_mbist_done up to Metal2: gate 3.66 um2, source/drain diffusion 4.50 um2; 2x500 um Metal2 strip on it (ratio 290) gives 0 markers in both forms on a clip; new bad input fails both forms with 14 markers on 2 nets, the pad's gate placed at u_pad_mbist_done/c2p on net _00992_ (ratio 1386.2); decks 3176 and 2942 s; run by hand, not yet in a whole check-bad-inputs; runs/antenna.rst"
+p512_floorplan_first,2026-12-25,42455b4,global route of the stitched placement before the tree (derivative: split top tier with the gap region; middle and bottom tiers and band split as release 1.1),-0.494,-3.681,,983,,,,"flow's seed; Metal3 and Metal5 of lane 1's upper band full from x = 1700 to 2000 um; without the gap region 25 over and +0.137 ns but SPI slave and host interface mostly outside the gap; runs/p512_floorplan.rst"
+p512_floorplan_seeds,2026-12-25,ba50040,global route of the stitched placement before the tree on five seeds (settings that stayed),0.047,0,,1,,,,"gcells over 1 0 0 0 1 (seeds 1 to 5; Metal3 in the pin row of lane 1's upper variable SRAM); placed WNS +0.047 to +0.125 ns; lane 1's variable SRAMs 400 um west; split 130 : 140; reference pin strip; runs/p512_floorplan.rst"
+p512_route,2026-12-25,ba50040,detailed route of the flow's seed; GDS and views,0.386,0,0.069,0,0,479247,28665,"func slow setup and func fast hold after detailed routing; 0 gcells over on the repaired global routes; 0 antenna violations; hold cells 0.82%; 512-row SRAMs 1.24 to 1.28 ns ahead; shift skew at most 0.110 ns; read paths +1.17 to +1.26 ns after the tree; cell area after the clock tree stage; rebuilt at ba50040 with the same final DEF; check-fill-density fails Metal4 at 1.01 points of margin; runs/p512_floorplan.rst"

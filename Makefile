@@ -157,7 +157,7 @@ test: model signoff-ci eco-signoff-ci compact-lock-ci eco2-lock-ci synth place e
 ci: test
 
 # everything outside CI, down to the GDS of release 1.1, of revision 2, of
-# the compact die and of ECO 2
+# the compact die, of ECO 2 and of the 512-step derivative
 # The project checks run in a second make once the final database exists,
 # because each check picks its netlist and DEF when make reads the rules. A
 # failed check still lets the sign-off runs go ahead, and fails the target.
@@ -173,7 +173,7 @@ ci: test
 # margin covers the project checks that run beside them (2.4 GiB). Each
 # changed level's run follows its base's, and the runs are the kernel's
 # first choice when memory runs out.
-SIGNOFF_LEVELS := $(TOP) $(ECO):$(TOP) $(COMPACT) $(ECO2):$(COMPACT)
+SIGNOFF_LEVELS := $(TOP) $(ECO):$(TOP) $(COMPACT) $(ECO2):$(COMPACT) $(P512)
 SIGNOFF_THREADS := 4
 SIGNOFF_PEAK_GIB := $(TOP)=15 $(ECO)=17 $(COMPACT)=14 $(ECO2)=15
 SIGNOFF_DEFAULT_PEAK_GIB := 17
@@ -182,19 +182,20 @@ SIGNOFF_QUEUE = python3 scripts/signoff_queue.py --threads $(SIGNOFF_THREADS) \
 	$(foreach peak,$(SIGNOFF_PEAK_GIB),--peak-gib $(peak)) --default-peak-gib $(SIGNOFF_DEFAULT_PEAK_GIB) \
 	--margin-gib $(SIGNOFF_MARGIN_GIB)
 
-signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds compact-gds eco2-gds
+signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds compact-gds eco2-gds p512-gds
 	status=0; \
 	$(SIGNOFF_QUEUE) --out build/signoff --build-pid $$$$ $(SIGNOFF_LEVELS) > build/signoff_queue.log 2>&1 & queue=$$!; \
 	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory -k eco-check eco-masks || status=1; \
 	$(MAKE) --no-print-directory -k compact-check || status=1; \
 	$(MAKE) --no-print-directory -k eco2-check eco2-masks || status=1; \
+	$(MAKE) --no-print-directory -k p512-check || status=1; \
 	wait $$queue || status=1; \
 	for level in $(SIGNOFF_LEVELS); do cat build/signoff/$${level%%:*}.log; done; \
 	cat build/signoff_queue.log; \
 	exit $$status
 
-# the release bars of the four levels, through the same queue
+# the release bars of the five levels, through the same queue
 signoff-release:
 	$(SIGNOFF_QUEUE) --release --out build/release $(SIGNOFF_LEVELS)
 

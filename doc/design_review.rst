@@ -286,12 +286,12 @@ the derivative's RTL was written.
      - The 191 um top tier leaves about 163 um of cell bands (235.5 in release 1.1), so release 1.1's 77% of horizontal tracks would become about 111%. Moving the host interface into a gap at the west end frees cells but not wires: the SPI slave already sits west, the read chain still ends in lane 2 and must run 2.6 mm back, and register and request nets leave their units. At the cut x = 1,200 um the crossing nets rise from 297 to about 392, across lane 1's column, where release 1.1 went over capacity.
      - S
      - The top tier keeps its free width (about 640 um) in the middle beside the reference SRAM, and the SPI slave, host interface and checker are placed there, so the SPI-to-host link and the register nets are local and only the four SPI pad nets cross the die. The nets across lane 1's column are counted and the placement judged on the global route of several seeds before the RTL is frozen.
-     - run record ``p512_floorplan``: nets across lane 1's column, overflow and placed timing on several seeds
+     - run record ``p512_floorplan``: nets across lane 1's column, overflow and placed timing on five seeds (0 or 1 gcell over, placed WNS +0.047 to +0.125 ns)
    * - P2
      - A self-test of 2 x 10 x 512 + 22 = 10,262 cycles breaks the interface's bound of fewer than 8,000 cycles that a tester waits for, so a good die would be rejected. If instead the 256-row collars drop the ninth row bit, row 256 aliases row 0: in (r0,w1) row 0 is read 0 and written 1, row 256 then reads 1 where 0 is expected, and ``mbist_fail`` rises on a good die.
      - M
      - The row address is 9 bits. A collar of a 256-row memory keeps MEN low and its compare off while row bit 8 is set. The port A pass sweeps 512 rows and the port B pass 256: 7,702 cycles.
-     - the derivative's bench run ``mbist`` with its exact cycle count and a fault planted above row 255 of a 512-row memory; the MBIST simulation on the derivative's final netlist
+     - the derivative's bench run ``mbist`` with its exact cycle count; ``make p512-bench-faults`` (stuck cells in reference row 300 and program row 511 found); the self-test simulation on the derivative's final netlist (``check-mbist-p512`` in ``make p512-check``), which fails on stuck cells in program row 256 and reference row 511 in ``make p512-check-bad-inputs``
    * - P3
      - Figures of the plan were off: the enables' setup is positive (0.31 to 0.97 ns at slow), not negative; a request completes within about 535 cycles (3.99 us) of its decode, against at least 4.575 us between decodes; the SRAM reads add about 9 mW on the core grid, while the scan outputs' saving is on IOVDD, outside the core IR analysis (about 0.85% at 1.25 times peak); the packed top tier's gap is about 640 um, not 700; for the reference memory rows 0 to 255 keep their addresses only with address bit 11 clear.
      - L

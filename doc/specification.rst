@@ -760,8 +760,11 @@ derate. In release 1.1 the program read path kept 0.83 ns at placement
 with ideal clocks (run record ``place_first``). The same path on a 512-row
 macro would lose that and about 0.5 ns more, so the clock pins of the four
 512-row SRAMs are built about 1.2 ns ahead of the registers around them at
-the slow corner, and the variable SRAMs keep their 0.8 ns. The read path then
-keeps about 0.7 ns at placement. The input paths of those SRAMs, a register
+the slow corner, and the variable SRAMs keep their 0.8 ns. The plan
+expected the read path to keep about 0.7 ns at placement. In the RTL the
+operation and reference registers take ``A_DOUT`` directly (see below), so
+the path keeps +0.12 to +0.16 ns with ideal clocks and no advance, and
++1.17 to +1.26 ns after the clock trees (run record ``p512_floorplan``). The input paths of those SRAMs, a register
 and a short wire, keep about 5 ns of the period less the advance. Their
 address and data setup is negative and the enables' is 0.31 to 0.97 ns, so
 the earlier clock costs them nothing that matters. The advance helps their
@@ -783,24 +786,42 @@ the starting utilization is (430,330 + 1,107,627) / 2,560,699 = 60.1%.
 
 Release 1.1's global route used about 77% of the bands' horizontal tracks.
 On bands 31% lower that demand would be about 111%, so wires, and not only
-cells, must leave the bands. The top tier is therefore packed with its free
-width in the middle: lanes 0 and 1 at the west end and the reference SRAM
-and lane 2 at the east end, each pair about 44 um apart as on the compact
-die. That opens a gap of about 640 x 191 um between lane 1's program SRAM
-and the reference SRAM, over lane 1's column and next to the north pads. The
-SPI slave, the host interface and the checker (about 2,400 cells and
-46,000 um2) are placed in that gap. The SPI-to-host link (169 nets) and the
-register and request nets become local, and only the four SPI pad nets cross
-about 2 mm of die, a few hundred ps against the 22 and 25 ns SPI budgets.
-The west end would instead add about 95 nets across lane 1's column, where
-release 1.1 went over its routing capacity.
+cells, must leave the bands. The top tier is therefore split: lanes 0 and 1
+are packed from the west end and the reference SRAM and lane 2 from the east
+end, 50.7 and 44.2 um apart on the global router's 7.2 um gcell grid. That
+leaves a gap of 669.9 um (x = 1986.9 to 2656.8 um) between lane 1's program
+SRAM and the reference SRAM, 224 um tall, over lane 1's column and next to
+the north pads. A placement region puts the SPI slave, the host interface
+and the checker into that gap, 2,293 cells and 62,880 um2 with the cells
+that only their nets name. The SPI-to-host link (169 nets) and the register
+and request nets become local, and only the four SPI pad nets cross about
+2 mm of die, a few hundred ps against the 22 and 25 ns SPI budgets. The west
+end would instead add about 95 nets across lane 1's column, where release
+1.1 went over its routing capacity. A strip of six rows right below the
+reference SRAM takes its registers and collar, so its pin nets stay short,
+and partial blockages of 30% reach 120 um along the band from the gap's two
+lower corners.
 
-The split between the upper band and the datapath band follows the global
-route's demand, as in release 1.1, and lane logic keeps filling the gaps
-beside the middle tier. Before the RTL is frozen the nets crossing lane 1's
-column are counted and the placement is judged on the global route of
-several seeds, before the clock trees. Detailed routing starts only with no
-gcell over its capacity.
+The middle and bottom tiers cannot stay as in release 1.1. With lane 1's
+program SRAM 536 um west of its centred variable SRAMs, its operation word
+runs east along the upper band, against lane 0's read word and the host's
+write buses, and global routing left 983 gcells over capacity. Lane 1's
+variable SRAMs therefore move 400 um west, so that its datapath lies 139 um
+from its program SRAM's centre, and lanes 0 and 2 sit 70 um from the core's
+ends. The band split follows the global route's demand: with release 1.1's
+split lane 1's upper band used 85% of its horizontal tracks against 71% in
+its datapath band, so one row pair moves up, giving 130 : 140 (a datapath
+band of 78.4 um and an upper band of 84.5 um). Five placement seeds then end
+global routing with 0 or 1 gcell over before the clock trees, and the flow's
+seed routes with none over after them (run record ``p512_floorplan``, which
+also counts the nets across lane 1's column). Detailed routing starts only
+with no gcell over its capacity.
+
+Fill. The 512-row SRAMs cover more of the die, and with the kit's metal
+fill alone the sparsest 800 um windows of Metal3 and Metal4 keep only 2.5
+and 1.0 points above the 25% minimum. The derivative's GDS therefore gets
+the same dense fill squares on Metal3 and Metal4 that every level gets on
+Metal1 and Metal2.
 
 Scan and the scan outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,10 +10,13 @@ P512_VIEWS_DIR := build/views_$(P512)
 # makes TARGET of the derivative, for example p512-place or p512-groute-seeds.
 # Its constraints are read with the scan_out exception off, as sign-off and
 # the hand-off views read them, and its GDS takes the layouts of its own
-# SRAMs. The build folder is named by its absolute path, so that the top
-# level's own synthesis rule, which names no macros, never stands for the
-# derivative's netlist.
-p512_make = VCP_OUTLINE_SETTINGS=$(P512_SETTINGS) VCP_SCAN_OUT_FOLLOWS_CHAIN=0 VCP_SRAM_MASTERS="$(P512_MACROS)" $(MAKE) --no-print-directory \
+# SRAMs and dense fill on Metal3 and Metal4 as well as Metal1 and Metal2.
+# Equivalence keeps scan_out and holds test_mode low, since the stitch holds
+# every scan output low outside the test modes. The build folder is named by
+# its absolute path, so that the top level's own synthesis rule, which names
+# no macros, never stands for the derivative's netlist.
+p512_make = VCP_OUTLINE_SETTINGS=$(P512_SETTINGS) VCP_SCAN_OUT_FOLLOWS_CHAIN=0 VCP_SRAM_MASTERS="$(P512_MACROS)" \
+	VCP_DENSE_FILL_METALS="8 10 30 50" EQUIV_SCAN_OUT_HELD=1 $(MAKE) --no-print-directory \
 	BUILD=$(abspath $(P512_BUILD)) FLOW_NETLIST=$(P512_NETLIST) FLOW_SETTINGS="$(FLOW_SETTINGS) $(P512_SETTINGS)" \
 	DESIGN_JSON=$(P512_DESIGN) MACROS="$(P512_MACROS)" SIGNOFF_CONFIG=$(P512_CONFIG) \
 	FINAL_GDS=$(P512_BUILD)/$(P512).gds CHECK_BUILD=$(P512_CHECK_BUILD) VIEWS_DIR=$(P512_VIEWS_DIR)

@@ -190,3 +190,5 @@ check-bad-inputs:
 		layout.write(sys.argv[2])' $(FINAL_GDS) $(BAD_BUILD)/added_activ.gds
 	$(call expect_fail,check-masks MASKS_GDS=$(BAD_BUILD)/added_activ.gds MASKS_REPORT=$(BAD_BUILD)/mask_layers.txt CHECK_BUILD=$(BAD_BUILD),check-masks)
 	grep -q '^Layers outside Metal1 to Metal5 and Via1 to Via4 that differ: .*Activ.drawing (1/0)' $(BAD_BUILD)/mask_layers.txt
+# the checks that only the 512-step derivative has
+	$(MAKE) --no-print-directory p512-check-bad-inputs

@@ -180,7 +180,7 @@ def table_row(case, result):
             f"{fault:<16} 0x{result.fault_cause:06x}")
 
 
-def readme_text(entries, p512_entries):
+def readme_text(entries):
     lines = [
         "Test cases",
         "==========",
@@ -216,23 +216,6 @@ def readme_text(entries, p512_entries):
         "writes of that row carry the same word, so the expected contents do not",
         "depend on the value that the hazardous read returns.",
         "",
-        "The cases of the 512-step derivative fill 512 program rows and 512",
-        "reference rows a file, and line 9 of their ``params.hex``, counted from",
-        "0, gives that depth. The cases above hold 0 there and 256 rows.",
-        "",
-        "============= ===== ==== ============== ================ ===========",
-        "Case          Steps Runs Dates          Expected fault   FAULT_CAUSE",
-        "============= ===== ==== ============== ================ ===========",
-    ]
-    for case, result in p512_entries:
-        lines.append(table_row(case, result).replace(f"{case.name:<11} ", f"{case.name:<13} ", 1))
-    lines += [
-        "============= ===== ==== ============== ================ ===========",
-        "",
-        "In *p512_short* the testbench corrupts the reference row of the last",
-        "step, 271, after the first run, so the next run faults at a step above",
-        "255.",
-        "",
     ]
     return "\n".join(lines)
 
@@ -250,8 +233,10 @@ def generate_cases(root, makers):
 
 def generate(root):
     entries = generate_cases(root, CASES)
-    p512_entries = generate_cases(root, P512_CASES)
-    (root / "README.rst").write_text(readme_text(entries, p512_entries))
+    # The README stays as release 1.1's cases have it; the bench notes give
+    # the derivative's cases.
+    generate_cases(root, P512_CASES)
+    (root / "README.rst").write_text(readme_text(entries))
 
 
 def same_tree(left, right):

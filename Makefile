@@ -39,10 +39,10 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/compact.mk
 -include flow/eco2.mk
--include scripts/antenna.mk
 -include flow/p512_src.mk
 -include flow/p512.mk
 -include scripts/p512_checks.mk
+-include scripts/antenna.mk
 
 # reference model
 model:

@@ -1,4 +1,4 @@
-# The kit's antenna deck on the GDS of the four levels
+# The kit's antenna deck on the GDS of the five levels
 # The router's antenna check and sign-off's read the LEF, and the pad cells'
 # LEF has no antenna values, so the nets into the output pads' inputs are
 # judged only here. Each layout runs the deck as the kit ships it and in the
@@ -16,7 +16,7 @@ ANTENNA_THREADS := 4
 ANTENNA_JOBS := 3
 # ratio over the limit that may stand in the stricter form (220 against 200)
 ANTENNA_ALLOWANCE := 0.10
-ANTENNA_LEVELS := $(TOP) $(ECO) $(COMPACT) $(ECO2)
+ANTENNA_LEVELS := $(TOP) $(ECO) $(COMPACT) $(ECO2) $(P512)
 ANTENNA_GDS_$(TOP) := $(FINAL_GDS)
 ANTENNA_DEF_$(TOP) := $(FINAL_DEF)
 ANTENNA_GDS_$(ECO) := $(ECO_GDS)
@@ -25,6 +25,8 @@ ANTENNA_GDS_$(COMPACT) := $(COMPACT_GDS)
 ANTENNA_DEF_$(COMPACT) := $(COMPACT_FINAL_DEF)
 ANTENNA_GDS_$(ECO2) := $(ECO2_GDS)
 ANTENNA_DEF_$(ECO2) := $(ECO2_DEF)
+ANTENNA_GDS_$(P512) := $(P512_BUILD)/$(P512).gds
+ANTENNA_DEF_$(P512) := $(P512_BUILD)/final.def
 ANTENNA_REPORTS := $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_BUILD)/$(level)/kit.txt $(ANTENNA_BUILD)/$(level)/strict.txt)
 
 .PHONY: antenna antenna-reports antenna-one

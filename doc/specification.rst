@@ -817,11 +817,15 @@ seed routes with none over after them (run record ``p512_floorplan``, which
 also counts the nets across lane 1's column). Detailed routing starts only
 with no gcell over its capacity.
 
-Fill. The 512-row SRAMs cover more of the die, and with the kit's metal
-fill alone the sparsest 800 um windows of Metal3 and Metal4 keep only 2.5
-and 1.0 points above the 25% minimum. The derivative's GDS therefore gets
-the same dense fill squares on Metal3 and Metal4 that every level gets on
-Metal1 and Metal2.
+Fill. Lane 1's variable SRAMs leave an empty stretch of about 1,060 um
+between lanes 1 and 2 in the middle and bottom tiers, where few wires run.
+With the kit's metal fill alone the sparsest 800 um windows of Metal3 and
+Metal4 there keep only 2.5 and 1.0 points above the 25% minimum. The
+derivative's GDS therefore gets our own 3 um fill squares on Metal3 and
+Metal4 as well, at a pitch of 4.8 um. At the 3.42 um pitch that Metal1 and
+Metal2 use, the global density of Metal4 rose to 60.7%, over the 60%
+maximum. At 4.8 um the sparsest windows keep 35.4% (Metal3) and 36.4%
+(Metal4) and the global densities are 50.4% and 51.6%.
 
 Scan and the scan outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-"""Stream the final DEF to GDS with the kit's cell, pad and SRAM layouts, bond pads, and Activ, GatPoly, Metal1 and Metal2 fill."""
+"""Stream the final DEF to GDS with the kit's cell, pad and SRAM layouts, bond pads, and Activ, GatPoly and dense metal fill."""
 
 import os
 import sys
@@ -226,9 +226,18 @@ print(f"Activ fill +{100 * front_end[activ_fill].area() / die_area:.2f}%, GatPol
 # free area keeps half that spacing from the wires and each square the other
 # half. The kit's fill then takes what is left and fills the pads, SRAMs and
 # the other metals as before. Metal3 to Metal5 already sit near the middle
-# of their window with the kit's fill alone.
+# of their window with the kit's fill alone on release 1.1's and the compact
+# die's outlines. The 512-step derivative leaves an empty stretch between
+# lanes 1 and 2 in the middle tier, where the kit's fill alone keeps Metal3
+# and Metal4 only 2.5 and 1.0 points above the minimum, so its flow names
+# those metals too, with squares at a wider pitch: at the dense pitch their
+# global density rose past the 60% maximum. VCP_DENSE_FILL_METALS lists GDS
+# layer numbers, each with its pitch in nm after a colon where it is not the
+# dense one.
 metal_free = inside_seal - macro_keepout
-for drawn, pin in (((8, 0), (8, 2)), ((10, 0), (10, 2))):
+dense_metals = [item.split(":") for item in os.environ.get("VCP_DENSE_FILL_METALS", "8 10").split()]
+for number, pitch in ((int(item[0]), int(item[1]) if len(item) > 1 else 3420) for item in dense_metals):
+    drawn, pin = (number, 0), (number, 2)
     wires = db.Region()
     for layer_datatype in (drawn, pin):
         index = layout.find_layer(*layer_datatype)
@@ -237,7 +246,7 @@ for drawn, pin in (((8, 0), (8, 2)), ((10, 0), (10, 2))):
     region = metal_free - wires.sized(210)
     filler = layout.layer(drawn[0], 22)
     metal = lay_tiles(region, [
-        ((3420, 3420), [(filler, db.Box(210, 210, 3210, 3210))]),
+        ((pitch, pitch), [(filler, db.Box(210, 210, 3210, 3210))]),
         ((1420, 1420), [(filler, db.Box(210, 210, 1210, 1210))]),
     ])
     print(f"Metal fill on {drawn[0]}/22: +{100 * metal[filler].area() / die_area:.2f}% of the die")

@@ -49,3 +49,4 @@ antenna_pad,2026-12-25,7a38eac,antenna pad probe and the new bad input (second g
 p512_floorplan_first,2026-12-25,42455b4,global route of the stitched placement before the tree (derivative: split top tier with the gap region; middle and bottom tiers and band split as release 1.1),-0.494,-3.681,,983,,,,"flow's seed; Metal3 and Metal5 of lane 1's upper band full from x = 1700 to 2000 um; without the gap region 25 over and +0.137 ns but SPI slave and host interface mostly outside the gap; runs/p512_floorplan.rst"
 p512_floorplan_seeds,2026-12-25,ba50040,global route of the stitched placement before the tree on five seeds (settings that stayed),0.047,0,,1,,,,"gcells over 1 0 0 0 1 (seeds 1 to 5; Metal3 in the pin row of lane 1's upper variable SRAM); placed WNS +0.047 to +0.125 ns; lane 1's variable SRAMs 400 um west; split 130 : 140; reference pin strip; runs/p512_floorplan.rst"
 p512_route,2026-12-25,ba50040,detailed route of the flow's seed; GDS and views,0.386,0,0.069,0,0,479247,28665,"func slow setup and func fast hold after detailed routing; 0 gcells over on the repaired global routes; 0 antenna violations; hold cells 0.82%; 512-row SRAMs 1.24 to 1.28 ns ahead; shift skew at most 0.110 ns; read paths +1.17 to +1.26 ns after the tree; cell area after the clock tree stage; rebuilt at ba50040 with the same final DEF; check-fill-density fails Metal4 at 1.01 points of margin; runs/p512_floorplan.rst"
+p512_signoff_first,2026-12-25,ba50040,whole sign-off run of vcp_chip_p512 on the routed layout with the kit's metal fill,0.457,0,0.074,0,0,486862,28665,"SIGNOFF FAIL only on record (no row in runs/signoff.csv yet); 29 checks passed; power 105.48 mW; IR 0.863% at 1x; pad power 0.146 mW; 46.9 min, peak 13.8 GiB; check-fill-density failed Metal4 at 1.01 points of margin, fixed by our own Metal3 and Metal4 fill at 4.8 um (4b12f78); runs/p512_signoff_first.rst"

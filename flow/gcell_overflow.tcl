@@ -52,7 +52,6 @@ proc write_band_usage {file_name first_layer last_layer} {
   set last_level [[$tech findLayer $last_layer] getRoutingLevel]
 
   # Bands between the tiers, and lane columns, from the variable SRAMs
-  set columns {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] getName] ni $::sram_masters} {

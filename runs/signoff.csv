@@ -75,3 +75,23 @@ vcp_chip_eco1,setup_slack_ns,0.532116
 vcp_chip_eco1,synth_cells,21972
 vcp_chip_eco1,timed_endpoints,43142
 vcp_chip_eco1,wire_length_um,2.58337e+06
+vcp_chip_p512,bench_fault_latency_cycles,14
+vcp_chip_p512,bench_issue_permille,1000
+vcp_chip_p512,bench_mbist_cycles,7702
+vcp_chip_p512,bench_peak_from_ns,1.1718e+07
+vcp_chip_p512,bench_peak_to_ns,1.17217e+07
+vcp_chip_p512,bench_run_steps,512
+vcp_chip_p512,cell_area_um2,486862
+vcp_chip_p512,core_area_um2,2.5607e+06
+vcp_chip_p512,die_area_um2,6.06625e+06
+vcp_chip_p512,excepted_endpoints,17214
+vcp_chip_p512,exceptions,25
+vcp_chip_p512,hold_slack_ns,0.074038
+vcp_chip_p512,max_delays_ns,148.9
+vcp_chip_p512,multicycles,10
+vcp_chip_p512,period_ns,7.45
+vcp_chip_p512,power_mw,105.481
+vcp_chip_p512,setup_slack_ns,0.457022
+vcp_chip_p512,synth_cells,21595
+vcp_chip_p512,timed_endpoints,43662
+vcp_chip_p512,wire_length_um,2.67143e+06

@@ -169,13 +169,15 @@ ci: test
 # release runs of 46c0769, a220622 and d135de8 (13.9 GiB for release 1.1's
 # die, 15.1 for revision 2, 12.7 for the compact die, 13.5 for ECO 2), plus
 # 1 GiB because the samples are 5 s apart and whole runs of one level have
-# peaked up to 0.7 GiB apart, rounded up to a whole GiB. The
+# peaked up to 0.7 GiB apart, rounded up to a whole GiB. The 512-step
+# derivative's rests on its first whole run so far (13.8 GiB), taken the
+# same way. The
 # margin covers the project checks that run beside them (2.4 GiB). Each
 # changed level's run follows its base's, and the runs are the kernel's
 # first choice when memory runs out.
 SIGNOFF_LEVELS := $(TOP) $(ECO):$(TOP) $(COMPACT) $(ECO2):$(COMPACT) $(P512)
 SIGNOFF_THREADS := 4
-SIGNOFF_PEAK_GIB := $(TOP)=15 $(ECO)=17 $(COMPACT)=14 $(ECO2)=15
+SIGNOFF_PEAK_GIB := $(TOP)=15 $(ECO)=17 $(COMPACT)=14 $(ECO2)=15 $(P512)=15
 SIGNOFF_DEFAULT_PEAK_GIB := 17
 SIGNOFF_MARGIN_GIB := 4
 SIGNOFF_QUEUE = python3 scripts/signoff_queue.py --threads $(SIGNOFF_THREADS) \

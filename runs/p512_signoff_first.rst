@@ -29,7 +29,7 @@ Figure                                  First run
 ======================================= ================================
 setup, func and mbist (slow)            +0.457 ns
 hold, func and mbist (fast)             +0.074 ns
-setup / hold, shift (slow / fast)       +3.815 / +0.100 ns
+setup / hold, shift (slow / fast)       +3.815 / +0.103 ns
 setup / hold, capture (slow / fast)     +6.244 / +0.103 ns
 power in the peak window                105.48 mW (SRAMs 56.62 mW)
 pad power                               0.146 mW

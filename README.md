@@ -7,7 +7,10 @@ codewords `A*x + B + D` with A = 2^31 - 19. A signature unit reduces every
 step's lane results modulo A into a running signature, an independent checker
 compares it with a stored reference, and the first mismatch latches a fault
 that stops the dynamic vital outputs until reset. Ten SRAMs hold the programs,
-variables and references, and a host loads them over SPI.
+variables and references, and a host loads them over SPI. The 512-step
+derivative (`vcp_chip_p512`) is the same chip with 512-row program and
+reference memories, for programs of up to 512 steps a cycle, in release
+1.1's outline and pad ring.
 
 ![Routed die](doc/layout.png)
 
@@ -17,6 +20,10 @@ SRAM) labelled by instance path, and the standard cells in the bands between
 the tiers.
 
 ## Targets and results
+
+Release 1.6, not yet cut, adds the 512-step derivative as a fifth level
+with its own synthesis, floorplan and layout (table *512-step derivative*
+below). Release 1.1, revision 2, the compact die and ECO 2 are unchanged.
 
 Release 1.5 (commit 64a4e4b) changes no layout: `make signoff` now fits the
 machine's memory, and the kit's antenna deck runs on the GDS of the four
@@ -61,6 +68,39 @@ byte for byte with the same figures, release 1.2's from the release run
 | coverage | 90% of lines and branches | the same | 100% lines, 99.6% branches | the same | the same | `compact_signoff`, `release_1_2` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 29 of 30, 19 of 20 | `compact_signoff`, `release_1_2` |
 
+### 512-step derivative
+
+The derivative's figures come from its sign-off runs on the layout of
+commit 4b12f78 (`p512_signoff`, and `p512_signoff_first` on the same
+layout before its Metal3 and Metal4 fill), its project checks
+(`make p512-check`) and its floorplan record (`p512_floorplan`). The
+release run on a clean clone is still to come.
+
+| Target | Specification | 512-step derivative | Run |
+|---|---|---|---|
+| core clock | 7.45 ns at slow, 225 ps uncertainty, 5% OCV | setup slack +0.457 ns (func and mbist) | `p512_signoff` |
+| hold | 50 ps, slow and fast | +0.074 ns (func, fast corner) | `p512_signoff` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners (shift +3.815 / +0.103 ns, capture +6.244 / +0.103 ns) | `p512_signoff` |
+| program length | runs of 512 steps (`bench_run_steps` at least 512) | 512 | bench `workload` |
+| cells | at most 44,000 | 21,595 synthesized, 28,665 placed with 364 spares | `p512_signoff` |
+| die area | release 1.1's, at most 6,066,252 um2 | 6,066,252 um2 (4266 x 1422 um), release 1.1's pad ring and pad order | `p512_signoff` |
+| utilization | about 60% at the start | 60.2% placed, 62.3% routed with spares | `p512_floorplan`, `make p512-check` |
+| throughput | one operation per lane per cycle | 1000 per mille | bench `workload` |
+| fault latency | at most 15 cycles to the pins | 14, at steps 15, 271 and 511 | bench `fault_latency`, `sharing` |
+| self-test | within 8,000 cycles | 7,702 cycles on the RTL and on the final netlist | bench `mbist`, `make p512-check` |
+| shift skew | under 0.6 ns per group | 0.125 ns worst group (group 0, fast corner) | `make p512-check` |
+| hold buffers | under 8% of cell area | 1.96% | `make p512-check` |
+| static IR drop, func | 1.6% at 1x peak power | 0.863% at 105.5 mW, 1.08% at 1.25x | `p512_signoff` |
+| static IR drop, shift | 2% at 1.25 times shift power | 0.19% (VDD), 0.18% (VSS) at 1.25 times 12.12 mW | `make p512-check` |
+| pad power | at most 0.5 mW | 0.146 mW: every `scan_out` held low by its gate | `p512_signoff` |
+| scan groups | at most a quarter of the scan flops each | 952, 952, 952, 953 of 3,809 in eight chains, a `test_mode` gate at each chain end | `p512_floorplan`, scan check on the final DEF |
+| global route | no gcell over before detailed routing | 0 on the flow's seed after the clock trees; 1, 0, 0, 0, 1 on five seeds before them | `p512_floorplan` |
+| fill density | inside the deck's bounds | every layer at least 2.45 points inside (GatPoly 17.45%); Metal3 and Metal4 at least 8.4 with our own fill | `make p512-check` |
+| DRC, LVS | clean | 0, pass | `p512_signoff` |
+| equivalence | final netlist equal to the RTL, `test_mode` low | pass, `scan_out` compared | `p512_signoff` |
+| coverage | 90% of lines and branches | 100% lines, 99.6% branches | `p512_signoff` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | `p512_signoff` |
+
 ## Releases
 
 The RTL was frozen at commit b47694a, with the outline of 4266 x 1422 um
@@ -77,8 +117,31 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 | 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
 | 1.5 | 64a4e4b | **signed off**: no layout change; `make signoff` fits the machine. On a clean clone of 64a4e4b with an empty build folder, `make signoff` ended with exit 0: `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs, both fingerprints matching, every project check passing on the four layouts, two runs at a time under the memory rule below (whole-tree peaks 13.1, 14.9, 12.7 and 13.3 GiB against budgets of 15, 17, 14 and 15). The release bars (`make signoff-release`, each with its own `--out`) gave `SIGNOFF PASS` for the four, and `make check-bad-inputs` and the four views targets ended with exit 0. The kit's antenna deck gives 0 markers on all 31 rules on the four layouts, as shipped and in the stricter form (`make antenna` in the same release run). `signoff/pending` empty and no `tb/pending` (`release_1_5`, `antenna`) |
+| 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5. Its whole sign-off run gives `SIGNOFF PASS` and its project checks pass (`p512_signoff`); its release bar, `make signoff` of the five levels on a clean clone of the release commit, the release bars of all five, `make check-bad-inputs` and the views targets are still to run |
 
 ## Closed and open
+
+The 512-step derivative, after release 1.5 (`p512_floorplan`,
+`p512_signoff_first`, `p512_signoff`):
+
+- Closed: its specification and interface sections, the reference model's
+  512-step cases, the RTL as a patch in `p512/` on revision 2's, its bench
+  of twelve runs from the specification, mutants and coverage in CI, and its
+  own level with a split top tier that puts the SPI slave, host interface
+  and checker in the gap beside the reference SRAM. It routes with no gcell
+  over, its whole sign-off run gives `SIGNOFF PASS`, and `make p512-check`
+  passes every project check on the final layout, the scan check through
+  the `test_mode` gate at each chain end included.
+- Open: its release bar; `make signoff` with five levels, `make
+  signoff-release`, `make check-bad-inputs` with the derivative's bad inputs
+  and `make antenna` on the derivative's GDS have not run as wholes; the
+  derivative's memory budget rests on two runs. Mutants 0 (`status_fail`
+  stuck low, as in revision 2) and 19 (the reference SRAM's BIST write
+  enable inverted) survive in sign-off's bench, which may not reach inside
+  the design; the planted-fault run `make p512-bench-faults`, in CI, kills
+  both. The bench's twelve runs took 43 to 58 s on a loaded machine, over
+  the 40 s that the bench check asks for (a note, not a failure).
+  Detailed routing ran on the flow's seed only.
 
 Closed in release 1.5, with no layout change (`release_1_5`, `antenna`):
 
@@ -210,16 +273,17 @@ Open:
 
 | Make target | What it does |
 |---|---|
-| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), `signoff run --only lock,design` for `vcp_chip_compact` and `vcp_chip_compact_eco2`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die |
-| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it, the compact die and ECO 2 on the compact die (after checking the compact die against its fingerprint), runs the project checks on the four layouts and both mask comparisons, and runs the sign-off command on the four configurations, through a queue that starts each run only when memory allows (see below), and writes each run's peak memory to `build/signoff/memory.txt` |
-| `make signoff-release` | The release bars (`signoff run NAME.toml --release`) of the four configurations, each with its own `--out` under `build/release/`, through the same queue |
-| `make antenna` | The kit's antenna deck on the GDS of the four layouts, as the kit ships it and in the stricter form generated into `build/antenna/`, with each marker's rule, ratio, limit, net and gate from the DEF; reads the layouts and builds none (`ANTENNA_JOBS` deck runs at once, four threads each: 12 to 16 minutes a run four at a time on an idle machine, 28 to 84 beside the sign-off runs) |
+| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), `signoff run --only lock,design` for `vcp_chip_compact` and `vcp_chip_compact_eco2`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die; and for the 512-step derivative its lock, design, bench, mutants and coverage, its planted-fault self-test, its synthesis and its flow through global placement with equivalence (`test_mode` held low), the early sign-off and the floorplan and scan checks |
+| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it, the compact die and ECO 2 on the compact die (after checking the compact die against its fingerprint) and the 512-step derivative, runs the project checks on the five layouts and both mask comparisons, and runs the sign-off command on the five configurations, through a queue that starts each run only when memory allows (see below), and writes each run's peak memory to `build/signoff/memory.txt` |
+| `make signoff-release` | The release bars (`signoff run NAME.toml --release`) of the five configurations, each with its own `--out` under `build/release/`, through the same queue |
+| `make antenna` | The kit's antenna deck on the GDS of the five layouts, as the kit ships it and in the stricter form generated into `build/antenna/`, with each marker's rule, ratio, limit, net and gate from the DEF; reads the layouts and builds none (`ANTENNA_JOBS` deck runs at once, four threads each: 12 to 16 minutes a run four at a time on an idle machine, 28 to 84 beside the sign-off runs) |
 | `make check-bad-inputs` | Each project check, the fingerprint and mask checks and `make antenna` on a bad input of its own, made in `build/` from the current layouts; the target fails unless every one of them fails as it must |
 | `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist, structure of the SRAM input registers, hold cells, shift skew, utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |
 | `make views`, `make eco-views` | Hand-off views of release 1.1 into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
 | `make worst-paths`, `make power-breakdown`, `make pad-power` | Reports on sign-off runs under `build/signoff/`: the ten worst paths of each mode and check, power by group and SRAM with the worst drop of each rail, and the pad power of two runs pad by pad (`PAD_POWER_BASE`, `PAD_POWER_RUN`; revision 2 and the compact die by default) |
 | `make eco2`, `make eco2-gds`, `make eco2-check`, `make eco2-masks`, `make eco2-views` | ECO 2: the stage on the compact die's routed database (after its fingerprint check) with the timing of the changed nets before and after, its GDS, the project checks on its layout with the scan check on the final DEF, its changed mask layers, and its hand-off views into `build/views_vcp_chip_compact_eco2/` |
+| `make p512-TARGET` | TARGET of the 512-step derivative in `build/vcp_chip_p512/`, for example `p512-place`, `p512-gds-all` (GDS, layout picture and hand-off views into `build/views_vcp_chip_p512/`), `p512-groute-seeds`, `p512-net-cuts` (nets across lane 1's column) and `p512-read-paths`; `make p512-bench`, `make p512-bench-faults` (the self-test with stuck cells planted in 512-row SRAMs), `make p512-check` (its project checks on the final layout) and `make p512-check-bad-inputs` |
 | `make compact-TARGET` | TARGET of the compact die in `build/vcp_chip_compact/`, for example `compact-place`, `compact-gds`, `compact-check`, `compact-groute-seeds` (global route of five placement seeds before the clock trees) and `compact-views` (its hand-off views into `build/views_vcp_chip_compact/`) |
 
 Results go to `build/`. The tools the project needs, installed with the
@@ -237,7 +301,8 @@ budgets, holds the new run's budget and a margin of 4 GiB, and runs at most
 three at once (15 cores, four threads a run). The budgets are the highest
 whole-tree peak of three release runs plus 1 GiB, rounded up: 15 GiB for
 release 1.1, 17 for revision 2, 14 for the compact die and 15 for ECO 2
-(`release_1_5`). On the build machine (15 cores, 47.2 GiB) it ran two at a
+(`release_1_5`), and 15 for the 512-step derivative, from the 13.8 GiB of
+its first whole run (`p512_signoff_first`), the only one measured so far. On the build machine (15 cores, 47.2 GiB) it ran two at a
 time. The least memory on which it runs the four one at a time is 21 GiB
 available when each run starts (revision 2's budget and the margin), with
 the project checks' 2.4 GiB beside the first runs: about 24 GiB free. On
@@ -256,6 +321,7 @@ run on top (`ANTENNA_JOBS` at once).
 | `constraints/` | SDC for the modes func, mbist, shift and capture |
 | `flow/` | floorplan, pad ring, power grid, scan, spare cells, clock tree, routing, the two ECO stages, GDS, views and picture scripts |
 | `eco/` | revision 2's RTL and bench patches, its design list, and the layout fingerprints of release 1.1 and of release 1.3's compact die |
+| `p512/` | the 512-step derivative's RTL and bench patches, on revision 2's, and its design list |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `tools/` | everything specific to the team's tools |

@@ -380,12 +380,12 @@ A tester waits for ``mbist_done`` as before, up to 8,000 cycles: the
 self-test now takes 7,702 cycles (57.4 us at 134.2 MHz) because the port A
 pass sweeps 512 rows.
 
-Power. The larger SRAMs draw more on the core grid during runs. The plan
-estimates about 110 mW of peak functional power against revision 2's 101 mW.
-The scan outputs are held low in function, so the I/O supply no longer
-carries the 10 mW that toggling scan-out pads drew on release 1.1 and the
-compact die. The measured figures are given in the run records of the
-derivative's sign-off.
+Power. The larger SRAMs draw more on the core grid during runs: sign-off
+measured 105.5 mW in the peak window of the workload, against revision 2's
+101.0 mW, with a static IR drop of 0.863% at that power. The scan outputs
+are held low in function, so the I/O supply no longer carries the 8 to
+10 mW that toggling scan-out pads drew on release 1.1 and the compact die,
+and the pads draw 0.146 mW in all (run record ``p512_signoff``).
 
 Pads
 ----

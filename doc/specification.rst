@@ -868,11 +868,13 @@ a register.
 Power
 ~~~~~
 
-The larger SRAMs' reads add about 9 mW to the core grid's peak functional
-power, about 110 mW against revision 2's 101 mW, so the static IR drop at
-1.25 times that peak is about 0.85%. The 10 mW that the held scan outputs
+The plan expected the larger SRAMs' reads to add about 9 mW to the core
+grid's peak functional power, about 110 mW against revision 2's 101 mW, and
+a static IR drop of about 0.85% at 1.25 times that peak. Sign-off measured
+105.5 mW in the peak window and 0.863% at 1x, 1.08% at 1.25 times, inside
+the 2% (run record ``p512_signoff``). The 10 mW that the held scan outputs
 save is drawn from IOVDD, which the core IR analysis does not include, and
-shows as pad power below 0.5 mW.
+shows as pad power: 0.146 mW against the limit of 0.5 mW.
 
 Budgets
 -------

@@ -387,6 +387,11 @@ are held low in function, so the I/O supply no longer carries the 8 to
 10 mW that toggling scan-out pads drew on release 1.1 and the compact die,
 and the pads draw 0.146 mW in all (run record ``p512_signoff``).
 
+``make p512-views`` writes the derivative's hand-off views into
+``build/views_vcp_chip_p512/`` as for the other levels, with its
+constraints read with the ``scan_out`` exception off, because its
+functional modes have no path to ``scan_out``.
+
 Pads
 ----
 

@@ -57,8 +57,9 @@ failed on stuck cells in program row 256 and reference row 511, and the scan
 check on copies of the final DEF without a gate, with a gate selected by
 ``scan_en`` and with a gate whose constant input is a scan input pad.
 ``make p512-views`` wrote the hand-off views with this GDS. The kit's
-antenna deck as shipped gave 0 markers on the derivative's GDS (deck
-1,902 s).
+antenna deck gave 0 markers on all 31 rules of the derivative's GDS, as
+shipped (deck 1,902 s) and in the stricter form (1,735 s), run as the two
+rules of ``make antenna`` for this level alone.
 
 CI
 --

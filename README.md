@@ -97,6 +97,7 @@ release run on a clean clone is still to come.
 | global route | no gcell over before detailed routing | 0 on the flow's seed after the clock trees; 1, 0, 0, 0, 1 on five seeds before them | `p512_floorplan` |
 | fill density | inside the deck's bounds | every layer at least 2.45 points inside (GatPoly 17.45%); Metal3 and Metal4 at least 8.4 with our own fill | `make p512-check` |
 | DRC, LVS | clean | 0, pass | `p512_signoff` |
+| antennas, kit's deck on the GDS | 0 markers | 0 on all 31 rules, as shipped and in the stricter form | `p512_signoff` |
 | equivalence | final netlist equal to the RTL, `test_mode` low | pass, `scan_out` compared | `p512_signoff` |
 | coverage | 90% of lines and branches | 100% lines, 99.6% branches | `p512_signoff` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | `p512_signoff` |

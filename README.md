@@ -73,8 +73,9 @@ byte for byte with the same figures, release 1.2's from the release run
 The derivative's figures come from its sign-off runs on the layout of
 commit 4b12f78 (`p512_signoff`, and `p512_signoff_first` on the same
 layout before its Metal3 and Metal4 fill), its project checks
-(`make p512-check`) and its floorplan record (`p512_floorplan`). The
-release run on a clean clone is still to come.
+(`make p512-check`) and its floorplan record (`p512_floorplan`, which also
+pictures the routed derivative with its split top tier). The release run on
+a clean clone is still to come.
 
 | Target | Specification | 512-step derivative | Run |
 |---|---|---|---|

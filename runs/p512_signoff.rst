@@ -61,6 +61,20 @@ antenna deck gave 0 markers on all 31 rules of the derivative's GDS, as
 shipped (deck 1,902 s) and in the stricter form (1,735 s), run as the two
 rules of ``make antenna`` for this level alone.
 
+Release bar
+-----------
+
+``signoff run signoff/vcp_chip_p512.toml --release --out build/release_p512``
+through the memory queue, after the recorded figures were committed
+(b2169cd), on the same layout. It started at 05:19:27 and ended at 05:56:39,
+37.2 minutes, with a whole-tree peak of 11.8 GiB::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS vcp_chip_p512: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The bar compared the run's figures with the recorded row, and noted that
+the kit's extra DRC rules are not run for a release of over 10,000 cells.
+
 CI
 --
 
@@ -68,12 +82,13 @@ CI
 derivative's lock, design, bench, mutants and coverage, its planted-fault
 self-test and its flow through global placement with equivalence, passed
 in 23 minutes 41 seconds, while this layout's sign-off run, two trial GDS
-merges and the kit's fill ran beside it.
+merges and the kit's fill ran beside it. On 453983f it passed again in 29
+minutes 20 seconds beside the release bar and the antenna decks.
 
 Not run here
 ------------
 
 * ``make signoff`` with the five levels, and ``make signoff-release``,
   ``make check-bad-inputs`` and ``make antenna`` as wholes, on a clean clone.
-* The memory peak of this run (see above); the budget of 15 GiB rests on the
-  first run's 13.8 GiB.
+* The memory peak of the run with ``--record`` (see above); the budget of
+  15 GiB rests on the first run's 13.8 GiB, and the release bar took 11.8.

@@ -51,3 +51,4 @@ p512_floorplan_seeds,2026-12-25,ba50040,global route of the stitched placement b
 p512_route,2026-12-25,ba50040,detailed route of the flow's seed; GDS and views,0.386,0,0.069,0,0,479247,28665,"func slow setup and func fast hold after detailed routing; 0 gcells over on the repaired global routes; 0 antenna violations; hold cells 0.82%; 512-row SRAMs 1.24 to 1.28 ns ahead; shift skew at most 0.110 ns; read paths +1.17 to +1.26 ns after the tree; cell area after the clock tree stage; rebuilt at ba50040 with the same final DEF; check-fill-density fails Metal4 at 1.01 points of margin; runs/p512_floorplan.rst"
 p512_signoff_first,2026-12-25,ba50040,whole sign-off run of vcp_chip_p512 on the routed layout with the kit's metal fill,0.457,0,0.074,0,0,486862,28665,"SIGNOFF FAIL only on record (no row in runs/signoff.csv yet); 29 checks passed; power 105.48 mW; IR 0.863% at 1x; pad power 0.146 mW; 46.9 min, peak 13.8 GiB; check-fill-density failed Metal4 at 1.01 points of margin, fixed by our own Metal3 and Metal4 fill at 4.8 um (4b12f78); runs/p512_signoff_first.rst"
 p512_signoff,2026-12-25,4b12f78,whole sign-off run of vcp_chip_p512 with --record on the routed layout with Metal3 and Metal4 fill; make p512-check and p512-check-bad-inputs,0.457,0,0.074,0,0,486862,28665,"SIGNOFF PASS, 29 checks; figures as p512_signoff_first; goals bench_run_steps 512, pad power 0.146 mW, die area 6066252 um2; every project check passes (self-test 7702 cycles, hold cells 1.96%, shift skew 0.125 ns, shift IR 0.19%, fill margin 2.45); bad inputs fail as they must; antenna deck 0 markers as shipped and strict; memory not sampled; CI 23 min 41 s at 407b438; runs/p512_signoff.rst"
+p512_release_bar,2026-12-25,b2169cd,release bar of vcp_chip_p512 (signoff run --release) on the layout of 4b12f78,0.457,0,0.074,0,0,486862,28665,"SIGNOFF PASS, 30 checks, record 22 of 22 figures within their bounds; 37.2 min, peak 11.8 GiB; runs/p512_signoff.rst"

@@ -119,7 +119,7 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 | 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
 | 1.5 | 64a4e4b | **signed off**: no layout change; `make signoff` fits the machine. On a clean clone of 64a4e4b with an empty build folder, `make signoff` ended with exit 0: `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs, both fingerprints matching, every project check passing on the four layouts, two runs at a time under the memory rule below (whole-tree peaks 13.1, 14.9, 12.7 and 13.3 GiB against budgets of 15, 17, 14 and 15). The release bars (`make signoff-release`, each with its own `--out`) gave `SIGNOFF PASS` for the four, and `make check-bad-inputs` and the four views targets ended with exit 0. The kit's antenna deck gives 0 markers on all 31 rules on the four layouts, as shipped and in the stricter form (`make antenna` in the same release run). `signoff/pending` empty and no `tb/pending` (`release_1_5`, `antenna`) |
-| 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5. Its whole sign-off run gives `SIGNOFF PASS` and its project checks pass (`p512_signoff`); its release bar, `make signoff` of the five levels on a clean clone of the release commit, the release bars of all five, `make check-bad-inputs` and the views targets are still to run |
+| 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5. Its whole sign-off run (29 checks) and its release bar (30) give `SIGNOFF PASS`, and its project checks and bad inputs pass, on the layout of 4b12f78 (`p512_signoff`); `make signoff` of the five levels on a clean clone of the release commit, with the release bars of all five, `make check-bad-inputs` and the views targets, is still to run |
 
 ## Closed and open
 
@@ -134,10 +134,12 @@ The 512-step derivative, after release 1.5 (`p512_floorplan`,
   over, its whole sign-off run gives `SIGNOFF PASS`, and `make p512-check`
   passes every project check on the final layout, the scan check through
   the `test_mode` gate at each chain end included.
-- Open: its release bar; `make signoff` with five levels, `make
-  signoff-release`, `make check-bad-inputs` with the derivative's bad inputs
-  and `make antenna` on the derivative's GDS have not run as wholes; the
-  derivative's memory budget rests on two runs. Mutants 0 (`status_fail`
+- Its release bar gives `SIGNOFF PASS` as well (30 checks, `p512_signoff`).
+- Open: `make signoff` with five levels, `make signoff-release`, `make
+  check-bad-inputs` and `make antenna` have not run as wholes with the
+  derivative in them; its own bad inputs (`make p512-check-bad-inputs`) and
+  both antenna forms on its GDS ran alone and passed. Its memory budget
+  rests on one measured whole run (13.8 GiB) and its release bar (11.8). Mutants 0 (`status_fail`
   stuck low, as in revision 2) and 19 (the reference SRAM's BIST write
   enable inverted) survive in sign-off's bench, which may not reach inside
   the design; the planted-fault run `make p512-bench-faults`, in CI, kills
@@ -304,7 +306,8 @@ three at once (15 cores, four threads a run). The budgets are the highest
 whole-tree peak of three release runs plus 1 GiB, rounded up: 15 GiB for
 release 1.1, 17 for revision 2, 14 for the compact die and 15 for ECO 2
 (`release_1_5`), and 15 for the 512-step derivative, from the 13.8 GiB of
-its first whole run (`p512_signoff_first`), the only one measured so far. On the build machine (15 cores, 47.2 GiB) it ran two at a
+its first whole run (`p512_signoff_first`); its release bar peaked at
+11.8 GiB (`p512_signoff`). On the build machine (15 cores, 47.2 GiB) it ran two at a
 time. The least memory on which it runs the four one at a time is 21 GiB
 available when each run starts (revision 2's budget and the margin), with
 the project checks' 2.4 GiB beside the first runs: about 24 GiB free. On

@@ -83,7 +83,10 @@ derivative's lock, design, bench, mutants and coverage, its planted-fault
 self-test and its flow through global placement with equivalence, passed
 in 23 minutes 41 seconds, while this layout's sign-off run, two trial GDS
 merges and the kit's fill ran beside it. On 453983f it passed again in 29
-minutes 20 seconds beside the release bar and the antenna decks.
+minutes 20 seconds beside the release bar and the antenna decks, and on
+590cd3c in 25 minutes 31 seconds with nothing else running. There the
+derivative's bench check noted that its twelve runs took 59 s, over the
+40 s it asks for.
 
 Not run here
 ------------

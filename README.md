@@ -143,8 +143,9 @@ The 512-step derivative, after release 1.5 (`p512_floorplan`,
   stuck low, as in revision 2) and 19 (the reference SRAM's BIST write
   enable inverted) survive in sign-off's bench, which may not reach inside
   the design; the planted-fault run `make p512-bench-faults`, in CI, kills
-  both. The bench's twelve runs took 43 to 58 s on a loaded machine, over
-  the 40 s that the bench check asks for (a note, not a failure).
+  both. The bench's twelve runs took 43 to 59 s, 59 s in a CI run with nothing
+  else beside it, over the 40 s that the bench check asks for (a note, not a
+  failure); it slows the gate-level and mutant runs of sign-off.
   Detailed routing ran on the flow's seed only.
 
 Closed in release 1.5, with no layout change (`release_1_5`, `antenna`):

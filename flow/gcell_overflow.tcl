@@ -1,6 +1,10 @@
-# Gcells over the reduced capacity after global routing, by layer, and the
-# place of each one in a second report beside the first
-proc write_gcell_overflow {file_name first_layer last_layer} {
+# Gcell reports of the global routes
+
+# The block's gcell grid and the routing levels from first_layer to
+# last_layer, set in the caller
+proc gcell_grid_context {first_layer last_layer} {
+  upvar block block dbu dbu gcell_grid gcell_grid grid_x grid_x grid_y grid_y tech tech \
+    first_level first_level last_level last_level
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set gcell_grid [$block getGCellGrid]
@@ -9,6 +13,12 @@ proc write_gcell_overflow {file_name first_layer last_layer} {
   set tech [ord::get_db_tech]
   set first_level [[$tech findLayer $first_layer] getRoutingLevel]
   set last_level [[$tech findLayer $last_layer] getRoutingLevel]
+}
+
+# Gcells over the reduced capacity after global routing, by layer, and the
+# place of each one in a second report beside the first
+proc write_gcell_overflow {file_name first_layer last_layer} {
+  gcell_grid_context $first_layer $last_layer
 
   set report [open $file_name w]
   set places [open [file rootname $file_name]_gcells.rpt w]
@@ -42,14 +52,7 @@ proc write_gcell_overflow {file_name first_layer last_layer} {
 # Use of the horizontal and vertical tracks in each lane column's upper band
 # and datapath band, summed over the gcells that lie wholly inside
 proc write_band_usage {file_name first_layer last_layer} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set gcell_grid [$block getGCellGrid]
-  set grid_x [$gcell_grid getGridX]
-  set grid_y [$gcell_grid getGridY]
-  set tech [ord::get_db_tech]
-  set first_level [[$tech findLayer $first_layer] getRoutingLevel]
-  set last_level [[$tech findLayer $last_layer] getRoutingLevel]
+  gcell_grid_context $first_layer $last_layer
 
   # Bands between the tiers, and lane columns, from the variable SRAMs
   foreach inst [$block getInsts] {

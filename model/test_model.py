@@ -147,6 +147,55 @@ def test_skipped_update_is_caught_by_signature():
     assert result.records[1].date_faults == 1
 
 
+# Matching runs
+
+def loaded_chip(case):
+    chip = model.Chip(case.lanes)
+    chip.last_step = case.last_step
+    chip.reference = list(case.reference)
+    for lane in range(case.lanes):
+        chip.load_program(lane, case.programs[lane])
+        for row, word in enumerate(case.variable_image(lane)[:model.INPUT_BASE]):
+            assert chip.write_variable(lane, row, word)
+    chip.write_date(case.start_date)
+    return chip
+
+
+def run_with_inputs(chip, case, run, date_flip=0):
+    for lane in range(case.lanes):
+        for index, word in enumerate(model.input_image(case, chip, run, lane)):
+            if index < len(case.layouts[lane].inputs):
+                word ^= date_flip << 48
+            assert chip.write_variable(lane, model.INPUT_BASE + model.BANK_ROWS + index, word)
+    assert chip.commit()
+    return chip.run()
+
+
+def test_run_that_differs_before_its_last_step_neither_counts_nor_arms():
+    rng = random.Random(6)
+    case = model.build_case(rng, "unit", steps=4, runs=1, inputs=4)
+    case.reference[1] ^= 1
+    chip = loaded_chip(case)
+    record = run_with_inputs(chip, case, 0)
+    assert record.first_mismatch == 1
+    assert record.steps[-1].matched
+    assert chip.signature == case.reference[3]
+    assert chip.fault_cause == 0x10001
+    assert not chip.armed
+    assert chip.run_count == 0
+
+
+def test_run_with_date_cause_and_every_signature_matching_counts_and_arms():
+    rng = random.Random(7)
+    case = model.build_case(rng, "unit", steps=16, runs=1, inputs=4)
+    chip = loaded_chip(case)
+    record = run_with_inputs(chip, case, 0, date_flip=1)
+    assert record.date_faults
+    assert record.matched
+    assert chip.armed
+    assert chip.run_count == 1
+
+
 # Hazard window and banks
 
 @pytest.mark.parametrize("distance", range(1, 8))

@@ -379,7 +379,7 @@ class Chip:
         record = RunRecord(date, self.active_bank, records, running, first_mismatch,
                            run_date_faults, run_hazard_faults)
         self.signature = running
-        if records[-1].matched:
+        if record.matched:
             self.run_count = (self.run_count + 1) & DATE_MASK
             self.armed = True
         cause = record.cause

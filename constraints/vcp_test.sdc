@@ -29,10 +29,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # mbist_en is static and low in the scan modes.
 set_case_analysis 0 [get_ports mbist_en]
-# The scan enable inside the core is the scan_en pin sampled once a frame, so
-# the mode is set on the sampler's output. The pin itself keeps its budget into
-# the sampler.
-set_case_analysis $scan_shift [get_pins -hierarchical *u_clock_ctrl.scan_en_sampled*/Q]
 
 source [file join [file dirname [info script]] vcp_board.sdc]
 
@@ -55,6 +51,19 @@ set_input_delay -clock tck -min 0 [get_ports scan_en]
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 # Hold of the four-cycle path above stays on the launch edge.
 set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+# sampled scan enable
+# The sampler loads scan_en only on the tck edge that ends phase 3, the edge
+# that pulses group 3 in shift and every group in capture, and its output
+# reaches every scan flop and functional clock gate through the enable tree.
+# Hold is checked against the group clocks on that shared edge. A changed
+# value also sets skip_frame on the same edge, which keeps every phase gate
+# closed through the next frame, so each group's next edge after a change
+# passes no pulse and setup is checked on the edge after it.
+set scan_enable_sampler [get_cells -hierarchical *u_clock_ctrl.scan_en_sampled*]
+set_multicycle_path -setup -end 2 -from $scan_enable_sampler -to [get_clocks tck_g*]
+# Hold of the two-period path above stays on the shared edge.
+set_multicycle_path -hold -end 1 -from $scan_enable_sampler -to [get_clocks tck_g*]
 
 # frame marker
 # mbist_done shows a flag that toggles on every group 0 pulse.

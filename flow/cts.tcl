@@ -11,6 +11,9 @@ read_db $cts_input
 foreach mode $cts_modes {
   read_sdc -mode $mode [file join $repo_dir constraints vcp_$mode.sdc]
 }
+if {$shift_scene_sdc ne ""} {
+  read_sdc -mode shift $shift_scene_sdc
+}
 foreach mode $cts_modes {
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs
@@ -66,6 +69,9 @@ foreach mode $cts_modes {
   read_sdc -mode $mode [file join $repo_dir constraints vcp_$mode.sdc]
   set_mode $mode
   set_propagated_clock [all_clocks]
+}
+if {$shift_scene_sdc ne ""} {
+  read_sdc -mode shift $shift_scene_sdc
 }
 estimate_parasitics -placement
 set sram_pin [lindex $sram_pins 0]

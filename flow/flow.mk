@@ -143,7 +143,7 @@ route: $(BUILD)/9_route.odb
 final: $(FINAL_DEF) $(FINAL_NETLIST)
 gds: $(FINAL_GDS)
 
-$(BUILD)/8_cts.odb: $(CTS_INPUT) $(FLOW_SETTINGS) flow/cts.tcl $(wildcard constraints/*.sdc)
+$(BUILD)/8_cts.odb: $(CTS_INPUT) $(FLOW_SETTINGS) flow/cts.tcl flow/shift_scene.sdc $(wildcard constraints/*.sdc)
 	$(call flow_stage,cts,8_cts)
 
 # Group arrivals in one mode at one corner: the stem is MODE_CORNER
@@ -153,7 +153,7 @@ $(BUILD)/reports/8_cts_%_clocks.rpt: $(BUILD)/8_cts.odb flow/clock_report.tcl
 		$(PNR) -threads $(FLOW_THREADS) -exit flow/clock_report.tcl > $(BUILD)/logs/8_cts_$*_clocks.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/8_cts_$*_clocks.log; exit 1; }
 
-$(BUILD)/9_route.odb: $(BUILD)/8_cts.odb $(FLOW_SETTINGS) flow/route.tcl $(wildcard constraints/*.sdc)
+$(BUILD)/9_route.odb: $(BUILD)/8_cts.odb $(FLOW_SETTINGS) flow/route.tcl flow/shift_scene.sdc $(wildcard constraints/*.sdc)
 	$(call flow_stage,route,9_route,$(ROUTE_THREADS))
 
 $(BUILD)/10_final.odb: $(BUILD)/9_route.odb $(FLOW_SETTINGS) flow/finish.tcl

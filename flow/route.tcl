@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 foreach mode $cts_modes {
   read_sdc -mode $mode [file join $repo_dir constraints vcp_$mode.sdc]
 }
+if {$shift_scene_sdc ne ""} {
+  read_sdc -mode shift $shift_scene_sdc
+}
 foreach mode $cts_modes {
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs

@@ -420,6 +420,8 @@ lappend scan_exclude_patterns ${spare_prefix}*
 # ---------------------------------------------------------------------------
 set cts_input [setting_from_env VCP_CTS_INPUT [file join $results_dir 7_spares.odb]]
 set cts_modes {func shift}
+# Constraints that the flow adds to its shift scene (empty for none)
+set shift_scene_sdc [file join $repo_dir flow shift_scene.sdc]
 set cts_max_skew 0.3
 set sram_clock_advance 0.8
 # Advance of the SRAMs of the masters named here, where it differs

@@ -30,8 +30,8 @@ check_tcl = timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit sc
 # Simulation inputs: kit models, the netlist and a testbench
 sim_files = printf '%s\n' $(KIT_MODELS) $(1) $(2) > $(3)
 
-CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-spares scan-sim check-shift-ir check-groute check-fill-density
-.PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-utilization check-spares check-shift-ir check-groute check-fill-density check-bad-inputs
+CHECK_TARGETS += check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-scan-enable check-utilization check-spares scan-sim check-shift-ir check-groute check-fill-density
+.PHONY: check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-scan-enable check-utilization check-spares check-shift-ir check-groute check-fill-density check-bad-inputs
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -68,6 +68,16 @@ check-hold-buffers: | $(CHECK_BUILD)
 check-skew: | $(CHECK_BUILD)
 	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_CHECK_CORNER=slow $(call check_tcl,check_shift_skew,skew_slow)
 	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_CHECK_CORNER=fast $(call check_tcl,check_shift_skew,skew_fast)
+
+# Sampled scan enable to every SCE pin in shift and capture at the three
+# corners, from the constraints in SCAN_ENABLE_SDC_DIR
+SCAN_ENABLE_SDC_DIR ?= constraints
+check-scan-enable: | $(CHECK_BUILD)
+	@status=0; for mode in shift capture; do for corner in slow typ fast; do \
+		( $(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_CHECK_SDC_DIR=$(abspath $(SCAN_ENABLE_SDC_DIR)) \
+			VCP_CHECK_MODE=$$mode VCP_CHECK_CORNER=$$corner \
+			$(call check_tcl,check_scan_enable,scan_enable_$${mode}_$$corner) ) || status=1; \
+	done; done; exit $$status
 
 check-utilization: | $(CHECK_BUILD)
 	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) $(call check_tcl,check_utilization,utilization)
@@ -124,6 +134,13 @@ check-bad-inputs:
 	sed -E 's/^ sg13g2_buf_[0-9]+ / sg13g2_dlygate4sd3_1 /' $(CHECK_NETLIST) > $(BAD_BUILD)/delay_cells.v
 	$(call expect_fail,check-hold-buffers CHECK_NETLIST=$(BAD_BUILD)/delay_cells.v CHECK_TREE_BUILT=1 CHECK_BUILD=$(BAD_BUILD),check-hold-buffers)
 	$(call expect_fail,check-skew CHECK_DEF=$(PLACED_DEF) CHECK_TREE_BUILT=1 CHECK_BUILD=$(BAD_BUILD),check-skew)
+# check-scan-enable: the test constraints with the sampler's output held by
+# case analysis
+	mkdir -p $(BAD_BUILD)/held_enable_sdc
+	cp constraints/*.sdc $(BAD_BUILD)/held_enable_sdc/
+	echo 'set_case_analysis $$scan_shift [get_pins -hierarchical *u_clock_ctrl.scan_en_sampled*/Q]' \
+		>> $(BAD_BUILD)/held_enable_sdc/vcp_test.sdc
+	$(call expect_fail,check-scan-enable SCAN_ENABLE_SDC_DIR=$(BAD_BUILD)/held_enable_sdc CHECK_BUILD=$(BAD_BUILD),check-scan-enable)
 	awk '!/^ROW /' $(CHECK_DEF) > $(BAD_BUILD)/no_rows.def
 	$(call expect_fail,check-utilization CHECK_DEF=$(BAD_BUILD)/no_rows.def CHECK_BUILD=$(BAD_BUILD),check-utilization)
 	sed 's/ ( spare_0_nand2_2_0 A )//' $(CHECK_DEF) > $(BAD_BUILD)/untied_spare.def

@@ -58,8 +58,7 @@ The core leaves reset on the second rising ``clk`` edge after ``rst_n`` rises
 (a two-stage synchronizer, see below). Every register then holds its reset
 value, both input banks are empty of meaning, bank 0 is active, the date is 0
 and no fault is latched. After reset ``fault_n`` goes high at the first output
-strobe, and ``vital_out`` stays low until a run has completed with a matching
-signature (see *Health*).
+strobe, and ``vital_out`` stays low until a run has matched (see *Health*).
 
 The core's reset is synchronized for assertion as well as release, so it
 asserts on the second rising ``clk`` edge after ``rst_n`` falls. A memory
@@ -91,7 +90,8 @@ first, with ``spi_cs_n`` low throughout.
   ``n`` (n = 1 to 80) it drives response bit ``80 - n``, valid at least 25 ns
   before the next rising edge, where the host samples it. The response's most
   significant bit is thus sampled on rising edge 2. Before edge 1 and after
-  edge 80 ``spi_miso`` is low.
+  edge 81 ``spi_miso`` is low. In functional operation it is also low while
+  ``spi_cs_n`` is high or ``rst_n`` is low.
 * ``spi_cs_n`` falls at least 50 ns before the first rising edge, and rises at
   least 50 ns after the last falling edge. It stays high at least 100 ns
   between frames.
@@ -121,8 +121,10 @@ other   (none)       ignored, and REJECTED is set in the response
 Response
 ~~~~~~~~
 
-Every frame shifts out the 80-bit response register. The core updates the
-register only while ``spi_cs_n`` is high, so it never changes within a frame.
+Every frame shifts out the 80-bit response register, which is 0 after reset.
+The core updates the register on every ``clk`` edge at which ``spi_cs_n``,
+after a two-stage synchronizer, is high, and the slave takes it on the
+frame's first rising ``spi_sck`` edge.
 
 ========= =========== ===============================================================
 Bits      Field       Meaning
@@ -152,7 +154,7 @@ Registers
 ---------
 
 Register writes take effect within 20 ``clk`` cycles of the frame's last
-edge. Unlisted addresses read as zero and ignore writes.
+edge.
 
 ======= ============= ==== ========= =========================================================
 Address Name          Type Reset     Fields
@@ -167,10 +169,14 @@ Address Name          Type Reset     Fields
 0x05    COMMIT        WO   --        writing 1 to bit 0 requests a bank swap
 0x06    OUTPUT_ENABLE RW   0         7:0 one enable for each vital output
 0x07    SIGNATURE     RO   0         30:0 the running signature after the last completed run
-0x08    RUN_COUNT     RO   0         15:0 runs whose last step matched its reference, wraps
+0x08    RUN_COUNT     RO   0         15:0 runs that matched, wraps
 0x09    FLAG_CLEAR    WO   --        writing 1 to bit 0 clears WRITE_REJECTED
 0x0A    RUN_CYCLES    RO   0         15:0 cycles of the last run, 31:16 steps it issued in each lane
 ======= ============= ==== ========= =========================================================
+
+Bits that the table does not name read as zero, and so do unlisted
+addresses. A write to a read-only register or an unlisted address is
+accepted and changes nothing.
 
 STATUS:
 
@@ -179,7 +185,7 @@ Bit Name           Meaning
 === ============== =================================================================
 0   FAULT          a fault is latched (``fault_n`` follows at the next output strobe)
 1   HEALTHY        ARMED and not FAULT: the vital outputs run
-2   ARMED          a run has completed with a matching signature since reset
+2   ARMED          a run has matched since reset
 3   BUSY           a run is in progress
 4   COMMIT_PENDING a bank swap waits for the next run
 5   ACTIVE_BANK    the input bank that runs read
@@ -223,14 +229,25 @@ Selector  Memory     Data                   Notes
 0         program    63:0 operation word    one per lane, row = step
 1         variable   63:48 write date,      one per lane; rows 0xE0 to 0xFF are the input
                      47:0 codeword          window below
-2         reference  31:0, of which 30:0    one for the chip, row = step; lane ignored
-                     is compared
+2         reference  31:0, of which 30:0    one for the chip, row = step; lane ignored.
+                     is compared            DATA bits 63:32 read as zero
 ========= ========== ====================== ================================================
 
 A memory request with a selector above 2, or with a lane at or above the
 number of lanes, is rejected, except that the lane field is ignored for the
-reference memory. So is every memory request while ``mbist_en`` is
-high.
+reference memory. So is every memory request during the self-test, in the
+window that follows.
+
+``mbist_en`` passes a two-stage synchronizer. With e the ``clk`` edge that
+first samples it high, and d the edge on which a request takes effect (as in
+*COMMIT meeting the swap*), a request with d up to e + 3 is still accepted,
+and from e + 4 on every memory request is rejected. A read with d up to
+e + 1 returns the stored word. A read with d at e + 2 or e + 3 returns the
+word that the same memory last read through that port, not the addressed
+row. Either read sets VALID. A write accepted in this window is lost with
+every other word. With f the edge that first samples ``mbist_en`` low,
+requests with d up to f + 3 are rejected, and from f + 4 on they are
+accepted and carried out whole.
 
 Input banks
 ~~~~~~~~~~~
@@ -292,8 +309,9 @@ computes, modulo 2^48:
   SUB: ``r = acc - p + E + k*D``; HOLD: ``r = acc + E``; with E the correction;
 * ``acc = r``, and if WRITE_EN the row WRITE gets r with the date D.
 
-HOLD reads no variable and ignores READ and AGE, so it takes part in neither
-the date check nor the hazard check. Unless the opcode is HOLD or
+HOLD reads no variable and ignores READ and AGE, so it is never checked as a
+reader. A HOLD that writes back counts as a writer in the hazard window.
+Unless the opcode is HOLD or
 the age is static, ``(D - Dw) mod 2^16`` must
 equal the age, or the lane's DATE cause is set. Program rows 0xE0 to 0xFF read
 and write the active bank. The hazard check compares physical rows.
@@ -305,16 +323,21 @@ LANES*D) mod 2^50``, ``R = T mod A`` and ``S_i = (S_(i-1) + R) mod A`` with
 Runs
 ----
 
-A free-running 20-bit divider counts ``clk`` cycles from reset. A date tick
-occurs every ``2^(10 + TICK_SEL)`` cycles (TICK_SEL above 10 counts as 10):
-from 131072 Hz down to 128 Hz. At a tick with RUN_ENABLE set the date D
-increments (modulo 2^16), a pending bank swap takes place, and a run issues
-steps 0 to LAST_STEP, one step a cycle in every lane. With RUN_ENABLE clear
-no run starts at a tick, and once ARMED the checker then latches
-MISSED_RUN (see *Health*). The run ends, and BUSY clears, 11 cycles after the
-program read of its last step, once that step has been compared. A run of 256
-steps thus takes 270 cycles from the tick, so every TICK_SEL leaves time
-between runs.
+A free-running 20-bit divider counts ``clk`` cycles from reset. It is 0
+after the edge on which the core leaves reset and counts on every later
+edge. A date tick occurs every ``2^(10 + TICK_SEL)`` cycles (TICK_SEL above
+10 counts as 10): from 131072 Hz down to 128 Hz. At a tick with RUN_ENABLE
+set the date D increments (modulo 2^16), a pending bank swap takes place,
+and a run issues steps 0 to LAST_STEP, one step a cycle in every lane. A run
+takes LAST_STEP when it starts, and a CONTROL write during a run changes the
+next one. With RUN_ENABLE clear no run starts at a tick. Once ARMED, the
+tick after the first one without a run finds no matching run since the one
+before and latches MISSED_RUN (see *Health*). A tick in the window in which
+the self-test rejects memory requests (see *Memories as the host sees
+them*) starts no run, then or later, and the date does not advance. The run
+ends, and BUSY clears, 11 cycles after the program read of its last step,
+once that step has been compared. A run of 256 steps thus takes 270 cycles
+from the tick, so every TICK_SEL leaves time between runs.
 
 The lanes run in lockstep. Every lane issues an operation on every cycle of a
 run, so each lane issues LAST_STEP + 1 operations in LAST_STEP + 1 cycles.
@@ -338,13 +361,14 @@ Health and the vital outputs
 ----------------------------
 
 The checker compares the running signature with reference row i after every
-step i. The first difference latches the fault. A fault is also latched by a
-DATE or HAZARD cause, by a tick that finds no matching run since the tick
-before (once ARMED), and by entering a test mode or the self-test. Only
-``rst_n`` clears it.
+step i. The first difference latches the fault. A run matches when the
+running signature equals its reference after every one of its steps. DATE
+and HAZARD causes do not enter into it. A fault is also latched by a DATE or
+HAZARD cause, by a tick that finds no matching run since the tick before
+(once ARMED), and by entering a test mode or the self-test. Only ``rst_n``
+clears it.
 
-ARMED is set by the first run whose last step matches. HEALTHY is ARMED and
-not FAULT.
+ARMED is set by the first run that matches. HEALTHY is ARMED and not FAULT.
 
 The output registers change only on strobe edges: the edges before which the
 divider's bit 0 is 1, every second cycle. At a strobe edge ``vital_out[j]``
@@ -365,8 +389,11 @@ Wherever two requests meet on one resource:
 Requests                         Outcome
 ================================ =====================================================
 host memory access during a run  waits until the run has ended, then is carried out
-tick during a host memory access the run starts once the access is done, at most 3
-                                 cycles later; step timing shifts by as much
+tick during a host memory access with n as in *Runs* and d as in *COMMIT meeting
+                                 the swap*, a request with d up to n - 1 is carried
+                                 out first, and the run starts up to 3 cycles late
+                                 with its step timing shifted by as much. A request
+                                 with d = n or later waits until the run has ended
 program read (port A) and        cannot meet on one row except inside the hazard
 write-back (port B)              window, which sets HAZARD
 step read inside the hazard      HAZARD set, the value read is undefined
@@ -414,11 +441,15 @@ then disabled and the self-test's result is undefined.
 Self-test. While ``mbist_en`` is high the memory self-test runs a March C-
 test over every row of all ten memories, through both ports of each two-port
 memory, and then raises ``mbist_done``. ``mbist_fail`` rises at the first
-error and stays high. Both fall when ``mbist_en`` falls. The earlier memory
-contents are lost: after a passing test every word reads 0. The fault is
-latched through TEST_ENTRY. The test takes 5,142 ``clk`` cycles from the edge
-that first samples ``mbist_en`` high to ``mbist_done``, at least the 5,120
-operations of March C- through both ports, and always fewer than 8,000.
+error and stays high. Both are low from the third ``clk`` edge after the edge
+that first samples ``mbist_en`` low. The test goes on until then, so
+``mbist_done`` can still rise on the sampling edge or on either of the next
+two, and is then high for one to three cycles after ``mbist_en`` has fallen.
+The earlier memory contents are lost: after a passing test every word
+reads 0. The fault is latched through TEST_ENTRY. The test takes 5,142
+``clk`` cycles from the edge that first samples ``mbist_en`` high to
+``mbist_done``, at least the 5,120 operations of March C- through both
+ports, and always fewer than 8,000.
 
 Scan. In the test modes the registers form eight chains in four groups of two
 (chains 2N and 2N+1 in group N), clocked from ``tck``. Each group's clock
@@ -431,7 +462,7 @@ clock. In the test modes ``mbist_done`` toggles on every edge that clocks group 
 (the frame's first edge in shift, its last in capture), so the tester finds
 the frame phase from its transitions. It starts low after reset. The phase counter
 leaves reset on the second ``tck`` edge after ``rst_n`` rises, in every mode,
-and the third ``tck`` edge after ``rst_n`` rises ends a frame. The frame after
+and the third ``tck`` edge after ``rst_n`` rises ends a frame in which no group pulses. The frame after
 reset carries no pulses if ``scan_en`` is high. A chain's length and order are given by the scan description
 that the flow writes.
 

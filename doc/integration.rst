@@ -743,7 +743,8 @@ mode pins low, until both supplies are up and ``clk`` has run for at least
 eight periods. ``vital_out`` and ``fault_n`` are low while ``rst_n`` is low.
 The host may start the first SPI frame 100 ns after ``rst_n`` rises.
 ``fault_n`` goes high at the first output strobe, and ``vital_out`` stays low
-until a run has completed with a matching signature.
+until a run has matched (see *Interface of mahonia-VCP*, section *Health and
+the vital outputs*).
 
 Test modes
 ----------
@@ -778,7 +779,7 @@ The tester enters scan with ``test_mode`` high and ``tck`` running, and holds
 ``rst_n`` low for at least four ``tck`` periods. In these modes ``rst_n``
 drives the register resets directly. The phase counter leaves reset on the
 second ``tck`` edge after ``rst_n`` rises, and the third edge is edge 3 of a
-frame. From then on ``mbist_done`` serves as the frame marker. It starts low
+frame in which no group pulses. From then on ``mbist_done`` serves as the frame marker. It starts low
 and toggles on every edge that clocks group 0, which is edge 0 of a shift
 frame and edge 3 of a capture frame, and it holds through a frame without
 pulses. The scan shift simulation finds the frame phase this way.
@@ -854,7 +855,8 @@ two-port memory, at the core clock.
    error and stays high.
 4. Read ``mbist_done`` and ``mbist_fail`` at the pins, or as MBIST_DONE and
    MBIST_FAIL in the STATUS register.
-5. Lower ``mbist_en``, and both pins fall.
+5. Lower ``mbist_en``. Both pins fall within a few cycles, as *Interface of
+   mahonia-VCP*, section *Test modes*, gives.
 6. Reset the chip to clear the fault, and load the memories again. After a
    passing test every word reads 0.
 

@@ -123,7 +123,7 @@ n = 5 both meet on the same edge. The lane therefore compares each read row
 with the write rows of the five steps ahead of it in its pipeline and sets
 HAZARD on a match. The compare uses physical rows, after the bank mapping, so
 rows 0xE5 and 0xF5 are the same row. A HOLD step reads nothing and is not
-compared. Port A never reads the row that port B writes in the same
+compared as a reader. Port A never reads the row that port B writes in the same
 cycle except inside that window.
 
 Units

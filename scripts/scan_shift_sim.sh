@@ -4,6 +4,8 @@
 #   scan_shift_sim.sh judge WORK_DIR SIMULATOR_EXIT_STATUS
 # and the bad input of the check, a copy with one chain hop cut:
 #   scan_shift_sim.sh break NETLIST SCAN_CHAINS > COPY
+# and of the timed check, a copy of the SDF with a fast scan enable tree:
+#   scan_shift_sim.sh early-enable SDF ENABLE_PINS > COPY
 set -euo pipefail
 
 step=$1
@@ -75,6 +77,47 @@ if [ "$step" = break ]; then
   fi
   FLOP=$flop perl -0pe 's/(\\\Q$ENV{FLOP}\E\s+\([^;]*?\.SCD\()[^)]*\)/${1}1\x27b0)/ or die "no SCD pin on $ENV{FLOP}\n"' "$netlist"
   echo "scan-sim: scan input of $flop tied low" >&2
+  exit 0
+fi
+
+# Every cell and wire delay between the scan_en sampler's clock pin and the
+# SCE pins, as listed by the SDF script, is set to 1 ps. The new scan enable
+# then reaches the scan flops ahead of their own group clock on the edge that
+# changes it.
+if [ "$step" = early-enable ]; then
+  sdf=$1
+  pins=$2
+  awk '
+    function pin_name(token) {
+      gsub(/[()]/, "", token)
+      sub(/^(posedge|negedge) /, "", token)
+      gsub(/\\/, "", token)
+      return token
+    }
+    function wire_pin(token,    name, divider) {
+      name = pin_name(token)
+      divider = match(name, /\.[^.]*$/)
+      return substr(name, 1, divider - 1) "/" substr(name, divider + 1)
+    }
+    function near_zero(line) {
+      gsub(/\(-?[0-9][0-9.]*(:-?[0-9.]*)*\)/, "(0.001::0.001)", line)
+      return line
+    }
+    FNR == NR { tree[$1] = 1; next }
+    /^ *\(INSTANCE/ { instance = $2; sub(/\)$/, "", instance); gsub(/\\/, "", instance) }
+    /\(IOPATH / {
+      line = $0
+      sub(/.*\(IOPATH /, "", line)
+      split(line, field, " ")
+      if (field[1] ~ /^\((posedge|negedge)$/) { from = field[2]; to = field[3] } else { from = field[1]; to = field[2] }
+      if ((instance "/" pin_name(from)) in tree && (instance "/" pin_name(to)) in tree) { $0 = near_zero($0); cells++ }
+    }
+    /\(INTERCONNECT / {
+      if (wire_pin($2) in tree && wire_pin($3) in tree) { $0 = near_zero($0); wires++ }
+    }
+    { print }
+    END { printf "scan-sim-timed: %d cell and %d wire delays of the scan enable tree set to 1 ps\n", cells, wires > "/dev/stderr" }
+  ' "$pins" "$sdf"
   exit 0
 fi
 

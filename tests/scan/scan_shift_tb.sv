@@ -61,6 +61,35 @@ module scan_shift_tb;
     end
   end
 
+  // Output settling
+  // The latest change of a scan output or the frame marker to a known value
+  // after the tck edge before it. Every output must settle before the strobe.
+  // Changes to X are left out: they belong to capture responses, which are
+  // not compared, and a register whose capture clock is unknown goes to X
+  // late, whenever its inputs move.
+  realtime last_edge;
+  realtime latest_change;
+
+  task automatic note_change(logic value);
+    if (rst_n === 1'b1 && (value === 1'b0 || value === 1'b1) && $realtime - last_edge > latest_change) begin
+      latest_change = $realtime - last_edge;
+    end
+  endtask
+
+  always @(posedge tck) begin
+    last_edge = $realtime;
+  end
+
+  for (genvar chain = 0; chain < CHAINS; chain++) begin : g_scan_out
+    always @(scan_out[chain]) begin
+      note_change(scan_out[chain]);
+    end
+  end
+
+  always @(mbist_done) begin
+    note_change(mbist_done);
+  end
+
   // Chain lengths from the scan description
   int length [CHAINS];
   int longest;
@@ -77,6 +106,7 @@ module scan_shift_tb;
   frame_mode_t mode;
   logic        sampled;
   logic        marker;
+  realtime     strobe;
 
   task automatic drive_scan_in(int chain);
     scan_in[chain] = pattern[chain][shifts[chain] % MAX_BITS];
@@ -88,7 +118,7 @@ module scan_shift_tb;
     bit marker_toggle;
 
     @(posedge tck);
-    #SETTLE;
+    #strobe;
     for (int group = 0; group < GROUPS; group++) begin
       group_pulse[group] = (mode == SHIFT && group == phase) || (mode == CAPTURE && phase == 3);
     end
@@ -158,6 +188,7 @@ module scan_shift_tb;
 
   initial begin
     int seed;
+    int strobe_ps;
     string vcd_file;
 
     clk = 1'b0;
@@ -182,6 +213,18 @@ module scan_shift_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+
+    // Strobe after each tck edge, for the outputs and the next inputs. With
+    // annotated delays the outputs settle through the clock tree and the
+    // output pads, so a timed run strobes late in the tck period.
+    if ($value$plusargs("strobe_ps=%d", strobe_ps)) begin
+      strobe = strobe_ps * 1ps;
+    end else begin
+      strobe = SETTLE;
+    end
+    if (strobe <= 0 || strobe >= 2 * TCK_HALF) begin
+      $fatal(1, "strobe %0t outside the tck period", strobe);
     end
     void'($urandom(seed));
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -216,7 +259,10 @@ module scan_shift_tb;
       end
     join_any
     disable fork;
-    #SETTLE;
+    // on to the strobe of the edge that toggled it
+    if (last_edge + strobe > $realtime) begin
+      #(last_edge + strobe - $realtime);
+    end
     marker = mbist_done;
     sampled = 1'b0;
     mode = CAPTURE;
@@ -259,6 +305,11 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: length %0d, %0d shifts, %0d bits checked", chain, length[chain], shifts[chain], checked[chain]);
+    end
+    $display("latest output change %.3f ns after a tck edge, strobe at %.3f ns", latest_change, strobe);
+    if (latest_change >= strobe) begin
+      $error("an output changed after the strobe");
+      errors++;
     end
     if (errors == 0) begin
       $display("SCAN PASS");

@@ -4,8 +4,10 @@
 #   scan_shift_sim.sh judge WORK_DIR SIMULATOR_EXIT_STATUS
 # and the bad input of the check, a copy with one chain hop cut:
 #   scan_shift_sim.sh break NETLIST SCAN_CHAINS > COPY
-# and of the timed check, a copy of the SDF with a fast scan enable tree:
+# and of the timed check, copies of the SDF with a fast scan enable tree or
+# late group clocks:
 #   scan_shift_sim.sh early-enable SDF ENABLE_PINS > COPY
+#   scan_shift_sim.sh late-group-clocks SDF > COPY
 set -euo pipefail
 
 step=$1
@@ -116,8 +118,37 @@ if [ "$step" = early-enable ]; then
       if (wire_pin($2) in tree && wire_pin($3) in tree) { $0 = near_zero($0); wires++ }
     }
     { print }
-    END { printf "scan-sim-timed: %d cell and %d wire delays of the scan enable tree set to 1 ps\n", cells, wires > "/dev/stderr" }
+    END {
+      printf "scan-sim-timed: %d cell and %d wire delays of the scan enable tree set to 1 ps\n", cells, wires > "/dev/stderr"
+      if (cells == 0 || wires == 0) exit 1
+    }
   ' "$pins" "$sdf"
+  exit 0
+fi
+
+# The four tck phase gates pass their pulses 1 ns later. On the edge that
+# changes the scan enable, its hold margin at the SCE pins (about 0.4 ns at
+# the fast corner) turns into a loss of about 0.6 ns.
+if [ "$step" = late-group-clocks ]; then
+  sdf=$1
+  awk '
+    function later(line,    head, value) {
+      head = ""
+      while (match(line, /[0-9]+\.[0-9]+/)) {
+        value = substr(line, RSTART, RLENGTH) + 1.0
+        head = head substr(line, 1, RSTART - 1) sprintf("%.4f", value)
+        line = substr(line, RSTART + RLENGTH)
+      }
+      return head line
+    }
+    /^ *\(INSTANCE/ { gate = ($2 ~ /u_clock_ctrl\\\.u_tck_gate_[0-3]\\\.u_cell\)$/) }
+    gate && /\(IOPATH CLK GCLK / { $0 = later($0); gates++ }
+    { print }
+    END {
+      printf "scan-sim-timed: %d tck phase gates 1 ns later\n", gates > "/dev/stderr"
+      if (gates != 4) exit 1
+    }
+  ' "$sdf"
   exit 0
 fi
 

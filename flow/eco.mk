@@ -102,7 +102,7 @@ $(ECO_GDS): $(ECO_BUILD)/sealed.gds
 # chains are release 1.1's, which the change leaves as they are.
 # Floorplan and scan stitching are release 1.1's and are not checked again.
 ECO_CHECK_BUILD := build/checks_$(ECO)
-ECO_CHECK_TARGETS := check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-scan-enable check-utilization \
+ECO_CHECK_TARGETS := check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-scan-enable scan-sim-timed check-utilization \
 	check-spares scan-sim check-shift-ir check-groute check-fill-density
 eco_check_vars = CHECK_BUILD=$(ECO_CHECK_BUILD) CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) \
 	CHECK_SPEF=$(ECO_SPEF) CHECK_SPARES_USED=$(ECO_SPARES) FINAL_GDS=$(ECO_GDS) \

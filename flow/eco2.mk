@@ -94,7 +94,7 @@ $(ECO2_GDS): $(ECO2_BUILD)/sealed.gds
 # die's settings and scan chains. The scan check reads the final DEF and
 # follows each chain through its hold gate to the pad.
 ECO2_CHECK_BUILD := build/checks_$(ECO2)
-ECO2_CHECK_TARGETS := check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-scan-enable check-utilization \
+ECO2_CHECK_TARGETS := check-xprop check-mbist-sim check-r8 check-hold-buffers check-skew check-scan-enable scan-sim-timed check-utilization \
 	check-spares scan-sim check-shift-ir check-groute check-fill-density
 eco2_check_vars = CHECK_BUILD=$(ECO2_CHECK_BUILD) CHECK_NETLIST=$(ECO2_NETLIST) CHECK_DEF=$(ECO2_DEF) \
 	CHECK_SPEF=$(ECO2_SPEF) CHECK_SPARES_USED=$(ECO2_SPARES) FINAL_GDS=$(ECO2_GDS) \

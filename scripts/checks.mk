@@ -79,6 +79,44 @@ check-scan-enable: | $(CHECK_BUILD)
 			$(call check_tcl,check_scan_enable,scan_enable_$${mode}_$$corner) ) || status=1; \
 	done; done; exit $$status
 
+# Scan shift, capture and shift again on the netlist with the routed layout's
+# delays, minimum at the fast corner and maximum at the slow one, so the new
+# scan enable races the group clocks by delay and not by event order.
+# SCAN_SIM_TIMED_SDF replaces the SDF written from the layout.
+CHECK_TARGETS += scan-sim-timed
+.PHONY: scan-sim-timed
+SCAN_SIM_TIMED_BUILD ?= $(CHECK_BUILD)/scan_sim_timed
+SCAN_SIM_TIMED_CORNERS ?= fast slow
+SCAN_SIM_TIMED_SDF ?=
+# The outputs settle up to 8.5 ns after their tck edge at the slow corner
+SCAN_SIM_STROBE_PS ?= 9500
+# SDF of the check layout at corner $(1) into $(2), the scan enable tree's pins into $(3)
+write_sdf = $(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_CHECK_CORNER=$(1) VCP_SDF=$(2) VCP_ENABLE_PINS=$(3) \
+	timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit scripts/write_sdf.tcl > $(2).log 2>&1 \
+	&& grep -q '^write-sdf: PASS' $(2).log
+scan-sim-timed: | $(CHECK_BUILD)
+	@for input in $(CHECK_NETLIST) $(CHECK_DEF) $(SCAN_CHAINS) $(SCAN_SIM_TIMED_SDF); do \
+		test -s $$input || { echo "scan-sim-timed: FAIL missing input $$input"; exit 1; }; done
+	@test -s "$(CHECK_SPEF)" || { echo "scan-sim-timed: FAIL no routed parasitics '$(CHECK_SPEF)' for $(CHECK_DEF)"; exit 1; }
+	@status=0; for corner in $(SCAN_SIM_TIMED_CORNERS); do \
+		work=$(SCAN_SIM_TIMED_BUILD)/$$corner; start=$$(date +%s); \
+		case $$corner in fast) delays=min ;; slow) delays=max ;; *) echo "scan-sim-timed: FAIL unknown corner $$corner"; exit 1 ;; esac; \
+		scripts/scan_shift_sim.sh prepare $(CHECK_NETLIST) $(SCAN_CHAINS) $$work $(KIT_MODELS) || { status=1; continue; }; \
+		sdf=$(or $(SCAN_SIM_TIMED_SDF),$$work/vcp_chip.sdf); \
+		$(if $(SCAN_SIM_TIMED_SDF),true,$(call write_sdf,$$corner,$$sdf,$$work/enable_pins.txt)) \
+			|| { echo "scan-sim-timed: FAIL no SDF at the $$corner corner, see $$sdf.log"; status=1; continue; }; \
+		grep -v '^+shift_vcd=' $$work/plusargs > $$work/plusargs_timed; echo "+strobe_ps=$(SCAN_SIM_STROBE_PS)" >> $$work/plusargs_timed; \
+		timeout $(CHECK_TIMEOUT_S) $(call timed_sim,$$work/files.f,scan_shift_tb,$$work/sim.log,$$(cat $$work/plusargs_timed),$$sdf,$$delays,$$work/violations.tsv) \
+			< /dev/null; sim_status=$$?; \
+		$(call timed_sim_report,$$work/sim.log,$$sdf,$$work/violations.tsv) > $$work/annotation.txt; report_status=$$?; \
+		cat $$work/annotation.txt; grep -h '^chain [0-9]\|^latest output\|^SCAN\|ERROR' $$work/sim.log | head -30; \
+		seconds=$$(( $$(date +%s) - start )); \
+		if [ $$sim_status -eq 0 ] && [ $$report_status -eq 0 ] && grep -q '^SCAN PASS' $$work/sim.log; then \
+			echo "scan-sim-timed: PASS $$corner corner, $$delays delays of $$sdf, $$seconds s ($(CHECK_NETLIST))"; \
+		else echo "scan-sim-timed: FAIL $$corner corner, simulator exit $$sim_status, report exit $$report_status, $$seconds s, see $$work/sim.log"; \
+			status=1; fi; \
+	done; exit $$status
+
 check-utilization: | $(CHECK_BUILD)
 	@$(check_run) VCP_CHECK_DEF=$(CHECK_DEF) $(call check_tcl,check_utilization,utilization)
 
@@ -141,6 +179,19 @@ check-bad-inputs:
 	echo 'set_case_analysis $$scan_shift [get_pins -hierarchical *u_clock_ctrl.scan_en_sampled*/Q]' \
 		>> $(BAD_BUILD)/held_enable_sdc/vcp_test.sdc
 	$(call expect_fail,check-scan-enable SCAN_ENABLE_SDC_DIR=$(BAD_BUILD)/held_enable_sdc CHECK_BUILD=$(BAD_BUILD),check-scan-enable)
+# scan-sim-timed: copies of the fast corner's SDF with every delay from the
+# scan_en sampler's clock pin to the SCE pins at 1 ps, which must end in
+# timing violations, and with the tck phase gates 1 ns late, which must also
+# fail the chain compare
+	mkdir -p $(BAD_BUILD)/early_enable
+	$(call write_sdf,fast,$(BAD_BUILD)/early_enable/layout.sdf,$(BAD_BUILD)/early_enable/enable_pins.txt)
+	scripts/scan_shift_sim.sh early-enable $(BAD_BUILD)/early_enable/layout.sdf $(BAD_BUILD)/early_enable/enable_pins.txt \
+		> $(BAD_BUILD)/early_enable/early_enable.sdf
+	$(call expect_fail,scan-sim-timed SCAN_SIM_TIMED_CORNERS=fast SCAN_SIM_TIMED_SDF=$(BAD_BUILD)/early_enable/early_enable.sdf CHECK_BUILD=$(BAD_BUILD),scan-sim-timed)
+	grep -q '^timing checks: FAIL [1-9]' $(BAD_BUILD)/scan_sim_timed/fast/annotation.txt
+	scripts/scan_shift_sim.sh late-group-clocks $(BAD_BUILD)/early_enable/layout.sdf > $(BAD_BUILD)/early_enable/late_group_clocks.sdf
+	$(call expect_fail,scan-sim-timed SCAN_SIM_TIMED_CORNERS=fast SCAN_SIM_TIMED_SDF=$(BAD_BUILD)/early_enable/late_group_clocks.sdf CHECK_BUILD=$(BAD_BUILD),scan-sim-timed)
+	grep -q 'chain [0-7] after shift [0-9]*: scan_out' $(BAD_BUILD)/scan_sim_timed/fast/sim.log
 	awk '!/^ROW /' $(CHECK_DEF) > $(BAD_BUILD)/no_rows.def
 	$(call expect_fail,check-utilization CHECK_DEF=$(BAD_BUILD)/no_rows.def CHECK_BUILD=$(BAD_BUILD),check-utilization)
 	sed 's/ ( spare_0_nand2_2_0 A )//' $(CHECK_DEF) > $(BAD_BUILD)/untied_spare.def

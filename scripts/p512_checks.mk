@@ -7,7 +7,7 @@ P512_SCAN_CHAINS := $(P512_BUILD)/scan_chains.txt
 # ECO 2's list, with the derivative's self-test bench in place of release
 # 1.1's, on the final netlist and DEF in the derivative's own make. The scan
 # check follows each chain through its hold gate on the final DEF.
-P512_CHECK_TARGETS := check-xprop check-mbist-p512 check-r8 check-hold-buffers check-skew check-scan-enable check-utilization \
+P512_CHECK_TARGETS := check-xprop check-mbist-p512 check-r8 check-hold-buffers check-skew check-scan-enable scan-sim-timed check-utilization \
 	check-spares scan-sim check-shift-ir check-groute check-fill-density
 
 .PHONY: p512-check p512-check-bad-inputs check-mbist-p512

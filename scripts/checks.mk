@@ -88,8 +88,10 @@ CHECK_TARGETS += scan-sim-timed
 SCAN_SIM_TIMED_BUILD ?= $(CHECK_BUILD)/scan_sim_timed
 SCAN_SIM_TIMED_CORNERS ?= fast slow
 SCAN_SIM_TIMED_SDF ?=
-# The outputs settle up to 8.5 ns after their tck edge at the slow corner
+# The frame marker settles up to 7.7 ns after its tck edge at the slow corner.
+# Scan outputs are compared at the end of their 18 ns output budget.
 SCAN_SIM_STROBE_PS ?= 9500
+SCAN_SIM_COMPARE_PS ?= 22000
 # SDF of the check layout at corner $(1) into $(2), the scan enable tree's pins into $(3)
 write_sdf = $(check_run) VCP_CHECK_DEF=$(CHECK_DEF) VCP_CHECK_CORNER=$(1) VCP_SDF=$(2) VCP_ENABLE_PINS=$(3) \
 	timeout $(CHECK_TIMEOUT_S) $(PNR) -threads $(CHECK_THREADS) -exit scripts/write_sdf.tcl > $(2).log 2>&1 \
@@ -106,6 +108,7 @@ scan-sim-timed: | $(CHECK_BUILD)
 		$(if $(SCAN_SIM_TIMED_SDF),true,$(call write_sdf,$$corner,$$sdf,$$work/enable_pins.txt)) \
 			|| { echo "scan-sim-timed: FAIL no SDF at the $$corner corner, see $$sdf.log"; status=1; continue; }; \
 		grep -v '^+shift_vcd=' $$work/plusargs > $$work/plusargs_timed; echo "+strobe_ps=$(SCAN_SIM_STROBE_PS)" >> $$work/plusargs_timed; \
+		echo "+compare_ps=$(SCAN_SIM_COMPARE_PS)" >> $$work/plusargs_timed; \
 		timeout $(CHECK_TIMEOUT_S) $(call timed_sim,$$work/files.f,scan_shift_tb,$$work/sim.log,$$(cat $$work/plusargs_timed),$$sdf,$$delays,$$work/violations.tsv) \
 			< /dev/null; sim_status=$$?; \
 		$(call timed_sim_report,$$work/sim.log,$$sdf,$$work/violations.tsv) > $$work/annotation.txt; report_status=$$?; \

@@ -80,9 +80,13 @@ module scan_shift_tb;
     last_edge = $realtime;
   end
 
+  // Scan outputs compared later than the strobe have that time to settle,
+  // and are judged by the compare alone.
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_scan_out
     always @(scan_out[chain]) begin
-      note_change(scan_out[chain]);
+      if (compare <= strobe) begin
+        note_change(scan_out[chain]);
+      end
     end
   end
 
@@ -107,6 +111,24 @@ module scan_shift_tb;
   logic        sampled;
   logic        marker;
   realtime     strobe;
+  realtime     compare;
+
+  // A scan output is compared at +compare_ps after its group's edge, which
+  // may come after later tck edges of other groups. The next shift of the
+  // same group is a whole group period later.
+  task automatic compare_scan_out(int chain, int shift, logic expected);
+    fork
+      begin
+        #(compare - strobe);
+        if (scan_out[chain] !== expected) begin
+          if (errors < 20) begin
+            $error("chain %0d after shift %0d: scan_out %b, expected %b", chain, shift, scan_out[chain], expected);
+          end
+          errors++;
+        end
+      end
+    join_none
+  endtask
 
   task automatic drive_scan_in(int chain);
     scan_in[chain] = pattern[chain][shifts[chain] % MAX_BITS];
@@ -140,15 +162,8 @@ module scan_shift_tb;
       end
       shifts[chain]++;
       if (shifts[chain] - length[chain] >= captured[chain]) begin
-        logic expected;
-        expected = pattern[chain][(shifts[chain] - length[chain]) % MAX_BITS];
         checked[chain]++;
-        if (scan_out[chain] !== expected) begin
-          if (errors < 20) begin
-            $error("chain %0d after shift %0d: scan_out %b, expected %b", chain, shifts[chain], scan_out[chain], expected);
-          end
-          errors++;
-        end
+        compare_scan_out(chain, shifts[chain], pattern[chain][(shifts[chain] - length[chain]) % MAX_BITS]);
       end
       drive_scan_in(chain);
     end
@@ -189,6 +204,7 @@ module scan_shift_tb;
   initial begin
     int seed;
     int strobe_ps;
+    int compare_ps;
     string vcd_file;
 
     clk = 1'b0;
@@ -225,6 +241,16 @@ module scan_shift_tb;
     end
     if (strobe <= 0 || strobe >= 2 * TCK_HALF) begin
       $fatal(1, "strobe %0t outside the tck period", strobe);
+    end
+    // Scan outputs may take up to the group period less their 18 ns output
+    // budget, which a timed run asks for with +compare_ps=22000.
+    if ($value$plusargs("compare_ps=%d", compare_ps)) begin
+      compare = compare_ps * 1ps;
+    end else begin
+      compare = strobe;
+    end
+    if (compare < strobe || compare >= 8 * TCK_HALF) begin
+      $fatal(1, "scan output compare %0t before the strobe or outside the group period", compare);
     end
     void'($urandom(seed));
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -303,10 +329,13 @@ module scan_shift_tb;
       $display("shift power window: %0d frames dumped to %s", POWER_FRAMES, vcd_file);
     end
 
+    // compares still pending
+    #(compare);
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: length %0d, %0d shifts, %0d bits checked", chain, length[chain], shifts[chain], checked[chain]);
     end
-    $display("latest output change %.3f ns after a tck edge, strobe at %.3f ns", latest_change, strobe);
+    $display("latest output change %.3f ns after a tck edge, strobe at %.3f ns, scan outputs compared at %.3f ns",
+      latest_change, strobe, compare);
     if (latest_change >= strobe) begin
       $error("an output changed after the strobe");
       errors++;

@@ -62,7 +62,7 @@ First review
      - With groups pulsing at 0, 10, 20 and 30 ns and ``scan_en`` given 18 ns, some groups shifted once too often or too few times.
      - S
      - ``scan_en`` is sampled once per frame on group 3's edge and takes effect at the frame boundary, after one frame without pulses.
-     - scan shift simulation on the final netlist with shift, capture and shift changes
+     - scan shift simulation on the final netlist with shift, capture and shift changes; ``check-scan-enable``, which times the sampled enable to every SCE pin in shift and capture at the three corners (run ``scan_enable``)
    * - R10
      - A 25% rule with three points of slack let one group move 28% of the flops on one edge.
      - S

@@ -289,6 +289,19 @@ takes effect at the next frame boundary, and the phase gates leave one frame
 without pulses after it, so no group shifts once too often or too few times.
 The internal scan enable is forced low while ``test_mode`` is low.
 
+The sampled enable changes on an edge that pulses group 3 in shift and every
+group in capture, so at each SCE pin it races that pin's group clock. The
+shift and capture constraints time the path from the sampler through the
+enable tree to every scan flop and functional clock gate. Hold is checked
+against the group clock on the shared edge, at the three corners. Setup is
+checked on each group's second edge after the change, because the frame that
+follows a change passes no pulse. The clock tree builds the sampler's
+``tck`` branch about as late as the group clocks, and the enable adds the
+sampler's clock-to-output and at least two gates to it, so it arrives behind
+every group edge. On release 1.1's layout the least hold slack of the path
+is 0.43 ns at the fast corner (``check-scan-enable`` in run
+``scan_enable``).
+
 Flops outside the chains: the phase counter, the ``scan_en`` sampler and its
 change detector, the frame marker, the first stage of every synchronizer and
 both stages of the ``tck`` reset synchronizer, the SPI armed flag and the
@@ -414,12 +427,14 @@ of the registers around them at the slow corner. The advance scales with the
 tree's delay, to about 0.35 ns at the fast corner, where the SRAMs' hold need
 is smaller too.
 
-Nets held by case analysis. The mode pins ``test_mode``, ``scan_en`` and
-``mbist_en``, and the sampled scan enable inside the clock control, are held
-at 0 or 1 by case analysis in every mode, and so is every net behind them
-until a gate's other input frees it: the scan enable tree to each scan flop
-and clock gate, the test multiplexers' selects and the self-test enables,
-about 700 nets in all. The timer gives a constant net no slew, so the
+Nets held by case analysis. The mode pins ``test_mode`` and ``mbist_en``
+are held at 0 or 1 by case analysis in every mode, and ``scan_en`` in
+``func`` and ``mbist``. So is every net behind them until a gate's other
+input frees it: the scan enable tree to each scan flop and clock gate in
+``func`` and ``mbist``, the test multiplexers' selects and the self-test
+enables, about 700 nets in all. In shift and capture no case analysis holds
+the sampled scan enable, since it changes at the end of a frame while the
+mode is in use. The timer gives a constant net no slew, so the
 ordinary limit repair never buffers one, however long its wire. One such net
 from ``mbist_en`` was estimated at 1.5 mm, routed 3.3 mm long and reached
 4.5 ns of slew at sign-off. The clock tree and route stages therefore find
@@ -429,6 +444,9 @@ off, repair these nets alone against the Liberty limits with a 30% slew
 margin for routing detours, and put the case values back. On the global
 routes this buffers the scan enable trunk, whose slew is about 3.3 ns
 before the repair.
+The stages' shift scene still holds the sampled enable at 1, as every layout
+so far was built, so that they rebuild those layouts unchanged. Sign-off and
+``check-scan-enable`` time the enable on the routed result.
 
 Spare cells
 ~~~~~~~~~~~

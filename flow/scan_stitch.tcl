@@ -470,9 +470,10 @@ foreach chain $chains {
     lappend loads [list [$flop findITerm SCE] $x $y]
   }
 }
-# The enable is a constant in every timed mode, so later repair leaves its
-# nets alone. The upper levels span the die and take strong buffers here, to
-# hold the slew limit on their long wires.
+# Case analysis holds the enable in func and mbist, and the flow's shift scene
+# holds it too, so the ordinary repair leaves its nets alone. The upper levels
+# span the die and take strong buffers here, to hold the slew limit on their
+# long wires.
 set loads [buffer_level $loads sg13g2_buf_2]
 set loads [buffer_level $loads sg13g2_buf_4]
 while {[llength $loads] > 1} {

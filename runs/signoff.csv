@@ -7,8 +7,8 @@ vcp_chip,bench_peak_to_ns,9.76685e+06
 vcp_chip,cell_area_um2,474843
 vcp_chip,core_area_um2,2.5607e+06
 vcp_chip,die_area_um2,6.06625e+06
-vcp_chip,excepted_endpoints,18034
-vcp_chip,exceptions,26
+vcp_chip,excepted_endpoints,33114
+vcp_chip,exceptions,27
 vcp_chip,hold_slack_ns,0.075441
 vcp_chip,max_delays_ns,148.9
 vcp_chip,multicycles,10
@@ -16,7 +16,7 @@ vcp_chip,period_ns,7.45
 vcp_chip,power_mw,101.046
 vcp_chip,setup_slack_ns,0.782708
 vcp_chip,synth_cells,22062
-vcp_chip,timed_endpoints,43142
+vcp_chip,timed_endpoints,50682
 vcp_chip,wire_length_um,2.5762e+06
 vcp_chip_compact,bench_fault_latency_cycles,14
 vcp_chip_compact,bench_issue_permille,1000
@@ -26,8 +26,8 @@ vcp_chip_compact,bench_peak_to_ns,9.76685e+06
 vcp_chip_compact,cell_area_um2,478330
 vcp_chip_compact,core_area_um2,2.10013e+06
 vcp_chip_compact,die_area_um2,5.15475e+06
-vcp_chip_compact,excepted_endpoints,17906
-vcp_chip_compact,exceptions,26
+vcp_chip_compact,excepted_endpoints,32986
+vcp_chip_compact,exceptions,27
 vcp_chip_compact,hold_slack_ns,0.07158
 vcp_chip_compact,max_delays_ns,148.9
 vcp_chip_compact,multicycles,10
@@ -35,7 +35,7 @@ vcp_chip_compact,period_ns,7.45
 vcp_chip_compact,power_mw,103.441
 vcp_chip_compact,setup_slack_ns,1.01133
 vcp_chip_compact,synth_cells,21972
-vcp_chip_compact,timed_endpoints,43142
+vcp_chip_compact,timed_endpoints,50682
 vcp_chip_compact,wire_length_um,2.37759e+06
 vcp_chip_compact_eco2,bench_fault_latency_cycles,14
 vcp_chip_compact_eco2,bench_issue_permille,1000
@@ -45,8 +45,8 @@ vcp_chip_compact_eco2,bench_peak_to_ns,9.76685e+06
 vcp_chip_compact_eco2,cell_area_um2,478330
 vcp_chip_compact_eco2,core_area_um2,2.10013e+06
 vcp_chip_compact_eco2,die_area_um2,5.15475e+06
-vcp_chip_compact_eco2,excepted_endpoints,17890
-vcp_chip_compact_eco2,exceptions,25
+vcp_chip_compact_eco2,excepted_endpoints,32970
+vcp_chip_compact_eco2,exceptions,26
 vcp_chip_compact_eco2,hold_slack_ns,0.071841
 vcp_chip_compact_eco2,max_delays_ns,148.9
 vcp_chip_compact_eco2,multicycles,10
@@ -54,7 +54,7 @@ vcp_chip_compact_eco2,period_ns,7.45
 vcp_chip_compact_eco2,power_mw,93.4517
 vcp_chip_compact_eco2,setup_slack_ns,1.01191
 vcp_chip_compact_eco2,synth_cells,21972
-vcp_chip_compact_eco2,timed_endpoints,43142
+vcp_chip_compact_eco2,timed_endpoints,50682
 vcp_chip_compact_eco2,wire_length_um,2.38211e+06
 vcp_chip_eco1,bench_fault_latency_cycles,14
 vcp_chip_eco1,bench_issue_permille,1000
@@ -64,8 +64,8 @@ vcp_chip_eco1,bench_peak_to_ns,9.76685e+06
 vcp_chip_eco1,cell_area_um2,474843
 vcp_chip_eco1,core_area_um2,2.5607e+06
 vcp_chip_eco1,die_area_um2,6.06625e+06
-vcp_chip_eco1,excepted_endpoints,18034
-vcp_chip_eco1,exceptions,26
+vcp_chip_eco1,excepted_endpoints,33114
+vcp_chip_eco1,exceptions,27
 vcp_chip_eco1,hold_slack_ns,0.07546
 vcp_chip_eco1,max_delays_ns,148.9
 vcp_chip_eco1,multicycles,10
@@ -73,7 +73,7 @@ vcp_chip_eco1,period_ns,7.45
 vcp_chip_eco1,power_mw,101.05
 vcp_chip_eco1,setup_slack_ns,0.532116
 vcp_chip_eco1,synth_cells,21972
-vcp_chip_eco1,timed_endpoints,43142
+vcp_chip_eco1,timed_endpoints,50682
 vcp_chip_eco1,wire_length_um,2.58337e+06
 vcp_chip_p512,bench_fault_latency_cycles,14
 vcp_chip_p512,bench_issue_permille,1000
@@ -84,8 +84,8 @@ vcp_chip_p512,bench_run_steps,512
 vcp_chip_p512,cell_area_um2,486862
 vcp_chip_p512,core_area_um2,2.5607e+06
 vcp_chip_p512,die_area_um2,6.06625e+06
-vcp_chip_p512,excepted_endpoints,17214
-vcp_chip_p512,exceptions,25
+vcp_chip_p512,excepted_endpoints,32518
+vcp_chip_p512,exceptions,26
 vcp_chip_p512,hold_slack_ns,0.074038
 vcp_chip_p512,max_delays_ns,148.9
 vcp_chip_p512,multicycles,10
@@ -93,5 +93,5 @@ vcp_chip_p512,period_ns,7.45
 vcp_chip_p512,power_mw,105.481
 vcp_chip_p512,setup_slack_ns,0.457022
 vcp_chip_p512,synth_cells,21595
-vcp_chip_p512,timed_endpoints,43662
+vcp_chip_p512,timed_endpoints,51314
 vcp_chip_p512,wire_length_um,2.67143e+06

@@ -23,7 +23,12 @@ the tiers.
 
 Release 1.6, not yet cut, adds the 512-step derivative as a fifth level
 with its own synthesis, floorplan and layout (table *512-step derivative*
-below). Release 1.1, revision 2, the compact die and ECO 2 are unchanged.
+below), and times the sampled scan enable on all five levels. In shift and
+capture the constraints no longer hold the `scan_en` sampler's output by
+case analysis, so its path through the enable tree to every SCE pin is
+timed against the group clocks that pulse on its own edge (`scan_enable`).
+No layout changes: release 1.1, revision 2, the compact die, ECO 2 and the
+derivative rebuild to the same DEFs and meet the path as they are.
 
 Release 1.5 (commit 64a4e4b) changes no layout: `make signoff` now fits the
 machine's memory, and the kit's antenna deck runs on the GDS of the four
@@ -47,7 +52,8 @@ byte for byte with the same figures, release 1.2's from the release run
 |---|---|---|---|---|---|---|
 | core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +1.012 ns | setup slack +1.011 ns | +0.532 ns (reset synchronizer to the host's `read_data[9]`, through the ECO's ID select) | +0.783 ns (a scan input port path in func) | `compact_signoff`, `release_1_2`, `eco1` |
 | hold | 50 ps, slow and fast | +0.072 ns | +0.072 ns | +0.075 ns | +0.075 ns (an SRAM data input at fast) | `compact_signoff`, `release_1_2` |
-| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | all four pass setup and hold at the three corners | the same | the same | `compact_signoff`, `release_1_2` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | all four pass setup and hold at the three corners | the same | the same | `compact_signoff`, `release_1_2`, `scan_enable` |
+| sampled scan enable | shift and capture timed, hold on the shared group edge | hold +0.374 ns (fast), setup +36.93 ns (slow) | hold +0.374 ns, setup +36.93 ns | hold +0.439 ns, setup +38.91 ns | hold +0.428 ns, setup +38.95 ns | `scan_enable` |
 | cells | about 22,000 planned (first estimate 32,000), at most 44,000 | 28,252 placed, the compact die's | 21,972 synthesized (revision 2's RTL), 28,252 placed | 28,545 placed, 19 spares now in use | 22,062 synthesized, 28,545 placed; `LANES` = 3 | `compact_signoff`, `release_1_2`, `synth_first` |
 | metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 55 nets rerouted | (a layout of its own) | 0, 0, 0, 0; 45 nets rerouted | | `release_1_2`, `eco1` |
 | spare cells | about 1% of the cell area | 28 clusters, 9 used (8 MUX2, 1 BUF4) | 28 clusters, 4,776 um2 (1.01%), none used | 28 clusters, 364 cells, 19 used | 4,776 um2 (1.02%) | `compact_signoff`, `release_1_2` |
@@ -81,7 +87,8 @@ a clean clone is still to come.
 |---|---|---|---|
 | core clock | 7.45 ns at slow, 225 ps uncertainty, 5% OCV | setup slack +0.457 ns (func and mbist) | `p512_signoff` |
 | hold | 50 ps, slow and fast | +0.074 ns (func, fast corner) | `p512_signoff` |
-| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners (shift +3.815 / +0.103 ns, capture +6.244 / +0.103 ns) | `p512_signoff` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners (shift +3.815 / +0.103 ns, capture +6.244 / +0.103 ns) | `p512_signoff`, `scan_enable` |
+| sampled scan enable | shift and capture timed, hold on the shared group edge | hold +0.310 ns (fast), setup +38.88 ns (slow) | `scan_enable` |
 | program length | runs of 512 steps (`bench_run_steps` at least 512) | 512 | bench `workload` |
 | cells | at most 44,000 | 21,595 synthesized, 28,665 placed with 364 spares | `p512_signoff` |
 | die area | release 1.1's, at most 6,066,252 um2 | 6,066,252 um2 (4266 x 1422 um), release 1.1's pad ring and pad order | `p512_signoff` |
@@ -122,6 +129,38 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5. Its whole sign-off run (29 checks) and its release bar (30) give `SIGNOFF PASS`, and its project checks and bad inputs pass, on the layout of 4b12f78 (`p512_signoff`); `make signoff` of the five levels on a clean clone of the release commit, with the release bars of all five, `make check-bad-inputs` and the views targets, is still to run |
 
 ## Closed and open
+
+The sampled scan enable, after release 1.5 (`scan_enable`):
+
+- Closed: the shift and capture constraints time the path from the `scan_en`
+  sampler to the 3,770 SCE pins (3,826 on the derivative), hold against the
+  group clock on the edge that the sampler shares, setup one group period
+  later because the frame after every change passes no pulse. On every level
+  the path meets hold by at least 0.31 ns at the fast corner.
+  `check-scan-enable` reports it in both modes at the three corners and
+  failed on the former constraints with every pin untimed, and
+  `scan-sim-timed` runs the scan shift, capture and shift testbench on each
+  final netlist with the routed delays at the fast and slow corners. Both
+  are in `make check` and in each level's checks, with bad inputs in `make
+  check-bad-inputs`. Sign-off's timing group passes on all five layouts with
+  these constraints.
+- Open: the race is still in the design, since the frozen RTL changes the
+  enable on a pulsing edge; its margin comes from the tree builder's
+  balance of the `tck` branches. The flow's shift scene still holds the
+  enable, so that the layouts rebuild unchanged, and a new layout would get
+  no repair on this path. `scan-sim-timed` takes one delay per arc without
+  on-chip variation, does not compare capture responses, and its first bad
+  input rests on three flops that miss by 9 to 25 ps.
+
+The interface and integration notes were corrected after release 1.5 where
+they did not match the chip: a run counts and arms only when its signature
+matched after every step (the reference model now does the same), and
+fourteen other rules at the pins are stated. While checking them one case
+was found in the RTL: when the self-test completes two edges after the
+edge that first samples `mbist_en` low, `mbist_done` is high for only one
+cycle, against the design's `done_hold` assertion and the premise of the
+two-cycle exception on the self-test status pins. The testbench never meets
+it, and the interface gives the pins' behaviour there; `rtl/` is frozen.
 
 The 512-step derivative, after release 1.5 (`p512_floorplan`,
 `p512_signoff_first`, `p512_signoff`):
@@ -283,7 +322,7 @@ Open:
 | `make signoff-release` | The release bars (`signoff run NAME.toml --release`) of the five configurations, each with its own `--out` under `build/release/`, through the same queue |
 | `make antenna` | The kit's antenna deck on the GDS of the five layouts, as the kit ships it and in the stricter form generated into `build/antenna/`, with each marker's rule, ratio, limit, net and gate from the DEF; reads the layouts and builds none (`ANTENNA_JOBS` deck runs at once, four threads each: 12 to 16 minutes a run four at a time on an idle machine, 28 to 84 beside the sign-off runs) |
 | `make check-bad-inputs` | Each project check, the fingerprint and mask checks and `make antenna` on a bad input of its own, made in `build/` from the current layouts; the target fails unless every one of them fails as it must |
-| `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist, structure of the SRAM input registers, hold cells, shift skew, utilization, spare cells, shift IR drop, global-route overflow and fill density |
+| `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist (the scan shift also with the routed delays, `scan-sim-timed`), structure of the SRAM input registers, hold cells, shift skew, timing of the sampled scan enable (`check-scan-enable`), utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |
 | `make views`, `make eco-views` | Hand-off views of release 1.1 into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
 | `make worst-paths`, `make power-breakdown`, `make pad-power` | Reports on sign-off runs under `build/signoff/`: the ten worst paths of each mode and check, power by group and SRAM with the worst drop of each rail, and the pad power of two runs pad by pad (`PAD_POWER_BASE`, `PAD_POWER_RUN`; revision 2 and the compact die by default) |

@@ -65,6 +65,15 @@ scheme = "synchroniser"
 from = ["spi_cs_n"]
 reason = "an outside pin, synchronized into clk to qualify the response"
 
+# In the scan modes the synchronizer's last stage is a scan flop, whose
+# multiplexer takes the sampled scan enable and the chain.
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_host.u_select_sync*"]
+modes = ["shift", "capture"]
+reason = "in the scan modes the tester holds spi_cs_n still and the test constraints time it against tck_g3; the synchronizer's last stage shifts through its scan multiplexer, whose select is the sampled scan enable that these modes time"
+
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_host.response*", "u_core.u_host.gen_slice*"]

@@ -53,3 +53,4 @@ p512_signoff_first,2026-12-25,ba50040,whole sign-off run of vcp_chip_p512 on the
 p512_signoff,2026-12-25,4b12f78,whole sign-off run of vcp_chip_p512 with --record on the routed layout with Metal3 and Metal4 fill; make p512-check and p512-check-bad-inputs,0.457,0,0.074,0,0,486862,28665,"SIGNOFF PASS, 29 checks; figures as p512_signoff_first; goals bench_run_steps 512, pad power 0.146 mW, die area 6066252 um2; every project check passes (self-test 7702 cycles, hold cells 1.96%, shift skew 0.125 ns, shift IR 0.19%, fill margin 2.45); bad inputs fail as they must; antenna deck 0 markers as shipped and strict; memory not sampled; CI 23 min 41 s at 407b438; runs/p512_signoff.rst"
 p512_release_bar,2026-12-25,b2169cd,release bar of vcp_chip_p512 (signoff run --release) on the layout of 4b12f78,0.457,0,0.074,0,0,486862,28665,"SIGNOFF PASS, 30 checks, record 22 of 22 figures within their bounds; 37.2 min, peak 11.8 GiB; runs/p512_signoff.rst"
 scan_enable,2026-12-25,ff7066b,"check-scan-enable, scan-sim-timed and sign-off's timing group with --record on the five layouts, rebuilt byte-identical from 6dcff68",0.457,0,0.074,,,,,"sampled scan enable untimed before; after: hold at fast +0.428 (release 1.1), +0.439 (revision 2), +0.374 (compact die and ECO 2), +0.310 (derivative), setup at slow +36.93 to +38.95 with the two-period relation, -1.05 to -3.07 without it; timing group passes on all five; WNS and hold are the derivative's func figures"
+scan_enable_signoff,2026-12-25,a917b49,"make signoff on a clean clone of a09d066 (layouts, project checks, five sign-off runs), check-bad-inputs and views; the four levels other than the derivative run whole again at a917b49 on the same build",0.457,0,0.074,0,0,486862,28665,"SIGNOFF PASS on all five levels (30, 31, 30, 31 and 30 checks): the first runs of release 1.1, revision 2, the compact die and ECO 2 failed crossings alone (spi_cs_n synchronizer in shift and capture), fixed by a test-mode crossing entry; every project check passes; peaks 13.7, 14.4, 12.8, 13.3 and 14.2 GiB; figures are the derivative's"

@@ -147,6 +147,60 @@ The derivative's equal those of its run ``p512_signoff``. In shift the
 functional data paths between groups are now timed too, since the scan
 enable is no longer constant there; the worst of them keeps 3.7 ns.
 
+Crossings
+---------
+
+The whole sign-off runs of release 1.1 and the compact die in the release
+run of a09d066 passed every check but crossings::
+
+    FAIL  crossings    18 of 19 items passed, 143 s
+        fail synchroniser/spi_cs_n: in mode capture, spi_cs_n to
+        u_core.u_host.u_select_sync.first_stage: logic between stage 1 and
+        u_core.u_host.u_select_sync.data_out takes
+        u_core.u_clock_ctrl.scan_en_sampled, u_core.u_spi.bit_count[3] ...
+
+The last stage of the ``spi_cs_n`` synchronizer is a scan flop. With the
+sampled enable held, its scan multiplexer had folded to one input in each
+test mode; timed, the multiplexer with its select and the previous flop of
+the chain stands between the stages. In the scan modes the tester holds
+``spi_cs_n`` still and the test constraints time it against ``tck_g3``, so
+the crossing gets an entry of its own there (scheme ``other``, modes
+``shift`` and ``capture``, a917b49), as the reset has. ``--only crossings``
+then passes on all five layouts with 20 of 20 items.
+
+Whole sign-off runs
+-------------------
+
+``make signoff`` on a clean clone of a09d066 with an empty build folder
+rebuilt the five layouts (release 1.1 and the compact die matching their
+fingerprints, both metal-only changes touching Metal1 to Metal5 and Via1 to
+Via4 only), and every project check passed on all five, ``check-scan-enable``
+and ``scan-sim-timed`` among them. Its sign-off runs of release 1.1,
+revision 2, the compact die and ECO 2 failed on crossings alone (above). The
+derivative's run, which started after the clone had taken a917b49, gave
+``SIGNOFF PASS`` with 30 checks. ``make check-bad-inputs`` (1,691 s) and the
+five views targets ended with exit 0 in the same build.
+
+The four other levels were then run whole again on the same build at
+a917b49, through the same memory queue:
+
+=================== ========= ======= ======== ========================
+Level               minutes   peak    result   checks
+=================== ========= ======= ======== ========================
+release 1.1         43.4      13.7    PASS     30
+revision 2          38.5      14.4    PASS     31
+compact die         39.2      12.8    PASS     30
+ECO 2               36.3      13.3    PASS     31
+derivative          29.3      14.2    PASS     30 (first queue)
+=================== ========= ======= ======== ========================
+
+Peaks are in GiB for the whole process tree, within the budgets of
+``make signoff`` (15, 17, 14, 15 and 15). So every level gives ``SIGNOFF
+PASS`` on layouts rebuilt from a clean clone, with the constraints of this
+change, the derivative in the first queue and the four others in the
+second. These are not the release bars: ``make signoff-release`` and ``make
+antenna`` did not run on this build.
+
 Not done or not checked
 -----------------------
 

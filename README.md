@@ -28,7 +28,10 @@ capture the constraints no longer hold the `scan_en` sampler's output by
 case analysis, so its path through the enable tree to every SCE pin is
 timed against the group clocks that pulse on its own edge (`scan_enable`).
 No layout changes: release 1.1, revision 2, the compact die, ECO 2 and the
-derivative rebuild to the same DEFs and meet the path as they are.
+derivative rebuild to the same DEFs and meet the path as they are. Every
+level gives `SIGNOFF PASS` in a whole run on layouts rebuilt from a clean
+clone of a09d066, with the crossing entry of a917b49
+(`scan_enable_signoff`), and the figures in the tables below stand.
 
 Release 1.5 (commit 64a4e4b) changes no layout: `make signoff` now fits the
 machine's memory, and the kit's antenna deck runs on the GDS of the four
@@ -126,11 +129,12 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 | 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
 | 1.5 | 64a4e4b | **signed off**: no layout change; `make signoff` fits the machine. On a clean clone of 64a4e4b with an empty build folder, `make signoff` ended with exit 0: `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs, both fingerprints matching, every project check passing on the four layouts, two runs at a time under the memory rule below (whole-tree peaks 13.1, 14.9, 12.7 and 13.3 GiB against budgets of 15, 17, 14 and 15). The release bars (`make signoff-release`, each with its own `--out`) gave `SIGNOFF PASS` for the four, and `make check-bad-inputs` and the four views targets ended with exit 0. The kit's antenna deck gives 0 markers on all 31 rules on the four layouts, as shipped and in the stricter form (`make antenna` in the same release run). `signoff/pending` empty and no `tb/pending` (`release_1_5`, `antenna`) |
-| 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5. Its whole sign-off run (29 checks) and its release bar (30) give `SIGNOFF PASS`, and its project checks and bad inputs pass, on the layout of 4b12f78 (`p512_signoff`); `make signoff` of the five levels on a clean clone of the release commit, with the release bars of all five, `make check-bad-inputs` and the views targets, is still to run |
+| 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5, and the sampled scan enable timed on all five. On a clean clone of a09d066 with an empty build folder `make signoff` rebuilt the five layouts (both fingerprints matching), every project check passed on all five, and `make check-bad-inputs` and the five views targets ended with exit 0; the sign-off runs of the four older levels failed on crossings alone, which a917b49 mends, and on the same build every level then gave `SIGNOFF PASS` in a whole run (30, 31, 30, 31 and 30 checks; `scan_enable`, `scan_enable_signoff`). The release bars of the five and `make antenna` as a whole are still to run on the release commit |
 
 ## Closed and open
 
-The sampled scan enable, after release 1.5 (`scan_enable`):
+The sampled scan enable, after release 1.5 (`scan_enable`,
+`scan_enable_signoff`):
 
 - Closed: the shift and capture constraints time the path from the `scan_en`
   sampler to the 3,770 SCE pins (3,826 on the derivative), hold against the
@@ -142,8 +146,10 @@ The sampled scan enable, after release 1.5 (`scan_enable`):
   `scan-sim-timed` runs the scan shift, capture and shift testbench on each
   final netlist with the routed delays at the fast and slow corners. Both
   are in `make check` and in each level's checks, with bad inputs in `make
-  check-bad-inputs`. Sign-off's timing group passes on all five layouts with
-  these constraints.
+  check-bad-inputs`. Every level gives `SIGNOFF PASS` in a whole run with
+  these constraints, on layouts rebuilt from a clean clone. A new crossing
+  entry covers the `spi_cs_n` synchronizer in shift and capture, whose last
+  stage shifts through its scan multiplexer.
 - Open: the race is still in the design, since the frozen RTL changes the
   enable on a pulsing edge; its margin comes from the tree builder's
   balance of the `tck` branches. The flow's shift scene still holds the
@@ -174,11 +180,12 @@ The 512-step derivative, after release 1.5 (`p512_floorplan`,
   passes every project check on the final layout, the scan check through
   the `test_mode` gate at each chain end included.
 - Its release bar gives `SIGNOFF PASS` as well (30 checks, `p512_signoff`).
-- Open: `make signoff` with five levels, `make signoff-release`, `make
-  check-bad-inputs` and `make antenna` have not run as wholes with the
-  derivative in them; its own bad inputs (`make p512-check-bad-inputs`) and
-  both antenna forms on its GDS ran alone and passed. Its memory budget
-  rests on one measured whole run (13.8 GiB) and its release bar (11.8). Mutants 0 (`status_fail`
+- `make signoff` and `make check-bad-inputs` with the five levels ran as
+  wholes on a clean clone (`scan_enable_signoff`); the derivative's whole run
+  peaked at 14.2 GiB against its budget of 15.
+- Open: `make signoff-release` and `make antenna` have not run as wholes
+  with the derivative in them; both antenna forms on its GDS ran alone and
+  passed. Mutants 0 (`status_fail`
   stuck low, as in revision 2) and 19 (the reference SRAM's BIST write
   enable inverted) survive in sign-off's bench, which may not reach inside
   the design; the planted-fault run `make p512-bench-faults`, in CI, kills

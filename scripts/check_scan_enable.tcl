@@ -25,17 +25,10 @@ foreach input [list $def_file $spef_file [file join $sdc_dir vcp_$mode.sdc]] {
 }
 
 # Libraries of the corner
-set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-set io_names {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
-set sram_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-if {![dict exists $corner_names $corner]} {
+source [file join $repo_dir scripts corner_libraries.tcl]
+if {![read_corner_libraries $corner]} {
   puts "check-scan-enable: FAIL unknown corner $corner"
   exit 1
-}
-read_liberty [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_[dict get $corner_names $corner].lib]
-read_liberty [file join $kit_dir sg13g2_io lib sg13g2_io_[dict get $io_names $corner].lib]
-foreach master $sram_masters {
-  read_liberty [file join $kit_dir sg13g2_sram lib ${master}_[dict get $sram_names $corner].lib]
 }
 read_lef $tech_lef
 foreach lef $cell_lefs {

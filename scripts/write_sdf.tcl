@@ -18,17 +18,10 @@ if {$sdf_file eq ""} {
 }
 
 # Libraries of the corner
-set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set io_names {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C}
-set sram_names {slow slow_1p08V_125C fast fast_1p32V_m55C}
-if {![dict exists $corner_names $corner]} {
+source [file join $repo_dir scripts corner_libraries.tcl]
+if {![read_corner_libraries $corner]} {
   puts "write-sdf: FAIL unknown corner $corner"
   exit 1
-}
-read_liberty [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_[dict get $corner_names $corner].lib]
-read_liberty [file join $kit_dir sg13g2_io lib sg13g2_io_[dict get $io_names $corner].lib]
-foreach master $sram_masters {
-  read_liberty [file join $kit_dir sg13g2_sram lib ${master}_[dict get $sram_names $corner].lib]
 }
 read_lef $tech_lef
 foreach lef $cell_lefs {

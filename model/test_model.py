@@ -149,8 +149,8 @@ def test_skipped_update_is_caught_by_signature():
 
 # Matching runs
 
-def loaded_chip(case):
-    chip = model.Chip(case.lanes)
+def loaded_chip(case, **options):
+    chip = model.Chip(case.lanes, **options)
     chip.last_step = case.last_step
     chip.reference = list(case.reference)
     for lane in range(case.lanes):
@@ -360,14 +360,7 @@ def test_first_step_above_255(step):
 def test_later_mismatch_keeps_first_step():
     rng = random.Random(5)
     case = model.build_case(rng, "unit", steps=400, runs=2, inputs=4, depth=512)
-    chip = model.Chip(case.lanes, revision=3)
-    chip.last_step = case.last_step
-    chip.reference = list(case.reference)
-    for lane in range(case.lanes):
-        chip.load_program(lane, case.programs[lane])
-        for row, word in enumerate(case.variable_image(lane)[:model.INPUT_BASE]):
-            assert chip.write_variable(lane, row, word)
-    chip.write_date(case.start_date)
+    chip = loaded_chip(case, revision=3)
     for run, step in enumerate((390, 12)):
         for lane in range(case.lanes):
             for index, word in enumerate(model.input_image(case, chip, run, lane)):

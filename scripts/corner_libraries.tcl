@@ -1,16 +1,27 @@
-# Liberty of one corner for the cells, the pads and the SRAMs
+# Liberty of one corner for the cells, the pads and the SRAMs: the flow's
+# slow and fast lists, and the typical views beside them
 proc read_corner_libraries {corner} {
-  set cell_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-  set io_names {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
-  # The kit's fast SRAM views are characterized at -55 C
-  set sram_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-  if {![dict exists $cell_names $corner]} {
-    return 0
+  switch -- $corner {
+    slow {
+      set libs $::slow_libs
+    }
+    fast {
+      set libs $::fast_libs
+    }
+    typ {
+      set libs [list \
+        [file join $::kit_dir sg13g2_stdcell lib sg13g2_stdcell_typ_1p20V_25C.lib] \
+        [file join $::kit_dir sg13g2_io lib sg13g2_io_typ_1p2V_3p3V_25C.lib]]
+      foreach master $::sram_masters {
+        lappend libs [file join $::kit_dir sg13g2_sram lib ${master}_typ_1p20V_25C.lib]
+      }
+    }
+    default {
+      return 0
+    }
   }
-  read_liberty [file join $::kit_dir sg13g2_stdcell lib sg13g2_stdcell_[dict get $cell_names $corner].lib]
-  read_liberty [file join $::kit_dir sg13g2_io lib sg13g2_io_[dict get $io_names $corner].lib]
-  foreach master $::sram_masters {
-    read_liberty [file join $::kit_dir sg13g2_sram lib ${master}_[dict get $sram_names $corner].lib]
+  foreach lib $libs {
+    read_liberty $lib
   }
   return 1
 }

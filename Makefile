@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/compact.mk
 -include flow/eco2.mk
+-include flow/bist_edges.mk
 -include flow/p512_src.mk
 -include flow/p512.mk
 -include scripts/p512_checks.mk
@@ -141,7 +142,7 @@ $(BUILD)/signoff_ci/passed: $(BUILD)/signoff_ci.inputs
 ECO_CI_CHECKS := lock,design,bench,mutants,coverage
 eco-signoff-ci: $(ECO_BUILD)/signoff_ci/passed
 
-$(ECO_BUILD)/signoff_ci/passed: $(BUILD)/signoff_ci.inputs $(ECO_SRC)/applied
+$(ECO_BUILD)/signoff_ci/passed: $(BUILD)/signoff_ci.inputs $(EDGES_SRC)/applied
 	rm -f $@
 	signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(ECO_BUILD)/signoff_ci
 	touch $@

@@ -55,11 +55,20 @@ $(ECO_BUILD)/diff/registers.txt: $(BUILD)/synth.v $(ECO_BUILD)/synth.v
 # The metal-only stage on release 1.1's routed database. It starts only once
 # the rebuilt base matches release 1.1's committed fingerprint.
 # ---------------------------------------------------------------------------
-ECO_ODB := $(ECO_BUILD)/eco_final.odb
-ECO_DEF := $(ECO_BUILD)/final.def
-ECO_NETLIST := $(ECO_BUILD)/final.v
-ECO_SPEF := $(ECO_BUILD)/eco.spef
-ECO_SPARES := $(ECO_BUILD)/eco_spares.txt
+ECO1_ODB := $(ECO_BUILD)/eco_final.odb
+ECO1_DEF := $(ECO_BUILD)/final.def
+ECO1_NETLIST := $(ECO_BUILD)/final.v
+ECO1_SPEF := $(ECO_BUILD)/eco.spef
+ECO1_SPARES := $(ECO_BUILD)/eco_spares.txt
+
+# The level's layout is ECO 1's with the self-test edge fix on top, a second
+# metal-only stage (flow/bist_edges.mk)
+ECO_EDGES_BUILD := $(ECO_BUILD)/bist_edges
+ECO_ODB := $(ECO_EDGES_BUILD)/edges_final.odb
+ECO_DEF := $(ECO_EDGES_BUILD)/final.def
+ECO_NETLIST := $(ECO_EDGES_BUILD)/final.v
+ECO_SPEF := $(ECO_EDGES_BUILD)/edges.spef
+ECO_SPARES := $(ECO_EDGES_BUILD)/spares_used.txt
 ECO_GDS := $(ECO_BUILD)/$(ECO).gds
 
 .PHONY: eco eco-gds eco-check eco-masks eco-signoff
@@ -72,8 +81,8 @@ $(ECO_BUILD)/base.passed: $(FINAL_DEF) $(FINAL_GDS) $(BASE_FINGERPRINT)
 	$(MAKE) --no-print-directory check-base CHECK_BUILD=$(ECO_BUILD)
 	touch $@
 
-$(ECO_ODB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_SPARES) &: $(ECO_BUILD)/base.passed $(BUILD)/10_final.odb \
-		$(BUILD)/9_route.spef $(ECO_BUILD)/diff/registers.txt flow/eco.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
+$(ECO1_ODB) $(ECO1_DEF) $(ECO1_NETLIST) $(ECO1_SPEF) $(ECO1_SPARES) &: $(ECO_BUILD)/base.passed $(BUILD)/10_final.odb \
+		$(BUILD)/9_route.spef $(ECO_BUILD)/diff/registers.txt flow/eco.tcl flow/metal_change.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
 	mkdir -p $(ECO_BUILD)/logs
 	VCP_RESULTS=$(ECO_BUILD) VCP_ECO_BASE=$(BUILD) VCP_ECO_CHANGED=$(ECO_BUILD)/diff/registers.txt \
 		$(PNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
@@ -106,7 +115,7 @@ ECO_CHECK_TARGETS := check-xprop check-mbist-sim check-r8 check-hold-buffers che
 	check-spares scan-sim check-shift-ir check-groute check-fill-density
 eco_check_vars = CHECK_BUILD=$(ECO_CHECK_BUILD) CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) \
 	CHECK_SPEF=$(ECO_SPEF) CHECK_SPARES_USED=$(ECO_SPARES) FINAL_GDS=$(ECO_GDS) \
-	ROUTE_OVERFLOW_REPORT=$(ECO_BUILD)/reports/eco_overflow.rpt
+	ROUTE_OVERFLOW_REPORT=$(ECO_EDGES_BUILD)/reports/edges_overflow.rpt
 
 eco-check: $(ECO_DEF) $(ECO_GDS)
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_TARGETS) $(eco_check_vars)
@@ -117,7 +126,7 @@ eco-masks: $(ECO_GDS)
 		CHECK_BUILD=$(ECO_CHECK_BUILD)
 
 # Sign-off of revision 2, with the base build beside it
-eco-signoff: $(ECO_DEF) $(ECO_GDS) $(ECO_BUILD)/synth.v
+eco-signoff: $(ECO_DEF) $(ECO_GDS) $(EDGES_SYNTH)
 	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO)
 
 # ---------------------------------------------------------------------------

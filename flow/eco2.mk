@@ -12,11 +12,20 @@ COMPACT_FINGERPRINT := eco/compact_fingerprint.txt
 COMPACT_RELEASE := 1.3
 COMPACT_RELEASE_COMMIT := a4ef6b5
 
-ECO2_ODB := $(ECO2_BUILD)/eco2_final.odb
-ECO2_DEF := $(ECO2_BUILD)/final.def
-ECO2_NETLIST := $(ECO2_BUILD)/final.v
-ECO2_SPEF := $(ECO2_BUILD)/eco2.spef
-ECO2_SPARES := $(ECO2_BUILD)/eco2_spares.txt
+ECO2_STAGE_ODB := $(ECO2_BUILD)/eco2_final.odb
+ECO2_STAGE_DEF := $(ECO2_BUILD)/final.def
+ECO2_STAGE_NETLIST := $(ECO2_BUILD)/final.v
+ECO2_STAGE_SPEF := $(ECO2_BUILD)/eco2.spef
+ECO2_STAGE_SPARES := $(ECO2_BUILD)/eco2_spares.txt
+
+# The level's layout is ECO 2's with the self-test edge fix on top, a second
+# metal-only stage (flow/bist_edges.mk)
+ECO2_EDGES_BUILD := $(ECO2_BUILD)/bist_edges
+ECO2_ODB := $(ECO2_EDGES_BUILD)/edges_final.odb
+ECO2_DEF := $(ECO2_EDGES_BUILD)/final.def
+ECO2_NETLIST := $(ECO2_EDGES_BUILD)/final.v
+ECO2_SPEF := $(ECO2_EDGES_BUILD)/edges.spef
+ECO2_SPARES := $(ECO2_EDGES_BUILD)/spares_used.txt
 ECO2_GDS := $(ECO2_BUILD)/$(ECO2).gds
 ECO2_TIMING := $(ECO2_BUILD)/reports/eco2.timing.rpt
 
@@ -35,7 +44,7 @@ compact-fingerprint:
 # The compact die is built by its own make first; the stage then starts only
 # once the rebuilt compact die matches the fingerprint.
 eco2: compact-gds
-	$(MAKE) --no-print-directory $(ECO2_ODB) $(ECO2_TIMING)
+	$(MAKE) --no-print-directory $(ECO2_STAGE_ODB) $(ECO2_TIMING) $(ECO2_ODB)
 
 eco2-gds: eco2
 	$(MAKE) --no-print-directory $(ECO2_GDS)
@@ -46,7 +55,7 @@ $(ECO2_BUILD)/base.passed: $(COMPACT_FINAL_DEF) $(COMPACT_GDS) $(COMPACT_FINGERP
 		BASE_FINGERPRINT=$(COMPACT_FINGERPRINT) CHECK_BUILD=$(ECO2_BUILD)
 	touch $@
 
-$(ECO2_ODB) $(ECO2_DEF) $(ECO2_NETLIST) $(ECO2_SPEF) $(ECO2_SPARES) &: $(ECO2_BUILD)/base.passed $(COMPACT_BUILD)/10_final.odb \
+$(ECO2_STAGE_ODB) $(ECO2_STAGE_DEF) $(ECO2_STAGE_NETLIST) $(ECO2_STAGE_SPEF) $(ECO2_STAGE_SPARES) &: $(ECO2_BUILD)/base.passed $(COMPACT_BUILD)/10_final.odb \
 		$(COMPACT_BUILD)/scan_chains.txt flow/eco2.tcl $(FLOW_SETTINGS) $(COMPACT_SETTINGS) $(wildcard constraints/*.sdc)
 	mkdir -p $(ECO2_BUILD)/logs
 	$(ECO2_SETTINGS) VCP_RESULTS=$(ECO2_BUILD) VCP_ECO_BASE=$(COMPACT_BUILD) VCP_SCAN_CHAINS=$(COMPACT_BUILD)/scan_chains.txt \
@@ -58,11 +67,11 @@ $(ECO2_ODB) $(ECO2_DEF) $(ECO2_NETLIST) $(ECO2_SPEF) $(ECO2_SPARES) &: $(ECO2_BU
 # constraints, and on ECO 2, side by side
 eco2-timing: $(ECO2_TIMING)
 
-$(ECO2_TIMING): $(ECO2_ODB) $(ECO2_SPEF) flow/eco2_timing.tcl
+$(ECO2_TIMING): $(ECO2_STAGE_ODB) $(ECO2_STAGE_SPEF) flow/eco2_timing.tcl
 	set -e; timing() { env $(ECO2_SETTINGS) VCP_RESULTS=$(ECO2_BUILD) "$$@" $(PNR) -threads $(FLOW_THREADS) -exit flow/eco2_timing.tcl; }; \
 	timing VCP_TIMING_DB=$(COMPACT_BUILD)/10_final.odb VCP_TIMING_SPEF=$(COMPACT_BUILD)/9_route.spef VCP_SCAN_OUT_FOLLOWS_CHAIN=1 \
 		VCP_TIMING_REPORT=$(ECO2_BUILD)/reports/eco2.timing_base.txt > $(ECO2_BUILD)/logs/eco2_timing_base.log 2>&1; \
-	timing VCP_TIMING_DB=$(ECO2_ODB) VCP_TIMING_SPEF=$(ECO2_SPEF) VCP_SCAN_OUT_FOLLOWS_CHAIN=0 \
+	timing VCP_TIMING_DB=$(ECO2_STAGE_ODB) VCP_TIMING_SPEF=$(ECO2_STAGE_SPEF) VCP_SCAN_OUT_FOLLOWS_CHAIN=0 \
 		VCP_TIMING_REPORT=$(ECO2_BUILD)/reports/eco2.timing_eco2.txt > $(ECO2_BUILD)/logs/eco2_timing_eco2.log 2>&1
 	awk 'BEGIN { printf "%-6s %-52s %-7s %-4s %-5s %8s %8s\n", "kind", "point", "mode", "corn", "check", "compact", "eco2" } \
 		FNR == 1 { file++ } file == 1 { before[FNR] = $$6; key[FNR] = $$1 " " $$2 " " $$3 " " $$4 " " $$5; next } \
@@ -98,7 +107,7 @@ ECO2_CHECK_TARGETS := check-xprop check-mbist-sim check-r8 check-hold-buffers ch
 	check-spares scan-sim check-shift-ir check-groute check-fill-density
 eco2_check_vars = CHECK_BUILD=$(ECO2_CHECK_BUILD) CHECK_NETLIST=$(ECO2_NETLIST) CHECK_DEF=$(ECO2_DEF) \
 	CHECK_SPEF=$(ECO2_SPEF) CHECK_SPARES_USED=$(ECO2_SPARES) FINAL_GDS=$(ECO2_GDS) \
-	ROUTE_OVERFLOW_REPORT=$(ECO2_BUILD)/reports/eco2_overflow.rpt
+	ROUTE_OVERFLOW_REPORT=$(ECO2_EDGES_BUILD)/reports/edges_overflow.rpt
 
 eco2-check: eco2-gds
 	status=0; \
@@ -122,7 +131,7 @@ eco2-masks: eco2-gds
 .PHONY: eco2-lock-ci
 eco2-lock-ci: $(ECO2_BUILD)/signoff_lock/passed
 
-$(ECO2_BUILD)/signoff_lock/passed: $(BUILD)/signoff_ci.inputs $(ECO_SRC)/applied
+$(ECO2_BUILD)/signoff_lock/passed: $(BUILD)/signoff_ci.inputs $(EDGES_SRC)/applied
 	rm -f $@
 	signoff run $(ECO2_CONFIG) --only lock,design --out $(ECO2_BUILD)/signoff_lock
 	touch $@

@@ -6,14 +6,14 @@ P512_BUILD := build/$(P512)
 P512_SRC := $(P512_BUILD)/src
 P512_DESIGN := p512/design.json
 P512_CONFIG := signoff/$(P512).toml
-P512_PATCHES := $(ECO_PATCHES) $(wildcard p512/rtl.patch p512/tb.patch)
+P512_PATCHES := $(ECO_PATCHES) $(wildcard p512/rtl.patch p512/tb.patch) $(EDGES_OWN_PATCHES)
 P512_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 P512_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(P512_DESIGN)"))["files"]))')
 
 .PHONY: p512-src p512-bench p512-synth p512-signoff-ci
 
-# rtl/ and tb/ stay as they are; revision 2's patches and then the
-# derivative's go onto a copy
+# rtl/ and tb/ stay as they are; revision 2's patches, the derivative's and
+# then the self-test edge fix go onto a copy
 p512-src: $(P512_SRC)/applied
 
 $(P512_SRC).inputs: FORCE

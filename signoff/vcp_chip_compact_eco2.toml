@@ -1,16 +1,17 @@
 include = ["signoff/vcp_chip_compact_eco2.limits.toml", "signoff/vcp_chip_common.toml"]
-design = "eco/design.json"
+design = "eco/bist_edges/design.json"
 
-# The compact die after ECO 2: revision 2's RTL and bench and its synthesis,
-# and the metal-only change on the rebuilt compact die in base
+# The compact die after ECO 2 and the self-test edge fix: revision 2's RTL
+# and bench with the fix's patches and their synthesis, and the two
+# metal-only changes on the rebuilt compact die in base
 [vars]
 results = "build/vcp_chip_compact_eco2"
 base = "build/vcp_chip_compact"
-synthesis = "build/vcp_chip_eco1"
+synthesis = "build/vcp_chip_eco1/bist_edges"
 
 [files]
 synth = "$synthesis/synth.v"
-def = "$results/final.def"
+def = "$results/bist_edges/final.def"
 gds = "$results/vcp_chip_compact_eco2.gds"
 
 # modes, the main one first
@@ -46,7 +47,7 @@ reason = "the chains are stitched after global placement and the RTL leaves scan
 start = "$base/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "ECO 2 is cut on the metal and via masks up to Metal5 alone, so every cell, filler, pin, clock tree and the TopMetal core grid stays as on the compact die"
+reason = "ECO 2 and the self-test edge fix are cut on the metal and via masks up to Metal5 alone, so every cell, filler, pin, clock tree and the TopMetal core grid stays as on the compact die"
 
 # No cell is added, removed, moved or resized: the change uses spare cells
 [[goal]]

@@ -1,15 +1,16 @@
 include = ["signoff/vcp_chip_eco1.limits.toml", "signoff/vcp_chip_common.toml", "signoff/vcp_chip_modes.toml"]
-design = "eco/design.json"
+design = "eco/bist_edges/design.json"
 
-# Revision 2: the patched copy of the RTL and bench, its synthesis, and the
-# metal-only change on the rebuilt release 1.1 database in base
+# Revision 2 with the self-test edge fix: the patched copy of the RTL and
+# bench, its synthesis, and the two metal-only changes (ECO 1, then the fix)
+# on the rebuilt release 1.1 database in base
 [vars]
 results = "build/vcp_chip_eco1"
 base = "build/vcp_chip"
 
 [files]
-synth = "$results/synth.v"
-def = "$results/final.def"
+synth = "$results/bist_edges/synth.v"
+def = "$results/bist_edges/final.def"
 gds = "$results/vcp_chip_eco1.gds"
 
 # Metal-only: the base layers, the pad connections and the clock trees stay
@@ -18,7 +19,7 @@ gds = "$results/vcp_chip_eco1.gds"
 start = "$base/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "revision 2 is cut on the metal and via masks up to Metal5 alone, so every cell, filler, pin, clock tree and the TopMetal core grid stays as in release 1.1"
+reason = "revision 2 and the self-test edge fix are cut on the metal and via masks up to Metal5 alone, so every cell, filler, pin, clock tree and the TopMetal core grid stays as in release 1.1"
 
 # No cell is added, removed, moved or resized: the change uses spare cells
 [[goal]]

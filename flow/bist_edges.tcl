@@ -1,0 +1,93 @@
+# Self-test edge fix: metal-only change on a routed database of revision 2
+# (ECO 1's or ECO 2's)
+source [file join [file dirname [info script]] settings.tcl]
+
+set start_dir [setting_from_env VCP_EDGES_START [file join $repo_dir build vcp_chip_eco1]]
+set start_stage [setting_from_env VCP_EDGES_START_STAGE eco]
+set changed_file [setting_from_env VCP_ECO_CHANGED [file join $results_dir diff registers.txt]]
+set report_dir [file join $results_dir reports]
+file mkdir $report_dir
+set stage_prefix [file join $report_dir edges]
+set start_db [file join $start_dir ${start_stage}_final.odb]
+set start_spef [file join $start_dir $start_stage.spef]
+set stage edges
+set timing_titles {"revision 2, extracted" "self-test edge fix, extracted"}
+
+# ---------------------------------------------------------------------------
+# The change
+#
+# The equivalence check of revision 2's synthesis and the fixed RTL's finds
+# eight registers whose next state differs. Each new next state is written
+# from the old D net, kept as it is, and a few register outputs. B is
+# bist_active and C the cut-off, B and host_request.
+#
+#   host_request, read_wait[0], host_grant
+#                   old D and not B: no grant, and no read in flight, for
+#                   a request that meets the self-test
+#   rejected        old D or (C and the core reset's release), since the
+#                   cut-off sets REJECTED like a rejection at decode; the
+#                   reset term keeps the flag clear while the core is reset
+#   write_rejected  old D or (C and host_write and the reset's release)
+#   read_valid      old D and not C; old D already holds the reset
+#   status_done, status_fail
+#                   old D and (enable or the flag), so a flag rises only
+#                   while the synchronized mbist_en is high
+#
+# Nets: D:REGISTER is the register's old D net, Q:REGISTER its output,
+# O:CELL the net that a cell drives, C:NET the copy of NET through buffers
+# nearest the gate, and any other name a new net of this change. The core
+# reset is the output of its test-mode bypass multiplexer. bist_active and
+# the reset are taken from copies, because their roots are loaded and far
+# from the host interface. Spares are taken in the table's order, so each
+# register's own gates come first and sit next to it.
+# ---------------------------------------------------------------------------
+set host u_core.u_host
+set mbist u_core.u_mbist
+set bist_active C:Q:$mbist.bist_active
+set enable Q:$mbist.u_enable_sync.data_out
+set core_reset C:O:u_core.u_reset_sync.u_core_bypass.u_cell
+set eco_gates [list \
+  host_request_d_n    inv   [list D:$host.host_request] \
+  host_request_next   nor2  [list host_request_d_n $bist_active] \
+  read_wait_d_n       inv   [list D:$host.read_wait\[0\]] \
+  read_wait_next      nor2  [list read_wait_d_n $bist_active] \
+  host_grant_d_n      inv   [list D:u_core.u_sequencer.host_grant] \
+  host_grant_next     nor2  [list host_grant_d_n $bist_active] \
+  rejected_d_n        inv   [list D:$host.rejected] \
+  rejected_next       nand2 [list rejected_d_n cut_set_n] \
+  write_rejected_d_n  inv   [list D:$host.write_rejected] \
+  write_rejected_next nand2 [list write_rejected_d_n write_cut_n] \
+  read_valid_d_n      inv   [list D:$host.read_valid] \
+  read_valid_next     nor2  [list read_valid_d_n cut_off] \
+  status_done_d_n     inv   [list D:$mbist.status_done] \
+  status_done_next    nor2  [list status_done_d_n done_held_n] \
+  done_held_n         nor2  [list $enable Q:$mbist.status_done] \
+  status_fail_d_n     inv   [list D:$mbist.status_fail] \
+  status_fail_next    nor2  [list status_fail_d_n fail_held_n] \
+  fail_held_n         nor2  [list $enable Q:$mbist.status_fail] \
+  cut_off_n           nand2 [list $bist_active Q:$host.host_request] \
+  cut_off             inv   [list cut_off_n] \
+  cut_set_n           nand2 [list cut_off $core_reset] \
+  cut_set             inv   [list cut_set_n] \
+  write_cut_n         nand2 [list cut_set Q:$host.host_write]]
+set eco_registers [list \
+  $host.host_request host_request_next \
+  $host.read_wait\[0\] read_wait_next \
+  u_core.u_sequencer.host_grant host_grant_next \
+  $host.rejected rejected_next \
+  $host.write_rejected write_rejected_next \
+  $host.read_valid read_valid_next \
+  $mbist.status_done status_done_next \
+  $mbist.status_fail status_fail_next]
+
+# Spare masters for each function, with input pins in the table's order.
+# Pins left out stay on their tie net: the A2 input of a21oi is tied high,
+# which makes it a NOR2.
+set eco_functions {
+  nand2 {{sg13g2_nand2_2 {A B} Y}}
+  nor2  {{sg13g2_nor2_2 {A B} Y} {sg13g2_a21oi_1 {A1 B1} Y}}
+  inv   {{sg13g2_inv_2 {A} Y}}
+}
+set eco_net_prefix edges_
+
+source [file join [file dirname [info script]] metal_change.tcl]

@@ -38,8 +38,10 @@ set timing_titles {"revision 2, extracted" "self-test edge fix, extracted"}
 # nearest the gate, and any other name a new net of this change. The core
 # reset is the output of its test-mode bypass multiplexer. bist_active and
 # the reset are taken from copies, because their roots are loaded and far
-# from the host interface. Spares are taken in the table's order, so each
-# register's own gates come first and sit next to it.
+# from the host interface, and bist_active then drives its four gates
+# through a spare BUF4 of its own, so that the copy takes one pin. Spares
+# are taken in the table's order, so each register's own gates come first
+# and sit next to it.
 # ---------------------------------------------------------------------------
 set host u_core.u_host
 set mbist u_core.u_mbist
@@ -47,12 +49,13 @@ set bist_active C:Q:$mbist.bist_active
 set enable Q:$mbist.u_enable_sync.data_out
 set core_reset C:O:u_core.u_reset_sync.u_core_bypass.u_cell
 set eco_gates [list \
+  bist_active_local   buf   [list $bist_active] \
   host_request_d_n    inv   [list D:$host.host_request] \
-  host_request_next   nor2  [list host_request_d_n $bist_active] \
+  host_request_next   nor2  [list host_request_d_n bist_active_local] \
   read_wait_d_n       inv   [list D:$host.read_wait\[0\]] \
-  read_wait_next      nor2  [list read_wait_d_n $bist_active] \
+  read_wait_next      nor2  [list read_wait_d_n bist_active_local] \
   host_grant_d_n      inv   [list D:u_core.u_sequencer.host_grant] \
-  host_grant_next     nor2  [list host_grant_d_n $bist_active] \
+  host_grant_next     nor2  [list host_grant_d_n bist_active_local] \
   rejected_d_n        inv   [list D:$host.rejected] \
   rejected_next       nand2 [list rejected_d_n cut_set_n] \
   write_rejected_d_n  inv   [list D:$host.write_rejected] \
@@ -65,7 +68,7 @@ set eco_gates [list \
   status_fail_d_n     inv   [list D:$mbist.status_fail] \
   status_fail_next    nor2  [list status_fail_d_n fail_held_n] \
   fail_held_n         nor2  [list $enable Q:$mbist.status_fail] \
-  cut_off_n           nand2 [list $bist_active Q:$host.host_request] \
+  cut_off_n           nand2 [list bist_active_local Q:$host.host_request] \
   cut_off             inv   [list cut_off_n] \
   cut_set_n           nand2 [list cut_off $core_reset] \
   cut_set             inv   [list cut_set_n] \
@@ -87,7 +90,11 @@ set eco_functions {
   nand2 {{sg13g2_nand2_2 {A B} Y}}
   nor2  {{sg13g2_nor2_2 {A B} Y} {sg13g2_a21oi_1 {A1 B1} Y}}
   inv   {{sg13g2_inv_2 {A} Y}}
+  buf   {{sg13g2_buf_4 {A} X}}
 }
 set eco_net_prefix edges_
+
+# A copy takes a new pin only while it drives fewer than the kit's eight
+set copy_max_fanout 8
 
 source [file join [file dirname [info script]] metal_change.tcl]

@@ -138,6 +138,18 @@ proc net_distance {net x y} {
   return $nearest
 }
 
+# Input pins on a net, which a copy may take only while under the kit's
+# fanout limit
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Old nets, before any pin moves
 set signal_nets [dict create]
 set copy_candidates [dict create]
@@ -363,10 +375,16 @@ foreach {name function inputs} $eco_gates {
       lassign [inst_centre $inst] x y
       set best ""
       foreach net [dict get $copy_candidates $signal] {
+        if {[net_loads $net] >= $copy_max_fanout} {
+          continue
+        }
         set distance [net_distance $net $x $y]
         if {$best eq "" || $distance < [lindex $best 0]} {
           set best [list $distance $net]
         }
+      }
+      if {$best eq ""} {
+        error "eco: every copy of $signal already drives $copy_max_fanout pins"
       }
       set net [lindex $best 1]
       lappend touched_nets $net

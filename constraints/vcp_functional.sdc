@@ -59,9 +59,12 @@ set mbist_outputs [get_ports {mbist_done mbist_fail}]
 set_output_delay -clock clk -max [expr {0.5 * $clk_period}] $mbist_outputs
 set_output_delay -clock clk -min 0 $mbist_outputs
 # The self-test controller sets status_done in its terminal state and
-# status_fail as a sticky flag, so each changes at most once per self-test and
-# then holds until mbist_en falls. The 16 mA pad alone takes about 4.6 ns into
-# 10 pF, so the pins get two periods.
+# status_fail as a sticky flag, each only while the synchronized mbist_en is
+# high, and clears both on the second edge after that falls. So each rises at
+# most once per self-test and holds for at least two cycles after every
+# change. The 16 mA pad alone takes about 4.6 ns into 10 pF, so the pins get
+# two periods. Release 1.1 and the compact die, which lack the rule on rising,
+# can pulse mbist_done for one cycle when mbist_en falls as the test ends.
 set_multicycle_path -setup 2 -to $mbist_outputs
 # Hold of the two-cycle path above stays on the launch edge.
 set_multicycle_path -hold 1 -to $mbist_outputs

@@ -847,7 +847,8 @@ two-port memory, at the core clock.
 
 1. Reset the chip in functional mode, with ``clk`` running.
 2. Raise ``mbist_en`` and hold it. Register access over SPI still works, and
-   memory requests are rejected.
+   memory requests are rejected, including one accepted just before that has
+   not reached its memory yet.
 3. Wait for ``mbist_done``. It rises 5,142 ``clk`` cycles (38.3 us) after the
    edge that first samples ``mbist_en`` high (testbench figure
    ``mbist_cycles``, run ``release_1_2``), and always within 8,000 cycles,
@@ -855,8 +856,10 @@ two-port memory, at the core clock.
    error and stays high.
 4. Read ``mbist_done`` and ``mbist_fail`` at the pins, or as MBIST_DONE and
    MBIST_FAIL in the STATUS register.
-5. Lower ``mbist_en``. Both pins fall within a few cycles, as *Interface of
-   mahonia-VCP*, section *Test modes*, gives.
+5. Lower ``mbist_en``. Both pins fall on the third ``clk`` edge after the
+   one that samples it low. A pin that rises as ``mbist_en`` falls still
+   stays high for two cycles, which the two-cycle output budget needs
+   (*Interface of mahonia-VCP*, section *Test modes*).
 6. Reset the chip to clear the fault, and load the memories again. After a
    passing test every word reads 0.
 

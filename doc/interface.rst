@@ -240,14 +240,25 @@ window that follows.
 
 ``mbist_en`` passes a two-stage synchronizer. With e the ``clk`` edge that
 first samples it high, and d the edge on which a request takes effect (as in
-*COMMIT meeting the swap*), a request with d up to e + 3 is still accepted,
-and from e + 4 on every memory request is rejected. A read with d up to
-e + 1 returns the stored word. A read with d at e + 2 or e + 3 returns the
-word that the same memory last read through that port, not the addressed
-row. Either read sets VALID. A write accepted in this window is lost with
-every other word. With f the edge that first samples ``mbist_en`` low,
-requests with d up to f + 3 are rejected, and from f + 4 on they are
+*COMMIT meeting the swap*), a memory request with d up to e + 3 is still
+accepted, and from e + 4 on every memory request is rejected. The self-test
+takes the memory ports at e + 4. A request with d up to e + 1 that does not
+wait for a run reaches its port before then and is carried out, so a read
+returns the stored word with VALID set. So is a request that waits for a run
+which ends, with BUSY clearing, on e + 3 or earlier (*Runs*). Every other
+accepted request is cut off at e + 4: one with d at e + 2 or e + 3, and one
+whose run ends later. A cut-off request sets REJECTED and clears VALID at
+e + 4, as a rejection at decode does, and touches no memory. A cut-off write
+also sets WRITE_REJECTED. A read answered with VALID therefore always
+returns its row's word. A write that was carried out is overwritten by the
+test like every other word. With f the edge that first samples ``mbist_en``
+low, requests with d up to f + 3 are rejected, and from f + 4 on they are
 accepted and carried out whole.
+
+Release 1.1, and the compact die before ECO 2, cut nothing off. There a read
+with d at e + 2 or e + 3, or one waiting for a run when e + 4 comes, is
+answered with VALID and the word that the same memory last read through
+that port, and such a write is lost.
 
 Input banks
 ~~~~~~~~~~~
@@ -442,9 +453,16 @@ Self-test. While ``mbist_en`` is high the memory self-test runs a March C-
 test over every row of all ten memories, through both ports of each two-port
 memory, and then raises ``mbist_done``. ``mbist_fail`` rises at the first
 error and stays high. Both are low from the third ``clk`` edge after the edge
-that first samples ``mbist_en`` low. The test goes on until then, so
-``mbist_done`` can still rise on the sampling edge or on either of the next
-two, and is then high for one to three cycles after ``mbist_en`` has fallen.
+that first samples ``mbist_en`` low. Either can still rise on the sampling
+edge or on the next one, and then stays high for two or three cycles after
+``mbist_en`` has fallen, so every change of either pin holds for at least
+two cycles. For example, with e the edge that first samples ``mbist_en``
+high and f the one that first samples it low, ``mbist_done`` stays low when
+f is e + 5,139 or earlier, and rises on e + 5,141 and falls on f + 3 when f
+is e + 5,140 or later. Release 1.1 and the compact die before ECO 2 let
+either pin rise one edge later as well, on the second edge after the
+sampling edge, and it is then high for a single cycle. On the 512-step
+derivative the edges of this example are 2,560 cycles later.
 The earlier memory contents are lost: after a passing test every word
 reads 0. The fault is latched through TEST_ENTRY. The test takes 5,142
 ``clk`` cycles from the edge that first samples ``mbist_en`` high to

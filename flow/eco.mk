@@ -126,7 +126,7 @@ eco-masks: $(ECO_GDS)
 		CHECK_BUILD=$(ECO_CHECK_BUILD)
 
 # Sign-off of revision 2, with the base build beside it
-eco-signoff: $(ECO_DEF) $(ECO_GDS) $(EDGES_SYNTH)
+eco-signoff: $(ECO_DEF) $(ECO_GDS) $(ECO_EDGES_BUILD)/synth.v
 	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO)
 
 # ---------------------------------------------------------------------------

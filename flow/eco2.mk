@@ -131,7 +131,7 @@ eco2-masks: eco2-gds
 .PHONY: eco2-lock-ci
 eco2-lock-ci: $(ECO2_BUILD)/signoff_lock/passed
 
-$(ECO2_BUILD)/signoff_lock/passed: $(BUILD)/signoff_ci.inputs $(EDGES_SRC)/applied
+$(ECO2_BUILD)/signoff_lock/passed: $(BUILD)/signoff_ci.inputs $(ECO_EDGES_BUILD)/src/applied
 	rm -f $@
 	signoff run $(ECO2_CONFIG) --only lock,design --out $(ECO2_BUILD)/signoff_lock
 	touch $@

@@ -54,3 +54,7 @@ p512_signoff,2026-12-25,4b12f78,whole sign-off run of vcp_chip_p512 with --recor
 p512_release_bar,2026-12-25,b2169cd,release bar of vcp_chip_p512 (signoff run --release) on the layout of 4b12f78,0.457,0,0.074,0,0,486862,28665,"SIGNOFF PASS, 30 checks, record 22 of 22 figures within their bounds; 37.2 min, peak 11.8 GiB; runs/p512_signoff.rst"
 scan_enable,2026-12-25,ff7066b,"check-scan-enable, scan-sim-timed and sign-off's timing group with --record on the five layouts, rebuilt byte-identical from 6dcff68",0.457,0,0.074,,,,,"sampled scan enable untimed before; after: hold at fast +0.428 (release 1.1), +0.439 (revision 2), +0.374 (compact die and ECO 2), +0.310 (derivative), setup at slow +36.93 to +38.95 with the two-period relation, -1.05 to -3.07 without it; timing group passes on all five; WNS and hold are the derivative's func figures"
 scan_enable_signoff,2026-12-25,a917b49,"make signoff on a clean clone of a09d066 (layouts, project checks, five sign-off runs), check-bad-inputs and views; the four levels other than the derivative run whole again at a917b49 on the same build",0.457,0,0.074,0,0,486862,28665,"SIGNOFF PASS on all five levels (30, 31, 30, 31 and 30 checks): the first runs of release 1.1, revision 2, the compact die and ECO 2 failed crossings alone (spi_cs_n synchronizer in shift and capture), fixed by a test-mode crossing entry; every project check passes; peaks 13.7, 14.4, 12.8, 13.3 and 14.2 GiB; figures are the derivative's"
+bist_edges_stage,2026-12-25,ee31fc0,"metal-only stage of the self-test edge fix on ECO 1's and on ECO 2's routed database, flow's extraction, func",0.568,0,0.076,0,0,,,"four runs on ECO 1's database: -1.592 (sources tapped at their roots), +0.040 (weak copy chosen by driver distance), +0.560 (nearest copy) and +0.568 ns (copies below fanout 8, bist_active through a spare BUF4); ECO 2 +0.889 ns; 24 spares each, 0 gcells over, 0 DRC, 0 antennas; runs/bist_edges.rst"
+bist_edges_eco1_signoff,2026-12-25,4b72bb5,whole sign-off run of vcp_chip_eco1 with --record on the layout of ee31fc0,0.368,0,0.076,0,0,474843,28545,"SIGNOFF PASS, 30 checks; the earlier run on the third stage failed electrical (fanout 10 and 9) and record (setup 0.362 against 0.532); 96 nets rerouted against release 1.1, 43 spares used, mutants 29 of 30 and 19 of 20"
+bist_edges_eco2_signoff,2026-12-25,4b72bb5,whole sign-off run of vcp_chip_compact_eco2 with --record on the layout of ee31fc0,1.012,0,0.072,0,0,478330,28252,"SIGNOFF PASS, 30 checks; the earlier run on the third stage failed electrical (fanout 10 and 9); 111 nets rerouted against the compact die, 33 spares used, mutants 29 of 30 and 19 of 20"
+bist_edges_p512_signoff,2026-12-25,4b72bb5,whole sign-off run of vcp_chip_p512 with --record on its new layout with the fix in its RTL,0.509,0,0.092,0,0,482919,28728,"SIGNOFF PASS, 29 checks; the first run on this layout failed record alone (excepted endpoints 32574 against 32518, power 103.3 against 105.5 mW); mutants 27 of 30 (0, 19 and 26 survive) and 19 of 20; make p512-check passes"

@@ -29,6 +29,12 @@ FINAL_GDS ?= $(BUILD)/$(TOP).gds
 # its own temporary file, so makes side by side cannot meet on it.
 content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
+# A copy of rtl/ and tb/ in the folder $(1) with the patches $(2) applied in
+# order, marked done by $(1)/applied
+patched_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
+	for patch_file in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch --forward < $$patch_file || exit 1; done && \
+	touch $(1)/applied
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/scan.mk

@@ -19,13 +19,7 @@ $(EDGES_SRC).inputs: FORCE
 	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv) $(EDGES_PATCHES) $(EDGES_DESIGN))
 
 $(EDGES_SRC)/applied: $(EDGES_SRC).inputs
-	rm -rf $(EDGES_SRC)
-	mkdir -p $(EDGES_SRC)
-	cp -r rtl tb $(EDGES_SRC)/
-	set -e; for patch_file in $(EDGES_PATCHES); do \
-		patch -d $(EDGES_SRC) -p1 --no-backup-if-mismatch --forward < $$patch_file; \
-	done
-	touch $@
+	$(call patched_copy,$(EDGES_SRC),$(EDGES_PATCHES))
 
 # every run of the fixed bench
 edges-bench: edges-src

@@ -17,13 +17,7 @@ $(ECO_SRC).inputs: FORCE
 	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES) $(ECO_DESIGN))
 
 $(ECO_SRC)/applied: $(ECO_SRC).inputs
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	set -e; for patch_file in $(ECO_PATCHES); do \
-		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $$patch_file; \
-	done
-	touch $@
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # The bench of revision 2 on its RTL, every run of eco/design.json
 eco-bench: eco-src

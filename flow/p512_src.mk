@@ -20,13 +20,7 @@ $(P512_SRC).inputs: FORCE
 	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv) $(P512_PATCHES) $(P512_DESIGN))
 
 $(P512_SRC)/applied: $(P512_SRC).inputs
-	rm -rf $(P512_SRC)
-	mkdir -p $(P512_SRC)
-	cp -r rtl tb $(P512_SRC)/
-	set -e; for patch_file in $(P512_PATCHES); do \
-		patch -d $(P512_SRC) -p1 --no-backup-if-mismatch --forward < $$patch_file; \
-	done
-	touch $@
+	$(call patched_copy,$(P512_SRC),$(P512_PATCHES))
 
 # every run of the derivative's bench
 p512-bench: p512-src

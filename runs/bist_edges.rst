@@ -143,7 +143,9 @@ Every project check passes on the three layouts (``make eco-check
 eco-masks``, ``make eco2-check eco2-masks``, ``make p512-check``): on both
 metal-only levels only Metal1 to Metal5 and Via1 to Via4 differ from the
 base, ``check-spares`` finds 43 and 33 spares in use, and the self-test on
-the final netlists ends after 5,143 cycles (7,702 on the derivative).
+the final netlists ends after 5,143 cycles (7,702 on the derivative). The
+kit's antenna deck, as shipped and in the stricter form, gives 0 markers on
+the GDS of all three (deck runs of 869 to 1,046 s).
 
 Tests
 -----

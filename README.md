@@ -29,9 +29,21 @@ case analysis, so its path through the enable tree to every SCE pin is
 timed against the group clocks that pulse on its own edge (`scan_enable`).
 No layout changes: release 1.1, revision 2, the compact die, ECO 2 and the
 derivative rebuild to the same DEFs and meet the path as they are. Every
-level gives `SIGNOFF PASS` in a whole run on layouts rebuilt from a clean
+level gave `SIGNOFF PASS` in a whole run on layouts rebuilt from a clean
 clone of a09d066, with the crossing entry of a917b49
-(`scan_enable_signoff`), and the figures in the tables below stand.
+(`scan_enable_signoff`).
+
+Release 1.6 also carries the self-test edge fix (`bist_edges`): a memory
+request that the self-test meets before its grant takes effect is answered
+as rejected instead of with another row's word, and `mbist_done` and
+`mbist_fail` hold every change for at least two cycles. Revision 2's two
+metal-only levels take it as a second metal-only stage with 24 spare cells,
+ECO 1's on release 1.1's die and ECO 2's on the compact die, and the
+derivative takes it into its RTL and was laid out again. Both metal-only
+levels give `SIGNOFF PASS` in whole runs with `--record` on the layouts of
+commit ee31fc0, whose bases still match their fingerprints; the
+derivative's run is in its table below. Release 1.1 and the compact die,
+the frozen bases, keep both faults (*Closed and open*).
 
 Release 1.5 (commit 64a4e4b) changes no layout: `make signoff` now fits the
 machine's memory, and the kit's antenna deck runs on the GDS of the four
@@ -41,77 +53,76 @@ cells on the compact die's routed database. Release 1.3 added the compact die
 (`vcp_chip_compact`), revision 2 laid out again on a die of 85% of release
 1.1's area, beside release 1.2, which is release 1.1 with its first
 metal-only change (ECO 1), the chip of revision 2 (*Interface of
-mahonia-VCP*, section *Revision 2*). ECO 2's figures come from its sign-off
-run with `--record` on the layout of commit 9839221 (`eco2`), which the
-release run of release 1.4 (`release_1_4`, commit 5404145) rebuilt byte for
-byte with the same figures, the compact
+mahonia-VCP*, section *Revision 2*). The figures of ECO 2 and of revision
+2, each with the fix, come from their sign-off runs with `--record` on the
+layouts of commit ee31fc0 (`bist_edges`), the compact
 die's from its run on the layout of commit d57d282 (`compact_signoff`),
 which the release run of release 1.3 (`release_1_3`, commit a4ef6b5) rebuilt
-byte for byte with the same figures, release 1.2's from the release run
-`release_1_2` (commit 0572059) and release 1.1's from `release_1_1` (commit
+byte for byte with the same figures, and release 1.1's from `release_1_1` (commit
 9202fde), unless another run is named.
 
-| Target | Specification | ECO 2 | Compact die | Release 1.2 (revision 2) | Release 1.1 | Run |
+| Target | Specification | ECO 2 with the fix | Compact die | Revision 2 with the fix (ECO 1) | Release 1.1 | Run |
 |---|---|---|---|---|---|---|
-| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +1.012 ns | setup slack +1.011 ns | +0.532 ns (reset synchronizer to the host's `read_data[9]`, through the ECO's ID select) | +0.783 ns (a scan input port path in func) | `compact_signoff`, `release_1_2`, `eco1` |
-| hold | 50 ps, slow and fast | +0.072 ns | +0.072 ns | +0.075 ns | +0.075 ns (an SRAM data input at fast) | `compact_signoff`, `release_1_2` |
-| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | all four pass setup and hold at the three corners | the same | the same | `compact_signoff`, `release_1_2`, `scan_enable` |
-| sampled scan enable | shift and capture timed, hold on the shared group edge | hold +0.374 ns (fast), setup +36.93 ns (slow) | hold +0.374 ns, setup +36.93 ns | hold +0.439 ns, setup +38.91 ns | hold +0.428 ns, setup +38.95 ns | `scan_enable` |
-| cells | about 22,000 planned (first estimate 32,000), at most 44,000 | 28,252 placed, the compact die's | 21,972 synthesized (revision 2's RTL), 28,252 placed | 28,545 placed, 19 spares now in use | 22,062 synthesized, 28,545 placed; `LANES` = 3 | `compact_signoff`, `release_1_2`, `synth_first` |
-| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 55 nets rerouted | (a layout of its own) | 0, 0, 0, 0; 45 nets rerouted | | `release_1_2`, `eco1` |
-| spare cells | about 1% of the cell area | 28 clusters, 9 used (8 MUX2, 1 BUF4) | 28 clusters, 4,776 um2 (1.01%), none used | 28 clusters, 364 cells, 19 used | 4,776 um2 (1.02%) | `compact_signoff`, `release_1_2` |
+| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +1.012 ns | setup slack +1.011 ns | +0.368 ns (reset synchronizer to the host's `read_valid`, through the fix's gates) | +0.783 ns (a scan input port path in func) | `bist_edges`, `compact_signoff`, `eco1` |
+| hold | 50 ps, slow and fast | +0.072 ns | +0.072 ns | +0.076 ns | +0.075 ns (an SRAM data input at fast) | `bist_edges`, `compact_signoff` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | all four pass setup and hold at the three corners | the same | the same | `bist_edges`, `compact_signoff`, `scan_enable` |
+| sampled scan enable | shift and capture timed, hold on the shared group edge | hold +0.373 ns (fast), setup +36.93 ns (slow) | hold +0.374 ns, setup +36.93 ns | hold +0.438 ns, setup +38.91 ns | hold +0.428 ns, setup +38.95 ns | `bist_edges`, `scan_enable` |
+| cells | about 22,000 planned (first estimate 32,000), at most 44,000 | 28,252 placed, the compact die's | 21,972 synthesized (revision 2's RTL), 28,252 placed | 28,545 placed, 43 spares now in use | 22,062 synthesized, 28,545 placed; `LANES` = 3 | `compact_signoff`, `release_1_2`, `synth_first` |
+| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 111 nets rerouted by ECO 2 and the fix together | (a layout of its own) | 0, 0, 0, 0; 96 nets rerouted by ECO 1 and the fix together | | `bist_edges` |
+| spare cells | about 1% of the cell area | 28 clusters, 33 used (9 by ECO 2, 24 by the fix) | 28 clusters, 4,776 um2 (1.01%), none used | 28 clusters, 364 cells, 43 used (19 by ECO 1, 24 by the fix) | 4,776 um2 (1.02%) | `compact_signoff`, `bist_edges` |
 | die area | at most 6,066,252 um2 (release 1.1), at most 5,156,000 um2 and neither side longer than release 1.1's (compact die) | 5,154,750 um2, the compact die's | 5,154,750 um2 (3625 x 1422 um) | 6,066,252 um2 | 6,066,252 um2 | `compact_signoff`, `release_1_2` |
 | utilization | 52% at the start; the compact die's outline gives 63.7% | 65.9% | 65.9% routed, spares included | 53.9% | 53.9% | `compact_signoff`, `release_1_2` |
 | throughput | one operation per lane per cycle | 1000 per mille | 1000 per mille | 1000 per mille | 1000 per mille | bench `workload` |
 | fault latency | at most 15 cycles to the pins | 14 | 14 | 14 | 14 | bench `fault_latency` |
-| shift skew | under 0.6 ns per group | 0.128 ns worst group (group 1, slow corner), the compact die's tree with one root net rerouted | 0.115 ns worst group, slow corner | 0.167 ns | 0.167 ns | `compact_signoff`, `release_1_2` |
+| shift skew | under 0.6 ns per group | 0.126 ns worst group (group 1, slow corner), the compact die's tree with root nets rerouted | 0.115 ns worst group, slow corner | 0.167 ns | 0.167 ns | `compact_signoff`, `bist_edges` |
 | hold buffers | under 8% of cell area | 1.71% | 1.71% | 1.50% | 1.50% | `compact_signoff`, `release_1_2` |
-| static IR drop, func | 2% at 1.25 times peak power (1.6% at 1x) | 0.683% (VSS) at 93.5 mW, 0.85% at 1.25x | 0.683% (VSS) at 103.4 mW, 0.85% at 1.25x | 0.640% (VSS) at 101.0 mW, 0.80% at 1.25x | the same | `compact_signoff`, `release_1_2` |
-| static IR drop, shift | 2% at 1.25 times shift power | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.64 mW | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.63 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.51 mW | the same | `compact_signoff`, `release_1_2` |
+| static IR drop, func | 2% at 1.25 times peak power (1.6% at 1x) | 0.684% (VSS) at 93.5 mW, 0.85% at 1.25x | 0.683% (VSS) at 103.4 mW, 0.85% at 1.25x | 0.640% (VSS) at 101.1 mW, 0.80% at 1.25x | 0.640% at 101.0 mW | `bist_edges`, `compact_signoff`, `release_1_2` |
+| static IR drop, shift | 2% at 1.25 times shift power | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.65 mW | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.63 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.52 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.51 mW | `compact_signoff`, `bist_edges`, `release_1_2` |
 | scan groups | at most a quarter of the scan flops each | the compact die's chains, each held low outside test mode by its own gate | 940, 940, 939, 939 of 3,758; no chain ends in the SPI domain | 940, 940, 939, 939 of 3,758 (chains unchanged) | the same | `compact_signoff`, `release_1_2` |
-| global route | no gcell over the reduced capacity before detailed routing | 0 on the ECO's incremental routes | 0 on the flow's seed after the clock trees; 1, 0, 0, 3, 0 over five seeds before them | 0 on the ECO's incremental routes | 0 | `compact_floorplan`, `release_1_2`, `groute_overflow` |
-| fill density | inside the deck's bounds | every layer at least 2.1 points inside | every layer at least 2.1 points inside | every layer at least 2 points inside | at least 2.9 points (Activ 37.96%, GatPoly 17.92%) | `compact_signoff`, `release_1_2` |
-| DRC | clean | 0 | 0 markers on the kit's deck | 0 | 0 | `compact_signoff`, `release_1_2` |
-| LVS | clean | pass | pass | pass | pass | `compact_signoff`, `release_1_2` |
-| equivalence | final netlist equal to the RTL | pass, `scan_out` compared with `test_mode` low | pass, with revision 2's RTL | pass, with revision 2's resynthesis and its RTL | pass | `compact_signoff`, `release_1_2` |
-| coverage | 90% of lines and branches | the same | 100% lines, 99.6% branches | the same | the same | `compact_signoff`, `release_1_2` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 29 of 30, 19 of 20 | `compact_signoff`, `release_1_2` |
+| global route | no gcell over the reduced capacity before detailed routing | 0 on both changes' incremental routes | 0 on the flow's seed after the clock trees; 1, 0, 0, 3, 0 over five seeds before them | 0 on both changes' incremental routes | 0 | `compact_floorplan`, `bist_edges`, `groute_overflow` |
+| fill density | inside the deck's bounds | every layer at least 2.1 points inside | every layer at least 2.1 points inside | every layer at least 2.9 points inside | at least 2.9 points (Activ 37.96%, GatPoly 17.92%) | `bist_edges`, `compact_signoff`, `release_1_2` |
+| DRC | clean | 0 | 0 markers on the kit's deck | 0 | 0 | `bist_edges`, `compact_signoff`, `release_1_2` |
+| LVS | clean | pass | pass | pass | pass | `bist_edges`, `compact_signoff`, `release_1_2` |
+| equivalence | final netlist equal to the RTL | pass with the fixed RTL, `scan_out` compared with `test_mode` low | pass, with revision 2's RTL | pass with the fixed RTL and its synthesis | pass | `compact_signoff`, `bist_edges` |
+| coverage | 90% of lines and branches | 100% lines, 99.6% branches with the fix | 100% lines, 99.6% branches | 100% lines, 99.6% branches with the fix | the same | `bist_edges`, `compact_signoff`, `release_1_2` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 29 of 30, 19 of 20 in control | 29 of 30, 19 of 20 | `compact_signoff`, `bist_edges` |
 
 ### 512-step derivative
 
-The derivative's figures come from its sign-off runs on the layout of
-commit 4b12f78 (`p512_signoff`, and `p512_signoff_first` on the same
-layout before its Metal3 and Metal4 fill), its project checks
-(`make p512-check`) and its floorplan record (`p512_floorplan`, which also
-pictures the routed derivative with its split top tier). The release run on
-a clean clone is still to come.
+The derivative's figures come from its sign-off run with `--record` on the
+layout of commit ee31fc0, laid out again with the self-test edge fix in its
+RTL (`bist_edges`), and from `make p512-check` on that layout. Its floorplan
+record (`p512_floorplan`, which also pictures the routed derivative with its
+split top tier) judged the earlier layout of the same floorplan on five
+placement seeds; the new layout ran on the flow's seed only. The release
+run on a clean clone is still to come.
 
 | Target | Specification | 512-step derivative | Run |
 |---|---|---|---|
-| core clock | 7.45 ns at slow, 225 ps uncertainty, 5% OCV | setup slack +0.457 ns (func and mbist) | `p512_signoff` |
-| hold | 50 ps, slow and fast | +0.074 ns (func, fast corner) | `p512_signoff` |
-| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners (shift +3.815 / +0.103 ns, capture +6.244 / +0.103 ns) | `p512_signoff`, `scan_enable` |
-| sampled scan enable | shift and capture timed, hold on the shared group edge | hold +0.310 ns (fast), setup +38.88 ns (slow) | `scan_enable` |
+| core clock | 7.45 ns at slow, 225 ps uncertainty, 5% OCV | setup slack +0.509 ns (a scan input port path in func) | `bist_edges` |
+| hold | 50 ps, slow and fast | +0.092 ns (an SRAM BIST address at fast) | `bist_edges` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners (shift +3.702 / +0.107 ns, capture +5.673 / +0.107 ns) | `bist_edges` |
+| sampled scan enable | shift and capture timed, hold on the shared group edge | hold +0.242 ns (fast), setup +40.40 ns (slow) | `make p512-check` |
 | program length | runs of 512 steps (`bench_run_steps` at least 512) | 512 | bench `workload` |
-| cells | at most 44,000 | 21,595 synthesized, 28,665 placed with 364 spares | `p512_signoff` |
-| die area | release 1.1's, at most 6,066,252 um2 | 6,066,252 um2 (4266 x 1422 um), release 1.1's pad ring and pad order | `p512_signoff` |
-| utilization | about 60% at the start | 60.2% placed, 62.3% routed with spares | `p512_floorplan`, `make p512-check` |
+| cells | at most 44,000 | 21,722 synthesized, 28,728 placed with 364 spares | `bist_edges` |
+| die area | release 1.1's, at most 6,066,252 um2 | 6,066,252 um2 (4266 x 1422 um), release 1.1's pad ring and pad order | `bist_edges` |
+| utilization | about 60% at the start | 62.1% routed with spares | `make p512-check` |
 | throughput | one operation per lane per cycle | 1000 per mille | bench `workload` |
 | fault latency | at most 15 cycles to the pins | 14, at steps 15, 271 and 511 | bench `fault_latency`, `sharing` |
 | self-test | within 8,000 cycles | 7,702 cycles on the RTL and on the final netlist | bench `mbist`, `make p512-check` |
-| shift skew | under 0.6 ns per group | 0.125 ns worst group (group 0, fast corner) | `make p512-check` |
-| hold buffers | under 8% of cell area | 1.96% | `make p512-check` |
-| static IR drop, func | 1.6% at 1x peak power | 0.863% at 105.5 mW, 1.08% at 1.25x | `p512_signoff` |
-| static IR drop, shift | 2% at 1.25 times shift power | 0.19% (VDD), 0.18% (VSS) at 1.25 times 12.12 mW | `make p512-check` |
-| pad power | at most 0.5 mW | 0.146 mW: every `scan_out` held low by its gate | `p512_signoff` |
-| scan groups | at most a quarter of the scan flops each | 952, 952, 952, 953 of 3,809 in eight chains, a `test_mode` gate at each chain end | `p512_floorplan`, scan check on the final DEF |
-| global route | no gcell over before detailed routing | 0 on the flow's seed after the clock trees; 1, 0, 0, 0, 1 on five seeds before them | `p512_floorplan` |
-| fill density | inside the deck's bounds | every layer at least 2.45 points inside (GatPoly 17.45%); Metal3 and Metal4 at least 8.4 with our own fill | `make p512-check` |
-| DRC, LVS | clean | 0, pass | `p512_signoff` |
-| antennas, kit's deck on the GDS | 0 markers | 0 on all 31 rules, as shipped and in the stricter form | `p512_signoff` |
-| equivalence | final netlist equal to the RTL, `test_mode` low | pass, `scan_out` compared | `p512_signoff` |
-| coverage | 90% of lines and branches | 100% lines, 99.6% branches | `p512_signoff` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | `p512_signoff` |
+| shift skew | under 0.6 ns per group | 0.188 ns worst group (group 3, slow corner) | `make p512-check` |
+| hold buffers | under 8% of cell area | 1.87% | `make p512-check` |
+| static IR drop, func | 1.6% at 1x peak power | 0.704% at 103.3 mW, 0.88% at 1.25x | `bist_edges` |
+| static IR drop, shift | 2% at 1.25 times shift power | 0.17% (VDD), 0.15% (VSS) at 1.25 times 11.73 mW | `make p512-check` |
+| pad power | at most 0.5 mW | 0.148 mW: every `scan_out` held low by its gate | `bist_edges` |
+| scan groups | at most a quarter of the scan flops each | 952, 952, 952, 953 of 3,809 in eight chains, a `test_mode` gate at each chain end | scan check on the final DEF |
+| global route | no gcell over before detailed routing | 0 on the flow's seed | `make p512-check` |
+| fill density | inside the deck's bounds | every layer at least 2.46 points inside (GatPoly 17.46%); Metal3 and Metal4 at least 8.2 with our own fill | `make p512-check` |
+| DRC, LVS | clean | 0, pass | `bist_edges` |
+| antennas, kit's deck on the GDS | 0 markers | 0, as shipped and in the stricter form | `bist_edges` |
+| equivalence | final netlist equal to the RTL, `test_mode` low | pass, `scan_out` compared | `bist_edges` |
+| coverage | 90% of lines and branches | 100% lines, 99.6% branches | `bist_edges` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control | `bist_edges` |
 
 ## Releases
 
@@ -129,9 +140,36 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 | 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
 | 1.5 | 64a4e4b | **signed off**: no layout change; `make signoff` fits the machine. On a clean clone of 64a4e4b with an empty build folder, `make signoff` ended with exit 0: `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs, both fingerprints matching, every project check passing on the four layouts, two runs at a time under the memory rule below (whole-tree peaks 13.1, 14.9, 12.7 and 13.3 GiB against budgets of 15, 17, 14 and 15). The release bars (`make signoff-release`, each with its own `--out`) gave `SIGNOFF PASS` for the four, and `make check-bad-inputs` and the four views targets ended with exit 0. The kit's antenna deck gives 0 markers on all 31 rules on the four layouts, as shipped and in the stricter form (`make antenna` in the same release run). `signoff/pending` empty and no `tb/pending` (`release_1_5`, `antenna`) |
-| 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5, and the sampled scan enable timed on all five. On a clean clone of a09d066 with an empty build folder `make signoff` rebuilt the five layouts (both fingerprints matching), every project check passed on all five, and `make check-bad-inputs` and the five views targets ended with exit 0; the sign-off runs of the four older levels failed on crossings alone, which a917b49 mends, and on the same build every level then gave `SIGNOFF PASS` in a whole run (30, 31, 30, 31 and 30 checks; `scan_enable`, `scan_enable_signoff`). The release bars of the five and `make antenna` as a whole are still to run on the release commit |
+| 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5, and the sampled scan enable timed on all five. On a clean clone of a09d066 with an empty build folder `make signoff` rebuilt the five layouts (both fingerprints matching), every project check passed on all five, and `make check-bad-inputs` and the five views targets ended with exit 0; the sign-off runs of the four older levels failed on crossings alone, which a917b49 mends, and on the same build every level then gave `SIGNOFF PASS` in a whole run (30, 31, 30, 31 and 30 checks; `scan_enable`, `scan_enable_signoff`). The self-test edge fix then changed three levels: revision 2 and ECO 2 by a second metal-only stage, the derivative by a new layout, each signed off again in a whole run with `--record` (`bist_edges`). `make signoff` as a whole, the release bars of the five and `make antenna` are still to run on the release commit |
 
 ## Closed and open
+
+The self-test's entry and exit, after release 1.5 (`bist_edges`):
+
+- Closed on revision 2's two metal-only levels (ECO 1 on release 1.1's die,
+  ECO 2 on the compact die) and on the derivative. A memory request that the
+  self-test meets before its grant takes effect (decoded at e + 2 or e + 3,
+  or waiting for a run) is cut off and answered with REJECTED set and VALID
+  clear, a cut-off write also sets WRITE_REJECTED, and no grant is given
+  while the self-test holds the memories, so a read answered with VALID
+  always returns its row's word. `mbist_done` and `mbist_fail` rise only
+  while the synchronized `mbist_en` is high, so every change of either pin
+  holds for at least two cycles, as the pins' two-cycle output budget and
+  the assertions `done_hold` and `fail_hold` require. The RTL change is
+  `eco/bist_edges/rtl.patch`. On the two metal-only levels it is a second
+  metal-only stage with 24 spare cells on the routed database
+  (`flow/bist_edges.tcl`), and the derivative takes it into its RTL and was
+  laid out again. The three changed levels give `SIGNOFF PASS` in whole
+  runs, every project check passes on them, and the kit's antenna deck finds
+  0 markers on their GDS in both forms. The `mbist` run of both benches
+  tries reads at every d - e from -3 to 7, requests waiting for a run, and
+  `mbist_en` falling on each edge around the test's end; it fails on the
+  unfixed RTL and passes on the fixed one.
+- Open: release 1.1 and the compact die, the frozen bases of those
+  changes, keep both faults, since `rtl/` and revision 2's patch are locked.
+  The ID register reads 0x02 with or without the fix, so a host cannot tell
+  the compact die from ECO 2 by ID. `mbist_fail`'s one-cycle case is checked
+  by the assertion alone, since no pin of the bench can make a memory fail.
 
 The sampled scan enable, after release 1.5 (`scan_enable`,
 `scan_enable_signoff`):
@@ -140,7 +178,8 @@ The sampled scan enable, after release 1.5 (`scan_enable`,
   sampler to the 3,770 SCE pins (3,826 on the derivative), hold against the
   group clock on the edge that the sampler shares, setup one group period
   later because the frame after every change passes no pulse. On every level
-  the path meets hold by at least 0.31 ns at the fast corner.
+  the path meets hold by at least 0.24 ns at the fast corner (the
+  derivative's new layout, `bist_edges`).
   `check-scan-enable` reports it in both modes at the three corners and
   failed on the former constraints with every pin untimed, and
   `scan-sim-timed` runs the scan shift, capture and shift testbench on each
@@ -161,12 +200,7 @@ The sampled scan enable, after release 1.5 (`scan_enable`,
 The interface and integration notes were corrected after release 1.5 where
 they did not match the chip: a run counts and arms only when its signature
 matched after every step (the reference model now does the same), and
-fourteen other rules at the pins are stated. While checking them one case
-was found in the RTL: when the self-test completes two edges after the
-edge that first samples `mbist_en` low, `mbist_done` is high for only one
-cycle, against the design's `done_hold` assertion and the premise of the
-two-cycle exception on the self-test status pins. The testbench never meets
-it, and the interface gives the pins' behaviour there; `rtl/` is frozen.
+fourteen other rules at the pins are stated.
 
 The 512-step derivative, after release 1.5 (`p512_floorplan`,
 `p512_signoff_first`, `p512_signoff`):
@@ -179,7 +213,9 @@ The 512-step derivative, after release 1.5 (`p512_floorplan`,
   over, its whole sign-off run gives `SIGNOFF PASS`, and `make p512-check`
   passes every project check on the final layout, the scan check through
   the `test_mode` gate at each chain end included.
-- Its release bar gives `SIGNOFF PASS` as well (30 checks, `p512_signoff`).
+- Its release bar gave `SIGNOFF PASS` as well (30 checks, `p512_signoff`),
+  on the layout before the self-test edge fix; the new layout's release bar
+  has not run.
 - `make signoff` and `make check-bad-inputs` with the five levels ran as
   wholes on a clean clone (`scan_enable_signoff`); the derivative's whole run
   peaked at 14.2 GiB against its budget of 15.
@@ -189,7 +225,10 @@ The 512-step derivative, after release 1.5 (`p512_floorplan`,
   stuck low, as in revision 2) and 19 (the reference SRAM's BIST write
   enable inverted) survive in sign-off's bench, which may not reach inside
   the design; the planted-fault run `make p512-bench-faults`, in CI, kills
-  both. The bench's twelve runs took 43 to 59 s, 59 s in a CI run with nothing
+  both. With the fix in its RTL the draw also takes mutant 26, lane 0's
+  `first_4` without its reset, which survives as in revision 2 because the
+  first clock edge of any reset clears it (`bist_edges`). The bench's twelve
+  runs took 43 to 59 s, 59 s in a CI run with nothing
   else beside it, over the 40 s that the bench check asks for (a note, not a
   failure); it slows the gate-level and mutant runs of sign-off.
   Detailed routing ran on the flow's seed only.

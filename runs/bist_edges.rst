@@ -145,7 +145,9 @@ metal-only levels only Metal1 to Metal5 and Via1 to Via4 differ from the
 base, ``check-spares`` finds 43 and 33 spares in use, and the self-test on
 the final netlists ends after 5,143 cycles (7,702 on the derivative). The
 kit's antenna deck, as shipped and in the stricter form, gives 0 markers on
-the GDS of all three (deck runs of 869 to 1,046 s).
+the GDS of all three (deck runs of 869 to 1,046 s), and ``make eco-views
+eco2-views p512-views`` writes the hand-off views of the three with exit 0.
+CI passed on 88ff8fc in 887 s.
 
 Tests
 -----

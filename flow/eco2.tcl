@@ -1,6 +1,7 @@
 # ECO 2: metal-only change on the compact die's routed database that holds
 # every scan output low while test_mode is low
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] metal_route.tcl]
 
 set base_dir [setting_from_env VCP_ECO_BASE [file join $repo_dir build vcp_chip_compact]]
 set chains_file [setting_from_env VCP_SCAN_CHAINS [file join $base_dir scan_chains.txt]]
@@ -525,59 +526,7 @@ foreach net $touched {
 close $report
 puts "eco2: [llength $touched] nets are routed again, [llength [lsearch -all [lmap net $touched {plain_name [$net getName]}] ${eco_net_prefix}*]] of them new"
 
-global_route -end_incremental
-write_db [file join $results_dir eco2_groute.odb]
-
-# Gcells over capacity after the incremental route, by signal layer
-set grid [$block getGCellGrid]
-set columns [llength [$grid getGridX]]
-set rows [llength [$grid getGridY]]
-set tech [ord::get_db_tech]
-set report [open ${stage_prefix}_overflow.rpt w]
-set overflow_total 0
-foreach layer [$tech getLayers] {
-  set level [$layer getRoutingLevel]
-  if {$level < [[$tech findLayer $signal_layer_min] getRoutingLevel] || $level > [[$tech findLayer $signal_layer_max] getRoutingLevel]} {
-    continue
-  }
-  set over 0
-  for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-      incr over [expr {[$grid getUsage $layer $column $row] > [$grid getCapacity $layer $column $row]}]
-    }
-  }
-  puts $report "[$layer getName] $over"
-  incr overflow_total $over
-}
-puts $report "total $overflow_total"
-close $report
-
-# Antennas are cured by jumpers only, since a diode would be a new cell on
-# the base layers.
-set route_options [list -output_drc $stage_prefix.drc.rpt -bottom_routing_layer $signal_layer_min \
-  -top_routing_layer $signal_layer_max -bridge_antennas -verbose 1]
-detailed_route {*}$route_options
-write_db [file join $results_dir eco2_route.odb]
-
-set antenna_violations [check_antennas -report_file $stage_prefix.antennas.rpt]
-if {$antenna_violations > 0} {
-  puts "eco2: $antenna_violations antenna violations after routing, repaired by jumpers"
-  repair_antennas -jumper_only
-  detailed_route {*}$route_options
-  set antenna_violations [check_antennas -report_file $stage_prefix.antennas.rpt]
-  if {$antenna_violations > 0} {
-    error "eco2: $antenna_violations antenna violations that jumpers can't cure, in $stage_prefix.antennas.rpt; a diode would add a cell"
-  }
-  write_db [file join $results_dir eco2_antennas.odb]
-}
-puts "eco2: no antenna violation"
-
-foreach object $held {
-  $object setDoNotTouch 1
-}
-
-check_placement
-check_routes $stage_prefix.drc.rpt
+route_metal_change eco2 $held
 
 # ---------------------------------------------------------------------------
 # Extracted limits of every new net: the test_mode branch with the 30%

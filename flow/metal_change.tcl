@@ -1,5 +1,6 @@
 # Metal-only change with spare cells on a routed database, from the change
 # table that the sourcing script sets
+source [file join [file dirname [info script]] metal_route.tcl]
 
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
@@ -417,62 +418,7 @@ foreach net [concat $touched_nets [lmap {name function inputs} $eco_gates {dict 
 close $report
 puts "eco: [llength $touched_nets] nets lost their wires, [expr {[llength $eco_gates] / 3}] nets are new"
 
-global_route -end_incremental
-write_db [file join $results_dir ${stage}_groute.odb]
-
-# Gcells over capacity after the incremental route, by signal layer
-set grid [$block getGCellGrid]
-set columns [llength [$grid getGridX]]
-set rows [llength [$grid getGridY]]
-set tech [ord::get_db_tech]
-set report [open ${stage_prefix}_overflow.rpt w]
-set overflow_total 0
-foreach layer_name [lmap layer [$tech getLayers] {
-  if {[$layer getRoutingLevel] >= [[$tech findLayer $signal_layer_min] getRoutingLevel]
-    && [$layer getRoutingLevel] <= [[$tech findLayer $signal_layer_max] getRoutingLevel]} {$layer getName} else continue
-}] {
-  set layer [$tech findLayer $layer_name]
-  set over 0
-  for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-      incr over [expr {[$grid getUsage $layer $column $row] > [$grid getCapacity $layer $column $row]}]
-    }
-  }
-  puts $report "$layer_name $over"
-  incr overflow_total $over
-}
-puts $report "total $overflow_total"
-close $report
-
-# ---------------------------------------------------------------------------
-# Detailed routing of the changed nets
-# Antennas are cured by metal bridges only, since a diode would be a new
-# cell on the base layers.
-# ---------------------------------------------------------------------------
-set route_options [list -output_drc $stage_prefix.drc.rpt -bottom_routing_layer $signal_layer_min \
-  -top_routing_layer $signal_layer_max -bridge_antennas -verbose 1]
-detailed_route {*}$route_options
-write_db [file join $results_dir ${stage}_route.odb]
-
-set antenna_violations [check_antennas -report_file $stage_prefix.antennas.rpt]
-if {$antenna_violations > 0} {
-  puts "eco: $antenna_violations antenna violations after routing, repaired by jumpers"
-  repair_antennas -jumper_only
-  detailed_route {*}$route_options
-  set antenna_violations [check_antennas -report_file $stage_prefix.antennas.rpt]
-  if {$antenna_violations > 0} {
-    error "eco: $antenna_violations antenna violations that jumpers can't cure, in $stage_prefix.antennas.rpt; a diode would add a cell"
-  }
-  write_db [file join $results_dir ${stage}_antennas.odb]
-}
-puts "eco: no antenna violation"
-
-foreach object $held {
-  $object setDoNotTouch 1
-}
-
-check_placement
-check_routes $stage_prefix.drc.rpt
+route_metal_change $stage $held
 
 # ---------------------------------------------------------------------------
 # Timing after the change, extracted

@@ -245,7 +245,7 @@ accepted, and from e + 4 on every memory request is rejected. The self-test
 takes the memory ports at e + 4. A request with d up to e + 1 that does not
 wait for a run reaches its port before then and is carried out, so a read
 returns the stored word with VALID set. So is a request that waits for a run
-which ends, with BUSY clearing, on e + 3 or earlier (*Runs*). Every other
+which ends, with BUSY clearing, on e + 1 or earlier (*Runs*). Every other
 accepted request is cut off at e + 4: one with d at e + 2 or e + 3, and one
 whose run ends later. A cut-off request sets REJECTED and clears VALID at
 e + 4, as a rejection at decode does, and touches no memory. A cut-off write

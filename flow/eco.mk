@@ -84,22 +84,14 @@ $(ECO1_ODB) $(ECO1_DEF) $(ECO1_NETLIST) $(ECO1_SPEF) $(ECO1_SPARES) &: $(ECO_BUI
 	cat $(ECO_BUILD)/reports/eco.timing.rpt
 
 # GDS as the flow writes it, from the ECO's DEF
-eco_die_size_um = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$$(1) / unit; exit}' $(ECO_DEF))
-
 $(ECO_BUILD)/merged.gds: $(ECO_DEF) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(ECO_DEF) $@ > $(ECO_BUILD)/logs/gds_merge.log 2>&1 \
-		|| { tail -20 $(ECO_BUILD)/logs/gds_merge.log; exit 1; }
+	$(call gds_merge,$(ECO_DEF),,$(ECO_BUILD))
 
 $(ECO_BUILD)/sealed.gds: $(ECO_BUILD)/merged.gds
-	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_DIR)/tech/scripts/sealring.py \
-		-rd width=$(call eco_die_size_um,8) -rd height=$(call eco_die_size_um,7) -rd input=$< -rd output=$@ \
-		> $(ECO_BUILD)/logs/gds_seal.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds_seal.log; exit 1; }
-	test -s $@
+	$(call gds_seal,$(ECO_DEF),,$(ECO_BUILD))
 
 $(ECO_GDS): $(ECO_BUILD)/sealed.gds
-	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_DIR)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
-		> $(ECO_BUILD)/logs/gds_fill.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds_fill.log; exit 1; }
-	test -s $@
+	$(call gds_fill,$(ECO_DEF),,$(ECO_BUILD))
 
 # The project checks on the ECO layout, in a folder of their own. The scan
 # chains are release 1.1's, which the change leaves as they are.

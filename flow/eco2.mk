@@ -82,22 +82,14 @@ $(ECO2_TIMING): $(ECO2_STAGE_ODB) $(ECO2_STAGE_SPEF) flow/eco2_timing.tcl
 
 # GDS as the compact die's flow writes it, from the ECO's DEF, with the
 # compact die's front-end fill tiles
-eco2_die_size_um = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$$(1) / unit; exit}' $(ECO2_DEF))
-
 $(ECO2_BUILD)/merged.gds: $(ECO2_DEF) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(ECO2_DEF) $@ $(COMPACT_FRONT_END_TILES) > $(ECO2_BUILD)/logs/gds_merge.log 2>&1 \
-		|| { tail -20 $(ECO2_BUILD)/logs/gds_merge.log; exit 1; }
+	$(call gds_merge,$(ECO2_DEF),$(COMPACT_FRONT_END_TILES),$(ECO2_BUILD))
 
 $(ECO2_BUILD)/sealed.gds: $(ECO2_BUILD)/merged.gds
-	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_DIR)/tech/scripts/sealring.py \
-		-rd width=$(call eco2_die_size_um,8) -rd height=$(call eco2_die_size_um,7) -rd input=$< -rd output=$@ \
-		> $(ECO2_BUILD)/logs/gds_seal.log 2>&1 || { tail -20 $(ECO2_BUILD)/logs/gds_seal.log; exit 1; }
-	test -s $@
+	$(call gds_seal,$(ECO2_DEF),,$(ECO2_BUILD))
 
 $(ECO2_GDS): $(ECO2_BUILD)/sealed.gds
-	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_DIR)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
-		> $(ECO2_BUILD)/logs/gds_fill.log 2>&1 || { tail -20 $(ECO2_BUILD)/logs/gds_fill.log; exit 1; }
-	test -s $@
+	$(call gds_fill,$(ECO2_DEF),,$(ECO2_BUILD))
 
 # The project checks on ECO 2, in a folder of their own, with the compact
 # die's settings and scan chains. The scan check reads the final DEF and

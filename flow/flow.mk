@@ -166,21 +166,36 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(BUILD)/10_final.odb
 # metal fill. The kit's seal ring cell takes the die's height as its width.
 KIT_KLAYOUT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT_DIR) klayout -n sg13g2 -zz
-die_size_um = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$$(1) / unit; exit}' $(FINAL_DEF))
 
-$(BUILD)/merged.gds: $(FINAL_DEF) $(BUILD)/10_final.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ $(GDS_FRONT_END_TILES) > $(BUILD)/logs/gds_merge.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/gds_merge.log; exit 1; }
+# $(1) the DEF, $(2) its front-end fill tiles, $(3) the folder whose logs/
+# takes the step's log
+def_size_um = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$$(2) / unit; exit}' $(1))
 
-$(BUILD)/sealed.gds: $(BUILD)/merged.gds
+define gds_merge
+	$(PYTHON_EXE) flow/gds.py $(1) $@ $(2) > $(3)/logs/gds_merge.log 2>&1 \
+		|| { tail -20 $(3)/logs/gds_merge.log; exit 1; }
+endef
+
+define gds_seal
 	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_DIR)/tech/scripts/sealring.py \
-		-rd width=$(call die_size_um,8) -rd height=$(call die_size_um,7) -rd input=$< -rd output=$@ \
-		> $(BUILD)/logs/gds_seal.log 2>&1 || { tail -20 $(BUILD)/logs/gds_seal.log; exit 1; }
+		-rd width=$(call def_size_um,$(1),8) -rd height=$(call def_size_um,$(1),7) -rd input=$< -rd output=$@ \
+		> $(3)/logs/gds_seal.log 2>&1 || { tail -20 $(3)/logs/gds_seal.log; exit 1; }
 	test -s $@
+endef
 
 # Metal fill only: the kit's Activ and GatPoly step takes far too long on
 # this die, and gds.py lays that fill.
-$(FINAL_GDS): $(BUILD)/sealed.gds
+define gds_fill
 	$(KIT_KLAYOUT) -r $(KIT_KLAYOUT_DIR)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
-		> $(BUILD)/logs/gds_fill.log 2>&1 || { tail -20 $(BUILD)/logs/gds_fill.log; exit 1; }
+		> $(3)/logs/gds_fill.log 2>&1 || { tail -20 $(3)/logs/gds_fill.log; exit 1; }
 	test -s $@
+endef
+
+$(BUILD)/merged.gds: $(FINAL_DEF) $(BUILD)/10_final.odb flow/gds.py
+	$(call gds_merge,$(FINAL_DEF),$(GDS_FRONT_END_TILES),$(BUILD))
+
+$(BUILD)/sealed.gds: $(BUILD)/merged.gds
+	$(call gds_seal,$(FINAL_DEF),,$(BUILD))
+
+$(FINAL_GDS): $(BUILD)/sealed.gds
+	$(call gds_fill,$(FINAL_DEF),,$(BUILD))

@@ -34,7 +34,8 @@
 +  // A request on WAIT_ROW decoded at edge n + 29 of the next run, which it
 +  // must wait for, with mbist_en sampled high on edges n + entry_offset to
 +  // n + exit_offset - 1. The NOP frame that follows the run and the
-+  // self-test shows the answer.
++  // self-test shows the answer. mbist_en changes at a falling edge, where
++  // edge_count is settled, so that e and f are exact.
 +  task automatic request_behind_run(input logic [7:0] command, input logic [63:0] data, input int entry_offset,
 +                                    input int exit_offset);
 +    longint next_tick;
@@ -42,13 +43,12 @@
 +    while (edge_at(next_tick + 25) - 4400.0 < $realtime + 100.0 || edge_at(next_tick + 25) - 4400.0 < cs_rise_time + 100.0)
 +      next_tick += tick_period();
 +    frame_decoded_at(next_tick + 29, command, mem_address(MEM_VARIABLE, 1, WAIT_ROW), data);
-+    while (edge_count < next_tick + entry_offset - 1)
-+      @(posedge clk);
 +    @(negedge clk);
++    while (edge_count + 1 < next_tick + entry_offset)
++      @(negedge clk);
 +    mbist_en = 1'b1;
-+    while (edge_count < next_tick + exit_offset - 1)
-+      @(posedge clk);
-+    @(negedge clk);
++    while (edge_count + 1 < next_tick + exit_offset)
++      @(negedge clk);
 +    mbist_en = 1'b0;
 +    while (edge_count < next_tick + exit_offset + 20 || edge_count < next_tick + 300)
 +      @(posedge clk);
@@ -103,31 +103,31 @@
 +    answered_valid = 0;
 +    answered_rejected = 0;
 +
-+    // Read with the self-test on from n + 44 to past the grant
++    // Read with the self-test on from n + 45 to past the grant
 +    expect_row(MEM_VARIABLE, 1, WAIT_OTHER_ROW, other_word, "other row before a read that waits for a run");
-+    request_behind_run(READ_MEM, 64'h0, 44, 290);
-+    check_cut_read(WAIT_ROW, wait_word, "read waiting for a run, self-test from n + 44");
++    request_behind_run(READ_MEM, 64'h0, 45, 291);
++    check_cut_read(WAIT_ROW, wait_word, "read waiting for a run, self-test from n + 45");
 +    mem_write(MEM_VARIABLE, 1, WAIT_ROW, wait_word);
 +    mem_write(MEM_VARIABLE, 1, WAIT_OTHER_ROW, other_word);
 +
-+    // Write with the self-test on from n + 44 for 12 cycles
++    // Write with the self-test on from n + 45 for 12 cycles
 +    word = pattern(1302);
-+    request_behind_run(WRITE_MEM, word, 44, 56);
++    request_behind_run(WRITE_MEM, word, 45, 57);
 +    check(reply_rejected() && !reply_valid(),
-+          $sformatf("write waiting for a run, self-test from n + 44: rejected %0d, valid %0d", reply_rejected(), reply_valid()));
++          $sformatf("write waiting for a run, self-test from n + 45: rejected %0d, valid %0d", reply_rejected(), reply_valid()));
 +    read_status(status);
 +    check(status[ST_WRITE_REJECTED], $sformatf("write cut off by the self-test: STATUS 0x%08h", status));
 +    reg_write(REG_FLAG_CLEAR, 32'h1);
 +    expect_row(MEM_VARIABLE, 1, WAIT_ROW, wait_word, "row after a write cut off by the self-test");
 +    other_read = 1;
 +
-+    // A read and a write for each e from n + 265 to n + 268. A run of 256
-+    // steps ends at n + 270, and the grant that follows meets the self-test
-+    // within that range.
++    // A read and a write for each e from n + 266 to n + 269. A run of 256
++    // steps ends, with BUSY clearing, at n + 269, and the grant on the edge
++    // after it meets the self-test within that range.
 +    writes_carried = 0;
 +    writes_rejected = 0;
 +    outcomes = "";
-+    for (int entry = 265; entry <= 268; entry++) begin
++    for (int entry = 266; entry <= 269; entry++) begin
 +      if (other_read)
 +        expect_row(MEM_VARIABLE, 1, WAIT_OTHER_ROW, other_word, "other row before a read that waits for a run");
 +      request_behind_run(READ_MEM, 64'h0, entry, entry + 12);
@@ -135,7 +135,7 @@
 +      other_read = reply_valid();
 +      outcomes = {outcomes, $sformatf(" %0d:%s", entry, reply_valid() ? "V" : "R")};
 +
-+      word = pattern(1310 + entry);
++      word = pattern(1309 + entry);
 +      request_behind_run(WRITE_MEM, word, entry, entry + 12);
 +      cut = reply_rejected();
 +      outcomes = {outcomes, cut ? "R" : "C"};

@@ -3,6 +3,9 @@
 TOP := vcp_chip
 BUILD := build/$(TOP)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# the design file that the configuration names, and the copy that it reads
+SIGNOFF_DESIGN ?= $(RELEASE_FIX_DESIGN)
+SIGNOFF_DESIGN_SRC ?= $(RELEASE_FIX_SRC)/applied
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # design.json holds the source list in dependency order, and the bench.
@@ -121,9 +124,9 @@ EARLY_DEF := $(BUILD)/7_spares.def
 early: $(BUILD)/early/passed
 
 $(BUILD)/early.inputs: $(EARLY_DEF) FORCE
-	@$(call content_stamp,$(EARLY_DEF) $(CONSTRAINTS) $(SIGNOFF_CONFIG) signoff/pending design.json)
+	@$(call content_stamp,$(EARLY_DEF) $(CONSTRAINTS) $(SIGNOFF_CONFIG) signoff/pending design.json $(SIGNOFF_DESIGN))
 
-$(BUILD)/early/passed: $(BUILD)/early.inputs
+$(BUILD)/early/passed: $(BUILD)/early.inputs $(SIGNOFF_DESIGN_SRC)
 	rm -f $@
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/early
 	touch $@
@@ -132,14 +135,16 @@ $(BUILD)/early/passed: $(BUILD)/early.inputs
 early-synth: $(BUILD)/synth.v
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/synth.v --out $(BUILD)/early_synth
 
-# sign-off checks that need only the sources
+# sign-off checks that need only the sources, on release 1.1 with the
+# self-test edge fix
 CI_CHECKS := lock,design,bench,mutants,coverage
 signoff-ci: $(BUILD)/signoff_ci/passed
 
 $(BUILD)/signoff_ci.inputs: FORCE
-	@$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) $(SIGNOFF_CONFIG) signoff/*.toml signoff/pending $(wildcard tb/pending) design.json)
+	@$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) $(SIGNOFF_CONFIG) signoff/*.toml signoff/pending $(wildcard tb/pending) design.json \
+		$(shell find eco -name '*.patch' -o -name '*.json' | sort))
 
-$(BUILD)/signoff_ci/passed: $(BUILD)/signoff_ci.inputs
+$(BUILD)/signoff_ci/passed: $(BUILD)/signoff_ci.inputs $(RELEASE_FIX_SRC)/applied
 	rm -f $@
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 	touch $@
@@ -164,7 +169,8 @@ test: model signoff-ci eco-signoff-ci compact-lock-ci eco2-lock-ci synth place e
 ci: test
 
 # everything outside CI, down to the GDS of release 1.1, of revision 2, of
-# the compact die, of ECO 2 and of the 512-step derivative
+# the compact die and of ECO 2, each with the self-test edge fix, and of the
+# 512-step derivative
 # The project checks run in a second make once the final database exists,
 # because each check picks its netlist and DEF when make reads the rules. A
 # failed check still lets the sign-off runs go ahead, and fails the target.
@@ -191,12 +197,12 @@ SIGNOFF_QUEUE = python3 scripts/signoff_queue.py --threads $(SIGNOFF_THREADS) \
 	$(foreach peak,$(SIGNOFF_PEAK_GIB),--peak-gib $(peak)) --default-peak-gib $(SIGNOFF_DEFAULT_PEAK_GIB) \
 	--margin-gib $(SIGNOFF_MARGIN_GIB)
 
-signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) eco eco-gds compact-gds eco2-gds p512-gds
+signoff: test $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) release-fix-gds eco eco-gds compact-fix-gds eco2-gds p512-gds
 	status=0; \
 	$(SIGNOFF_QUEUE) --out build/signoff --build-pid $$$$ $(SIGNOFF_LEVELS) > build/signoff_queue.log 2>&1 & queue=$$!; \
-	$(MAKE) --no-print-directory -k check CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory -k release-fix-check release-fix-masks || status=1; \
 	$(MAKE) --no-print-directory -k eco-check eco-masks || status=1; \
-	$(MAKE) --no-print-directory -k compact-check || status=1; \
+	$(MAKE) --no-print-directory -k compact-fix-check compact-fix-masks || status=1; \
 	$(MAKE) --no-print-directory -k eco2-check eco2-masks || status=1; \
 	$(MAKE) --no-print-directory -k p512-check || status=1; \
 	wait $$queue || status=1; \

@@ -1,22 +1,21 @@
-# Self-test edge fix: metal-only change on a routed database of revision 2
-# (ECO 1's or ECO 2's)
+# Self-test edge fix: metal-only change on a routed database of a level
+# without it (release 1.1, the compact die, ECO 1 or ECO 2)
 source [file join [file dirname [info script]] settings.tcl]
 
-set start_dir [setting_from_env VCP_EDGES_START [file join $repo_dir build vcp_chip_eco1]]
-set start_stage [setting_from_env VCP_EDGES_START_STAGE eco]
+set start_db [setting_from_env VCP_EDGES_START_DB [file join $repo_dir build vcp_chip_eco1 eco_final.odb]]
+set start_spef [setting_from_env VCP_EDGES_START_SPEF [file join $repo_dir build vcp_chip_eco1 eco.spef]]
+set start_name [setting_from_env VCP_EDGES_START_NAME "revision 2"]
 set changed_file [setting_from_env VCP_ECO_CHANGED [file join $results_dir diff registers.txt]]
 set report_dir [file join $results_dir reports]
 file mkdir $report_dir
 set stage_prefix [file join $report_dir edges]
-set start_db [file join $start_dir ${start_stage}_final.odb]
-set start_spef [file join $start_dir $start_stage.spef]
 set stage edges
-set timing_titles {"revision 2, extracted" "self-test edge fix, extracted"}
+set timing_titles [list "$start_name, extracted" "self-test edge fix, extracted"]
 
 # ---------------------------------------------------------------------------
 # The change
 #
-# The equivalence check of revision 2's synthesis and the fixed RTL's finds
+# The equivalence check of the level's synthesis and the fixed RTL's finds
 # eight registers whose next state differs. Each new next state is written
 # from the old D net, kept as it is, and a few register outputs. B is
 # bist_active and C the cut-off, B and host_request.

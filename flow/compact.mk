@@ -17,7 +17,8 @@ COMPACT_SETTINGS := flow/compact.tcl
 COMPACT_FRONT_END_TILES := 20420:3200:5000,10420:3200:5000,5420:3200:5000,2420:1600:2000
 compact_make = VCP_OUTLINE_SETTINGS=$(COMPACT_SETTINGS) $(MAKE) --no-print-directory \
 	BUILD=$(COMPACT_BUILD) FLOW_NETLIST=$(ECO_BUILD)/synth.v FLOW_SETTINGS="$(FLOW_SETTINGS) $(COMPACT_SETTINGS)" \
-	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(COMPACT_CONFIG) FINAL_GDS=$(COMPACT_BUILD)/$(COMPACT).gds \
+	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_DESIGN=$(EDGES_DESIGN) SIGNOFF_DESIGN_SRC=$(EDGES_SRC)/applied \
+	FINAL_GDS=$(COMPACT_BUILD)/$(COMPACT).gds \
 	CHECK_BUILD=build/checks_$(COMPACT) VIEWS_DIR=build/views_$(COMPACT) GDS_FRONT_END_TILES=$(COMPACT_FRONT_END_TILES)
 
 compact-%: eco-synth FORCE
@@ -38,7 +39,7 @@ compact-ci: eco-synth
 .PHONY: compact-lock-ci
 compact-lock-ci: $(COMPACT_BUILD)/signoff_lock/passed
 
-$(COMPACT_BUILD)/signoff_lock/passed: $(BUILD)/signoff_ci.inputs $(ECO_SRC)/applied
+$(COMPACT_BUILD)/signoff_lock/passed: $(BUILD)/signoff_ci.inputs $(ECO_EDGES_BUILD)/src/applied
 	rm -f $@
 	signoff run $(COMPACT_CONFIG) --only lock,design --out $(COMPACT_BUILD)/signoff_lock
 	touch $@

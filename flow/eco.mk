@@ -84,14 +84,7 @@ $(ECO1_ODB) $(ECO1_DEF) $(ECO1_NETLIST) $(ECO1_SPEF) $(ECO1_SPARES) &: $(ECO_BUI
 	cat $(ECO_BUILD)/reports/eco.timing.rpt
 
 # GDS as the flow writes it, from the ECO's DEF
-$(ECO_BUILD)/merged.gds: $(ECO_DEF) flow/gds.py
-	$(call gds_merge,$(ECO_DEF),,$(ECO_BUILD))
-
-$(ECO_BUILD)/sealed.gds: $(ECO_BUILD)/merged.gds
-	$(call gds_seal,$(ECO_DEF),,$(ECO_BUILD))
-
-$(ECO_GDS): $(ECO_BUILD)/sealed.gds
-	$(call gds_fill,$(ECO_DEF),,$(ECO_BUILD))
+$(eval $(call gds_rules,$(ECO_BUILD),$(ECO_DEF),$(ECO_GDS),))
 
 # The project checks on the ECO layout, in a folder of their own. The scan
 # chains are release 1.1's, which the change leaves as they are.

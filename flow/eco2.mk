@@ -82,14 +82,7 @@ $(ECO2_TIMING): $(ECO2_STAGE_ODB) $(ECO2_STAGE_SPEF) flow/eco2_timing.tcl
 
 # GDS as the compact die's flow writes it, from the ECO's DEF, with the
 # compact die's front-end fill tiles
-$(ECO2_BUILD)/merged.gds: $(ECO2_DEF) flow/gds.py
-	$(call gds_merge,$(ECO2_DEF),$(COMPACT_FRONT_END_TILES),$(ECO2_BUILD))
-
-$(ECO2_BUILD)/sealed.gds: $(ECO2_BUILD)/merged.gds
-	$(call gds_seal,$(ECO2_DEF),,$(ECO2_BUILD))
-
-$(ECO2_GDS): $(ECO2_BUILD)/sealed.gds
-	$(call gds_fill,$(ECO2_DEF),,$(ECO2_BUILD))
+$(eval $(call gds_rules,$(ECO2_BUILD),$(ECO2_DEF),$(ECO2_GDS),COMPACT_FRONT_END_TILES))
 
 # The project checks on ECO 2, in a folder of their own, with the compact
 # die's settings and scan chains. The scan check reads the final DEF and

@@ -191,6 +191,20 @@ define gds_fill
 	test -s $@
 endef
 
+# The three steps as rules: $(1) folder, $(2) DEF, $(3) GDS, $(4) the name of
+# the variable that holds the front-end fill tiles, whose commas a value
+# would split
+define gds_rules
+$(1)/merged.gds: $(2) flow/gds.py
+	$$(call gds_merge,$(2),$$($(4)),$(1))
+
+$(1)/sealed.gds: $(1)/merged.gds
+	$$(call gds_seal,$(2),,$(1))
+
+$(3): $(1)/sealed.gds
+	$$(call gds_fill,$(2),,$(1))
+endef
+
 $(BUILD)/merged.gds: $(FINAL_DEF) $(BUILD)/10_final.odb flow/gds.py
 	$(call gds_merge,$(FINAL_DEF),$(GDS_FRONT_END_TILES),$(BUILD))
 

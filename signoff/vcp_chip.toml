@@ -1,12 +1,37 @@
 include = ["signoff/vcp_chip.limits.toml", "signoff/vcp_chip_common.toml", "signoff/vcp_chip_modes.toml"]
-design = "design.json"
+design = "eco/bist_edges/release_1_1/design.json"
 
-# the build folder; -D results=... points a run at another build of the flow
+# Release 1.1 with the self-test edge fix: the patched copy of the RTL and
+# bench, its synthesis, and the fix as a metal-only change on the rebuilt
+# release 1.1 database, which stays in the build folder as the start of ECO 1
 [vars]
 results = "build/vcp_chip"
 
 [files]
-synth = "$results/synth.v"
-def = "$results/final.def"
-gds = "$results/vcp_chip.gds"
+synth = "$results/bist_edges/synth.v"
+def = "$results/bist_edges/final.def"
+gds = "$results/bist_edges/vcp_chip.gds"
 
+# Metal-only: the base layers, the pad connections and the clock trees stay
+# as release 1.1 has them, and so does the core grid above the signal layers.
+[frozen]
+start = "$results/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "the self-test edge fix is cut on the metal and via masks up to Metal5 alone, so every cell, filler, pin, clock tree and the TopMetal core grid stays as in release 1.1"
+
+# No cell is added, removed, moved or resized: the change uses spare cells
+[[goal]]
+figure = "cells_added"
+max = 0
+[[goal]]
+figure = "cells_removed"
+max = 0
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[goal]]
+figure = "cells_resized"
+max = 0
+[[goal]]
+figure = "nets_rerouted"

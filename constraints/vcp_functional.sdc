@@ -63,8 +63,7 @@ set_output_delay -clock clk -min 0 $mbist_outputs
 # high, and clears both on the second edge after that falls. So each rises at
 # most once per self-test and holds for at least two cycles after every
 # change. The 16 mA pad alone takes about 4.6 ns into 10 pF, so the pins get
-# two periods. Release 1.1 and the compact die, which lack the rule on rising,
-# can pulse mbist_done for one cycle when mbist_en falls as the test ends.
+# two periods.
 set_multicycle_path -setup 2 -to $mbist_outputs
 # Hold of the two-cycle path above stays on the launch edge.
 set_multicycle_path -hold 1 -to $mbist_outputs

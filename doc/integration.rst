@@ -882,10 +882,13 @@ the copy, which the target requires to be equal. The LEF, the supply-pin
 netlist, the timing models, the parasitics and the constraints come from
 sessions on revision 2's routed database.
 
-``make views`` still builds release 1.1's views into ``build/views/``, from
-the final database, netlist and GDS of the base build (``build/vcp_chip/``).
-They describe release 1.1, whose ID reads 0x56430103, not the chip that
-tapes out. Both targets write the same set of files under the same names, and
+``make views`` builds the views of release 1.1 with the self-test edge fix
+into ``build/views/``, from the final database, netlist and GDS of the fix's
+metal-only stage on release 1.1 (``build/vcp_chip/bist_edges/``), and ``make
+compact-views`` those of the compact die with the fix into
+``build/views_vcp_chip_compact/`` in the same way. Release 1.1's ID reads
+0x56430103, so its views do not describe the chip that tapes out. The
+targets write the same set of files under the same names, and
 the scripts behind them were checked in run ``handoff``, which wrote every
 view of an earlier layout and read each one back.
 

@@ -255,11 +255,6 @@ test like every other word. With f the edge that first samples ``mbist_en``
 low, requests with d up to f + 3 are rejected, and from f + 4 on they are
 accepted and carried out whole.
 
-Release 1.1, and the compact die before ECO 2, cut nothing off. There a read
-with d at e + 2 or e + 3, or one waiting for a run when e + 4 comes, is
-answered with VALID and the word that the same memory last read through
-that port, and such a write is lost.
-
 Input banks
 ~~~~~~~~~~~
 
@@ -459,10 +454,8 @@ edge or on the next one, and then stays high for two or three cycles after
 two cycles. For example, with e the edge that first samples ``mbist_en``
 high and f the one that first samples it low, ``mbist_done`` stays low when
 f is e + 5,139 or earlier, and rises on e + 5,141 and falls on f + 3 when f
-is e + 5,140 or later. Release 1.1 and the compact die before ECO 2 let
-either pin rise one edge later as well, on the second edge after the
-sampling edge, and it is then high for a single cycle. On the 512-step
-derivative the edges of this example are 2,560 cycles later.
+is e + 5,140 or later. On the 512-step derivative the edges of this
+example are 2,560 cycles later.
 The earlier memory contents are lost: after a passing test every word
 reads 0. The fault is latched through TEST_ENTRY. The test takes 5,142
 ``clk`` cycles from the edge that first samples ``mbist_en`` high to

@@ -226,16 +226,15 @@ and compares the data that its unit registered at the SRAM pins, replicating
 ``bist_expect`` over the width. Collars return ``bist_fail`` (sticky). A
 collar of a single-port SRAM stays idle while ``bist_port`` is 1.
 
-The host interface and the sequencer also read ``bist_active``. In release
-1.1 the host interface only rejects a memory request that it decodes while
-``bist_active`` is high, so a request accepted just before, or waiting for
-a run, can reach an SRAM port that the collar has already switched to its
-BIST pins. The self-test edge fix, in the two metal-only changes and the
-derivative, closes that gap: the sequencer gives no grant while
-``bist_active`` is high, and the host interface drops a request that is
-still waiting for its grant, or whose grant takes effect on that edge, and
-answers it as rejected (*Interface of mahonia-VCP*, section *Memories as
-the host sees them*).
+The host interface and the sequencer also read ``bist_active``. The host
+interface rejects a memory request that it decodes while ``bist_active`` is
+high. A request accepted just before, or waiting for a run, could still
+reach an SRAM port that the collar has already switched to its BIST pins,
+so the sequencer gives no grant while ``bist_active`` is high, and the host
+interface drops a request that is still waiting for its grant, or whose
+grant takes effect on that edge, and answers it as rejected (*Interface of
+mahonia-VCP*, section *Memories as the host sees them*). The self-test
+status flags rise only while the synchronized ``mbist_en`` is high.
 
 March C- runs ``⇑(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇓(r0)``, 10 x 256
 operations, once with ``bist_port`` 0 and once with 1, about 5,200 cycles.

@@ -55,8 +55,10 @@ both stages source; ECO 1 rebuilds byte for byte the same DEF, netlist and
 spares list. The 512-step derivative takes the same patch into its own RTL
 and was laid out again with the flow as it stands.
 
-Release 1.1 and the compact die are the frozen bases of those changes, with
-``rtl/`` and revision 2's patch locked, and keep both faults.
+Release 1.1 and the compact die, the frozen bases of those changes, took
+the fix afterwards as a metal-only stage on their own routed databases
+(section *Release 1.1 and the compact die*), so every level the project
+delivers now has it.
 
 ECO runs
 --------
@@ -153,33 +155,125 @@ Tests
 -----
 
 The bench's ``mbist`` run gains three groups of tries
-(``eco/bist_edges/tb.patch``, one patch for revision 2's bench and the
-derivative's; *Testbench of mahonia-VCP*, section *Self-test edges*). On
-the unfixed RTL the run fails, and every other run passes::
+(``eco/bist_edges/tb.patch``, one patch for revision 2's bench, the
+derivative's and release 1.1's; *Testbench of mahonia-VCP*, section
+*Self-test edges*). On the unfixed RTL the run fails, and every other run
+passes (here release 1.1's, with the bench of b7ef0a2)::
 
-    ERROR: read waiting for a run, self-test from n + 44: valid 1, rejected 0, ROW 0x20, DATA 0x23945f4f0f3f1749, expected REJECTED or the row's 0x238d5f4e0f3c1748
+    ERROR: read waiting for a run, self-test from n + 45: valid 1, rejected 0, ROW 0x20, DATA 0x23945f4f0f3f1749, expected REJECTED or the row's 0x238d5f4e0f3c1748
     ERROR: read with d - e = 2: valid 1, rejected 0, ROW 0x59, DATA 0x8bd6852acedde1c8, expected REJECTED or the row's 0x908f8c68a38a7296
     %Error: vcp_core.sv:371: Assertion failed in vcp_tb.dut.u_core.done_hold: 'assert' failed.
 
-On the fixed RTL all twelve runs pass on both benches (``make edges-bench``,
-``make p512-bench``). Reads with d up to e + 1 return the row's word and
-later ones are rejected; requests waiting for a 256-step run are rejected up
-to e = n + 266 and carried out from n + 267, three edges before the run
-ends; ``mbist_done`` stays low with f up to e + 5,139 and is high from
+On the fixed RTL all twelve runs pass on the three benches (``make
+edges-bench``, ``make p512-bench``, ``make release-fix-bench``). Reads with
+d up to e + 1 return the row's word and later ones are rejected; requests
+waiting for a 256-step run are rejected up to e = n + 267 and carried out
+from n + 268, when the run ends, with BUSY clearing, on e + 1; ``mbist_done`` stays low with f up to e + 5,139 and is high from
 e + 5,141 to f + 2 from f = e + 5,140 on. The ``mbist`` run takes 1.3 s
 (revision 2) and 1.6 s (derivative) against 0.3 and 0.5 s before, so the
 derivative's twelve runs now take 31 to 43 s against the 40 s that the
 bench check asks for, as noted before this change.
 
+Release 1.1 and the compact die
+-------------------------------
+
+Both levels were still delivered with the two faults, so the fix reached
+them the way it reached ECO 1 and ECO 2, as a metal-only stage on each
+frozen database in its own folder (``build/vcp_chip/bist_edges/`` and
+``build/vcp_chip_compact/bist_edges/``). The frozen databases stay as they
+were, still match their fingerprints and remain the start of ECO 1 and
+ECO 2. Release 1.1's host interface lacks revision 2's COMMIT rule, so its
+RTL patch (``eco/bist_edges/release_1_1/rtl.patch``) carries the same
+changed lines with release 1.1's context, and its bench first takes
+revision 2's task that places a frame's decode on an edge
+(``tb_frame.patch``) before the shared ``tb.patch``. Equivalence of release
+1.1's synthesis with the fixed copy's finds the same eight registers. The
+compact die's RTL is revision 2's, so it shares revision 2's fixed copy,
+synthesis and register list. ``flow/bist_edges.tcl`` now takes its start
+database and SPEF by path, and ECO 1's and ECO 2's stages rebuild the same
+DEF, netlist and SPEF with it.
+
+Each stage ran once, on the flow's extraction at the slow corner:
+
+=============================== ==================== =====================
+Level                           release 1.1 + fix    compact die + fix
+=============================== ==================== =====================
+spares used                     24                   24
+nets that lost their wires      29                   27
+gcells over after the route     0                    0
+DRC after routing, antennas     0, 0                 0, 0
+func setup WNS, flow            +0.693 → +0.683 ns   +0.899 → +0.890 ns
+func hold WNS, fast, flow       +0.076 → +0.076 ns   +0.073 → +0.073 ns
+=============================== ==================== =====================
+
+Whole sign-off runs with ``--record`` on these layouts (commit d866ac8):
+
+=========================== ======================= =======================
+Figure                      release 1.1 + fix       compact die + fix
+=========================== ======================= =======================
+verdict                     SIGNOFF PASS (30)       SIGNOFF PASS (30)
+setup slack, func           +0.424 ns (was +0.783)  +1.012 ns (was +1.011)
+hold slack                  +0.075 ns               +0.072 ns
+cells added, removed,       0, 0, 0, 0              0, 0, 0, 0
+moved, resized
+nets rerouted vs the base   54                      56
+mutants                     28 of 30, 19 of 20      29 of 30, 19 of 20
+power, IR drop              101.1 mW, 0.640%        103.5 mW, 0.683%
+=========================== ======================= =======================
+
+Release 1.1's worst setup path now runs from the reset synchronizer's
+second stage through the old ``status_fail`` logic into the fix's NOR2 at
+that register (+0.424 ns at slow); before the fix its worst was a scan
+input port path at +0.783 ns. Survivors in sign-off's mutant draw: on
+release 1.1 mutant 1 (``status_fail`` held low, which no memory of the
+bench can expose) and 26 (lane 0's ``first_4`` without its reset), and on
+the compact die mutant 1, as on ECO 1 and ECO 2; mutant 99 (a divider bit
+inverted) survives in the control draw of each. Every project check passes
+on both layouts (``make release-fix-check``, ``make compact-fix-check``),
+only Metal1 to Metal5 and Via1 to Via4 differ from the frozen GDS
+(``make release-fix-masks``, ``make compact-fix-masks``), and ``make views
+compact-views`` writes both levels' hand-off views from the fixed files.
+The bench of release 1.1 with the fix passes its twelve runs, and on
+release 1.1's unfixed RTL only its ``mbist`` run fails, with the errors of
+section *Tests*; revision 2's unfixed RTL, which the compact die has, fails
+the same way.
+
+Requests behind a run, timed exactly
+------------------------------------
+
+The interface gave the bound for a request that waits for a run when the
+self-test starts as a run that ends on e + 3 or earlier. A probe of the
+fixed bench on revision 2, printing at falling edges the edge of each
+change of ``seq_busy``, ``host_grant``, ``bist_active`` and the enable
+synchronizer's first stage, showed, with n the tick edge:
+
+=============== ================ ========== ============== ===============
+try (old name)  e, first stage   BUSY low   ``host_grant`` ``bist_active``
+=============== ================ ========== ============== ===============
+n + 266 (265)   n + 266          n + 269    (none)         n + 269
+n + 267 (266)   n + 267          n + 269    n + 270        n + 270
+n + 268 (267)   n + 268          n + 269    n + 270        n + 271
+=============== ================ ========== ============== ===============
+
+The grant comes on the edge after BUSY clears and ``bist_active`` on e + 3,
+so the request is cut off when the run ends on e + 2 or later and carried
+out when it ends on e + 1 or earlier. The interface now says e + 1. The
+probe also showed that the bench's tries started one edge later than their
+messages said: the wait on rising edges resumed before the edge count had
+moved. The bench now changes ``mbist_en`` at falling edges and names the
+tries by the edges they always hit (n + 45 and n + 266 to n + 269, with the
+same answers as before).
+
 Not checked
 -----------
 
-- The ID register still reads version 0x02 on both revision 2 levels, with
-  the fix or without it, so a host cannot tell the compact die from ECO 2
-  by ID.
+- The ID register does not show the fix: release 1.1 still reads version
+  0x01 and the three levels of revision 2 0x02, with the fix or without it, so
+  a host cannot tell a part with the fix from one without it by ID.
 - Detailed routing of the derivative ran on the flow's seed only; the
   placement seeds of its floorplan record were not run again.
 - ``mbist_fail``'s one-cycle case is held by the assertion ``fail_hold``
   alone: no pin of the bench can make a memory fail.
-- Release 1.1 and the compact die keep both faults; their own levels and
-  figures are unchanged.
+- No planted memory fault runs on the 256-row levels, so ``status_fail``
+  held low (mutant 1) survives there; the derivative's
+  ``make p512-bench-faults`` kills its counterpart.

@@ -58,3 +58,6 @@ bist_edges_stage,2026-12-25,ee31fc0,"metal-only stage of the self-test edge fix 
 bist_edges_eco1_signoff,2026-12-25,4b72bb5,whole sign-off run of vcp_chip_eco1 with --record on the layout of ee31fc0,0.368,0,0.076,0,0,474843,28545,"SIGNOFF PASS, 30 checks; the earlier run on the third stage failed electrical (fanout 10 and 9) and record (setup 0.362 against 0.532); 96 nets rerouted against release 1.1, 43 spares used, mutants 29 of 30 and 19 of 20"
 bist_edges_eco2_signoff,2026-12-25,4b72bb5,whole sign-off run of vcp_chip_compact_eco2 with --record on the layout of ee31fc0,1.012,0,0.072,0,0,478330,28252,"SIGNOFF PASS, 30 checks; the earlier run on the third stage failed electrical (fanout 10 and 9); 111 nets rerouted against the compact die, 33 spares used, mutants 29 of 30 and 19 of 20"
 bist_edges_p512_signoff,2026-12-25,4b72bb5,whole sign-off run of vcp_chip_p512 with --record on its new layout with the fix in its RTL,0.509,0,0.092,0,0,482919,28728,"SIGNOFF PASS, 29 checks; the first run on this layout failed record alone (excepted endpoints 32574 against 32518, power 103.3 against 105.5 mW); mutants 27 of 30 (0, 19 and 26 survive) and 19 of 20; make p512-check passes"
+bist_edges_frozen_stage,2026-12-26,d866ac8,"metal-only stage of the self-test edge fix on release 1.1's and the compact die's frozen routed databases, flow's extraction, func",0.683,0,0.076,0,0,,,"release 1.1 +0.693 -> +0.683 ns, compact die +0.899 -> +0.890 ns (hold +0.073); 24 spares each, 29 and 27 nets lost their wires, 0 gcells over, 0 DRC, 0 antennas; ECO 1 and ECO 2 rebuild byte for byte with the stage script taking its start by path; runs/bist_edges.rst"
+bist_edges_release11_signoff,2026-12-26,d866ac8,whole sign-off run of vcp_chip with --record on release 1.1 with the fix,0.424,0,0.075,0,0,474843,28545,"SIGNOFF PASS, 30 checks; worst setup from the reset synchronizer through the fix's gates into status_fail (was +0.783 on a scan input port path); 54 nets rerouted against release 1.1, 24 spares used, mutants 28 of 30 (1 and 26 survive) and 19 of 20; every project check and both mask comparisons pass"
+bist_edges_compact_signoff,2026-12-26,d866ac8,whole sign-off run of vcp_chip_compact with --record on the compact die with the fix,1.012,0,0.072,0,0,478330,28252,"SIGNOFF PASS, 30 checks; 56 nets rerouted against the compact die, 24 spares used, mutants 29 of 30 (1 survives) and 19 of 20; every project check and the mask comparison pass"

@@ -9,15 +9,15 @@ vcp_chip,core_area_um2,2.5607e+06
 vcp_chip,die_area_um2,6.06625e+06
 vcp_chip,excepted_endpoints,33114
 vcp_chip,exceptions,27
-vcp_chip,hold_slack_ns,0.075441
+vcp_chip,hold_slack_ns,0.075442
 vcp_chip,max_delays_ns,148.9
 vcp_chip,multicycles,10
 vcp_chip,period_ns,7.45
-vcp_chip,power_mw,101.046
-vcp_chip,setup_slack_ns,0.782708
-vcp_chip,synth_cells,22062
+vcp_chip,power_mw,101.051
+vcp_chip,setup_slack_ns,0.423709
+vcp_chip,synth_cells,22005
 vcp_chip,timed_endpoints,50682
-vcp_chip,wire_length_um,2.5762e+06
+vcp_chip,wire_length_um,2.58269e+06
 vcp_chip_compact,bench_fault_latency_cycles,14
 vcp_chip_compact,bench_issue_permille,1000
 vcp_chip_compact,bench_mbist_cycles,5142
@@ -28,15 +28,15 @@ vcp_chip_compact,core_area_um2,2.10013e+06
 vcp_chip_compact,die_area_um2,5.15475e+06
 vcp_chip_compact,excepted_endpoints,32986
 vcp_chip_compact,exceptions,27
-vcp_chip_compact,hold_slack_ns,0.07158
+vcp_chip_compact,hold_slack_ns,0.072273
 vcp_chip_compact,max_delays_ns,148.9
 vcp_chip_compact,multicycles,10
 vcp_chip_compact,period_ns,7.45
-vcp_chip_compact,power_mw,103.441
-vcp_chip_compact,setup_slack_ns,1.01133
-vcp_chip_compact,synth_cells,21972
+vcp_chip_compact,power_mw,103.451
+vcp_chip_compact,setup_slack_ns,1.01175
+vcp_chip_compact,synth_cells,22124
 vcp_chip_compact,timed_endpoints,50682
-vcp_chip_compact,wire_length_um,2.37759e+06
+vcp_chip_compact,wire_length_um,2.3848e+06
 vcp_chip_compact_eco2,bench_fault_latency_cycles,14
 vcp_chip_compact_eco2,bench_issue_permille,1000
 vcp_chip_compact_eco2,bench_mbist_cycles,5142

@@ -33,17 +33,19 @@ level gave `SIGNOFF PASS` in a whole run on layouts rebuilt from a clean
 clone of a09d066, with the crossing entry of a917b49
 (`scan_enable_signoff`).
 
-Release 1.6 also carries the self-test edge fix (`bist_edges`): a memory
-request that the self-test meets before its grant takes effect is answered
-as rejected instead of with another row's word, and `mbist_done` and
-`mbist_fail` hold every change for at least two cycles. Revision 2's two
-metal-only levels take it as a second metal-only stage with 24 spare cells,
-ECO 1's on release 1.1's die and ECO 2's on the compact die, and the
-derivative takes it into its RTL and was laid out again. Both metal-only
-levels give `SIGNOFF PASS` in whole runs with `--record` on the layouts of
-commit ee31fc0, whose bases still match their fingerprints; the
-derivative's run is in its table below. Release 1.1 and the compact die,
-the frozen bases, keep both faults (*Closed and open*).
+Release 1.6 also carries the self-test edge fix (`bist_edges`) on every
+level: a memory request that the self-test meets before its grant takes
+effect is answered as rejected instead of with another row's word, and
+`mbist_done` and `mbist_fail` hold every change for at least two cycles.
+Release 1.1 and the compact die take it as a metal-only stage with 24 spare
+cells on their frozen databases, which still match their fingerprints and
+stay the start of ECO 1 and ECO 2. Revision 2's two metal-only levels take
+it as a second metal-only stage with 24 spare cells, ECO 1's on release
+1.1's die and ECO 2's on the compact die, and the derivative takes it into
+its RTL and was laid out again. The four metal-only levels give `SIGNOFF
+PASS` in whole runs with `--record`, revision 2 and ECO 2 on the layouts of
+commit ee31fc0 and release 1.1 and the compact die on the layouts of
+commit d866ac8; the derivative's run is in its table below.
 
 Release 1.5 (commit 64a4e4b) changes no layout: `make signoff` now fits the
 machine's memory, and the kit's antenna deck runs on the GDS of the four
@@ -53,39 +55,41 @@ cells on the compact die's routed database. Release 1.3 added the compact die
 (`vcp_chip_compact`), revision 2 laid out again on a die of 85% of release
 1.1's area, beside release 1.2, which is release 1.1 with its first
 metal-only change (ECO 1), the chip of revision 2 (*Interface of
-mahonia-VCP*, section *Revision 2*). The figures of ECO 2 and of revision
-2, each with the fix, come from their sign-off runs with `--record` on the
-layouts of commit ee31fc0 (`bist_edges`), the compact
-die's from its run on the layout of commit d57d282 (`compact_signoff`),
-which the release run of release 1.3 (`release_1_3`, commit a4ef6b5) rebuilt
-byte for byte with the same figures, and release 1.1's from `release_1_1` (commit
-9202fde), unless another run is named.
+mahonia-VCP*, section *Revision 2*). Every level in the table has the fix.
+The figures of ECO 2 and of revision 2 come from their sign-off runs with
+`--record` on the layouts of commit ee31fc0, and those of release 1.1 and
+the compact die from theirs on the layouts of commit d866ac8
+(`bist_edges`), with the project checks on the same layouts, unless another
+run is named. Figures that the fix leaves as they were come from the runs of
+the frozen layouts: the compact die's run on the layout of commit d57d282
+(`compact_signoff`), which the release run of release 1.3 (`release_1_3`,
+commit a4ef6b5) rebuilt byte for byte, and `release_1_1` (commit 9202fde).
 
-| Target | Specification | ECO 2 with the fix | Compact die | Revision 2 with the fix (ECO 1) | Release 1.1 | Run |
+| Target | Specification | ECO 2 with the fix | Compact die with the fix | Revision 2 with the fix (ECO 1) | Release 1.1 with the fix | Run |
 |---|---|---|---|---|---|---|
-| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +1.012 ns | setup slack +1.011 ns | +0.368 ns (reset synchronizer to the host's `read_valid`, through the fix's gates) | +0.783 ns (a scan input port path in func) | `bist_edges`, `compact_signoff`, `eco1` |
-| hold | 50 ps, slow and fast | +0.072 ns | +0.072 ns | +0.076 ns | +0.075 ns (an SRAM data input at fast) | `bist_edges`, `compact_signoff` |
-| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | all four pass setup and hold at the three corners | the same | the same | `bist_edges`, `compact_signoff`, `scan_enable` |
-| sampled scan enable | shift and capture timed, hold on the shared group edge | hold +0.373 ns (fast), setup +36.93 ns (slow) | hold +0.374 ns, setup +36.93 ns | hold +0.438 ns, setup +38.91 ns | hold +0.428 ns, setup +38.95 ns | `bist_edges`, `scan_enable` |
-| cells | about 22,000 planned (first estimate 32,000), at most 44,000 | 28,252 placed, the compact die's | 21,972 synthesized (revision 2's RTL), 28,252 placed | 28,545 placed, 43 spares now in use | 22,062 synthesized, 28,545 placed; `LANES` = 3 | `compact_signoff`, `release_1_2`, `synth_first` |
-| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 111 nets rerouted by ECO 2 and the fix together | (a layout of its own) | 0, 0, 0, 0; 96 nets rerouted by ECO 1 and the fix together | | `bist_edges` |
-| spare cells | about 1% of the cell area | 28 clusters, 33 used (9 by ECO 2, 24 by the fix) | 28 clusters, 4,776 um2 (1.01%), none used | 28 clusters, 364 cells, 43 used (19 by ECO 1, 24 by the fix) | 4,776 um2 (1.02%) | `compact_signoff`, `bist_edges` |
+| core clock | 7.45 ns at slow, 1.08 V, 125 C, 225 ps uncertainty, 5% OCV | setup slack +1.012 ns | setup slack +1.012 ns | +0.368 ns (reset synchronizer to the host's `read_valid`, through the fix's gates) | +0.424 ns (reset synchronizer to `status_fail`, through the fix's gates) | `bist_edges`, `eco1` |
+| hold | 50 ps, slow and fast | +0.072 ns | +0.072 ns | +0.076 ns | +0.075 ns (an SRAM data input at fast) | `bist_edges` |
+| modes | func, mbist, shift, capture closed | all four pass setup and hold at the three corners | all four pass setup and hold at the three corners | the same | the same | `bist_edges`, `scan_enable` |
+| sampled scan enable | shift and capture timed, hold on the shared group edge | hold +0.373 ns (fast), setup +36.93 ns (slow) | hold +0.373 ns, setup +36.93 ns | hold +0.438 ns, setup +38.91 ns | hold +0.430 ns, setup +38.94 ns | `bist_edges`, `scan_enable` |
+| cells | about 22,000 planned (first estimate 32,000), at most 44,000 | 28,252 placed, the compact die's | 22,124 synthesized (revision 2's RTL with the fix), 28,252 placed | 28,545 placed, 43 spares now in use | 22,005 synthesized with the fix, 28,545 placed; `LANES` = 3 | `bist_edges`, `compact_signoff`, `release_1_2`, `synth_first` |
+| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 111 nets rerouted by ECO 2 and the fix together | 0, 0, 0, 0; 56 nets rerouted by the fix | 0, 0, 0, 0; 96 nets rerouted by ECO 1 and the fix together | 0, 0, 0, 0; 54 nets rerouted by the fix | `bist_edges` |
+| spare cells | about 1% of the cell area | 28 clusters, 33 used (9 by ECO 2, 24 by the fix) | 28 clusters, 4,776 um2 (1.01%), 24 used by the fix | 28 clusters, 364 cells, 43 used (19 by ECO 1, 24 by the fix) | 4,776 um2 (1.02%), 24 used by the fix | `bist_edges`, `compact_signoff` |
 | die area | at most 6,066,252 um2 (release 1.1), at most 5,156,000 um2 and neither side longer than release 1.1's (compact die) | 5,154,750 um2, the compact die's | 5,154,750 um2 (3625 x 1422 um) | 6,066,252 um2 | 6,066,252 um2 | `compact_signoff`, `release_1_2` |
 | utilization | 52% at the start; the compact die's outline gives 63.7% | 65.9% | 65.9% routed, spares included | 53.9% | 53.9% | `compact_signoff`, `release_1_2` |
 | throughput | one operation per lane per cycle | 1000 per mille | 1000 per mille | 1000 per mille | 1000 per mille | bench `workload` |
 | fault latency | at most 15 cycles to the pins | 14 | 14 | 14 | 14 | bench `fault_latency` |
-| shift skew | under 0.6 ns per group | 0.126 ns worst group (group 1, slow corner), the compact die's tree with root nets rerouted | 0.115 ns worst group, slow corner | 0.167 ns | 0.167 ns | `compact_signoff`, `bist_edges` |
+| shift skew | under 0.6 ns per group | 0.126 ns worst group (group 1, slow corner), the compact die's tree with root nets rerouted | 0.113 ns worst group, slow corner | 0.167 ns | 0.166 ns | `bist_edges` |
 | hold buffers | under 8% of cell area | 1.71% | 1.71% | 1.50% | 1.50% | `compact_signoff`, `release_1_2` |
-| static IR drop, func | 2% at 1.25 times peak power (1.6% at 1x) | 0.684% (VSS) at 93.5 mW, 0.85% at 1.25x | 0.683% (VSS) at 103.4 mW, 0.85% at 1.25x | 0.640% (VSS) at 101.1 mW, 0.80% at 1.25x | 0.640% at 101.0 mW | `bist_edges`, `compact_signoff`, `release_1_2` |
-| static IR drop, shift | 2% at 1.25 times shift power | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.65 mW | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.63 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.52 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.51 mW | `compact_signoff`, `bist_edges`, `release_1_2` |
+| static IR drop, func | 2% at 1.25 times peak power (1.6% at 1x) | 0.684% (VSS) at 93.5 mW, 0.85% at 1.25x | 0.683% (VSS) at 103.5 mW, 0.85% at 1.25x | 0.640% (VSS) at 101.1 mW, 0.80% at 1.25x | 0.640% at 101.1 mW | `bist_edges` |
+| static IR drop, shift | 2% at 1.25 times shift power | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.65 mW | 0.22% (VDD), 0.16% (VSS) at 1.25 times 11.64 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.52 mW | 0.20% (VDD), 0.16% (VSS) at 1.25 times 11.51 mW | `bist_edges` |
 | scan groups | at most a quarter of the scan flops each | the compact die's chains, each held low outside test mode by its own gate | 940, 940, 939, 939 of 3,758; no chain ends in the SPI domain | 940, 940, 939, 939 of 3,758 (chains unchanged) | the same | `compact_signoff`, `release_1_2` |
-| global route | no gcell over the reduced capacity before detailed routing | 0 on both changes' incremental routes | 0 on the flow's seed after the clock trees; 1, 0, 0, 3, 0 over five seeds before them | 0 on both changes' incremental routes | 0 | `compact_floorplan`, `bist_edges`, `groute_overflow` |
-| fill density | inside the deck's bounds | every layer at least 2.1 points inside | every layer at least 2.1 points inside | every layer at least 2.9 points inside | at least 2.9 points (Activ 37.96%, GatPoly 17.92%) | `bist_edges`, `compact_signoff`, `release_1_2` |
-| DRC | clean | 0 | 0 markers on the kit's deck | 0 | 0 | `bist_edges`, `compact_signoff`, `release_1_2` |
-| LVS | clean | pass | pass | pass | pass | `bist_edges`, `compact_signoff`, `release_1_2` |
-| equivalence | final netlist equal to the RTL | pass with the fixed RTL, `scan_out` compared with `test_mode` low | pass, with revision 2's RTL | pass with the fixed RTL and its synthesis | pass | `compact_signoff`, `bist_edges` |
-| coverage | 90% of lines and branches | 100% lines, 99.6% branches with the fix | 100% lines, 99.6% branches | 100% lines, 99.6% branches with the fix | the same | `bist_edges`, `compact_signoff`, `release_1_2` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control | 29 of 30, 19 of 20 in control | 29 of 30, 19 of 20 | `compact_signoff`, `bist_edges` |
+| global route | no gcell over the reduced capacity before detailed routing | 0 on both changes' incremental routes | 0 on the fix's incremental route; the frozen layout 0 on the flow's seed after the clock trees, 1, 0, 0, 3, 0 over five seeds before them | 0 on both changes' incremental routes | 0 on the fix's incremental route | `compact_floorplan`, `bist_edges`, `groute_overflow` |
+| fill density | inside the deck's bounds | every layer at least 2.1 points inside | every layer at least 2.1 points inside | every layer at least 2.9 points inside | at least 2.9 points (Activ 37.96%, GatPoly 17.92%) | `bist_edges` |
+| DRC | clean | 0 | 0 | 0 | 0 | `bist_edges` |
+| LVS | clean | pass | pass | pass | pass | `bist_edges` |
+| equivalence | final netlist equal to the RTL | pass with the fixed RTL, `scan_out` compared with `test_mode` low | pass with the fixed RTL and its synthesis | pass with the fixed RTL and its synthesis | pass with the fixed RTL and its synthesis | `bist_edges` |
+| coverage | 90% of lines and branches | 100% lines, 99.6% branches with the fix | 100% lines, 99.6% branches with the fix | 100% lines, 99.6% branches with the fix | the same | `bist_edges` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | 29 of 30, 19 of 20 in control | 29 of 30, 19 of 20 in control | 28 of 30, 19 of 20 | `bist_edges` |
 
 ### 512-step derivative
 
@@ -140,14 +144,15 @@ release 1.1 has it. Revision 2's RTL and bench changes are the patches in
 | 1.3 | a4ef6b5 | **signed off**: the compact die (`vcp_chip_compact`) beside release 1.1 and revision 2. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31) and `vcp_chip_compact` (30) in the whole sign-off run and in the release bars, release 1.1's layout matching its fingerprint, every project check passing on the three layouts, the views of all three written, `signoff/pending` empty and no `tb/pending` (`release_1_3`) |
 | 1.4 | 5404145 | **signed off**: ECO 2 (`vcp_chip_compact_eco2`) beside release 1.1, revision 2 and the compact die. `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole sign-off runs and in the release bars, release 1.1 and the compact die matching their fingerprints, only Metal1 to Metal5 and Via1 to Via4 changed by both metal-only changes, every project check passing on the four layouts, `pad_power_mw` of ECO 2 0.18, the views of all four written, `signoff/pending` empty and no `tb/pending`. `make signoff` itself exited 1: with four runs at once memory ran out and ECO 2's run was ended, and that run passed when repeated alone with the same command in the same build. `make signoff` now runs at most three at once (a2e6b84), which has not been through a whole run (`release_1_4`) |
 | 1.5 | 64a4e4b | **signed off**: no layout change; `make signoff` fits the machine. On a clean clone of 64a4e4b with an empty build folder, `make signoff` ended with exit 0: `SIGNOFF PASS` for `vcp_chip` (30 checks), `vcp_chip_eco1` (31), `vcp_chip_compact` (30) and `vcp_chip_compact_eco2` (31) in the whole runs, both fingerprints matching, every project check passing on the four layouts, two runs at a time under the memory rule below (whole-tree peaks 13.1, 14.9, 12.7 and 13.3 GiB against budgets of 15, 17, 14 and 15). The release bars (`make signoff-release`, each with its own `--out`) gave `SIGNOFF PASS` for the four, and `make check-bad-inputs` and the four views targets ended with exit 0. The kit's antenna deck gives 0 markers on all 31 rules on the four layouts, as shipped and in the stricter form (`make antenna` in the same release run). `signoff/pending` empty and no `tb/pending` (`release_1_5`, `antenna`) |
-| 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5, and the sampled scan enable timed on all five. On a clean clone of a09d066 with an empty build folder `make signoff` rebuilt the five layouts (both fingerprints matching), every project check passed on all five, and `make check-bad-inputs` and the five views targets ended with exit 0; the sign-off runs of the four older levels failed on crossings alone, which a917b49 mends, and on the same build every level then gave `SIGNOFF PASS` in a whole run (30, 31, 30, 31 and 30 checks; `scan_enable`, `scan_enable_signoff`). The self-test edge fix then changed three levels: revision 2 and ECO 2 by a second metal-only stage, the derivative by a new layout, each signed off again in a whole run with `--record` (`bist_edges`). `make signoff` as a whole, the release bars of the five and `make antenna` are still to run on the release commit |
+| 1.6 | not yet cut | the 512-step derivative (`vcp_chip_p512`) beside the four levels of release 1.5, and the sampled scan enable timed on all five. On a clean clone of a09d066 with an empty build folder `make signoff` rebuilt the five layouts (both fingerprints matching), every project check passed on all five, and `make check-bad-inputs` and the five views targets ended with exit 0; the sign-off runs of the four older levels failed on crossings alone, which a917b49 mends, and on the same build every level then gave `SIGNOFF PASS` in a whole run (30, 31, 30, 31 and 30 checks; `scan_enable`, `scan_enable_signoff`). The self-test edge fix then changed all five levels: release 1.1 and the compact die by a metal-only stage on their frozen databases, revision 2 and ECO 2 by a second metal-only stage, the derivative by a new layout, each signed off again in a whole run with `--record` (`bist_edges`). `make signoff` as a whole, the release bars of the five and `make antenna` are still to run on the release commit |
 
 ## Closed and open
 
 The self-test's entry and exit, after release 1.5 (`bist_edges`):
 
-- Closed on revision 2's two metal-only levels (ECO 1 on release 1.1's die,
-  ECO 2 on the compact die) and on the derivative. A memory request that the
+- Closed on every level: release 1.1, the compact die, revision 2's two
+  metal-only levels (ECO 1 on release 1.1's die, ECO 2 on the compact die)
+  and the derivative. A memory request that the
   self-test meets before its grant takes effect (decoded at e + 2 or e + 3,
   or waiting for a run) is cut off and answered with REJECTED set and VALID
   clear, a cut-off write also sets WRITE_REJECTED, and no grant is given
@@ -156,20 +161,30 @@ The self-test's entry and exit, after release 1.5 (`bist_edges`):
   while the synchronized `mbist_en` is high, so every change of either pin
   holds for at least two cycles, as the pins' two-cycle output budget and
   the assertions `done_hold` and `fail_hold` require. The RTL change is
-  `eco/bist_edges/rtl.patch`. On the two metal-only levels it is a second
-  metal-only stage with 24 spare cells on the routed database
-  (`flow/bist_edges.tcl`), and the derivative takes it into its RTL and was
-  laid out again. The three changed levels give `SIGNOFF PASS` in whole
-  runs, every project check passes on them, and the kit's antenna deck finds
-  0 markers on their GDS in both forms. The `mbist` run of both benches
-  tries reads at every d - e from -3 to 7, requests waiting for a run, and
-  `mbist_en` falling on each edge around the test's end; it fails on the
-  unfixed RTL and passes on the fixed one.
-- Open: release 1.1 and the compact die, the frozen bases of those
-  changes, keep both faults, since `rtl/` and revision 2's patch are locked.
-  The ID register reads 0x02 with or without the fix, so a host cannot tell
-  the compact die from ECO 2 by ID. `mbist_fail`'s one-cycle case is checked
-  by the assertion alone, since no pin of the bench can make a memory fail.
+  `eco/bist_edges/rtl.patch` (with release 1.1's context in
+  `eco/bist_edges/release_1_1/`), on a copy, since `rtl/` and revision 2's
+  patch stay locked. On the four metal-only levels it is a metal-only stage
+  with 24 spare cells on the routed database (`flow/bist_edges.tcl`): on
+  release 1.1 and the compact die the frozen databases, which stay the start
+  of ECO 1 and ECO 2, and on ECO 1 and ECO 2 their own. The derivative takes
+  it into its RTL and was laid out again. The five levels give `SIGNOFF
+  PASS` in whole runs and every project check passes on them; the kit's
+  antenna deck found 0 markers in both forms on the GDS of revision 2, ECO 2
+  and the derivative. The `mbist` run of the three benches (release 1.1's,
+  revision 2's, the derivative's) tries reads at every d - e from -3 to 7,
+  requests waiting for a run, and `mbist_en` falling on each edge around
+  the test's end; it fails on the unfixed RTL and passes on the fixed one.
+  A request waiting for a run is carried out when the run ends on e + 1 or
+  earlier, which the interface now states.
+- Open: the ID register does not show the fix (0x01 on release 1.1, 0x02
+  on revision 2's levels), so a host cannot tell a part with the fix from
+  one without it by ID. `mbist_fail`'s one-cycle case is checked by the
+  assertion alone, since no pin of the bench can make a memory fail, and
+  for the same reason `status_fail` held low (mutant 1) survives in
+  sign-off's draw on the four 256-row levels, with no planted memory fault
+  run to kill it as the derivative has. The kit's antenna deck has not run
+  on the GDS of release 1.1 and the compact die with the fix (`make
+  antenna`).
 
 The sampled scan enable, after release 1.5 (`scan_enable`,
 `scan_enable_signoff`):
@@ -318,10 +333,14 @@ Open:
   minimum densities, against 2.9 in release 1.1 (`compact_first`).
 - The ECO's ID path spreads over clusters S9 and S8, and the worst setup
   slack of release 1.2 fell from +0.783 to +0.532 ns on it (`eco1`).
-- A new mutant survives in revision 2's draw: lane 0's `first_4` without
-  its reset, which the first clock edge of any reset clears, so no
-  pin-level test can catch it (`eco1`). The two survivors of release 1.1
-  remain.
+- Mutants that survive in sign-off's draws with the self-test edge fix:
+  `status_fail` held low (mutant 1, on release 1.1, the compact die, ECO 1
+  and ECO 2; mutant 0 on the derivative, which `make p512-bench-faults`
+  kills), lane 0's `first_4` without its reset (mutant 26, on release 1.1
+  and the derivative), which the first clock edge of any reset clears, so
+  no pin-level test can catch it (`eco1`), the reference SRAM's BIST write
+  enable inverted (mutant 19, derivative), and a divider bit inverted in
+  the control draw of each (`bist_edges`).
 - One placement seed of five of release 1.1 ends global routing with 16
   gcells over (`groute_overflow`); the flow's own placement ends with none.
 - Release 1.1's spare keep-out is a box in its settings, not derived from
@@ -363,18 +382,19 @@ Open:
 
 | Make target | What it does |
 |---|---|
-| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), `signoff run --only lock,design` for `vcp_chip_compact` and `vcp_chip_compact_eco2`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die; and for the 512-step derivative its lock, design, bench, mutants and coverage, its planted-fault self-test, its synthesis and its flow through global placement with equivalence (`test_mode` held low), the early sign-off and the floorplan and scan checks |
-| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds revision 2's metal-only change on it, the compact die and ECO 2 on the compact die (after checking the compact die against its fingerprint) and the 512-step derivative, runs the project checks on the five layouts and both mask comparisons, and runs the sign-off command on the five configurations, through a queue that starts each run only when memory allows (see below), and writes each run's peak memory to `build/signoff/memory.txt` |
+| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), each with the self-test edge fix, `signoff run --only lock,design` for `vcp_chip_compact` and `vcp_chip_compact_eco2`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die; and for the 512-step derivative its lock, design, bench, mutants and coverage, its planted-fault self-test, its synthesis and its flow through global placement with equivalence (`test_mode` held low), the early sign-off and the floorplan and scan checks |
+| `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds the self-test edge fix and revision 2's metal-only change on it, the compact die with the fix and ECO 2 on the compact die (after checking the compact die against its fingerprint) and the 512-step derivative, runs the project checks on the five layouts and the four mask comparisons, and runs the sign-off command on the five configurations, through a queue that starts each run only when memory allows (see below), and writes each run's peak memory to `build/signoff/memory.txt` |
 | `make signoff-release` | The release bars (`signoff run NAME.toml --release`) of the five configurations, each with its own `--out` under `build/release/`, through the same queue |
 | `make antenna` | The kit's antenna deck on the GDS of the five layouts, as the kit ships it and in the stricter form generated into `build/antenna/`, with each marker's rule, ratio, limit, net and gate from the DEF; reads the layouts and builds none (`ANTENNA_JOBS` deck runs at once, four threads each: 12 to 16 minutes a run four at a time on an idle machine, 28 to 84 beside the sign-off runs) |
 | `make check-bad-inputs` | Each project check, the fingerprint and mask checks and `make antenna` on a bad input of its own, made in `build/` from the current layouts; the target fails unless every one of them fails as it must |
 | `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist (the scan shift also with the routed delays, `scan-sim-timed`), structure of the SRAM input registers, hold cells, shift skew, timing of the sampled scan enable (`check-scan-enable`), utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |
-| `make views`, `make eco-views` | Hand-off views of release 1.1 into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
+| `make release-fix`, `make release-fix-gds`, `make release-fix-check`, `make release-fix-masks` | Release 1.1 with the self-test edge fix: the fix's metal-only stage on release 1.1's routed database (after `check-base`) in `build/vcp_chip/bist_edges/`, its GDS, the project checks on its layout and its changed mask layers; `make compact-fix` and the same three targets do this for the compact die |
+| `make views`, `make eco-views` | Hand-off views of release 1.1 with the self-test edge fix into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
 | `make worst-paths`, `make power-breakdown`, `make pad-power` | Reports on sign-off runs under `build/signoff/`: the ten worst paths of each mode and check, power by group and SRAM with the worst drop of each rail, and the pad power of two runs pad by pad (`PAD_POWER_BASE`, `PAD_POWER_RUN`; revision 2 and the compact die by default) |
 | `make eco2`, `make eco2-gds`, `make eco2-check`, `make eco2-masks`, `make eco2-views` | ECO 2: the stage on the compact die's routed database (after its fingerprint check) with the timing of the changed nets before and after, its GDS, the project checks on its layout with the scan check on the final DEF, its changed mask layers, and its hand-off views into `build/views_vcp_chip_compact_eco2/` |
 | `make p512-TARGET` | TARGET of the 512-step derivative in `build/vcp_chip_p512/`, for example `p512-place`, `p512-gds-all` (GDS, layout picture and hand-off views into `build/views_vcp_chip_p512/`), `p512-groute-seeds`, `p512-net-cuts` (nets across lane 1's column) and `p512-read-paths`; `make p512-bench`, `make p512-bench-faults` (the self-test with stuck cells planted in 512-row SRAMs), `make p512-check` (its project checks on the final layout) and `make p512-check-bad-inputs` |
-| `make compact-TARGET` | TARGET of the compact die in `build/vcp_chip_compact/`, for example `compact-place`, `compact-gds`, `compact-check`, `compact-groute-seeds` (global route of five placement seeds before the clock trees) and `compact-views` (its hand-off views into `build/views_vcp_chip_compact/`) |
+| `make compact-TARGET` | TARGET of the compact die in `build/vcp_chip_compact/`, for example `compact-place`, `compact-gds`, `compact-check`, `compact-groute-seeds` (global route of five placement seeds before the clock trees) and `compact-views` (the hand-off views of the compact die with the self-test edge fix into `build/views_vcp_chip_compact/`) |
 
 Results go to `build/`. The tools the project needs, installed with the
 build machine:
@@ -410,8 +430,8 @@ run on top (`ANTENNA_JOBS` at once).
 | `model/` | reference model, test case generator, code constant check |
 | `tests/` | generated test cases, and the testbenches of the project's own checks |
 | `constraints/` | SDC for the modes func, mbist, shift and capture |
-| `flow/` | floorplan, pad ring, power grid, scan, spare cells, clock tree, routing, the two ECO stages, GDS, views and picture scripts |
-| `eco/` | revision 2's RTL and bench patches, its design list, and the layout fingerprints of release 1.1 and of release 1.3's compact die |
+| `flow/` | floorplan, pad ring, power grid, scan, spare cells, clock tree, routing, the metal-only stages (ECO 1, ECO 2 and the self-test edge fix), GDS, views and picture scripts |
+| `eco/` | revision 2's RTL and bench patches and its design list, the self-test edge fix's patches and design lists for revision 2 and release 1.1 (`eco/bist_edges/`), and the layout fingerprints of release 1.1 and of release 1.3's compact die |
 | `p512/` | the 512-step derivative's RTL and bench patches, on revision 2's, and its design list |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and pending items |

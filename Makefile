@@ -163,7 +163,8 @@ check: $(CHECK_TARGETS)
 	@test -n "$(CHECK_TARGETS)" || { echo "check: no project check is defined"; exit 1; }
 
 # what CI runs on every landing
-test: model signoff-ci eco-signoff-ci compact-lock-ci eco2-lock-ci synth place equivalence early floorplan-check scan-check compact-ci \
+test: model signoff-ci eco-signoff-ci release-fix-bench-faults edges-bench-faults compact-lock-ci eco2-lock-ci synth place equivalence \
+	early floorplan-check scan-check compact-ci \
 	p512-signoff-ci p512-bench-faults p512-ci
 
 ci: test

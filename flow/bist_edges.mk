@@ -29,12 +29,15 @@ $(1)/diff/registers.txt: $(4) $(1)/synth.v
 	cat $$@
 endef
 
-# Revision 2's copy, which ECO 1, the compact die and ECO 2 share
+# Revision 2's copy, which ECO 1, the compact die and ECO 2 share. Its bench,
+# and release 1.1's, also take the planted memory fault run, which the
+# derivative's bench has of its own.
 EDGES_BUILD := $(ECO_EDGES_BUILD)
 EDGES_SRC := $(EDGES_BUILD)/src
 EDGES_DESIGN := $(EDGES_PATCH_DIR)/design.json
 EDGES_OWN_PATCHES := $(wildcard $(EDGES_PATCH_DIR)/rtl.patch $(EDGES_PATCH_DIR)/tb.patch)
-EDGES_PATCHES := $(ECO_PATCHES) $(EDGES_OWN_PATCHES)
+EDGES_FAULT_PATCH := $(EDGES_PATCH_DIR)/tb_memory_fault.patch
+EDGES_PATCHES := $(ECO_PATCHES) $(EDGES_OWN_PATCHES) $(EDGES_FAULT_PATCH)
 EDGES_SYNTH := $(EDGES_BUILD)/synth.v
 $(eval $(call edges_sources,$(EDGES_BUILD),$(EDGES_PATCHES),$(EDGES_DESIGN),$(ECO_BUILD)/synth.v))
 
@@ -44,11 +47,12 @@ $(eval $(call edges_sources,$(EDGES_BUILD),$(EDGES_PATCHES),$(EDGES_DESIGN),$(EC
 RELEASE_FIX_BUILD := build/$(TOP)/bist_edges
 RELEASE_FIX_SRC := $(RELEASE_FIX_BUILD)/src
 RELEASE_FIX_DESIGN := $(EDGES_PATCH_DIR)/release_1_1/design.json
-RELEASE_FIX_PATCHES := $(addprefix $(EDGES_PATCH_DIR)/,release_1_1/rtl.patch release_1_1/tb_frame.patch tb.patch)
+RELEASE_FIX_PATCHES := $(addprefix $(EDGES_PATCH_DIR)/,release_1_1/rtl.patch release_1_1/tb_frame.patch tb.patch) $(EDGES_FAULT_PATCH)
 RELEASE_FIX_SYNTH := $(RELEASE_FIX_BUILD)/synth.v
 $(eval $(call edges_sources,$(RELEASE_FIX_BUILD),$(RELEASE_FIX_PATCHES),$(RELEASE_FIX_DESIGN),build/$(TOP)/synth.v))
 
-.PHONY: edges-src edges-bench edges-synth edges-diff release-fix-src release-fix-bench release-fix-synth release-fix-diff
+.PHONY: edges-src edges-bench edges-synth edges-diff release-fix-src release-fix-bench release-fix-synth release-fix-diff \
+	edges-bench-faults release-fix-bench-faults
 
 edges-src: $(EDGES_SRC)/applied
 edges-synth: $(EDGES_SYNTH)
@@ -63,6 +67,19 @@ edges-bench: edges-src
 
 release-fix-bench: release-fix-src
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(RELEASE_FIX_DESIGN) BENCH_BUILD=$(RELEASE_FIX_BUILD)/bench
+
+# The self-test with a stuck cell planted in a reference and a program SRAM
+# model, which must raise mbist_fail. Sign-off's bench may not reach inside
+# the design, so this run is the project's own and the fault binds come in
+# as one more bench file: $(1) design file, $(2) folder of the copy
+fault_bench = $(MAKE) --no-print-directory bench DESIGN_JSON=$(1) BENCH_BUILD=$(2)/bench_faults \
+	BENCH_FILES="$(addprefix $(2)/src/tb/,vcp_output_monitor.sv vcp_sram_fault.sv vcp_tb.sv)" BENCH_RUNS='"+test=mbist +sram_fault"'
+
+edges-bench-faults: edges-src
+	$(call fault_bench,$(EDGES_DESIGN),$(EDGES_BUILD))
+
+release-fix-bench-faults: release-fix-src
+	$(call fault_bench,$(RELEASE_FIX_DESIGN),$(RELEASE_FIX_BUILD))
 
 # ---------------------------------------------------------------------------
 # The stage on each routed database, in the level's bist_edges folder, with

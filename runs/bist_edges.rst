@@ -274,6 +274,9 @@ Not checked
   placement seeds of its floorplan record were not run again.
 - ``mbist_fail``'s one-cycle case is held by the assertion ``fail_hold``
   alone: no pin of the bench can make a memory fail.
-- No planted memory fault runs on the 256-row levels, so ``status_fail``
-  held low (mutant 1) survives there; the derivative's
-  ``make p512-bench-faults`` kills its counterpart.
+- ``status_fail`` held low (mutant 1) survives in sign-off's draw on the
+  four 256-row levels, whose bench cannot make a memory fail. The
+  project's planted-fault runs (``make release-fix-bench-faults``, ``make
+  edges-bench-faults``) kill it: on release 1.1's fixed RTL with the
+  mutation, the plain ``mbist`` run passes and the run with stuck cells
+  fails with ``mbist_fail never rose``.

@@ -179,12 +179,13 @@ The self-test's entry and exit, after release 1.5 (`bist_edges`):
 - Open: the ID register does not show the fix (0x01 on release 1.1, 0x02
   on revision 2's levels), so a host cannot tell a part with the fix from
   one without it by ID. `mbist_fail`'s one-cycle case is checked by the
-  assertion alone, since no pin of the bench can make a memory fail, and
-  for the same reason `status_fail` held low (mutant 1) survives in
-  sign-off's draw on the four 256-row levels, with no planted memory fault
-  run to kill it as the derivative has. The kit's antenna deck has not run
-  on the GDS of release 1.1 and the compact die with the fix (`make
-  antenna`).
+  assertion alone, since no pin of the bench can make a memory fail. For
+  the same reason `status_fail` held low (mutant 1) survives in sign-off's
+  draw on the four 256-row levels; the project's planted-fault runs `make
+  release-fix-bench-faults` and `make edges-bench-faults`, in CI, kill it,
+  as `make p512-bench-faults` does on the derivative. The kit's antenna
+  deck has not run on the GDS of release 1.1 and the compact die with the
+  fix (`make antenna`).
 
 The sampled scan enable, after release 1.5 (`scan_enable`,
 `scan_enable_signoff`):
@@ -335,8 +336,8 @@ Open:
   slack of release 1.2 fell from +0.783 to +0.532 ns on it (`eco1`).
 - Mutants that survive in sign-off's draws with the self-test edge fix:
   `status_fail` held low (mutant 1, on release 1.1, the compact die, ECO 1
-  and ECO 2; mutant 0 on the derivative, which `make p512-bench-faults`
-  kills), lane 0's `first_4` without its reset (mutant 26, on release 1.1
+  and ECO 2, and mutant 0 on the derivative, which the planted-fault runs
+  kill), lane 0's `first_4` without its reset (mutant 26, on release 1.1
   and the derivative), which the first clock edge of any reset clears, so
   no pin-level test can catch it (`eco1`), the reference SRAM's BIST write
   enable inverted (mutant 19, derivative), and a divider bit inverted in
@@ -382,13 +383,14 @@ Open:
 
 | Make target | What it does |
 |---|---|
-| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), each with the self-test edge fix, `signoff run --only lock,design` for `vcp_chip_compact` and `vcp_chip_compact_eco2`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die; and for the 512-step derivative its lock, design, bench, mutants and coverage, its planted-fault self-test, its synthesis and its flow through global placement with equivalence (`test_mode` held low), the early sign-off and the floorplan and scan checks |
+| `make test` | What CI runs: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` for `vcp_chip` and for revision 2's `vcp_chip_eco1` (which also stands for the compact die, whose RTL and bench are revision 2's), each with the self-test edge fix, `signoff run --only lock,design` for `vcp_chip_compact` and `vcp_chip_compact_eco2`, synthesis, the layout through global placement, equivalence of the placed netlist with the RTL, scan stitching and its check, spare cells, `signoff run --early` on the DEF with the spares and the floorplan check, for release 1.1 and for the compact die; and the planted-fault self-test on release 1.1's and revision 2's fixed benches; for the 512-step derivative its lock, design, bench, mutants and coverage, its planted-fault self-test, its synthesis and its flow through global placement with equivalence (`test_mode` held low), the early sign-off and the floorplan and scan checks |
 | `make signoff` | Rebuilds release 1.1 from a clean checkout down to the GDS, checks it against release 1.1's fingerprint, builds the self-test edge fix and revision 2's metal-only change on it, the compact die with the fix and ECO 2 on the compact die (after checking the compact die against its fingerprint) and the 512-step derivative, runs the project checks on the five layouts and the four mask comparisons, and runs the sign-off command on the five configurations, through a queue that starts each run only when memory allows (see below), and writes each run's peak memory to `build/signoff/memory.txt` |
 | `make signoff-release` | The release bars (`signoff run NAME.toml --release`) of the five configurations, each with its own `--out` under `build/release/`, through the same queue |
 | `make antenna` | The kit's antenna deck on the GDS of the five layouts, as the kit ships it and in the stricter form generated into `build/antenna/`, with each marker's rule, ratio, limit, net and gate from the DEF; reads the layouts and builds none (`ANTENNA_JOBS` deck runs at once, four threads each: 12 to 16 minutes a run four at a time on an idle machine, 28 to 84 beside the sign-off runs) |
 | `make check-bad-inputs` | Each project check, the fingerprint and mask checks and `make antenna` on a bad input of its own, made in `build/` from the current layouts; the target fails unless every one of them fails as it must |
 | `make check` | The project checks alone: four-state reset, MBIST and scan shift simulations on the netlist (the scan shift also with the routed delays, `scan-sim-timed`), structure of the SRAM input registers, hold cells, shift skew, timing of the sampled scan enable (`check-scan-enable`), utilization, spare cells, shift IR drop, global-route overflow and fill density |
 | `make eco`, `make eco-check`, `make eco-masks` | Revision 2: the ECO stage on the base's routed database (after `check-base`), the project checks on its layout, and its changed mask layers |
+| `make release-fix-bench`, `make edges-bench`, `make release-fix-bench-faults`, `make edges-bench-faults` | The bench of release 1.1 and of revision 2, each with the self-test edge fix, every run, and the self-test with stuck cells planted in their SRAM models |
 | `make release-fix`, `make release-fix-gds`, `make release-fix-check`, `make release-fix-masks` | Release 1.1 with the self-test edge fix: the fix's metal-only stage on release 1.1's routed database (after `check-base`) in `build/vcp_chip/bist_edges/`, its GDS, the project checks on its layout and its changed mask layers; `make compact-fix` and the same three targets do this for the compact die |
 | `make views`, `make eco-views` | Hand-off views of release 1.1 with the self-test edge fix into `build/views/`, and of revision 2 into `build/views_vcp_chip_eco1/` from the ECO's own files: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF for each corner, SDC for each mode, scan chain description |
 | `make worst-paths`, `make power-breakdown`, `make pad-power` | Reports on sign-off runs under `build/signoff/`: the ten worst paths of each mode and check, power by group and SRAM with the worst drop of each rail, and the pad power of two runs pad by pad (`PAD_POWER_BASE`, `PAD_POWER_RUN`; revision 2 and the compact die by default) |

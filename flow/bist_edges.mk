@@ -92,7 +92,7 @@ edges_stage = mkdir -p $(1)/logs && \
 	$(PNR) -threads $(ROUTE_THREADS) -exit flow/bist_edges.tcl > $(1)/logs/edges.log 2>&1 \
 	|| { tail -20 $(1)/logs/edges.log; exit 1; }
 
-EDGES_STAGE_INPUTS := flow/bist_edges.tcl flow/metal_change.tcl flow/metal_route.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
+EDGES_STAGE_INPUTS := flow/bist_edges.tcl flow/metal_change.tcl flow/metal_route.tcl flow/gcell_overflow.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
 
 # ECO 1 and ECO 2: the used spares are both changes' together
 $(ECO_ODB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_SPARES) &: $(ECO1_ODB) $(ECO1_SPEF) $(ECO1_SPARES) \

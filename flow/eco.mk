@@ -76,7 +76,7 @@ $(ECO_BUILD)/base.passed: $(FINAL_DEF) $(FINAL_GDS) $(BASE_FINGERPRINT)
 	touch $@
 
 $(ECO1_ODB) $(ECO1_DEF) $(ECO1_NETLIST) $(ECO1_SPEF) $(ECO1_SPARES) &: $(ECO_BUILD)/base.passed $(BUILD)/10_final.odb \
-		$(BUILD)/9_route.spef $(ECO_BUILD)/diff/registers.txt flow/eco.tcl flow/metal_change.tcl flow/metal_route.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
+		$(BUILD)/9_route.spef $(ECO_BUILD)/diff/registers.txt flow/eco.tcl flow/metal_change.tcl flow/metal_route.tcl flow/gcell_overflow.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
 	mkdir -p $(ECO_BUILD)/logs
 	VCP_RESULTS=$(ECO_BUILD) VCP_ECO_BASE=$(BUILD) VCP_ECO_CHANGED=$(ECO_BUILD)/diff/registers.txt \
 		$(PNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \

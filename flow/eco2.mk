@@ -56,7 +56,7 @@ $(ECO2_BUILD)/base.passed: $(COMPACT_FINAL_DEF) $(COMPACT_GDS) $(COMPACT_FINGERP
 	touch $@
 
 $(ECO2_STAGE_ODB) $(ECO2_STAGE_DEF) $(ECO2_STAGE_NETLIST) $(ECO2_STAGE_SPEF) $(ECO2_STAGE_SPARES) &: $(ECO2_BUILD)/base.passed $(COMPACT_BUILD)/10_final.odb \
-		$(COMPACT_BUILD)/scan_chains.txt flow/eco2.tcl flow/metal_route.tcl $(FLOW_SETTINGS) $(COMPACT_SETTINGS) $(wildcard constraints/*.sdc)
+		$(COMPACT_BUILD)/scan_chains.txt flow/eco2.tcl flow/metal_route.tcl flow/gcell_overflow.tcl $(FLOW_SETTINGS) $(COMPACT_SETTINGS) $(wildcard constraints/*.sdc)
 	mkdir -p $(ECO2_BUILD)/logs
 	$(ECO2_SETTINGS) VCP_RESULTS=$(ECO2_BUILD) VCP_ECO_BASE=$(COMPACT_BUILD) VCP_SCAN_CHAINS=$(COMPACT_BUILD)/scan_chains.txt \
 		$(PNR) -threads $(ROUTE_THREADS) -exit flow/eco2.tcl > $(ECO2_BUILD)/logs/eco2.log 2>&1 \

@@ -1,4 +1,6 @@
 # Routing of a metal-only change
+source [file join [file dirname [info script]] gcell_overflow.tcl]
+
 proc route_metal_change {stage held} {
   global block results_dir stage_prefix signal_layer_min signal_layer_max
 
@@ -6,30 +8,7 @@ proc route_metal_change {stage held} {
   write_db [file join $results_dir ${stage}_groute.odb]
 
   # Gcells over capacity after the incremental route, by signal layer
-  set grid [$block getGCellGrid]
-  set columns [llength [$grid getGridX]]
-  set rows [llength [$grid getGridY]]
-  set tech [ord::get_db_tech]
-  set lowest [[$tech findLayer $signal_layer_min] getRoutingLevel]
-  set highest [[$tech findLayer $signal_layer_max] getRoutingLevel]
-  set report [open ${stage_prefix}_overflow.rpt w]
-  set overflow_total 0
-  foreach layer [$tech getLayers] {
-    set level [$layer getRoutingLevel]
-    if {$level < $lowest || $level > $highest} {
-      continue
-    }
-    set over 0
-    for {set column 0} {$column < $columns} {incr column} {
-      for {set row 0} {$row < $rows} {incr row} {
-        incr over [expr {[$grid getUsage $layer $column $row] > [$grid getCapacity $layer $column $row]}]
-      }
-    }
-    puts $report "[$layer getName] $over"
-    incr overflow_total $over
-  }
-  puts $report "total $overflow_total"
-  close $report
+  write_gcell_overflow ${stage_prefix}_overflow.rpt $signal_layer_min $signal_layer_max
 
   # Antennas are cured by jumpers only, since a diode would be a new cell on
   # the base layers.

@@ -231,7 +231,9 @@ the compact die mutant 1, as on ECO 1 and ECO 2; mutant 99 (a divider bit
 inverted) survives in the control draw of each. Every project check passes
 on both layouts (``make release-fix-check``, ``make compact-fix-check``),
 only Metal1 to Metal5 and Via1 to Via4 differ from the frozen GDS
-(``make release-fix-masks``, ``make compact-fix-masks``), and ``make views
+(``make release-fix-masks``, ``make compact-fix-masks``), the kit's
+antenna deck gives 0 markers on both GDS as shipped and in the stricter
+form (deck runs of 1,099 to 1,240 s, four at once), and ``make views
 compact-views`` writes both levels' hand-off views from the fixed files.
 The bench of release 1.1 with the fix passes its twelve runs, and on
 release 1.1's unfixed RTL only its ``mbist`` run fails, with the errors of

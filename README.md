@@ -169,8 +169,8 @@ The self-test's entry and exit, after release 1.5 (`bist_edges`):
   of ECO 1 and ECO 2, and on ECO 1 and ECO 2 their own. The derivative takes
   it into its RTL and was laid out again. The five levels give `SIGNOFF
   PASS` in whole runs and every project check passes on them; the kit's
-  antenna deck found 0 markers in both forms on the GDS of revision 2, ECO 2
-  and the derivative. The `mbist` run of the three benches (release 1.1's,
+  antenna deck finds 0 markers in both forms on the GDS of all five. The
+  `mbist` run of the three benches (release 1.1's,
   revision 2's, the derivative's) tries reads at every d - e from -3 to 7,
   requests waiting for a run, and `mbist_en` falling on each edge around
   the test's end; it fails on the unfixed RTL and passes on the fixed one.
@@ -183,9 +183,7 @@ The self-test's entry and exit, after release 1.5 (`bist_edges`):
   the same reason `status_fail` held low (mutant 1) survives in sign-off's
   draw on the four 256-row levels; the project's planted-fault runs `make
   release-fix-bench-faults` and `make edges-bench-faults`, in CI, kill it,
-  as `make p512-bench-faults` does on the derivative. The kit's antenna
-  deck has not run on the GDS of release 1.1 and the compact die with the
-  fix (`make antenna`).
+  as `make p512-bench-faults` does on the derivative.
 
 The sampled scan enable, after release 1.5 (`scan_enable`,
 `scan_enable_signoff`):

@@ -7,8 +7,8 @@
 EDGES_PATCH_DIR := eco/bist_edges
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-# Patched copy, bench, synthesis and the registers whose next state differs
-# from the unfixed synthesis: $(1) folder, $(2) patches, $(3) design file,
+# Patched copy, synthesis and the registers whose next state differs from
+# the unfixed synthesis: $(1) folder, $(2) patches, $(3) design file,
 # $(4) the unfixed netlist
 define edges_sources
 $(1)/src.inputs: FORCE

@@ -13,6 +13,8 @@ MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHP
 DESIGN_JSON ?= design.json
 design_value = $(shell python3 -c 'import json,sys; v=json.load(open(sys.argv[1])); [v := v[k] for k in sys.argv[2:]]; print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1))
 RTL_FILES := $(call design_value,files)
+# the source list of any design file $(1)
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 BENCH_TOP := $(call design_value,bench top)
 BENCH_FILES := $(call design_value,bench files)
 BENCH_DATA := $(call design_value,bench data)
@@ -141,8 +143,7 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 signoff-ci: $(BUILD)/signoff_ci/passed
 
 $(BUILD)/signoff_ci.inputs: FORCE
-	@$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) $(SIGNOFF_CONFIG) signoff/*.toml signoff/pending $(wildcard tb/pending) design.json \
-		$(shell find eco -name '*.patch' -o -name '*.json' | sort))
+	@$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) $(SIGNOFF_CONFIG) signoff/*.toml signoff/pending $(wildcard tb/pending) design.json)
 
 $(BUILD)/signoff_ci/passed: $(BUILD)/signoff_ci.inputs $(RELEASE_FIX_SRC)/applied
 	rm -f $@

@@ -5,7 +5,6 @@
 # takes the same patches into its own RTL (flow/p512_src.mk).
 
 EDGES_PATCH_DIR := eco/bist_edges
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Patched copy, synthesis and the registers whose next state differs from
 # the unfixed synthesis: $(1) folder, $(2) patches, $(3) design file,
@@ -151,17 +150,15 @@ compact-fix-gds: compact-fix
 
 # The project checks on each fixed level, in a check folder of its own.
 # Floorplan and scan stitching are the frozen database's and are checked
-# there as before.
-fix_check_vars = CHECK_NETLIST=$(1)/final.v CHECK_DEF=$(1)/final.def CHECK_SPEF=$(1)/edges.spef \
-	CHECK_SPARES_USED=$(1)/edges_spares.txt ROUTE_OVERFLOW_REPORT=$(1)/reports/edges_overflow.rpt
+# there as before. $(1) is the level's variable prefix.
+fix_check_vars = CHECK_NETLIST=$($(1)_NETLIST) CHECK_DEF=$($(1)_DEF) CHECK_SPEF=$($(1)_SPEF) CHECK_SPARES_USED=$($(1)_SPARES) \
+	FINAL_GDS=$($(1)_GDS) ROUTE_OVERFLOW_REPORT=$($(1)_BUILD)/reports/edges_overflow.rpt
 
 release-fix-check: $(RELEASE_FIX_GDS)
-	$(MAKE) --no-print-directory -k check $(call fix_check_vars,$(RELEASE_FIX_BUILD)) FINAL_GDS=$(RELEASE_FIX_GDS) \
-		CHECK_BUILD=build/checks_$(TOP)
+	$(MAKE) --no-print-directory -k check $(call fix_check_vars,RELEASE_FIX) CHECK_BUILD=build/checks_$(TOP)
 
 compact-fix-check: compact-fix-gds
-	$(compact_make) -k check $(call fix_check_vars,$(COMPACT_FIX_BUILD)) FINAL_GDS=$(COMPACT_FIX_GDS) \
-		CHECK_BUILD=build/checks_$(COMPACT)_fix
+	$(compact_make) -k check $(call fix_check_vars,COMPACT_FIX) CHECK_BUILD=build/checks_$(COMPACT)_fix
 
 # Mask layers that differ from the frozen database, against its rebuilt GDS
 # and its fingerprint

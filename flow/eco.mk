@@ -25,7 +25,7 @@ eco-bench: eco-src
 
 # synthesis of the patched RTL, the netlist that the change is taken from and
 # that sign-off's equivalence check compares with
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_RTL_FILES = $(call design_files,$(ECO_DESIGN))
 
 eco-synth: $(ECO_BUILD)/synth.v
 

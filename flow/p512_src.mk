@@ -8,7 +8,7 @@ P512_DESIGN := p512/design.json
 P512_CONFIG := signoff/$(P512).toml
 P512_PATCHES := $(ECO_PATCHES) $(wildcard p512/rtl.patch p512/tb.patch) $(EDGES_OWN_PATCHES)
 P512_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-P512_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(P512_DESIGN)"))["files"]))')
+P512_RTL_FILES = $(call design_files,$(P512_DESIGN))
 
 .PHONY: p512-src p512-bench p512-synth p512-signoff-ci
 

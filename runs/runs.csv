@@ -61,3 +61,4 @@ bist_edges_p512_signoff,2026-12-25,4b72bb5,whole sign-off run of vcp_chip_p512 w
 bist_edges_frozen_stage,2026-12-26,d866ac8,"metal-only stage of the self-test edge fix on release 1.1's and the compact die's frozen routed databases, flow's extraction, func",0.683,0,0.076,0,0,,,"release 1.1 +0.693 -> +0.683 ns, compact die +0.899 -> +0.890 ns (hold +0.073); 24 spares each, 29 and 27 nets lost their wires, 0 gcells over, 0 DRC, 0 antennas; ECO 1 and ECO 2 rebuild byte for byte with the stage script taking its start by path; runs/bist_edges.rst"
 bist_edges_release11_signoff,2026-12-26,d866ac8,whole sign-off run of vcp_chip with --record on release 1.1 with the fix,0.424,0,0.075,0,0,474843,28545,"SIGNOFF PASS, 30 checks; worst setup from the reset synchronizer through the fix's gates into status_fail (was +0.783 on a scan input port path); 54 nets rerouted against release 1.1, 24 spares used, mutants 28 of 30 (1 and 26 survive) and 19 of 20; every project check and both mask comparisons pass"
 bist_edges_compact_signoff,2026-12-26,d866ac8,whole sign-off run of vcp_chip_compact with --record on the compact die with the fix,1.012,0,0.072,0,0,478330,28252,"SIGNOFF PASS, 30 checks; 56 nets rerouted against the compact die, 24 spares used, mutants 29 of 30 (1 survives) and 19 of 20; every project check and the mask comparison pass"
+bist_edges_probe_requests,2026-12-26,4db1229,"RTL simulation probe of the fixed bench's requests behind a run (revision 2), edges of seq_busy, host_grant, bist_active and the enable synchronizer's first stage",,,,,,,,"BUSY clears on n + 269, the grant on n + 270, bist_active on e + 3: a waiting request is carried out when its run ends on e + 1 or earlier (the interface said e + 3); the bench's tries started one edge later than their messages said; runs/bist_edges.rst"
